@@ -1,0 +1,309 @@
+Kunzum-EDEC interface
+=====================
+
+This document states what you see at every port and register of ``edec``.
+It is complete enough to build a testbench from. The arithmetic that turns
+a record and a bitstream into latents is in :doc:`specification`, section
+Arithmetic, and the C reference model in ``model/`` follows it bit for bit.
+
+Clocks and resets
+-----------------
+
+=============== ========= ===================================================
+Port            Direction Description
+=============== ========= ===================================================
+``clk``         in        Core clock, 741 ps in functional mode
+``rst_n``       in        Core reset, active low, asynchronous assertion
+``apb_pclk``    in        APB clock, 10 ns, asynchronous to ``clk``
+``apb_presetn`` in        APB reset, active low, asynchronous assertion
+=============== ========= ===================================================
+
+Every port except the APB ports and ``apb_presetn`` is sampled and driven on
+the rising edge of ``clk``. The APB ports belong to ``apb_pclk``.
+
+Parameter link
+--------------
+
+=================== === ===================================================
+Port                Dir Description
+=================== === ===================================================
+``param_valid``     in  A record is offered
+``param_ready``     out The block accepts the record in this cycle
+``param_data[127]`` in  Record, layout below
+``param_last``      in  The record closes its channel group
+=================== === ===================================================
+
+A record transfers in each cycle in which ``param_valid`` and ``param_ready``
+are both high. Records carry no index: the n-th record accepted since the
+core reset belongs to the n-th latent decoded. ``param_ready`` does not depend
+on ``param_valid`` in the same cycle.
+
+A channel group is at most 256 records. It ends with the record that has
+``param_last`` high, or with its 256th record, whichever comes first. Groups
+are independent of streams: they only decide which parameter bank a record
+is stored in.
+
+Record layout
+~~~~~~~~~~~~~
+
+============ ================== ========================================
+Bits         Field              Format
+============ ================== ========================================
+11:0         ``weight[0]``      unsigned, 12 bits
+23:12        ``weight[1]``      unsigned, 12 bits
+35:24        ``weight[2]``      unsigned, 12 bits
+51:36        ``mean[0]``        signed 8.8 (two's complement, 16 bits)
+67:52        ``mean[1]``        signed 8.8
+83:68        ``mean[2]``        signed 8.8
+97:84        ``inv_scale[0]``   unsigned 6.8 (14 bits)
+111:98       ``inv_scale[1]``   unsigned 6.8
+125:112      ``inv_scale[2]``   unsigned 6.8
+127:126      reserved           ignored
+============ ================== ========================================
+
+A well-formed record has weights that sum to 4,095. Any other record is
+still decoded by the same arithmetic, which saturates (see the
+specification, section Arithmetic), so a malformed record never stops the
+block. An inverse scale of zero gives a component whose CDF is a constant.
+
+Bitstream
+---------
+
+================= === =====================================================
+Port              Dir Description
+================= === =====================================================
+``bs_tvalid``     in  A bitstream word is offered
+``bs_tready``     out The block accepts the word in this cycle
+``bs_tdata[63:0]`` in Bitstream word
+``bs_tlast``      in  The word is the last word of its stream
+================= === =====================================================
+
+A word transfers when ``bs_tvalid`` and ``bs_tready`` are both high. The
+words of a stream are, in order:
+
+#. Word 0: initial state 0 in bits 31:0 and initial state 1 in bits 63:32.
+#. Word 1: initial state 2 in bits 31:0 and initial state 3 in bits 63:32.
+#. Words 2 onwards: the renormalization halfwords in the order in which the
+   decoder reads them, the first halfword in bits 15:0, then 31:16, 47:32 and
+   63:48. Unused halfwords of the last word are zero.
+
+``bs_tlast`` marks the stream's last word. A stream with no halfwords ends
+on word 1, and ``bs_tlast`` on word 0 is ignored. The next stream's word 0
+follows the word with ``bs_tlast``. A stream carries no latent count: the
+decoder takes it from the register ``LATENT_COUNT``.
+
+The halfwords of a stream are consumed only by that stream. When its last
+latent is decoded, any halfwords left in it are discarded up to its
+``bs_tlast`` word. A renormalization that needs a halfword beyond the
+``bs_tlast`` word reads zero, which only a malformed stream does.
+
+Latent output
+-------------
+
+==================== === =================================================
+Port                 Dir Description
+==================== === =================================================
+``latent_valid``     out An output word is offered
+``latent_ready``     in  The consumer takes the word in this cycle
+``latent_data[63:0]`` out Eight int8 latents
+``latent_last``      out The word holds its stream's last latent
+==================== === =================================================
+
+Latent i of a stream (counting from 0) is in word i / 8, bits
+8 (i mod 8) + 7 down to 8 (i mod 8). A latent is the decoded symbol minus 128,
+as an int8 in two's complement. The last word of a stream holds its last
+latent and is padded with zero bytes above it. The next stream starts a new
+word. ``latent_valid`` stays high, with the word unchanged, until the word is
+taken.
+
+APB
+---
+
+======================= === ================================================
+Port                    Dir Description
+======================= === ================================================
+``apb_psel``            in  Select
+``apb_penable``         in  Access phase
+``apb_pwrite``          in  Write
+``apb_paddr[11:0]``     in  Byte address, bits 1:0 ignored
+``apb_pwdata[31:0]``    in  Write data
+``apb_prdata[31:0]``    out Read data, valid while ``apb_pready`` is high
+``apb_pready``          out Ends the access phase
+``apb_pslverr``         out Error response, valid while ``apb_pready`` is high
+======================= === ================================================
+
+The interface follows AMBA APB with wait states (``apb_pready``) and error
+responses (``apb_pslverr``). Strobes and protection are not implemented.
+The register ``ID`` answers in the first cycle of the access phase. Every
+other register is in the ``clk`` domain, so an access to it crosses over and
+back and completes after a few cycles of each clock (at most 12
+``apb_pclk`` cycles when ``clk`` runs at 741 ps).
+
+Register map
+~~~~~~~~~~~~
+
+====== ================ ==== ====== ========================================
+Offset Name             Type Reset  Description
+====== ================ ==== ====== ========================================
+0x000  ``ID``           RO   fixed  0x4544_4543 (ASCII "EDEC")
+0x004  ``CTRL``         RW   0      Bit 0 ``RUN``, bit 1 ``CLEAR`` (below)
+0x008  ``LATENT_COUNT`` RW   0      Bits 19:0, latents per stream
+0x00C  ``STATUS``       RO   0      Below
+0x010  ``CYCLES``       RO   0      Counter, below
+0x014  ``ISSUED``       RO   0      Counter
+0x018  ``USEFUL``       RO   0      Counter
+0x01C  ``DROPPED``      RO   0      Counter
+0x020  ``HELD``         RO   0      Counter
+0x024  ``STARVED``      RO   0      Counter
+0x028  ``MISSES``       RO   0      Counter
+0x02C  ``LATENTS``      RO   0      Counter
+====== ================ ==== ====== ========================================
+
+An access to any other offset completes with ``apb_pslverr`` high and reads
+zero, and a write there changes nothing. A write to a read-only register
+changes nothing and completes without error. Unused bits read zero.
+
+``CTRL.RUN`` lets the decoder start a stream. While it is 0 the decoder
+starts no new stream, and a stream in progress is finished. Records and
+bitstream words are still accepted while space lasts. A stream also does not
+start while ``LATENT_COUNT`` is zero. ``LATENT_COUNT`` is sampled when a stream
+starts, so a new value applies from the next stream. Writing 1 to
+``CTRL.CLEAR`` sets every counter to zero; the bit reads 0.
+
+``STATUS`` holds:
+
+======= ==================== ==============================================
+Bits    Name                 Meaning
+======= ==================== ==============================================
+0       ``STREAM_ACTIVE``    The decoder is inside a stream
+1       ``PARAM_EMPTY``      The parameter buffer holds no record that is
+                             not yet retired
+2       ``BITSTREAM_EMPTY``  The bitstream buffer holds no word
+3       ``OUTPUT_EMPTY``     No latent or word is held anywhere after the
+                             decoder
+15:4    reserved             zero
+31:16   ``STREAMS_DONE``     Streams finished since the core reset, modulo
+                             65,536
+======= ==================== ==============================================
+
+Performance counters
+~~~~~~~~~~~~~~~~~~~~
+
+The counters are 32 bits wide, count in ``clk`` cycles while ``CTRL.RUN`` is
+1, wrap at 2\ :sup:`32` and are cleared by the core reset and by
+``CTRL.CLEAR``. A read returns a value captured in one ``clk`` cycle.
+
+============= ==============================================================
+Counter       Counts
+============= ==============================================================
+``CYCLES``    Every cycle
+``ISSUED``    Passes loaded into the broadcast register
+``USEFUL``    Passes of the current epoch judged at the compare stage (a
+              hit or a miss)
+``DROPPED``   Passes of an old epoch discarded at the compare stage
+``HELD``      Cycles in which the hold register is high or a miss is open
+``STARVED``   Cycles that are not held and in which the compare stage gets
+              no pass because the front end found the parameter buffer empty
+              while the link offered nothing (``param_valid`` low)
+``MISSES``    Misses acted on
+``LATENTS``   Latents retired
+============= ==============================================================
+
+Once the block is idle, these identities hold exactly:
+``ISSUED = USEFUL + DROPPED``, ``USEFUL = LATENTS + MISSES``, and
+``CYCLES >= USEFUL + HELD + STARVED``. The block meets its throughput when
+``CYCLES = USEFUL + HELD + STARVED``. The testbench prints the pass rate
+
+    pass_rate_pct = 100 x USEFUL / (CYCLES - HELD - STARVED)
+
+as ``FIGURE pass_rate_pct``, and compares ``USEFUL`` with the reference
+model's pass count.
+
+Scan and test
+-------------
+
+=================== === ====================================================
+Port                Dir Description
+=================== === ====================================================
+``test_mode``       in  0 in functional mode, 1 in the scan modes
+``scan_en``         in  Scan shift enable
+``scan_in[23:0]``   in  Chain inputs
+``scan_out[23:0]``  out Chain outputs
+=================== === ====================================================
+
+In functional mode hold ``test_mode`` and ``scan_en`` low. With
+``test_mode`` high, both reset synchronizers are bypassed (each reset comes
+straight from its port), every SRAM returns its last registered write data in
+place of its read data, and every clock gate is opened by ``scan_en``. The
+chains are stitched after synthesis, so in the RTL ``scan_out`` is zero.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own clock domain. Every other register resets
+synchronously from the synchronizer's output.
+
+``rst_n`` alone clears the whole core: both parameter banks, the bitstream
+buffer, the pipeline, the decoder's states, the output buffer, ``CTRL``,
+``LATENT_COUNT``, ``STATUS`` and the counters. The SRAM contents are not
+cleared, but nothing reads them before they are written again. A stream in
+progress is abandoned, and after the reset you must start again with word 0
+of a stream and the first record of its first latent. ``rst_n`` also has a
+synchronizer in the ``apb_pclk`` domain. While the core is in reset, an APB
+access to any register but ``ID`` completes in its first access cycle with
+``apb_pslverr`` high and zero read data. An access that is waiting for the
+core when ``rst_n`` is asserted completes the same way.
+
+``apb_presetn`` alone clears the APB side of the block: the access in
+progress is dropped and the request handshake returns to idle. The core keeps
+decoding and its registers keep their values. After ``apb_presetn`` is
+released, the next access waits until the core has seen the dropped request
+end.
+
+Minimum reset length: hold ``rst_n`` low for at least 4 ``clk`` cycles, and
+``apb_presetn`` low for at least 2 ``apb_pclk`` cycles. Both resets may be
+asserted and released at any time relative to each other and to any transfer.
+
+While a domain is in reset, no port of that domain accepts or offers a
+transfer: ``param_ready``, ``bs_tready`` and ``latent_valid`` are low while
+the core is in reset, and ``apb_pready`` is low while the APB side is in
+reset. They fall in the same cycle as the reset is asserted, because each is
+gated by its synchronizer's output, which falls at once. The first transfer
+can happen in the first cycle after the synchronizer's output rises.
+
+Requests that meet on one resource
+----------------------------------
+
+================================================ ==========================
+Requests                                         Outcome
+================================================ ==========================
+A parameter write and a reissue read on one bank The read goes first, the
+                                                 write waits a cycle
+A parameter write and a new read of the record   The record is forwarded to
+being written                                    the front end and written
+                                                 in the same cycle
+A parameter write and a new read of an older     The read goes first
+record on the same bank
+A bitstream write and a prefetch read on one     The read goes first, the
+SRAM                                             write waits a cycle
+An output-word write and the drain read on one   The write goes first, the
+SRAM                                             drain waits a cycle
+An APB access during a core reset                Completes at once with
+                                                 ``apb_pslverr``
+Writes of ``CTRL`` and ``LATENT_COUNT`` while a  Take effect from the next
+stream runs                                      stream
+================================================ ==========================
+
+A waiting write is held in the port's skid buffer, so ``param_ready`` or
+``bs_tready`` may fall for a cycle. No order of requests loses, duplicates
+or reorders a record, word or latent.
+
+Latency
+-------
+
+For a latent that hits in its first window, the output-word register holds
+it 20 ``clk`` cycles after the cycle in which its record's read was issued.
+From the transfer of a record at ``param_data`` on an idle block to
+``latent_valid`` for its word (the stream's only latent) the latency is given
+in the specification, section Pipeline.

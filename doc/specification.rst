@@ -1,0 +1,375 @@
+Kunzum-EDEC specification
+=========================
+
+Kunzum-EDEC is the Gaussian-mixture entropy decoder of one decode pipe of a
+learned-image-codec accelerator. For each latent it takes a 128-bit parameter
+record from the context-model engine on its north edge, evaluates the
+mixture's cumulative distribution at a window of bin edges in one pass per
+clock cycle, decodes the symbol with a four-state interleaved rANS decoder,
+and sends packed int8 latents south to the synthesis engine. It is a flat hard
+macro in ASAP7 that runs at 1.35 GHz (741 ps) at the slow corner.
+
+What you see at the ports and registers is in :doc:`interface`. This document
+gives the arithmetic, the units and their pipeline, the memories, and the
+floorplan and clocking. The C reference model in ``model/`` implements the
+section Arithmetic and is the reference for every bit.
+
+Arithmetic
+----------
+
+Symbols and edges
+~~~~~~~~~~~~~~~~~
+
+The alphabet has 256 symbols. Symbol s decodes to the latent s - 128. Bin s
+lies between edges s and s + 1, so there are 257 edges, numbered 0 to 256.
+Edge k sits at the latent value k - 128.5, which in units of 1/256 is
+
+    E(k) = 256 k - 32,896
+
+Means are signed 8.8 values in the same units, so the distance from the mean
+of component i to edge k is the 18-bit signed value
+
+    d(i, k) = E(k) - mean[i]
+
+Normalized offset
+~~~~~~~~~~~~~~~~~
+
+The normalized offset of component i at edge k, in units of 1/256, is
+
+    z(i, k) = floor(d(i, k) x inv_scale[i] / 256)
+
+where the product is exact (32 bits signed) and floor rounds toward minus
+infinity (an arithmetic shift right by 8). Because one edge step is exactly
+256 units, z(i, k + j) = z(i, k) + j x inv_scale[i] with no rounding. The
+front end computes z at the window's first edge and each column adds its own
+multiple of ``inv_scale``. z at the first edge fits in 24 bits signed, and at
+any column in 25 bits.
+
+Piecewise-linear CDF
+~~~~~~~~~~~~~~~~~~~~
+
+The normal CDF is approximated over z in [-4, 4) by 64 linear segments of
+width 1/8 (32 units of z). The table has 65 entries,
+
+    T[j] = floor(4,095 x Phi(-4 + j / 8) + 1/2),   j = 0 .. 64
+
+where Phi is the standard normal CDF. ``rtl/edec_cdf_table.svh`` holds the
+values and is written by ``scripts/gen_cdf_table.py``. The 12-bit CDF value of
+a component is
+
+- P = T[0] = 0 if z < -1,024,
+- P = T[64] = 4,095 if z >= 1,024,
+- otherwise, with u = z + 1,024 (0 to 2,047), segment j = u >> 5 and
+  fraction f = u & 31,
+
+      P = T[j] + ((T[j + 1] - T[j]) x f) >> 5
+
+The slopes T[j + 1] - T[j] are at most 204, so they fit in 8 bits. P never
+decreases as z grows.
+
+Mixture and scaling
+~~~~~~~~~~~~~~~~~~~
+
+At edge k the three components are combined with truncation at each step:
+
+    Q[i] = (weight[i] x P[i]) >> 8                 (24-bit product, 16 bits kept)
+    S    = Q[0] + Q[1] + Q[2]                      (18 bits)
+    M    = min((S x 255) >> 8, 65,280)
+
+For a well-formed record M is at most 65,248. The saturation at 65,280 only
+acts on a record whose weights sum above 4,095.
+
+The cumulative frequency at edge k is
+
+- C(0) = 0,
+- C(256) = 65,536,
+- C(k) = M(k) + k for 1 <= k <= 255.
+
+C is 17 bits wide and strictly increasing, so every symbol has a frequency
+F(s) = C(s + 1) - C(s) of at least 1, and the frequencies add up to 65,536.
+C depends only on the record and the edge, never on the window that
+evaluates it.
+
+Window placement
+~~~~~~~~~~~~~~~~
+
+A pass evaluates COLUMNS consecutive edges, base to base + COLUMNS - 1, and
+so covers the COLUMNS - 1 bins base to base + COLUMNS - 2. With COLUMNS = 8
+a pass covers 7 bins.
+
+The first window of a latent is placed around its heaviest component: the
+component with the largest weight, the lowest index on a tie. Its mean is
+rounded to a symbol,
+
+    r = ((mean + 128) >>> 8) + 128,  clamped to 0 .. 255
+
+and the window is placed so that r is its middle bin,
+
+    base = clamp(r - (COLUMNS - 2) / 2, 0, 257 - COLUMNS)
+
+with integer division. The base fits in 8 bits (0 to 249 for 8 columns).
+
+Compare
+~~~~~~~
+
+The decoder's current state x gives the slot ``x & 0xFFFF``. With the pass's
+edge values V[k] = C(base + k), k = 0 .. COLUMNS - 1:
+
+- a miss below if slot < V[0],
+- a miss above if slot >= V[COLUMNS - 1],
+- otherwise a hit in bin base + k, for the one k with V[k] <= slot < V[k + 1].
+
+A miss below moves the base to max(base - (COLUMNS - 1), 0), and a miss
+above to min(base + (COLUMNS - 1), 257 - COLUMNS). Because the end edges are
+0 and 65,536, the windows at both ends of the alphabet never miss outward,
+and a latent needs at most ceil(256 / (COLUMNS - 1)) passes (37 for 8
+columns).
+
+rANS decoding
+~~~~~~~~~~~~~
+
+The decoder keeps four 32-bit states. Latent n of a stream uses state
+n mod 4. On a hit in symbol s, with C_low = C(s) and F = F(s),
+
+    x' = F x (x >> 16) + (x & 0xFFFF) - C_low
+
+and if x' < 65,536 the decoder reads the next 16-bit halfword h of the
+stream and sets x' = (x' << 16) | h. It reads at most one halfword per
+latent. The latent is s - 128.
+
+The four initial states are the first two words of the stream (see
+:doc:`interface`). The encoder in the reference model starts each state at
+65,536 and encodes the latents in reverse order, so a well-formed stream ends
+with all four states at 65,536 again.
+
+Units
+-----
+
+========================== ====================================================
+Module                     Function
+========================== ====================================================
+``edec``                   Top level, port registers and reset gating
+``edec_param_buffer``      North link, two parameter banks, read and release
+``edec_front_end``         Record register, window base, z at the first edge,
+                           broadcast register, reissue
+``edec_column``            One bin edge: three evaluators, sum and scale
+``edec_evaluator``         Offset step, CDF, weight multiply
+``edec_cdf_pwl``           Piecewise-linear CDF lookup and interpolation
+``edec_compare``           Base and epoch beside the array, bin or miss
+``edec_rans``              Four states, halfword queue, hold register
+``edec_bitstream_buffer``  AXI4-Stream ingress and 512-word circular buffer
+``edec_output_buffer``     Word packing, 256-word buffer and drain
+``edec_apb_regs``          APB registers, counters and clock crossings
+``edec_sram_256x64``       SRAM wrapper with the test-mode read bypass
+``edec_sram_128x64``       SRAM wrapper with the test-mode read bypass
+``edec_clock_gate``        Clock gate wrapper (latch-based ICG cell)
+``edec_sync``              Two-stage synchronizer
+``edec_reset_sync``        Reset synchronizer, asynchronous assertion
+========================== ====================================================
+
+``edec_pkg`` holds the sizing parameter COLUMNS (8) and the shared widths.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a record's read address is at the parameter
+SRAMs' inputs. Each row names the work of one cycle and the register that
+loads at its end.
+
+====== ======================= ============================================
+Cycle  Register                Work
+====== ======================= ============================================
+0      SRAM                    Read address taken by the bank's SRAMs
+1      record                  SRAM data, or forwarded write data
+2      heaviest                Largest weight, rounded mean, window base
+3      distance                d = E(base) - mean for each component
+4, 5   offset                  d x inv_scale in two stages, then floor
+6      broadcast               Pass assembled at the spine
+7      column input            The broadcast crosses the strip, no logic
+8      step                    z + INDEX x inv_scale
+9      segment                 Clamp, segment, fraction, table read
+10     interpolate             T[j] + (slope x f) >> 5
+11, 12 weight product          Two stages
+13     sum                     Three-way sum of the kept products
+14     scale                   (S x 255) >> 8, saturate
+15     edge                    Add the edge index, force the end edges
+16     compare                 Bin or miss against the current slot
+17, 18 state product           F x (x >> 16) in two stages
+19     state                   Add, renormalize, write the state
+20     output word             Latent packed into the output-word register
+====== ======================= ============================================
+
+A latent that hits in its first window is written into the output-word
+register at the end of cycle 20. The column's registers (cycles 7 to 15)
+and the compare register are at fixed depths, so the base and epoch that
+travel beside the array at the spine pass through the same number of
+registers.
+
+Every register from the broadcast register through the compare register
+(cycles 6 to 16) holds while ``hold`` is high, including the base, epoch
+and valid bits that travel beside the array at the spine. The front end's
+own stages (cycles 0 to 5) carry valid bits and advance whenever the
+broadcast register can take their output.
+
+Hold and reissue
+----------------
+
+``hold`` is one register in ``edec_rans``. Its output drives, without any
+pipeline register, the enables of the clock gates of every array register
+(cycles 6 to 16). It is set for the next cycle when any of these holds:
+
+#. The output buffer cannot take the latents already past the compare
+   stage (its ``space`` output is low).
+#. The halfword queue cannot cover the renormalizations in flight, and the
+   stream's ``bs_tlast`` word has not arrived yet.
+#. The state that the pass at the compare stage needs is not loaded: at the
+   start of a stream, or while the previous stream's tail is still being
+   discarded.
+#. A miss is open and its reissued pass is not yet waiting at the broadcast
+   register's input.
+
+On a miss the compare stage returns the missed latent's base, its
+direction and its record location to the front end, in one cycle, once,
+even if the compare register is then held. The front end drops the passes in
+its own stages, flips its epoch bit, rewinds the parameter buffer's read
+pointer to the missed latent's record, and reissues that record with the
+moved base. It then continues with the following records in order. The
+broadcast register loads the reissued pass in the first cycle in which
+``hold`` is low. The passes of the old epoch still in the array drain ahead
+of it and are dropped at the compare stage. Latents already past the
+compare stage finish.
+
+A miss is open from the cycle in which it is acted on until its reissued pass
+reaches the compare stage. A cycle is held when ``hold`` is high or a miss is
+open. A pass that reaches the compare stage while the cycle is not held is
+either useful (current epoch) or a bubble. The front end tags a bubble as
+starved when it found no record to read and the link had nothing pending.
+Any other bubble is lost throughput.
+
+Parameter buffer
+----------------
+
+The buffer has two banks of 256 records. Each bank is a pair of 256x64 SRAMs
+(P0 and P1 for bank 0, P2 and P3 for bank 1) that share one address: the low
+SRAM holds record bits 63:0 and the high SRAM bits 127:64. Channel group g
+goes to bank g mod 2, from address 0.
+
+A record's location is 10 bits: the two low bits of its group number, whose
+low bit is the bank, and its address in the bank. The buffer keeps three
+pointers in this form:
+
+- the write pointer W, where the next record from the link goes,
+- the read pointer P, of the next record to be read for the front end,
+- the release pointer R, of the oldest record whose latent has not retired.
+
+R <= P <= W in the order of the records. Each bank has one flag per address,
+written with the record, that marks the last record of its group. A pointer
+steps from a flagged record to address 0 of the next group, and otherwise to
+the next address. Each retire from the decoder steps R. A rewind from the
+front end sets P back to a missed latent's location.
+
+The writer may write location (gw, aw) when the record there before has been
+released. With the group counts taken modulo 4 that is when gw - gr is 0 or
+1, or when gw - gr is 2 and aw < ar or aw lies beyond the end of group gr
+(the bank's end address, written when gr closed). A group can therefore be
+written into a bank while the previous group in the same bank still drains,
+address by address behind R. A record can be read when P differs from W, or
+when P equals W and the record is written in that cycle, in which case the
+write data is forwarded. Each bank does one access per cycle. A read goes
+first, and a write that meets a read on its bank waits in the skid buffer.
+
+The buffer prefetches records at P into a two-entry record queue, whose head
+is the record register of cycle 1. The front end sees the head as
+``record_valid``, ``record_data[127:0]`` and ``record_location[9:0]``, and
+takes it with ``record_take``. ``record_starved`` is high when the queue is
+empty because P equals W and the link has nothing pending. A ``rewind`` with
+``rewind_location`` empties the queue, discards any read in flight and sets P,
+and a take in the same cycle is ignored. ``retire`` comes from the decoder
+once per retired latent, in order. ``empty`` is high when R equals W.
+
+Memories
+--------
+
+========= ================= ============== ===================================
+Instances Macro             Size (um)      Role
+========= ================= ============== ===================================
+P0, P1    fakeram_256x64    16.72 x 42.0   Parameter bank 0, low and high word
+P2, P3    fakeram_256x64    16.72 x 42.0   Parameter bank 1, low and high word
+B0, B1    fakeram_256x64    16.72 x 42.0   Bitstream buffer, even and odd words
+O0, O1    fakeram7_128x64   16.72 x 21.6   Output buffer, even and odd words
+========= ================= ============== ===================================
+
+Every macro is single-port. A read returns the addressed word after the
+clock edge (218 ps at the typical corner), and the wrapper's output goes
+straight into a register. A read in the same cycle as a write to the same
+address returns the old word. The macros' Liberty views are typical only,
+so timing derates them by 10%. In test mode each wrapper returns the write
+data that it registered at its last enabled access in place of the read
+data, so that no unknown value reaches a scan flop (the embedded
+system-on-chip test tutorial, section 4.1, describes this bypass for
+embedded memories). The platform's simulation models do not fit (one ORs
+writes, the other is an empty stub), so the testbench uses the project's own
+models in ``tb/macros/``.
+
+Unit interfaces
+---------------
+
+Every unit of the core takes ``clk`` and the synchronized core reset
+``rst_n`` (active low, used synchronously), and ``scan_en`` as the test
+enable of its clock gates. Datapath registers have no reset. A clock gate
+whose registers reset is also opened by the reset. Packed arrays carry one
+field per component (index 2 down to 0).
+
+Broadcast to the columns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front end's broadcast register (cycle 6) drives every column and the
+spine copy at the compare stage.
+
+=================== ============= ==========================================
+Signal              Width         Meaning
+=================== ============= ==========================================
+``bcast_valid``     1             The pass is valid
+``bcast_epoch``     1             Epoch of the pass
+``bcast_base``      8             Window base
+``bcast_location``  10            Record location (group, address)
+``bcast_offset``    3 x 24 signed z(i, base)
+``bcast_inv_scale`` 3 x 14        Inverse scales
+``bcast_weight``    3 x 12        Weights
+=================== ============= ==========================================
+
+``edec_column`` has the parameter ``INDEX`` (0 to COLUMNS - 1), the inputs
+``hold``, ``bcast_base``, ``bcast_offset``, ``bcast_inv_scale`` and
+``bcast_weight``, and the output ``edge_value[16:0]``, which is
+C(base + INDEX) from its cycle-15 register. Every register of the column
+keeps its value while ``hold`` is high.
+
+Bitstream buffer to decoder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer presents the oldest unread word with ``word_valid``,
+``word_data[63:0]`` and ``word_last`` (the word had ``bs_tlast``). The
+decoder pops it with ``word_take`` in a cycle in which ``word_valid`` is
+high. While the buffer holds further words, ``word_valid`` stays high after a
+take, so the decoder can take a word in every cycle. ``empty`` is high when
+the buffer holds no word.
+
+Decoder to output buffer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder writes one latent per cycle at most with ``latent_write``,
+``latent_value[7:0]`` and ``latent_end`` (the stream's last latent). The
+output-word register loads it at the end of that cycle. ``space`` is high
+while the output buffer can take at least 16 more latents, and the decoder
+holds the array when it is low. ``empty`` is high when no latent or word is
+held in the output buffer.
+
+Core to registers
+~~~~~~~~~~~~~~~~~
+
+``edec_apb_regs`` gives the core ``run`` and ``latent_count[19:0]`` in the
+``clk`` domain. The core gives it one-cycle event pulses, which it counts
+while ``run`` is 1: ``event_issued``, ``event_useful``, ``event_dropped``,
+``event_held``, ``event_starved``, ``event_miss``, ``event_latent`` and
+``event_stream_done``, and the status levels ``stream_active``,
+``param_empty``, ``bitstream_empty`` and ``output_empty``.
