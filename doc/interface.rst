@@ -29,7 +29,7 @@ Port                Dir Description
 =================== === ===================================================
 ``param_valid``     in  A record is offered
 ``param_ready``     out The block accepts the record in this cycle
-``param_data[127]`` in  Record, layout below
+``param_data``      in  Record (128 bits), layout below
 ``param_last``      in  The record closes its channel group
 =================== === ===================================================
 
@@ -69,14 +69,14 @@ block. An inverse scale of zero gives a component whose CDF is a constant.
 Bitstream
 ---------
 
-================= === =====================================================
-Port              Dir Description
-================= === =====================================================
-``bs_tvalid``     in  A bitstream word is offered
-``bs_tready``     out The block accepts the word in this cycle
-``bs_tdata[63:0]`` in Bitstream word
-``bs_tlast``      in  The word is the last word of its stream
-================= === =====================================================
+================== === ====================================================
+Port               Dir Description
+================== === ====================================================
+``bs_tvalid``      in  A bitstream word is offered
+``bs_tready``      out The block accepts the word in this cycle
+``bs_tdata[63:0]`` in  Bitstream word
+``bs_tlast``       in  The word is the last word of its stream
+================== === ====================================================
 
 A word transfers when ``bs_tvalid`` and ``bs_tready`` are both high. The
 words of a stream are, in order:
@@ -100,14 +100,14 @@ latent is decoded, any halfwords left in it are discarded up to its
 Latent output
 -------------
 
-==================== === =================================================
-Port                 Dir Description
-==================== === =================================================
-``latent_valid``     out An output word is offered
-``latent_ready``     in  The consumer takes the word in this cycle
+===================== === ================================================
+Port                  Dir Description
+===================== === ================================================
+``latent_valid``      out An output word is offered
+``latent_ready``      in  The consumer takes the word in this cycle
 ``latent_data[63:0]`` out Eight int8 latents
-``latent_last``      out The word holds its stream's last latent
-==================== === =================================================
+``latent_last``       out The word holds its stream's last latent
+===================== === ================================================
 
 Latent i of a stream (counting from 0) is in word i / 8, bits
 8 (i mod 8) + 7 down to 8 (i mod 8). A latent is the decoded symbol minus 128,
