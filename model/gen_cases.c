@@ -1,0 +1,892 @@
+/* Kunzum-EDEC test-case generator */
+
+#define _POSIX_C_SOURCE 200809L
+
+#include "edec_model.h"
+
+#include <errno.h>
+#include <inttypes.h>
+#include <stdio.h>
+#include <stdlib.h>
+#include <string.h>
+#include <sys/stat.h>
+
+#define GROUP_MAX 256
+#define SUMMARY_FIELDS 8
+#define LINE_MAX_LENGTH 256
+#define BIN 256
+
+typedef struct {
+    size_t latents;
+    edec_record *record;
+    uint8_t *symbol;
+    uint8_t *last;
+} case_data;
+
+typedef struct {
+    const char *name;
+    uint64_t seed;
+    unsigned streams;
+    unsigned latent_count;
+    void (*build)(case_data *data, uint64_t *random);
+} case_spec;
+
+typedef struct {
+    size_t count;
+    uint64_t *word;
+    uint8_t *flag;
+} word_list;
+
+typedef struct {
+    word_list output;
+    uint8_t *symbol;
+    uint64_t passes;
+    uint64_t misses;
+    uint64_t latents;
+    uint64_t missed_latents;
+    unsigned streams;
+    unsigned plain_streams;
+    unsigned clamped_low;
+    unsigned clamped_high;
+    unsigned walked_low;
+    unsigned walked_high;
+    unsigned most_passes;
+} decode_summary;
+
+static int random_percent(uint64_t *random)
+{
+    return (int)edec_random_below(random, 100);
+}
+
+static int clamp(int value, int low, int high)
+{
+    return value < low ? low : value > high ? high : value;
+}
+
+static void *allocate(size_t count, size_t size)
+{
+    void *memory = calloc(count ? count : 1, size);
+
+    if (memory == NULL) {
+        fprintf(stderr, "gen_cases: out of memory\n");
+        exit(EXIT_FAILURE);
+    }
+    return memory;
+}
+
+/* Record and symbol builders */
+
+static int random_center(uint64_t *random)
+{
+    return edec_random_range(random, -110 * BIN, 110 * BIN);
+}
+
+static int inverse_of_sigma(int sigma)
+{
+    return clamp((65536 + sigma / 2) / sigma, 0, EDEC_INV_SCALE_MAX);
+}
+
+/* Three components around a center, inverse scales drawn uniformly between the sigma limits */
+static edec_record mixture_record(uint64_t *random, int center, int sigma_low, int sigma_high, int spread)
+{
+    edec_record record;
+    int major = edec_random_range(random, 0, EDEC_COMPONENTS - 1);
+    int weight_major = edec_random_range(random, 1700, 3700);
+    int rest = EDEC_WEIGHT_MAX - weight_major;
+    int split = edec_random_range(random, 0, rest);
+    int minor = 0;
+    int i;
+
+    for (i = 0; i < EDEC_COMPONENTS; i++) {
+        int inv_scale = edec_random_range(random, inverse_of_sigma(sigma_high), inverse_of_sigma(sigma_low));
+        int mean = center;
+
+        if (i == major) {
+            record.weight[i] = (unsigned)weight_major;
+        } else {
+            record.weight[i] = (unsigned)(minor == 0 ? split : rest - split);
+            mean += edec_random_range(random, -spread, spread);
+            minor++;
+        }
+        record.mean[i] = clamp(mean, -32768, 32767);
+        record.inv_scale[i] = (unsigned)inv_scale;
+    }
+
+    /* Tie some weights so the lowest index must win */
+    if (random_percent(random) < 2) {
+        record.weight[0] = 1365;
+        record.weight[1] = 1365;
+        record.weight[2] = 1365;
+    }
+    record.reserved = 0;
+    return record;
+}
+
+static edec_record workload_record(uint64_t *random)
+{
+    return mixture_record(random, random_center(random), BIN, 6 * BIN, 3 * BIN);
+}
+
+static uint8_t draw_symbol(const edec_record *record, uint64_t *random)
+{
+    edec_search_result result;
+
+    edec_search(record, edec_random_below(random, EDEC_TOTAL), &result);
+    return (uint8_t)result.symbol;
+}
+
+static uint8_t symbol_near(const edec_record *record, uint64_t *random, int low, int high)
+{
+    int symbol = edec_rounded_mean(record->mean[edec_heaviest(record)]);
+    int distance = edec_random_range(random, low, high);
+
+    if (random_percent(random) < 50)
+        distance = -distance;
+    return (uint8_t)clamp(symbol + distance, 0, EDEC_SYMBOLS - 1);
+}
+
+/* Close groups at random lengths. A group of 256 records may end on its count alone, without param_last. */
+static void mark_groups(case_data *data, uint64_t *random, int low, int high)
+{
+    size_t start = 0;
+
+    while (start < data->latents) {
+        size_t remaining = data->latents - start;
+        size_t length = (size_t)edec_random_range(random, low, high);
+
+        if (high == GROUP_MAX && random_percent(random) < 20)
+            length = GROUP_MAX;
+
+        /* Keep the last group within the limits too */
+        if (length >= remaining || remaining - length < (size_t)low)
+            length = remaining <= (size_t)high ? remaining : remaining - (size_t)low;
+
+        start += length;
+        if (length < GROUP_MAX || random_percent(random) < 50)
+            data->last[start - 1] = 1;
+    }
+}
+
+/* Cases */
+
+static void build_workload(case_data *data, uint64_t *random)
+{
+    size_t n;
+
+    for (n = 0; n < data->latents; n++) {
+        data->record[n] = workload_record(random);
+        data->symbol[n] = draw_symbol(&data->record[n], random);
+    }
+    mark_groups(data, random, 64, GROUP_MAX);
+}
+
+/* Draw many symbols from a wider distribution than the record gives */
+static void build_stress(case_data *data, uint64_t *random)
+{
+    size_t n;
+
+    for (n = 0; n < data->latents; n++) {
+        int choice = random_percent(random);
+        edec_record *record = &data->record[n];
+
+        *record = mixture_record(random, random_center(random), 3 * BIN / 4, 4 * BIN, 4 * BIN);
+        if (choice < 40)
+            data->symbol[n] = draw_symbol(record, random);
+        else if (choice < 75)
+            data->symbol[n] = symbol_near(record, random, 4, 24);
+        else
+            data->symbol[n] = (uint8_t)edec_random_below(random, EDEC_SYMBOLS);
+    }
+    mark_groups(data, random, 16, GROUP_MAX);
+}
+
+static void build_edges(case_data *data, uint64_t *random)
+{
+    size_t n;
+
+    for (n = 0; n < data->latents; n++) {
+        int choice = random_percent(random);
+        int low_end = edec_random_range(random, -32768, -32768 + 3 * BIN);
+        int high_end = edec_random_range(random, 32767 - 3 * BIN, 32767);
+        edec_record *record = &data->record[n];
+
+        if (choice < 20) {
+            *record = mixture_record(random, low_end, BIN / 2, 3 * BIN, 2 * BIN);
+            data->symbol[n] = draw_symbol(record, random);
+        } else if (choice < 40) {
+            *record = mixture_record(random, high_end, BIN / 2, 3 * BIN, 2 * BIN);
+            data->symbol[n] = draw_symbol(record, random);
+        } else if (choice < 55) {
+            *record = workload_record(random);
+            data->symbol[n] = 0;
+        } else if (choice < 70) {
+            *record = workload_record(random);
+            data->symbol[n] = EDEC_SYMBOLS - 1;
+        } else if (choice < 75) {
+            *record = mixture_record(random, low_end, BIN, 4 * BIN, 2 * BIN);
+            data->symbol[n] = EDEC_SYMBOLS - 1;
+        } else if (choice < 80) {
+            *record = mixture_record(random, high_end, BIN, 4 * BIN, 2 * BIN);
+            data->symbol[n] = 0;
+        } else {
+            *record = workload_record(random);
+            data->symbol[n] = draw_symbol(record, random);
+        }
+    }
+    mark_groups(data, random, 32, GROUP_MAX);
+}
+
+/* Malformed records, in which every symbol still keeps a frequency of at least 1 */
+static void build_malformed(case_data *data, uint64_t *random)
+{
+    size_t n;
+    int i;
+
+    for (n = 0; n < data->latents; n++) {
+        edec_record *record = &data->record[n];
+        edec_bits128 bits;
+
+        *record = workload_record(random);
+        switch (n % 8) {
+        case 0:
+            for (i = 0; i < EDEC_COMPONENTS; i++)
+                record->weight[i] = edec_random_below(random, EDEC_WEIGHT_MAX + 1);
+            break;
+        case 1:
+            for (i = 0; i < EDEC_COMPONENTS; i++)
+                record->weight[i] = EDEC_WEIGHT_MAX;
+            break;
+        case 2:
+            for (i = 0; i < EDEC_COMPONENTS; i++)
+                if (random_percent(random) < 60)
+                    record->inv_scale[i] = 0;
+            break;
+        case 3:
+            for (i = 0; i < EDEC_COMPONENTS; i++)
+                if (random_percent(random) < 60)
+                    record->inv_scale[i] = EDEC_INV_SCALE_MAX;
+            break;
+        case 4:
+            for (i = 0; i < EDEC_COMPONENTS; i++) {
+                int choice = random_percent(random);
+
+                if (choice < 40)
+                    record->mean[i] = -32768;
+                else if (choice < 80)
+                    record->mean[i] = 32767;
+            }
+            break;
+        case 5:
+            bits.low = edec_random_next(random);
+            bits.high = edec_random_next(random);
+            edec_record_unpack(bits, record);
+            break;
+        case 6:
+            for (i = 0; i < EDEC_COMPONENTS; i++)
+                record->weight[i] = 0;
+            break;
+        default:
+            for (i = 0; i < EDEC_COMPONENTS; i++)
+                record->weight[i] = edec_random_below(random, 200);
+            break;
+        }
+
+        if (random_percent(random) < 50)
+            record->reserved = (unsigned)edec_random_range(random, 1, 3);
+        if (random_percent(random) < 70)
+            data->symbol[n] = draw_symbol(record, random);
+        else
+            data->symbol[n] = (uint8_t)edec_random_below(random, EDEC_SYMBOLS);
+    }
+    mark_groups(data, random, 16, GROUP_MAX);
+}
+
+static void build_short_groups(case_data *data, uint64_t *random)
+{
+    build_workload(data, random);
+    memset(data->last, 0, data->latents);
+    mark_groups(data, random, 1, 8);
+}
+
+/* Narrow records on some streams keep every state below the renormalization limit */
+static void build_streams(case_data *data, uint64_t *random)
+{
+    size_t per_stream = data->latents / 8;
+    size_t n;
+    int i;
+
+    for (n = 0; n < data->latents; n++) {
+        size_t stream = n / per_stream;
+        edec_record *record = &data->record[n];
+
+        *record = workload_record(random);
+        if (stream == 1 || stream == 4 || stream == 6) {
+            int center = BIN * edec_random_range(random, -120, 120);
+
+            for (i = 0; i < EDEC_COMPONENTS; i++) {
+                record->mean[i] = center;
+                record->inv_scale[i] = (unsigned)edec_random_range(random, 4096, EDEC_INV_SCALE_MAX);
+            }
+            data->symbol[n] = (uint8_t)edec_rounded_mean(center);
+        } else {
+            data->symbol[n] = draw_symbol(record, random);
+        }
+    }
+    mark_groups(data, random, 16, 64);
+}
+
+static void build_small(case_data *data, uint64_t *random)
+{
+    build_workload(data, random);
+    memset(data->last, 0, data->latents);
+    mark_groups(data, random, 16, 64);
+}
+
+static void build_single(case_data *data, uint64_t *random)
+{
+    data->record[0] = workload_record(random);
+    data->symbol[0] = (uint8_t)(edec_first_base(&data->record[0]) + EDEC_MIDDLE_BIN);
+    data->last[0] = 1;
+}
+
+static const case_spec cases[] = {
+    {"workload", 1, 4, 1024, build_workload},
+    {"stress", 2, 2, 1024, build_stress},
+    {"edges", 3, 1, 512, build_edges},
+    {"malformed", 4, 1, 512, build_malformed},
+    {"short_groups", 5, 1, 512, build_short_groups},
+    {"streams", 6, 8, 32, build_streams},
+    {"small", 7, 1, 64, build_small},
+    {"single", 8, 1, 1, build_single},
+};
+
+#define CASE_COUNT (sizeof cases / sizeof cases[0])
+
+/* Decode streams against records, as the block does */
+
+static int decode_streams(const edec_record *record, size_t record_count, const word_list *stream,
+                          unsigned latent_count, decode_summary *summary, FILE *trace)
+{
+    size_t position = 0;
+    size_t next_record = 0;
+    int errors = 0;
+
+    memset(summary, 0, sizeof *summary);
+    summary->output.word = allocate(record_count / 8 + record_count + 1, sizeof(uint64_t));
+    summary->output.flag = allocate(record_count / 8 + record_count + 1, 1);
+    summary->symbol = allocate(record_count, 1);
+
+    while (position < stream->count) {
+        size_t start = position;
+        size_t end = position + 1;
+        edec_decoder decoder;
+        unsigned n;
+        int i;
+
+        /* Split at tlast, which word 0 of a stream ignores */
+        while (end < stream->count && !stream->flag[end])
+            end++;
+        if (end >= stream->count) {
+            fprintf(stderr, "gen_cases: stream %u has no tlast word\n", summary->streams);
+            return errors + 1;
+        }
+        end++;
+        position = end;
+
+        if (next_record + latent_count > record_count) {
+            fprintf(stderr, "gen_cases: stream %u runs out of records\n", summary->streams);
+            return errors + 1;
+        }
+
+        edec_decoder_start(&decoder, stream->word + start, end - start);
+        for (n = 0; n < latent_count; n++) {
+            const edec_record *current = &record[next_record];
+            unsigned slot_state = decoder.state[n % EDEC_STATES];
+            edec_search_result result;
+            int latent = edec_decode(&decoder, current, &result);
+            size_t word = summary->output.count + n / 8;
+
+            summary->symbol[next_record] = (uint8_t)result.symbol;
+            summary->output.word[word] |= (uint64_t)(uint8_t)latent << (8 * (n % 8));
+            summary->passes += (unsigned)result.passes;
+            summary->misses += (unsigned)result.passes - 1;
+            if (result.passes > 1)
+                summary->missed_latents++;
+            if ((unsigned)result.passes > summary->most_passes)
+                summary->most_passes = (unsigned)result.passes;
+            if (result.first_base == 0)
+                summary->clamped_low++;
+            if (result.first_base == EDEC_BASE_MAX)
+                summary->clamped_high++;
+            if (result.passes > 1 && result.last_base == 0)
+                summary->walked_low++;
+            if (result.passes > 1 && result.last_base == EDEC_BASE_MAX)
+                summary->walked_high++;
+
+            if (trace != NULL)
+                fprintf(trace, "stream %u latent %u record %zu state %08x slot %04x bases %d to %d passes %d "
+                        "symbol %d latent %d\n", summary->streams, n, next_record, slot_state,
+                        slot_state & 0xFFFFu, result.first_base, result.last_base, result.passes,
+                        result.symbol, latent);
+            next_record++;
+        }
+
+        summary->output.count += (latent_count + 7) / 8;
+        summary->output.flag[summary->output.count - 1] = 1;
+        summary->latents += latent_count;
+
+        /* Check that the stream ends where its halfwords end */
+        for (i = 0; i < EDEC_STATES; i++) {
+            if (decoder.state[i] != EDEC_STATE_LOW) {
+                fprintf(stderr, "gen_cases: stream %u ends with state %d at %08" PRIx32 "\n",
+                        summary->streams, i, decoder.state[i]);
+                errors++;
+            }
+        }
+        if (EDEC_HEADER_WORDS + (decoder.halfwords_read + 3) / 4 != end - start) {
+            fprintf(stderr, "gen_cases: stream %u reads %zu halfwords from %zu words\n",
+                    summary->streams, decoder.halfwords_read, end - start);
+            errors++;
+        }
+        if (end - start == EDEC_HEADER_WORDS)
+            summary->plain_streams++;
+        summary->streams++;
+    }
+
+    if (next_record != record_count) {
+        fprintf(stderr, "gen_cases: %zu records but %zu latents decoded\n", record_count, next_record);
+        errors++;
+    }
+    return errors;
+}
+
+static void free_summary(decode_summary *summary)
+{
+    free(summary->output.word);
+    free(summary->output.flag);
+    free(summary->symbol);
+}
+
+static void print_statistics(const char *name, const decode_summary *summary)
+{
+    printf("gen_cases: %s: streams %u, latents %" PRIu64 ", passes %" PRIu64 ", misses %" PRIu64 " "
+           "(%.3f per latent), latents missed %.1f%%, most passes %u\n",
+           name, summary->streams, summary->latents, summary->passes, summary->misses,
+           (double)summary->misses / (double)summary->latents,
+           100.0 * (double)summary->missed_latents / (double)summary->latents, summary->most_passes);
+}
+
+static void print_groups(const char *name, const case_data *data)
+{
+    size_t groups = 0;
+    size_t length = 0;
+    size_t shortest = GROUP_MAX;
+    size_t longest = 0;
+    size_t n;
+
+    for (n = 0; n < data->latents; n++) {
+        length++;
+        if (data->last[n] || length == GROUP_MAX || n + 1 == data->latents) {
+            groups++;
+            shortest = length < shortest ? length : shortest;
+            longest = length > longest ? length : longest;
+            length = 0;
+        }
+    }
+    printf("gen_cases: %s: groups %zu, lengths %zu to %zu\n", name, groups, shortest, longest);
+}
+
+/* File output */
+
+static FILE *open_output(const char *root, const char *name, const char *file, uint64_t seed)
+{
+    char path[1024];
+    FILE *stream;
+
+    snprintf(path, sizeof path, "%s/%s/%s", root, name, file);
+    stream = fopen(path, "w");
+    if (stream == NULL) {
+        fprintf(stderr, "gen_cases: cannot write %s: %s\n", path, strerror(errno));
+        exit(EXIT_FAILURE);
+    }
+    fprintf(stream, "// Generated by model/gen_cases from seed %" PRIu64 "; do not edit.\n", seed);
+    return stream;
+}
+
+static void close_output(FILE *stream)
+{
+    if (ferror(stream) || fclose(stream) != 0) {
+        fprintf(stderr, "gen_cases: write error\n");
+        exit(EXIT_FAILURE);
+    }
+}
+
+static void make_folder(const char *path)
+{
+    if (mkdir(path, 0755) != 0 && errno != EEXIST) {
+        fprintf(stderr, "gen_cases: cannot create %s: %s\n", path, strerror(errno));
+        exit(EXIT_FAILURE);
+    }
+}
+
+/* Check the properties that each case promises */
+static int check_case(const case_spec *spec, const case_data *data, const decode_summary *summary)
+{
+    const char *name = spec->name;
+
+    if (strcmp(name, "stress") == 0 && summary->missed_latents * 10 < summary->latents * 3) {
+        fprintf(stderr, "gen_cases: stress misses on fewer than 30%% of latents\n");
+        return 1;
+    }
+    if (strcmp(name, "edges") == 0 && (summary->clamped_low == 0 || summary->clamped_high == 0
+                                       || summary->walked_low == 0 || summary->walked_high == 0)) {
+        fprintf(stderr, "gen_cases: edges does not reach both ends\n");
+        return 1;
+    }
+    if (strcmp(name, "streams") == 0 && summary->plain_streams == 0) {
+        fprintf(stderr, "gen_cases: streams has no stream without halfwords\n");
+        return 1;
+    }
+    if (strcmp(name, "single") == 0
+        && (summary->passes != 1 || data->symbol[0] != edec_first_base(&data->record[0]) + EDEC_MIDDLE_BIN)) {
+        fprintf(stderr, "gen_cases: single is not a middle-bin hit\n");
+        return 1;
+    }
+    if (strcmp(name, "edges") == 0)
+        printf("gen_cases: %s: first windows clamped at 0 %u and at %d %u, walks to 0 %u and to %d %u\n",
+               name, summary->clamped_low, EDEC_BASE_MAX, summary->clamped_high, summary->walked_low,
+               EDEC_BASE_MAX, summary->walked_high);
+    if (strcmp(name, "streams") == 0)
+        printf("gen_cases: %s: %u streams without halfwords\n", name, summary->plain_streams);
+    return 0;
+}
+
+static int generate_case(const case_spec *spec, const char *root)
+{
+    uint64_t random = edec_random_seed(spec->seed);
+    size_t latents = (size_t)spec->streams * spec->latent_count;
+    size_t capacity = spec->streams * EDEC_STREAM_WORDS_MAX(spec->latent_count);
+    case_data data;
+    word_list stream;
+    decode_summary summary;
+    char path[1024];
+    FILE *file;
+    size_t n;
+    unsigned s;
+    int errors;
+
+    printf("gen_cases: %s: building %u x %u latents from seed %" PRIu64 "\n",
+           spec->name, spec->streams, spec->latent_count, spec->seed);
+    data.latents = latents;
+    data.record = allocate(latents, sizeof *data.record);
+    data.symbol = allocate(latents, 1);
+    data.last = allocate(latents, 1);
+    spec->build(&data, &random);
+
+    /* Encode each stream */
+    stream.count = 0;
+    stream.word = allocate(capacity, sizeof(uint64_t));
+    stream.flag = allocate(capacity, 1);
+    for (s = 0; s < spec->streams; s++) {
+        size_t first = (size_t)s * spec->latent_count;
+        size_t words = edec_encode(data.record + first, data.symbol + first, spec->latent_count,
+                                   stream.word + stream.count, capacity - stream.count);
+
+        if (words == 0) {
+            fprintf(stderr, "gen_cases: %s: encoder out of space\n", spec->name);
+            return 1;
+        }
+        stream.count += words;
+        stream.flag[stream.count - 1] = 1;
+    }
+
+    /* Decode the streams back and compare the symbols */
+    errors = decode_streams(data.record, latents, &stream, spec->latent_count, &summary, NULL);
+    for (n = 0; n < latents && errors == 0; n++) {
+        if (summary.symbol[n] != data.symbol[n]) {
+            fprintf(stderr, "gen_cases: %s: latent %zu decodes to symbol %d, not %d\n",
+                    spec->name, n, summary.symbol[n], data.symbol[n]);
+            errors++;
+        }
+    }
+    errors += check_case(spec, &data, &summary);
+    if (errors != 0)
+        return errors;
+    print_statistics(spec->name, &summary);
+
+    /* Write the case folder */
+    snprintf(path, sizeof path, "%s/%s", root, spec->name);
+    make_folder(path);
+
+    file = open_output(root, spec->name, "records.hex", spec->seed);
+    for (n = 0; n < latents; n++) {
+        edec_bits128 bits = edec_record_pack(&data.record[n]);
+
+        fprintf(file, "%x%016" PRIx64 "%016" PRIx64 "\n", data.last[n], bits.high, bits.low);
+    }
+    close_output(file);
+
+    file = open_output(root, spec->name, "stream.hex", spec->seed);
+    for (n = 0; n < stream.count; n++)
+        fprintf(file, "%x%016" PRIx64 "\n", stream.flag[n], stream.word[n]);
+    close_output(file);
+
+    file = open_output(root, spec->name, "latents.hex", spec->seed);
+    for (n = 0; n < summary.output.count; n++)
+        fprintf(file, "%x%016" PRIx64 "\n", summary.output.flag[n], summary.output.word[n]);
+    close_output(file);
+
+    file = open_output(root, spec->name, "summary.hex", spec->seed);
+    fprintf(file, "%08zx\n%08zx\n%08zx\n%08" PRIx64 "\n%08" PRIx64 "\n%08" PRIx64 "\n%08x\n%08x\n",
+            latents, stream.count, summary.output.count, summary.passes, summary.misses,
+            summary.latents, spec->latent_count, spec->streams);
+    close_output(file);
+
+    printf("gen_cases: %s: wrote %zu records, %zu stream words, %zu output words\n",
+           spec->name, latents, stream.count, summary.output.count);
+    print_groups(spec->name, &data);
+
+    free_summary(&summary);
+    free(stream.word);
+    free(stream.flag);
+    free(data.record);
+    free(data.symbol);
+    free(data.last);
+    return 0;
+}
+
+/* File input */
+
+static int hex_digit(int c)
+{
+    if (c >= '0' && c <= '9')
+        return c - '0';
+    if (c >= 'a' && c <= 'f')
+        return c - 'a' + 10;
+    if (c >= 'A' && c <= 'F')
+        return c - 'A' + 10;
+    return -1;
+}
+
+/* Read lines of exactly `digits` hex digits into up to three 64-bit parts, skipping // comments */
+static int read_hex(const char *folder, const char *file, int digits, word_list *low, word_list *high)
+{
+    char path[1024];
+    char line[LINE_MAX_LENGTH];
+    size_t capacity = 1024;
+    size_t number = 0;
+    FILE *stream;
+
+    snprintf(path, sizeof path, "%s/%s", folder, file);
+    stream = fopen(path, "r");
+    if (stream == NULL) {
+        fprintf(stderr, "gen_cases: cannot read %s: %s\n", path, strerror(errno));
+        return 1;
+    }
+
+    low->count = 0;
+    low->word = allocate(capacity, sizeof(uint64_t));
+    low->flag = allocate(capacity, 1);
+    high->count = 0;
+    high->word = allocate(capacity, sizeof(uint64_t));
+    high->flag = NULL;
+
+    while (fgets(line, sizeof line, stream) != NULL) {
+        size_t length = strcspn(line, "\r\n");
+        uint64_t part[3] = {0, 0, 0};
+        int i;
+
+        number++;
+        if (strncmp(line, "//", 2) == 0)
+            continue;
+        if (length != (size_t)digits) {
+            fprintf(stderr, "gen_cases: %s line %zu: expected %d hex digits\n", path, number, digits);
+            fclose(stream);
+            return 1;
+        }
+        for (i = 0; i < digits; i++) {
+            int value = hex_digit(line[i]);
+            int from_right = digits - 1 - i;
+
+            if (value < 0) {
+                fprintf(stderr, "gen_cases: %s line %zu: not a hex digit\n", path, number);
+                fclose(stream);
+                return 1;
+            }
+            part[from_right / 16] |= (uint64_t)value << (4 * (from_right % 16));
+        }
+        if (part[2] > 1 || (digits == 17 && part[1] > 1)) {
+            fprintf(stderr, "gen_cases: %s line %zu: flag digit above 1\n", path, number);
+            fclose(stream);
+            return 1;
+        }
+
+        if (low->count == capacity) {
+            capacity *= 2;
+            low->word = realloc(low->word, capacity * sizeof(uint64_t));
+            low->flag = realloc(low->flag, capacity);
+            high->word = realloc(high->word, capacity * sizeof(uint64_t));
+            if (low->word == NULL || low->flag == NULL || high->word == NULL) {
+                fprintf(stderr, "gen_cases: out of memory\n");
+                exit(EXIT_FAILURE);
+            }
+        }
+        low->word[low->count] = part[0];
+        high->word[low->count] = part[1];
+        low->flag[low->count] = (uint8_t)(digits == 33 ? part[2] : part[1]);
+        low->count++;
+        high->count++;
+    }
+    fclose(stream);
+    return 0;
+}
+
+static void free_list(word_list *list)
+{
+    free(list->word);
+    free(list->flag);
+}
+
+/* Decode a committed case folder and compare it with its own expected files */
+static int verify_folder(const char *folder, FILE *trace)
+{
+    word_list records, records_high, stream, stream_high, latents, latents_high, summary, summary_high;
+    edec_record *record;
+    decode_summary decoded;
+    uint64_t expected[SUMMARY_FIELDS];
+    uint64_t found[SUMMARY_FIELDS];
+    size_t n;
+    int errors = 0;
+
+    if (read_hex(folder, "records.hex", 33, &records, &records_high)
+        || read_hex(folder, "stream.hex", 17, &stream, &stream_high)
+        || read_hex(folder, "latents.hex", 17, &latents, &latents_high)
+        || read_hex(folder, "summary.hex", 8, &summary, &summary_high))
+        return 1;
+
+    if (summary.count != SUMMARY_FIELDS) {
+        fprintf(stderr, "gen_cases: %s: summary has %zu lines\n", folder, summary.count);
+        return 1;
+    }
+    for (n = 0; n < SUMMARY_FIELDS; n++)
+        expected[n] = summary.word[n];
+    if (expected[6] == 0 || records.count != expected[6] * expected[7]) {
+        fprintf(stderr, "gen_cases: %s: %zu records for %" PRIu64 " streams of %" PRIu64 " latents\n",
+                folder, records.count, expected[7], expected[6]);
+        return 1;
+    }
+
+    /* Check that the last record closes its group */
+    if (records.count > 0 && !records.flag[records.count - 1]) {
+        size_t length = 0;
+
+        for (n = 0; n < records.count; n++)
+            length = (n > 0 && (records.flag[n - 1] || length == GROUP_MAX)) ? 1 : length + 1;
+        if (length != GROUP_MAX) {
+            fprintf(stderr, "gen_cases: %s: last group is open\n", folder);
+            errors++;
+        }
+    }
+
+    record = allocate(records.count, sizeof *record);
+    for (n = 0; n < records.count; n++) {
+        edec_bits128 bits;
+
+        bits.low = records.word[n];
+        bits.high = records_high.word[n];
+        edec_record_unpack(bits, &record[n]);
+    }
+
+    errors += decode_streams(record, records.count, &stream, (unsigned)expected[6], &decoded, trace);
+    if (errors != 0)
+        return errors;
+
+    /* Compare output words */
+    if (decoded.output.count != latents.count) {
+        fprintf(stderr, "gen_cases: %s: %zu output words decoded, %zu expected\n",
+                folder, decoded.output.count, latents.count);
+        errors++;
+    }
+    for (n = 0; n < decoded.output.count && n < latents.count; n++) {
+        if (decoded.output.word[n] != latents.word[n] || decoded.output.flag[n] != latents.flag[n]) {
+            fprintf(stderr, "gen_cases: %s: output word %zu is %x%016" PRIx64 ", expected %x%016" PRIx64 "\n",
+                    folder, n, decoded.output.flag[n], decoded.output.word[n], latents.flag[n],
+                    latents.word[n]);
+            errors++;
+        }
+    }
+
+    /* Compare the summary */
+    found[0] = records.count;
+    found[1] = stream.count;
+    found[2] = decoded.output.count;
+    found[3] = decoded.passes;
+    found[4] = decoded.misses;
+    found[5] = decoded.latents;
+    found[6] = expected[6];
+    found[7] = decoded.streams;
+    for (n = 0; n < SUMMARY_FIELDS; n++) {
+        if (found[n] != expected[n]) {
+            fprintf(stderr, "gen_cases: %s: summary line %zu is %" PRIu64 ", decoded %" PRIu64 "\n",
+                    folder, n, expected[n], found[n]);
+            errors++;
+        }
+    }
+
+    if (errors == 0)
+        print_statistics(folder, &decoded);
+    free_summary(&decoded);
+    free(record);
+    free_list(&records);
+    free_list(&stream);
+    free_list(&latents);
+    free_list(&summary);
+    free(records_high.word);
+    free(stream_high.word);
+    free(latents_high.word);
+    free(summary_high.word);
+    return errors;
+}
+
+static void usage(void)
+{
+    fprintf(stderr, "usage: gen_cases generate ROOT | verify ROOT | trace CASE_FOLDER\n");
+}
+
+int main(int argc, char **argv)
+{
+    char folder[1024];
+    int failed = 0;
+    size_t i;
+
+    if (argc != 3) {
+        usage();
+        return EXIT_FAILURE;
+    }
+
+    if (strcmp(argv[1], "generate") == 0) {
+        make_folder(argv[2]);
+        for (i = 0; i < CASE_COUNT; i++) {
+            if (generate_case(&cases[i], argv[2]) != 0) {
+                fprintf(stderr, "gen_cases: %s: FAIL\n", cases[i].name);
+                failed++;
+            }
+        }
+        printf("gen_cases: generated %d cases, %d failed\n", (int)(CASE_COUNT - (size_t)failed), failed);
+    } else if (strcmp(argv[1], "verify") == 0) {
+        for (i = 0; i < CASE_COUNT; i++) {
+            snprintf(folder, sizeof folder, "%s/%s", argv[2], cases[i].name);
+            if (verify_folder(folder, NULL) != 0) {
+                fprintf(stderr, "gen_cases: %s: FAIL\n", folder);
+                failed++;
+            }
+        }
+        printf("verify: %d passed, %d failed\n", (int)(CASE_COUNT - (size_t)failed), failed);
+    } else if (strcmp(argv[1], "trace") == 0) {
+        failed = verify_folder(argv[2], stdout) != 0;
+    } else {
+        usage();
+        return EXIT_FAILURE;
+    }
+    return failed == 0 ? EXIT_SUCCESS : EXIT_FAILURE;
+}
