@@ -186,8 +186,8 @@ Cycle  Register                Work
 4, 5   offset                  d x inv_scale in two stages, then floor
 6      broadcast               Pass assembled at the spine
 7      column input            The broadcast crosses the strip, no logic
-8      step                    z + INDEX x inv_scale
-9      segment                 Clamp, segment, fraction, table read
+8      step                    z + INDEX x inv_scale, clamped to a position
+9      segment                 Segment, fraction, table read
 10     interpolate             T[j] + (slope x f) >> 5
 11, 12 weight product          Two stages
 13     sum                     Three-way sum of the kept products
