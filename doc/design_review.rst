@@ -93,10 +93,10 @@ way.
    * - R12
      - high
      - One length register per bank was overwritten when a short group closed while the previous group in that bank still had records to release.
-     - Each address keeps a last-record flag, and pointers carry two bits of the group number.
+     - Pointers carry two bits of the group number, and each of the four group numbers keeps its own end address.
      - Bank model (a group written behind the previous group in the same bank)
    * - R13
      - medium
-     - Groups shorter than about 10 records still stall the front end at a bank switch, since a bank address is released only when its latent retires (about 20 cycles after its read).
+     - Groups shorter than 12 records still stall the front end at a bank switch, since a bank address is released only when its latent retires (about 20 cycles after its read).
      - None. Two banks are part of the plan, and the specification states the limit.
      - Bench run ``short_groups`` prints its pass rate, which is below 100

@@ -262,21 +262,28 @@ pointers in this form:
 - the read pointer P, of the next record to be read for the front end,
 - the release pointer R, of the oldest record whose latent has not retired.
 
-R <= P <= W in the order of the records. Each bank has one flag per address,
-written with the record, that marks the last record of its group. A pointer
-steps from a flagged record to address 0 of the next group, and otherwise to
-the next address. Each retire from the decoder steps R. A rewind from the
+R <= P <= W in the order of the records. At most four groups are alive
+between R and W, so each of the four group numbers keeps the end address of
+its group and a bit that says it has closed. A pointer steps from a group's
+last record to address 0 of the next group, and otherwise to the next
+address. Each retire from the decoder steps R. A rewind from the
 front end sets P back to a missed latent's location.
 
 The writer may write location (gw, aw) when the record there before has been
 released. With the group counts taken modulo 4 that is when gw - gr is 0 or
 1, or when gw - gr is 2 and aw < ar or aw lies beyond the end of group gr
-(the bank's end address, written when gr closed). A group can therefore be
+(group gr's end address). A group can therefore be
 written into a bank while the previous group in the same bank still drains,
 address by address behind R. A record can be read when P differs from W, or
 when P equals W and the record is written in that cycle, in which case the
 write data is forwarded. Each bank does one access per cycle. A read goes
 first, and a write that meets a read on its bank waits in the skid buffer.
+
+A bank address is released about 20 cycles after its record is read, when
+its latent retires, and a group always starts at address 0 of its bank. The
+front end therefore reads one record per cycle across group boundaries only
+when groups hold at least 12 records. Shorter groups stall it at each bank
+switch: groups of 4, 8 and 10 records run at 33%, 67% and 83% of the rate.
 
 The buffer prefetches records at P into a two-entry record queue, whose head
 is the record register of cycle 1. The front end sees the head as
@@ -285,7 +292,8 @@ takes it with ``record_take``. ``record_starved`` is high when the queue is
 empty because P equals W and the link has nothing pending. A ``rewind`` with
 ``rewind_location`` empties the queue, discards any read in flight and sets P,
 and a take in the same cycle is ignored. ``retire`` comes from the decoder
-once per retired latent, in order. ``empty`` is high when R equals W.
+once per retired latent, in order. ``empty`` is high when R equals W and
+the port register and skid buffer hold no record.
 
 Memories
 --------

@@ -1,0 +1,399 @@
+// Parameter buffer
+
+module edec_param_buffer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic         scan_en,
+
+  input  logic         param_valid,
+  output logic         param_ready,
+  input  logic [127:0] param_data,
+  input  logic         param_last,
+
+  output logic         record_valid,
+  output logic [127:0] record_data,
+  output logic [9:0]   record_location,
+  output logic         record_starved,
+  input  logic         record_take,
+
+  input  logic         rewind,
+  input  logic [9:0]   rewind_location,
+  input  logic         retire,
+
+  output logic         empty
+);
+
+  // Port registers
+  logic         port_valid_sampled;
+  logic         ready_delayed;
+  logic         port_valid;
+  logic [127:0] port_data;
+  logic         port_last;
+  logic         port_clock;
+
+  // Skid buffer
+  logic [1:0]   skid_count;
+  logic [1:0]   skid_count_next;
+  logic [127:0] skid_head_data;
+  logic         skid_head_last;
+  logic [127:0] skid_tail_data;
+  logic         skid_tail_last;
+  logic [1:0]   skid_load;
+  logic [1:0]   skid_clock;
+  logic         skid_push;
+  logic         skid_pop;
+  logic         skid_push_slot;
+
+  // Pointers as {group, address}
+  logic [9:0]   write_location;
+  logic [9:0]   read_location;
+  logic [9:0]   release_location;
+  logic [1:0]   write_group;
+  logic [7:0]   write_address;
+  logic [1:0]   read_group;
+  logic [7:0]   read_address;
+  logic [1:0]   release_group;
+  logic [7:0]   release_address;
+
+  // Group end addresses
+  logic [7:0]   group_end [4];
+  logic [3:0]   group_closed;
+
+  // Write side
+  logic         source_valid;
+  logic [127:0] source_data;
+  logic         source_last;
+  logic         write_last;
+  logic [1:0]   group_distance;
+  logic         write_allowed;
+  logic         write_go;
+
+  // Read side
+  logic         read_stored;
+  logic         queue_room;
+  logic         sram_read;
+  logic         forward_read;
+  logic         read_go;
+  logic         read_last;
+  logic         release_last;
+  logic         inflight_valid;
+  logic         inflight_forward;
+  logic         inflight_bank;
+  logic [9:0]   inflight_location;
+  logic [127:0] forward_data;
+  logic         forward_clock;
+
+  // Macros
+  logic [1:0]   bank_read;
+  logic [1:0]   bank_write;
+  logic [1:0]   bank_enable;
+  logic [7:0]   bank_address [2];
+  logic [127:0] bank_read_data [2];
+
+  // Record queue
+  logic [1:0]   queue_valid;
+  logic [1:0]   queue_kept;
+  logic [1:0]   queue_land;
+  logic [1:0]   queue_shift;
+  logic [1:0]   queue_load;
+  logic [1:0]   queue_clock;
+  logic [127:0] head_data;
+  logic [9:0]   head_location;
+  logic [127:0] next_data;
+  logic [9:0]   next_location;
+  logic         take;
+  logic [127:0] landing_data;
+
+  assign write_group = write_location[9:8];
+  assign write_address = write_location[7:0];
+  assign read_group = read_location[9:8];
+  assign read_address = read_location[7:0];
+  assign release_group = release_location[9:8];
+  assign release_address = release_location[7:0];
+
+  // Sample the port
+  edec_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (param_ready),
+    .test_enable (scan_en),
+    .gated_clock (port_clock)
+  );
+
+  always_ff @(posedge port_clock) begin
+    port_data <= param_data;
+    port_last <= param_last;
+  end
+
+  // The valid input is sampled unqualified so that no gate sits at the pin.
+  always_ff @(posedge clk) begin
+    port_valid_sampled <= param_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_delayed <= 1'b0;
+    end else begin
+      ready_delayed <= param_ready;
+    end
+  end
+
+  assign port_valid = port_valid_sampled & ready_delayed;
+
+  // Pick the oldest record for the write
+  assign source_valid = (skid_count != 2'd0) | port_valid;
+  assign source_data = (skid_count != 2'd0) ? skid_head_data : port_data;
+  assign source_last = (skid_count != 2'd0) ? skid_head_last : port_last;
+
+  // Close a group at 256 records
+  assign write_last = source_last | (write_address == 8'd255);
+
+  // Check write permission
+  assign group_distance = write_group - release_group;
+  assign write_allowed = ~group_distance[1] | ((group_distance == 2'd2) & ((write_address < release_address) | (write_address > group_end[release_group])));
+
+  // A record is the last of its group when the group is closed and the record sits at its end address.
+  // The four end registers replace a flag per address, since at most four groups are alive.
+  assign read_last = forward_read ? write_last : (group_closed[read_group] & (read_address == group_end[read_group]));
+  assign release_last = group_closed[release_group] & (release_address == group_end[release_group]);
+
+  // The room counts the read in flight and a take in this cycle, so two entries carry a record a cycle.
+  assign take = record_take & queue_valid[0] & ~rewind;
+  assign queue_room = (~queue_valid[1] & (~queue_valid[0] | ~inflight_valid | take)) | (queue_valid[1] & take & ~inflight_valid);
+  assign read_stored = read_location != write_location;
+  assign sram_read = queue_room & read_stored;
+
+  // Arbitrate each bank, read first
+  assign write_go = source_valid & write_allowed & ~(sram_read & (read_group[0] == write_group[0]));
+
+  // Forward a record written now
+  assign forward_read = queue_room & ~read_stored & write_go;
+  assign read_go = sram_read | forward_read;
+
+  // Update the skid buffer
+  assign skid_pop = write_go & (skid_count != 2'd0);
+  assign skid_push = port_valid & ~(write_go & (skid_count == 2'd0));
+  assign skid_count_next = skid_count - {1'b0, skid_pop} + {1'b0, skid_push};
+  assign skid_push_slot = (skid_count - {1'b0, skid_pop}) != 2'd0;
+  assign skid_load[0] = (skid_pop & (skid_count == 2'd2)) | (skid_push & ~skid_push_slot);
+  assign skid_load[1] = skid_push & skid_push_slot;
+
+  for (genvar i = 0; i < 2; i++) begin : g_skid
+    edec_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_load[i]),
+      .test_enable (scan_en),
+      .gated_clock (skid_clock[i])
+    );
+  end
+
+  always_ff @(posedge skid_clock[0]) begin
+    if (skid_pop & (skid_count == 2'd2)) begin
+      skid_head_data <= skid_tail_data;
+      skid_head_last <= skid_tail_last;
+    end else begin
+      skid_head_data <= port_data;
+      skid_head_last <= port_last;
+    end
+  end
+
+  always_ff @(posedge skid_clock[1]) begin
+    skid_tail_data <= port_data;
+    skid_tail_last <= port_last;
+  end
+
+  // Ready assumes a record in every cycle in which it was high, so the skid buffer has room for the record in flight.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count <= 2'd0;
+      param_ready <= 1'b1;
+    end else begin
+      skid_count <= skid_count_next;
+      param_ready <= ({1'b0, skid_count_next} + {2'd0, param_ready}) <= 3'd1;
+    end
+  end
+
+  // Step the write pointer and close groups
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_location <= 10'd0;
+      group_closed <= 4'd0;
+    end else if (write_go) begin
+      if (write_last) begin
+        write_location <= {write_group + 2'd1, 8'd0};
+        group_closed[write_group] <= 1'b1;
+        group_closed[write_group + 2'd1] <= 1'b0;
+      end else begin
+        write_location <= write_location + 10'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_go & write_last) begin
+      group_end[write_group] <= write_address;
+    end
+  end
+
+  // Step the read pointer, or set it back on a rewind
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_location <= 10'd0;
+    end else if (rewind) begin
+      read_location <= rewind_location;
+    end else if (read_go) begin
+      if (read_last) begin
+        read_location <= {read_group + 2'd1, 8'd0};
+      end else begin
+        read_location <= read_location + 10'd1;
+      end
+    end
+  end
+
+  // Step the release pointer on each retired latent
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_location <= 10'd0;
+    end else if (retire) begin
+      if (release_last) begin
+        release_location <= {release_group + 2'd1, 8'd0};
+      end else begin
+        release_location <= release_location + 10'd1;
+      end
+    end
+  end
+
+  // Drive both banks
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    assign bank_read[b] = sram_read & (read_group[0] == 1'(b));
+    assign bank_write[b] = write_go & (write_group[0] == 1'(b));
+    assign bank_enable[b] = bank_read[b] | bank_write[b];
+    assign bank_address[b] = bank_read[b] ? read_address : write_address;
+  end
+
+  edec_sram_256x64 u_sram_p0 (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .chip_enable  (bank_enable[0]),
+    .write_enable (bank_write[0]),
+    .address      (bank_address[0]),
+    .write_data   (source_data[63:0]),
+    .read_data    (bank_read_data[0][63:0])
+  );
+
+  edec_sram_256x64 u_sram_p1 (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .chip_enable  (bank_enable[0]),
+    .write_enable (bank_write[0]),
+    .address      (bank_address[0]),
+    .write_data   (source_data[127:64]),
+    .read_data    (bank_read_data[0][127:64])
+  );
+
+  edec_sram_256x64 u_sram_p2 (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .chip_enable  (bank_enable[1]),
+    .write_enable (bank_write[1]),
+    .address      (bank_address[1]),
+    .write_data   (source_data[63:0]),
+    .read_data    (bank_read_data[1][63:0])
+  );
+
+  edec_sram_256x64 u_sram_p3 (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .chip_enable  (bank_enable[1]),
+    .write_enable (bank_write[1]),
+    .address      (bank_address[1]),
+    .write_data   (source_data[127:64]),
+    .read_data    (bank_read_data[1][127:64])
+  );
+
+  // Hold a forwarded record for one cycle, so that it lands when SRAM data would.
+  edec_clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (forward_read),
+    .test_enable (scan_en),
+    .gated_clock (forward_clock)
+  );
+
+  always_ff @(posedge forward_clock) begin
+    forward_data <= source_data;
+  end
+
+  // Track the read in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inflight_valid <= 1'b0;
+      inflight_forward <= 1'b0;
+      inflight_bank <= 1'b0;
+    end else begin
+      inflight_valid <= read_go & ~rewind;
+      if (read_go) begin
+        inflight_forward <= forward_read;
+        inflight_bank <= read_group[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_go) begin
+      inflight_location <= read_location;
+    end
+  end
+
+  // Land the record in the queue
+  assign landing_data = inflight_forward ? forward_data : bank_read_data[inflight_bank];
+  assign queue_kept = take ? {1'b0, queue_valid[1]} : queue_valid;
+  assign queue_land = inflight_valid ? ({queue_kept[0], 1'b1} & ~queue_kept) : 2'b00;
+  assign queue_shift = {1'b0, take & queue_valid[1]};
+  assign queue_load = queue_shift | queue_land;
+
+  for (genvar k = 0; k < 2; k++) begin : g_queue
+    edec_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (queue_load[k]),
+      .test_enable (scan_en),
+      .gated_clock (queue_clock[k])
+    );
+  end
+
+  always_ff @(posedge queue_clock[0]) begin
+    if (queue_shift[0]) begin
+      head_data <= next_data;
+      head_location <= next_location;
+    end else begin
+      head_data <= landing_data;
+      head_location <= inflight_location;
+    end
+  end
+
+  always_ff @(posedge queue_clock[1]) begin
+    next_data <= landing_data;
+    next_location <= inflight_location;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || rewind) begin
+      queue_valid <= 2'b00;
+    end else begin
+      queue_valid <= queue_kept | queue_land;
+    end
+  end
+
+  // Present the head record
+  assign record_valid = queue_valid[0];
+  assign record_data = head_data;
+  assign record_location = head_location;
+
+  // Report starvation and an empty buffer
+  assign record_starved = ~queue_valid[0] & ~inflight_valid & ~read_stored & ~port_valid & (skid_count == 2'd0);
+  assign empty = (release_location == write_location) & ~port_valid & (skid_count == 2'd0);
+
+endmodule
