@@ -381,3 +381,132 @@ while ``run`` is 1: ``event_issued``, ``event_useful``, ``event_dropped``,
 ``event_held``, ``event_starved``, ``event_miss``, ``event_latent`` and
 ``event_stream_done``, and the status levels ``stream_active``,
 ``param_empty``, ``bitstream_empty`` and ``output_empty``.
+
+Protocol models
+---------------
+
+Two Murphi models in ``model/murphi`` check the parameter buffer's hand-off
+and the pipeline's hold and reissue rules. ``make model`` runs them outside
+CI with rumur (Debian package ``rumur``). Each verifier is compiled with
+``gcc -O2 -mcx16``, runs on four threads and must finish within five
+minutes. The run also checks edited copies of the models, and each of them
+must fail with a stated error.
+
+Bank hand-off model
+~~~~~~~~~~~~~~~~~~~
+
+``bank_handoff.m`` models the link writer, the buffer, the front end and the
+decoder as separate agents that exchange messages, so every relative timing
+is covered. Records with their group-end flag go from the link into the
+two-entry skid buffer, and from the buffer through the two-entry record
+queue to the front end. Passes go through the array to the decoder, misses
+go back to the front end, and retires go to the buffer. Each step of the
+buffer is one cycle with at most one read and one write. The read goes
+first on a shared bank, and a read at the write location in the cycle of
+its write is forwarded. A miss and its rewind are one step.
+
+Each address is free or held by one latent. A write to a held address, a
+read of a free address and a retire of another latent's record are errors,
+as are a pass of the wrong latent and a second miss before the first has
+been acted on. A liveness property requires that from every state all
+written records can retire.
+
+The banks have two addresses, groups have one or two records, and a latent
+misses up to twice. That is the smallest size at which a reissue read meets
+a write on its bank. The run covers a write waiting for a read of the older
+group in its bank, forwarding, a rewind into the bank being filled, and a
+second miss of one latent.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``pipeline.m`` advances the pipeline by one clock cycle per step. In every
+cycle the model chooses freely whether ``param_valid`` offers a record,
+whether the output side has space, whether a bitstream word or the last
+word arrives, whether the judged pass hits or misses (at most three passes
+per latent), and whether a renormalization needs a halfword. It also
+chooses whether the next stream has 1 or 5 latents.
+
+The stages are the read (cycle 0), the record queue (cycle 1), one
+front-end stage for cycles 2 to 5, the broadcast register, one column
+stage for cycles 7 to 15, the compare register, the decoder registers of
+cycles 17 and 18, and the state write. The decoder keeps its full depth,
+so the four-state loop is checked exactly. Every stage has the valid,
+epoch, base, location and starved fields. The base is kept as the latent's
+pass number. The buffer is reduced to a limit of 10 unreleased records,
+which stands for long channel groups.
+
+The model checks that latents retire exactly once and in order, that every
+judged pass of the current epoch is the expected latent with the expected
+window, that no pass is judged before its state is loaded or before the
+latent that last used its state has written it, that no renormalization is
+left without a halfword before ``bs_tlast``, that compare receives a useful
+pass in every cycle that is neither held nor starved, and that from every
+state a latent can retire unless every record has retired.
+
+The model leaves out the arithmetic and the miss direction, the output
+buffer's occupancy and its 16-latent margin (``space`` is a free input),
+bank conflicts, and the packing of halfwords into words. One word carries
+one halfword, at most three are buffered, and the next stream's halfwords
+arrive only after its states are loaded. APB, resets, ``RUN`` and
+``LATENT_COUNT`` changes are also left out.
+
+======================= =========== ============ ======= ==========
+Model                   States      Rules fired  Time    Result
+======================= =========== ============ ======= ==========
+``bank_handoff.m``      1,830,360   6,303,978    9 s     no error
+``pipeline.m``          1,732,968   25,124,756   145 s   no error
+Banks of 3 addresses    35,541,709  133,307,769  260 s   no error
+======================= =========== ============ ======= ==========
+
+The run with banks of three addresses is not part of ``make model``.
+
+Rules fixed by the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. A bubble is tagged starved when the read slot that would have filled
+   the record queue found the read pointer equal to the write pointer, with
+   no record waiting in the link's input registers. That read slot is two
+   cycles earlier, so the tag travels with the read through the SRAM and
+   record stages. ``param_valid`` at the pin is not the test.
+#. Hold case 3 looks one pass ahead. Hold is set when the stream has no
+   latent left to judge, or when the pass judged in this cycle is the
+   stream's last, whether it hits or misses.
+#. Hold case 2 is set, before ``bs_tlast`` has arrived, when the buffered
+   halfwords are fewer than the latents past compare plus the pass judged
+   in this cycle plus one.
+#. The decoder takes each compare result once, in the cycle after it is
+   judged, whether or not hold is then high. The compare register's data
+   holds, but its valid bit does not.
+#. The compare stage flips its epoch in the cycle in which it judges a
+   miss. The front end flips its own epoch one cycle later, when it acts on
+   the miss report.
+#. The miss report is a one-cycle pulse, registered when the compare
+   register loads the miss, so a held miss is acted on once.
+#. A front-end stage loads when the broadcast register loads, or when the
+   stage holds no pass.
+#. Hold resets high, and the starved tags of the pipeline reset to 1.
+#. A group of 256 records without ``param_last`` ends on the bank's last
+   address.
+#. After a stream's last latent, its remaining words are discarded up to
+   ``bs_tlast`` without waiting for buffer space.
+
+Findings
+~~~~~~~~
+
+Short channel groups break the throughput claim, as the section Parameter
+buffer states. When the buffer's unreleased records are fewer than the
+records between read and retire, the writer waits for a release while
+``param_valid`` is high, and the front end inserts bubbles that are neither
+held nor starved. In the model, whose read-to-retire depth is eight cycles,
+a limit of 7 unreleased records passes and 6 fails.
+
+The write rule's clause "aw lies beyond the end of group gr" never decides
+a write: the writer reaches address ar of group gr + 2 only after the
+release pointer has left group gr. The model raises an error if the clause
+ever decides, and none was found.
+
+Hold case 4 is not needed for correctness or for the pass accounting. With
+it removed the pipeline model still passes (2,732,538 states). The case only
+stops the array from clocking passes that will be dropped, which saves
+power.
