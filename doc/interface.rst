@@ -148,7 +148,7 @@ Offset Name             Type Reset  Description
 0x000  ``ID``           RO   fixed  0x4544_4543 (ASCII "EDEC")
 0x004  ``CTRL``         RW   0      Bit 0 ``RUN``, bit 1 ``CLEAR`` (below)
 0x008  ``LATENT_COUNT`` RW   0      Bits 19:0, latents per stream
-0x00C  ``STATUS``       RO   0      Below
+0x00C  ``STATUS``       RO   0xE    Below
 0x010  ``CYCLES``       RO   0      Counter, below
 0x014  ``ISSUED``       RO   0      Counter
 0x018  ``USEFUL``       RO   0      Counter
@@ -209,7 +209,8 @@ Counter       Counts
 ``LATENTS``   Latents retired
 ============= ==============================================================
 
-Once the block is idle, these identities hold exactly:
+Once the block is idle, and when ``RUN`` was set before the first record
+arrived, these identities hold exactly:
 ``ISSUED = USEFUL + DROPPED``, ``USEFUL = LATENTS + MISSES``, and
 ``CYCLES >= USEFUL + HELD + STARVED``. The block meets its throughput when
 ``CYCLES = USEFUL + HELD + STARVED``. The testbench prints the pass rate
@@ -253,7 +254,8 @@ of a stream and the first record of its first latent. ``rst_n`` also has a
 synchronizer in the ``apb_pclk`` domain. While the core is in reset, an APB
 access to any register but ``ID`` completes in its first access cycle with
 ``apb_pslverr`` high and zero read data. An access that is waiting for the
-core when ``rst_n`` is asserted completes the same way.
+core when ``rst_n`` is asserted completes the same way within two
+``apb_pclk`` cycles.
 
 ``apb_presetn`` alone clears the APB side of the block: the access in
 progress is dropped and the request handshake returns to idle. The core keeps
@@ -304,6 +306,8 @@ Latency
 
 For a latent that hits in its first window, the output-word register holds
 it 20 ``clk`` cycles after the cycle in which its record's read was issued.
-From the transfer of a record at ``param_data`` on an idle block to
-``latent_valid`` for its word (the stream's only latent) the latency is given
-in the specification, section Pipeline.
+On an idle block, ``latent_valid`` rises 25 ``clk`` cycles after the cycle
+in which the record of a stream's only latent transfers at the parameter
+link, when that latent hits in its first window. One cycle is the port
+register ahead of cycle 0, and four follow cycle 20: the SRAM write, the
+drain read, the drain register and the port register.
