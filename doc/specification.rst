@@ -94,8 +94,8 @@ Window placement
 ~~~~~~~~~~~~~~~~
 
 A pass evaluates COLUMNS consecutive edges, base to base + COLUMNS - 1, and
-so covers the COLUMNS - 1 bins base to base + COLUMNS - 2. With COLUMNS = 8
-a pass covers 7 bins.
+so covers the COLUMNS - 1 bins base to base + COLUMNS - 2. With COLUMNS = 10
+a pass covers 9 bins.
 
 The first window of a latent is placed around its heaviest component: the
 component with the largest weight, the lowest index on a tie. Its mean is
@@ -107,7 +107,7 @@ and the window is placed so that r is its middle bin,
 
     base = clamp(r - (COLUMNS - 2) / 2, 0, 257 - COLUMNS)
 
-with integer division. The base fits in 8 bits (0 to 249 for 8 columns).
+with integer division. The base fits in 8 bits (0 to 247 for 10 columns).
 
 Compare
 ~~~~~~~
@@ -122,7 +122,7 @@ edge values V[k] = C(base + k), k = 0 .. COLUMNS - 1:
 A miss below moves the base to max(base - (COLUMNS - 1), 0), and a miss
 above to min(base + (COLUMNS - 1), 257 - COLUMNS). Because the end edges are
 0 and 65,536, the windows at both ends of the alphabet never miss outward,
-and a latent needs at most ceil(256 / (COLUMNS - 1)) passes (37 for 8
+and a latent needs at most ceil(256 / (COLUMNS - 1)) passes (29 for 10
 columns).
 
 rANS decoding
@@ -167,7 +167,12 @@ Module                     Function
 ``edec_reset_sync``        Reset synchronizer, asynchronous assertion
 ========================== ====================================================
 
-``edec_pkg`` holds the sizing parameter COLUMNS (8) and the shared widths.
+``edec_pkg`` holds the sizing parameter COLUMNS and the shared widths.
+COLUMNS may be 4 to 10 and is set to 10. The first synthesis at COLUMNS = 8
+gave 45,437 cells, of which each column takes about 3,500, so 10 columns give
+about 52,500 cells. That is the nearest that the range comes to the planned
+80,000 placed instances. ``EDEC_COLUMNS`` in ``model/edec_model.h`` must
+equal it.
 
 Pipeline
 --------

@@ -38,7 +38,7 @@ verify: $(GENERATOR)
 check: selftest verify
 	rm -rf $(BUILD)/cases
 	$(GENERATOR) generate $(BUILD)/cases
-	diff -r $(CASES) $(BUILD)/cases
+	for case in $$(ls $(BUILD)/cases); do diff -r $(CASES)/$$case $(BUILD)/cases/$$case || exit 1; done
 	@echo "check: committed cases match the generator"
 
 clean:

@@ -8,7 +8,7 @@
 
 /* Array size */
 #ifndef EDEC_COLUMNS
-#define EDEC_COLUMNS 8
+#define EDEC_COLUMNS 10
 #endif
 
 #define EDEC_BINS_PER_PASS (EDEC_COLUMNS - 1)

@@ -3,7 +3,7 @@
 package edec_pkg;
 
   // Array size
-  localparam int COLUMNS = 8;
+  localparam int COLUMNS = 10;
   localparam int BINS_PER_PASS = COLUMNS - 1;
   localparam int MIDDLE_BIN = (COLUMNS - 2) / 2;
   localparam int BASE_MAX = 257 - COLUMNS;
