@@ -1,0 +1,37 @@
+# Kunzum-EDEC synthesis
+
+set results $::env(SYNTH_RESULTS)
+set_thread_count $::env(SYNTH_THREADS)
+
+# Read the slow libraries, SRAM views last
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+
+# Bar cells the layout cannot use
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# Keep every register of the source, in its own polarity
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_macros
+set_reset_inputs {rst_n apb_presetn}
+
+# Read the design and its functional constraints
+set options {}
+foreach dir $::env(SYNTH_INCLUDES) {
+  lappend options -include $dir
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$options {*}$::env(SYNTH_SOURCES)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Build the netlist
+synthesize -effort $::env(SYNTH_EFFORT)
+
+# Write reports and the netlist
+report_results
+report_results > $results/synth_results.txt
+report_cell_usage -flat > $results/synth_cells.txt
+report_estimate > $results/synth_estimate.txt
+write_register_record $results/synth_registers.txt
+write_netlist -flat $results/1_2_yosys.v

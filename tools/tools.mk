@@ -1,0 +1,32 @@
+# Tool commands and options for the make flow
+
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# Synthesis: gatesyn on the slow libraries of every threshold flavour, SRAM views last
+SYNTH_EXE := gatesyn
+SYNTH_VT := L SL R
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+SYNTH_EFFORT ?= medium
+SYNTH_COMMAND = SYNTH_RESULTS=$(RESULTS) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" \
+  SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+  $(SYNTH_EXE) tools/synth.tcl
+
+# Place and route: the stock flow's scripts run in laypnr
+PNR_EXE := /usr/local/bin/laypnr
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+PNR_SCRIPT = $(PNR_EXE) -no_splash -threads $(THREADS) -exit
+
+# Sign-off
+SIGNOFF := signoff
