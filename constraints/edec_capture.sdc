@@ -1,0 +1,3 @@
+# Kunzum-EDEC capture mode
+set edec_mode capture
+source constraints/edec_common.sdc

@@ -1,0 +1,3 @@
+# Kunzum-EDEC func mode
+set edec_mode func
+source constraints/edec_common.sdc

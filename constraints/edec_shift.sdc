@@ -1,0 +1,3 @@
+# Kunzum-EDEC shift mode
+set edec_mode shift
+source constraints/edec_common.sdc

@@ -1,0 +1,54 @@
+# Kunzum-EDEC flow settings
+
+export PROJECT_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS := $(PROJECT_DIR)/flow
+
+# Design
+export DESIGN_NAME = edec
+export DESIGN_NICKNAME = edec
+export PLATFORM = asap7
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+export SDC_FILE = $(PROJECT_DIR)/constraints/edec_func.sdc
+
+# Libraries: LVT first, so that taps, ties and hold buffers are LVT
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export MACRO_NAMES = fakeram_256x64 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform bars the scan flops (SDF*) and clock gates (ICG*), which this design uses, so its list
+# is replaced. The flops with Q alone have no scan twin and stay barred.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+
+# Floorplan
+export FLOORPLAN_UTILIZATION = 62
+export FLOORPLAN_ASPECT = 5
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_HALO = 2.16
+export MACRO_ROWS_HALO_X = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/report_place.tcl

@@ -1,0 +1,3 @@
+# Setup repair after placement
+
+repair_timing -setup -setup_margin 0

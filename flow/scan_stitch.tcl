@@ -1,0 +1,179 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count 24
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+
+# Trace a clock pin back through clock gates and buffers to its port
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Collect the scan flops with their clock port and place
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst [clock_root [$inst findITerm CLK]] $x $y]
+  }
+}
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+  utl::error FLW 911 "Only $flop_count scan flops found"
+}
+
+# Cut the flops into 24 horizontal bands of equal count, so the chains balance to one flop
+set flops [lsort -integer -index 3 $flops]
+set chains {}
+set first 0
+for {set k 0} {$k < $chain_count} {incr k} {
+  set last [expr {($k + 1) * $flop_count / $chain_count - 1}]
+  lappend chains [lrange $flops $first $last]
+  set first [expr {$last + 1}]
+}
+
+# Order each chain as a loop from the west edge and back: APB flops first, then east along the upper
+# half of the band and west along the lower half. The loop keeps both ends near the scan pins.
+proc order_chain {members} {
+  set apb {}
+  set core {}
+  foreach member $members {
+    if {[lindex $member 1] eq "apb_pclk"} {
+      lappend apb $member
+    } else {
+      lappend core $member
+    }
+  }
+  set core [lsort -integer -index 3 $core]
+  set half [expr {[llength $core] / 2}]
+  set lower [lsort -integer -decreasing -index 2 [lrange $core 0 [expr {$half - 1}]]]
+  set upper [lsort -integer -index 2 [lrange $core $half end]]
+  concat [lsort -integer -index 2 $apb] $upper $lower
+}
+
+# A synchronizer's first stage may feed nothing but its second stage, so the second stage follows it
+proc keep_synchronizers {order} {
+  set names {}
+  foreach member $order {
+    dict set names [[lindex $member 0] getName] $member
+  }
+  set followers {}
+  dict for {name member} $names {
+    if {[regexp {^(.*_sync\.)first_stage(.*)$} $name -> prefix bit] && [dict exists $names "${prefix}data_out$bit"]} {
+      dict set followers $name [dict get $names "${prefix}data_out$bit"]
+    }
+  }
+  set second_stages [lmap member [dict values $followers] {[lindex $member 0] getName}]
+  set result {}
+  foreach member $order {
+    set name [[lindex $member 0] getName]
+    if {$name in $second_stages} {
+      continue
+    }
+    lappend result $member
+    if {[dict exists $followers $name]} {
+      lappend result [dict get $followers $name]
+    }
+  }
+  return $result
+}
+
+# Reconnect one input pin
+proc reconnect {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Stitch the chains, bands from the top, so chain 0 meets the topmost scan pins
+set lockups 0
+set lengths {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set order [keep_synchronizers [order_chain [lindex $chains [expr {$chain_count - 1 - $k}]]]]
+  set previous [[$block findBTerm "scan_in\[$k\]"] getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$k\]"]
+    [$block findBTerm "scan_in\[$k\]"] connect $previous
+  }
+  set previous_clock ""
+  set previous_inst "NULL"
+  foreach member $order {
+    lassign $member inst clock x y
+    if {$previous_clock ne "" && $clock ne $previous_clock} {
+      # A lockup latch, open while the launching clock is low, holds the data for the other domain
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${k}_$lockups"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block "scan_lockup_${k}_${lockups}_q"]
+      [$latch findITerm Q] connect $previous
+      $latch setLocation {*}[$previous_inst getLocation]
+      $latch setPlacementStatus PLACED
+      incr lockups
+    }
+    reconnect [$inst findITerm SI] $previous
+    set previous [[$inst findITerm QN] getNet]
+    set previous_clock $clock
+    set previous_inst $inst
+  }
+
+  # Drive the chain's output port from its last flop, through the port buffer where there is one
+  set output [$block findBTerm "scan_out\[$k\]"]
+  set buffer "NULL"
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer ne "NULL"} {
+    reconnect [$buffer findITerm A] $previous
+  } else {
+    $output disconnect
+    $output connect $previous
+  }
+  lappend lengths [llength $order]
+}
+
+# Remove the ties that held the scan outputs low
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    set used 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal] && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+puts [format "Scan chains: %d, flops %d, lengths %d to %d, lockup latches %d" $chain_count $flop_count \
+  [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $lockups]

@@ -1,0 +1,5 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
+place-001,place,15.1,0.0,,0.10,,7530.9,runs/place-001.rst
+place-002,place,14.0,0.0,-1.7,0.10,,7531.2,runs/place-002.rst
+place-003,global place,,,,,,,runs/place-003.rst
+place-004,place,14.9,0.0,-2.2,0.10,,7530.0,runs/place-004.rst
