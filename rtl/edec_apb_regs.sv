@@ -57,7 +57,7 @@ module edec_apb_regs (
   logic        core_alive;
   logic        acknowledge_seen;
   apb_state_t  apb_state;
-  logic        setup;
+  logic        start;
   logic        capture;
   logic        capture_clock;
   logic        request;
@@ -110,9 +110,10 @@ module edec_apb_regs (
     .data_out (acknowledge_seen)
   );
 
-  // Decode the setup phase
-  assign setup = apb_psel & ~apb_penable;
-  assign capture = (apb_state == APB_IDLE) & setup;
+  // Start on select, but not in the access cycle in which an access completes. An access whose setup phase fell in
+  // the two edges after apb_presetn is released is then taken up in its access phase.
+  assign start = apb_psel & ~(apb_penable & pready_reg);
+  assign capture = (apb_state == APB_IDLE) & start;
   assign address_mapped = apb_paddr[11:2] < 10'(REGISTERS);
 
   // Capture the access
@@ -136,7 +137,7 @@ module edec_apb_regs (
     respond_data = 32'd0;
     case (apb_state)
       APB_IDLE: begin
-        if (setup) begin
+        if (start) begin
           if (apb_paddr[11:2] == 10'(INDEX_ID)) begin
             respond = 1'b1;
             respond_data = ID_VALUE;
@@ -172,16 +173,10 @@ module edec_apb_regs (
     if (!apb_rst_n) begin
       apb_state <= APB_IDLE;
       request <= 1'b0;
-      pready_reg <= 1'b0;
-      apb_pslverr <= 1'b0;
     end else begin
-      pready_reg <= respond;
-      if (respond) begin
-        apb_pslverr <= respond_error;
-      end
       case (apb_state)
         APB_IDLE: begin
-          if (setup && !respond) begin
+          if (start && !respond) begin
             if (acknowledge_seen) begin
               apb_state <= APB_WAIT_ACK_LOW;
             end else begin
@@ -209,6 +204,17 @@ module edec_apb_regs (
           request <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // Register the response also while the APB side is in reset, so that an access whose setup phase falls on the
+  // last edge of the reset completes in its first access cycle. The reset gate on apb_pready hides it until then.
+  always_ff @(posedge apb_pclk) begin
+    pready_reg <= respond;
+    if (respond) begin
+      apb_pslverr <= respond_error;
+    end else if (!apb_rst_n) begin
+      apb_pslverr <= 1'b0;
     end
   end
 
