@@ -163,11 +163,12 @@ An access to any other offset completes with ``apb_pslverr`` high and reads
 zero, and a write there changes nothing. A write to a read-only register
 changes nothing and completes without error. Unused bits read zero.
 
-``CTRL.RUN`` lets the decoder start a stream. While it is 0 the decoder
-starts no new stream, and a stream in progress is finished. Records and
-bitstream words are still accepted while space lasts. A stream also does not
-start while ``LATENT_COUNT`` is zero. ``LATENT_COUNT`` is sampled when a stream
-starts, so a new value applies from the next stream. Writing 1 to
+``CTRL.RUN`` lets the decoder start a stream. A stream starts when the
+decoder takes its word 0, which it does only while ``RUN`` is 1 and
+``LATENT_COUNT`` is not zero. ``LATENT_COUNT`` is sampled at that moment, so a
+value written before a stream's word 0 is taken applies to that stream. While
+``RUN`` is 0 the decoder starts no new stream, and a stream in progress is
+finished. Records and bitstream words are still accepted while space lasts. Writing 1 to
 ``CTRL.CLEAR`` sets every counter to zero; the bit reads 0.
 
 ``STATUS`` holds:
@@ -175,7 +176,8 @@ starts, so a new value applies from the next stream. Writing 1 to
 ======= ==================== ==============================================
 Bits    Name                 Meaning
 ======= ==================== ==============================================
-0       ``STREAM_ACTIVE``    The decoder is inside a stream
+0       ``STREAM_ACTIVE``    The decoder is inside a stream, from taking
+                             its word 0 until its tail is discarded
 1       ``PARAM_EMPTY``      The parameter buffer holds no record that is
                              not yet retired
 2       ``BITSTREAM_EMPTY``  The bitstream buffer holds no word
