@@ -17,6 +17,11 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 set_reset_inputs {rst_n apb_presetn}
 
+# Keep each column whole, so that its cells carry the column's name into the layout, where the
+# placement finds them for the column slices. Its data ports are registered on both sides, so the
+# kept border costs no timing.
+set_keep_hierarchy edec_column
+
 # Read the design and its functional constraints
 set options {}
 foreach dir $::env(SYNTH_INCLUDES) {
@@ -25,8 +30,8 @@ foreach dir $::env(SYNTH_INCLUDES) {
 read_rtl -top $::env(SYNTH_TOP) {*}$options {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Build the netlist
-synthesize -effort $::env(SYNTH_EFFORT)
+# Build the netlist, with the stage files that guide the equivalence check
+synthesize -effort $::env(SYNTH_EFFORT) -stages $results/synth_stages
 
 # Write reports and the netlist
 report_results
@@ -34,4 +39,4 @@ report_results > $results/synth_results.txt
 report_cell_usage -flat > $results/synth_cells.txt
 report_estimate > $results/synth_estimate.txt
 write_register_record $results/synth_registers.txt
-write_netlist -flat $results/1_2_yosys.v
+write_netlist -flat -paths $results/1_2_yosys.v
