@@ -13,11 +13,12 @@ RTL_HEADERS := $(foreach dir,$(RTL_INCLUDES),$(wildcard $(dir)/*.svh))
 SDC_FILES := $(wildcard constraints/*.sdc)
 FUNC_SDC := constraints/edec_func.sdc
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl
+PLACE_SCRIPTS := flow/slices.tcl flow/slices_release.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl \
+  flow/report_array.tcl
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place early check-floorplan check-floorplan-fault clean FORCE
+.PHONY: all synth floorplan place equiv equiv-fault picture early check-floorplan check-floorplan-fault model model-check bench mutants ci clean FORCE
 all: place
 
 # Stage input hashes. A hash file is rewritten only when its content changes, so a stage is redone
@@ -60,7 +61,36 @@ place: $(RESULTS)/3_place.def
 $(RESULTS)/3_place.def: $(HASHES)/place.hash
 	$(ORFS) do-place
 	ODB=$(RESULTS)/3_place.odb DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
-	@head -n 3 $(REPORTS)/3_place_timing.rpt
+	@head -n 4 $(REPORTS)/3_place_timing.rpt
+
+# Netlist of the placed design, and a copy without the scan outputs for the equivalence check
+$(RESULTS)/3_place.v: $(RESULTS)/3_place.def
+	ODB=$(RESULTS)/3_place.odb NETLIST=$@ FUNCTIONAL_NETLIST=$(RESULTS)/3_place_functional.v \
+	  $(PNR_SCRIPT) flow/write_netlist.tcl
+
+# Equivalence of the placed netlist with the RTL
+EQUIV_FOLDER := $(BUILD)/equiv
+EQUIV_INPUT := $(RESULTS)/3_place_functional.v
+
+equiv: $(RESULTS)/3_place.v
+	$(EQUIV_COMMAND)
+
+# The check must fail on a netlist with an inverted output
+equiv-fault: EQUIV_FOLDER := $(BUILD)/faults/equiv
+equiv-fault: EQUIV_INPUT := $(BUILD)/faults/inverted_output.v
+equiv-fault: $(RESULTS)/3_place.v
+	tclsh tests/cases/equiv_invert_output.tcl $(RESULTS)/3_place_functional.v $(EQUIV_INPUT)
+	@if $(EQUIV_COMMAND) > $(BUILD)/faults/inverted_output.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the check passed an inverted output"; exit 1; fi
+	@grep -E "Verdict|EQUIVALENCE" $(BUILD)/faults/inverted_output.log
+	@grep -q "NOT-EQUIVALENT" $(BUILD)/faults/inverted_output.log && echo "Fault caught: inverted output"
+
+# Layout picture for the README, drawn by OpenROAD without a display
+OPENROAD ?= openroad
+
+picture: $(RESULTS)/3_place.def
+	PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DEF=$< PICTURE=runs/edec_placed.png PICTURE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui scripts/layout_picture.tcl
 
 # Checks on the placed design
 early: $(RESULTS)/3_place.def
@@ -77,6 +107,23 @@ check-floorplan-fault: $(RESULTS)/3_place.def
 	  echo "FAULT NOT CAUGHT: the check passed a flipped macro"; exit 1; fi
 	@grep -E "^(PASS|FAIL) |FLOORPLAN CHECK" $(BUILD)/faults/flipped_macro.log
 	@grep -q "^FAIL  orientation" $(BUILD)/faults/flipped_macro.log && echo "Fault caught: flipped macro"
+
+# Reference model, its cases and the protocol models
+model-check:
+	$(MAKE) -C model check
+
+model:
+	model/murphi/run.sh
+
+# Testbench and mutants under sign-off, each with its own output folder
+bench:
+	$(SIGNOFF) run signoff/edec.toml --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run signoff/edec.toml --only mutants --out build/signoff/mutants
+
+# Everything that CI runs
+ci: model-check bench mutants place check-floorplan check-floorplan-fault equiv equiv-fault early
 
 clean:
 	rm -rf $(BUILD)

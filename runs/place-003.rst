@@ -14,10 +14,9 @@ of the west end to the east edge of the core.
 Result
 ------
 
-Global placement stopped::
-
-    [INFO GPL-9040] Regions that hold cells are closed to all others, whatever their type ...
-    [ERROR GPL-0301] Utilization 447.984 % exceeds 100% in region top-level.
+Global placement stopped, because the placer closes a region to all other
+cells and the rest of the core then read 448% full. The log lines are in
+``tools/logs/place-003.txt``.
 
 The placer closes a region to every cell that is not in it. Only the flops
 and clock gates of a column carry its name in the flat netlist; its

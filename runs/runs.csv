@@ -3,3 +3,6 @@ place-001,place,15.1,0.0,,0.10,,7530.9,runs/place-001.rst
 place-002,place,14.0,0.0,-1.7,0.10,,7531.2,runs/place-002.rst
 place-003,global place,,,,,,,runs/place-003.rst
 place-004,place,14.9,0.0,-2.2,0.10,,7530.0,runs/place-004.rst
+place-005,place,18.3,0.0,-3.9,0.10,,8655.5,runs/place-005.rst
+equiv-001,equivalence,,,,,,,runs/equiv-001.rst
+place-006,place,25.4,0.0,-4.0,0.10,,8637.8,runs/place-006.rst

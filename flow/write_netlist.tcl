@@ -1,0 +1,34 @@
+# Placed netlist
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+
+# Leave out cells without signal pins, such as taps and fillers
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals == 0} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(NETLIST)
+puts "Wrote $::env(NETLIST)"
+
+# Write a copy without the scan outputs for the equivalence check, which compares the functional mode
+set removed 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_out*} [$bterm getName]]} {
+    $bterm disconnect
+    odb::dbBTerm_destroy $bterm
+    incr removed
+  }
+}
+write_verilog -remove_cells $physical $::env(FUNCTIONAL_NETLIST)
+puts "Wrote $::env(FUNCTIONAL_NETLIST) without $removed scan outputs"
