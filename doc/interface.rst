@@ -205,8 +205,11 @@ Counter       Counts
 ``DROPPED``   Passes of an old epoch discarded at the compare stage
 ``HELD``      Cycles in which the hold register is high or a miss is open
 ``STARVED``   Cycles that are not held and in which the compare stage gets
-              no pass because the front end found the parameter buffer empty
-              while the link offered nothing (``param_valid`` low)
+              no pass because the front end found no record to read while
+              none was held back from its write. A record on its way from
+              the link into the parameter buffer counts as not yet arrived.
+              A record that waits for a bank address to be released does
+              not make a cycle starved.
 ``MISSES``    Misses acted on
 ``LATENTS``   Latents retired
 ============= ==============================================================

@@ -248,8 +248,11 @@ A miss is open from the cycle in which it is acted on until its reissued pass
 reaches the compare stage. A cycle is held when ``hold`` is high or a miss is
 open. A pass that reaches the compare stage while the cycle is not held is
 either useful (current epoch) or a bubble. The front end tags a bubble as
-starved when it found no record to read and the link had nothing pending.
-Any other bubble is lost throughput.
+starved when the read slot that would have filled it found the read pointer
+equal to the write pointer and no record held back from its write. A record
+still in the port register or the skid buffer has not yet been delivered, so
+its bubbles are starved. A bubble behind a record that waits for a release,
+like every other bubble, is lost throughput.
 
 Parameter buffer
 ----------------
@@ -293,8 +296,11 @@ switch: groups of 4, 8 and 10 records run at 33%, 67% and 83% of the rate.
 The buffer prefetches records at P into a two-entry record queue, whose head
 is the record register of cycle 1. The front end sees the head as
 ``record_valid``, ``record_data[127:0]`` and ``record_location[9:0]``, and
-takes it with ``record_take``. ``record_starved`` is high when the queue is
-empty because P equals W and the link has nothing pending. A ``rewind`` with
+takes it with ``record_take``. In each cycle in which the buffer issues no
+read, it tags the read slot as starved when P equals W and no record is held
+back from its write by the write permission. The tag moves with the slot
+through the SRAM and record stages, and ``record_starved`` is high when the
+queue is empty and the slot two cycles earlier was tagged. A ``rewind`` with
 ``rewind_location`` empties the queue, discards any read in flight and sets P,
 and a take in the same cycle is ignored. ``retire`` comes from the decoder
 once per retired latent, in order. ``empty`` is high when R equals W and
@@ -460,19 +466,21 @@ arrive only after its states are loaded. APB, resets, ``RUN`` and
 Model                   States      Rules fired  Time    Result
 ======================= =========== ============ ======= ==========
 ``bank_handoff.m``      1,830,360   6,303,978    9 s     no error
-``pipeline.m``          1,732,968   25,124,756   145 s   no error
+``pipeline.m``          1,879,350   27,167,846   171 s   no error
 Banks of 3 addresses    35,541,709  133,307,769  260 s   no error
 ======================= =========== ============ ======= ==========
 
-The run with banks of three addresses is not part of ``make model``.
+The run with banks of three addresses is not part of ``make model``, and
+was made before the starved rule took its present form.
 
 Rules fixed by the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 #. A bubble is tagged starved when the read slot that would have filled
-   the record queue found the read pointer equal to the write pointer, with
-   no record waiting in the link's input registers. That read slot is two
-   cycles earlier, so the tag travels with the read through the SRAM and
+   the record queue found the read pointer equal to the write pointer and
+   no record held back from its write. A record on its way through the
+   link's input registers leaves the tag set, and one that waits for a
+   release clears it. That read slot is two cycles earlier, so the tag travels with the read through the SRAM and
    record stages. ``param_valid`` at the pin is not the test.
 #. Hold case 3 looks one pass ahead. Hold is set when the stream has no
    latent left to judge, or when the pass judged in this cycle is the
@@ -490,7 +498,9 @@ Rules fixed by the models
    register loads the miss, so a held miss is acted on once.
 #. A front-end stage loads when the broadcast register loads, or when the
    stage holds no pass.
-#. Hold resets high, and the starved tags of the pipeline reset to 1.
+#. The starved tags of the pipeline reset to 1. The model resets the hold
+   register high; the RTL resets it low, which only lets the array load the
+   empty front-end stages in the first cycle after reset.
 #. A group of 256 records without ``param_last`` ends on the bank's last
    address.
 #. After a stream's last latent, its remaining words are discarded up to

@@ -83,6 +83,10 @@ module edec_param_buffer (
   logic [9:0]   inflight_location;
   logic [127:0] forward_data;
   logic         forward_clock;
+  logic         writer_waiting;
+  logic         slot_starved;
+  logic         inflight_starved;
+  logic         landed_starved;
 
   // Macros
   logic [1:0]   bank_read;
@@ -392,8 +396,25 @@ module edec_param_buffer (
   assign record_data = head_data;
   assign record_location = head_location;
 
+  // Tag a read slot that finds nothing to read
+  // A record still on its way in leaves the tag set. One that waits for the write permission clears it, so the
+  // bubbles behind that record count as lost throughput rather than starved.
+  assign writer_waiting = source_valid & ~write_go;
+  assign slot_starved = ~rewind & ~read_go & ~read_stored & ~writer_waiting;
+
+  // Move the tag along with the read, so that it meets the queue head that the slot would have filled
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inflight_starved <= 1'b1;
+      landed_starved <= 1'b1;
+    end else begin
+      inflight_starved <= slot_starved;
+      landed_starved <= inflight_starved;
+    end
+  end
+
   // Report starvation and an empty buffer
-  assign record_starved = ~queue_valid[0] & ~inflight_valid & ~read_stored & ~port_valid & (skid_count == 2'd0);
+  assign record_starved = ~queue_valid[0] & landed_starved;
   assign empty = (release_location == write_location) & ~port_valid & (skid_count == 2'd0);
 
 endmodule

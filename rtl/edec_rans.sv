@@ -52,9 +52,8 @@ module edec_rans
   output logic                          stream_active
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     STREAM_IDLE,
-    STATES_LOW,
     STATES_HIGH,
     DECODE,
     DISCARD
@@ -65,7 +64,9 @@ module edec_rans
   logic stream_start;
 
   assign decoding = (phase == DECODE);
-  assign stream_start = (phase == STREAM_IDLE) & run & (latent_count != '0);
+
+  // Start a stream by taking its word 0
+  assign stream_start = (phase == STREAM_IDLE) & word_valid & run & (latent_count != '0);
   assign stream_active = (phase != STREAM_IDLE);
 
   // Latent counter within the stream
@@ -128,8 +129,8 @@ module edec_rans
     for (int i = 0; i < 4; i++) begin
       state_write[i] = valid_b & (index_b == 2'(i));
     end
-    if (phase == STATES_LOW) begin
-      state_write[1:0] = {2{word_valid}};
+    if (stream_start) begin
+      state_write[1:0] = 2'b11;
     end
     if (phase == STATES_HIGH) begin
       state_write[3:2] = {2{word_valid}};
@@ -249,11 +250,10 @@ module edec_rans
 
   always_comb begin
     case (phase)
-      STATES_LOW:  word_take = word_valid;
+      STREAM_IDLE: word_take = stream_start;
       STATES_HIGH: word_take = word_valid;
       DECODE:      word_take = word_valid & ~next_valid & ~tail_seen;
       DISCARD:     word_take = word_valid;
-      default:     word_take = 1'b0;
     endcase
   end
 
@@ -338,11 +338,6 @@ module edec_rans
       case (phase)
         STREAM_IDLE: begin
           if (stream_start) begin
-            phase <= STATES_LOW;
-          end
-        end
-        STATES_LOW: begin
-          if (word_valid) begin
             phase <= STATES_HIGH;
           end
         end
@@ -360,9 +355,6 @@ module edec_rans
           if (word_valid & word_last) begin
             phase <= STREAM_IDLE;
           end
-        end
-        default: begin
-          phase <= STREAM_IDLE;
         end
       endcase
     end

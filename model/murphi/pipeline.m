@@ -409,10 +409,11 @@ do
 
     -- Tag an empty read slot as starved and pass the tag along with the
     -- read latency, because a record that reaches the skid buffer is two
-    -- cycles from the queue head.
+    -- cycles from the queue head. A record that waits in the skid buffer
+    -- for a release clears the tag, so its bubbles count as lost passes.
     landed_starved := read_starved;
     read_starved := !rewind & !reading & read_location = write_location
-                    & skid_count = 0;
+                    & (skid_count = 0 | writing);
 
     -- read at the read pointer, forwarded when it meets the write
     if !rewind then
