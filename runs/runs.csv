@@ -6,3 +6,4 @@ place-004,place,14.9,0.0,-2.2,0.10,,7530.0,runs/place-004.rst
 place-005,place,18.3,0.0,-3.9,0.10,,8655.5,runs/place-005.rst
 equiv-001,equivalence,,,,,,,runs/equiv-001.rst
 place-006,place,25.4,0.0,-4.0,0.10,,8637.8,runs/place-006.rst
+cts-trial-001,global route,-205.6,-1694.5,,6 tracks,,,runs/cts-trial-001.rst
