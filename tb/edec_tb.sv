@@ -11,13 +11,31 @@ module edec_tb;
   localparam int ACCESS_LIMIT = 12;
   localparam int ACCESS_TIMEOUT = 64;
   localparam int READY_LIMIT = 16;
-  localparam int STALL_LIMIT = 5000;
+  localparam int POLL_LIMIT = 200;
   localparam int MAX_RECORDS = 16384;
   localparam int MAX_WORDS = 16384;
   localparam int MAX_OUTPUTS = 4096;
+  localparam int MAX_STREAMS = 1024;
+  localparam int MAX_CASE_STREAMS = 64;
   localparam int MAX_PRINTED_ERRORS = 30;
   localparam real APB_PERIOD_NS = 10.0;
   localparam real APB_SKEW_NS = 1.0;
+
+  // Cycle budgets, scaled by the passes and misses of each case
+  localparam int MISS_CYCLES = 20;
+  localparam int STREAM_START_CYCLES = 8;
+  localparam int STALL_BASE = 2000;
+  localparam int WATCHDOG_BASE = 20000;
+  localparam int STREAM_CONTROL_CYCLES = 2000;
+
+  // Block sizes that the traffic shaping aims at
+  localparam int GROUP_LIMIT = 256;
+  localparam int FULL_RATE_GROUP = 12;
+  localparam int BITSTREAM_WORDS = 512;
+  localparam int OUTPUT_WORDS = 256;
+  localparam int PREFILL_STALL = 200;
+  localparam int QUIET_CYCLES = 40;
+  localparam int QUIET_LIMIT = 300;
 
   // Register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -29,6 +47,10 @@ module edec_tb;
   localparam logic [31:0] RUN = 32'h1;
   localparam logic [31:0] CLEAR = 32'h2;
   localparam logic [31:0] STATUS_IDLE = 32'hE;
+  localparam logic [31:0] STREAM_ACTIVE = 32'h1;
+  localparam logic [31:0] PARAM_EMPTY = 32'h2;
+  localparam logic [31:0] BITSTREAM_EMPTY = 32'h4;
+  localparam logic [31:0] OUTPUT_EMPTY = 32'h8;
 
   // Counter order in the register map, from CYCLES at 0x010
   localparam int CYCLES = 0;
@@ -101,6 +123,7 @@ module edec_tb;
     .scan_out(scan_out)
   );
 
+
   // Run state
   string test_name;
   string case_root;
@@ -112,27 +135,69 @@ module edec_tb;
   bit finished = 1'b0;
   bit judge_outputs = 1'b0;
   int cycle = 0;
-  int watchdog_cycles = 200000;
+  int watchdog_cycles = WATCHDOG_BASE;
 
-  // Case contents
-  logic [128:0] record_memory [MAX_RECORDS];
-  logic [64:0] word_memory [MAX_WORDS];
-  logic [64:0] expected_memory [MAX_OUTPUTS];
+  // Case files as loaded
+  logic [128:0] case_records [MAX_RECORDS];
+  logic [64:0] case_words [MAX_WORDS];
+  logic [64:0] case_expected [MAX_OUTPUTS];
+  int case_misses [MAX_RECORDS];
+  int case_stream_word [MAX_CASE_STREAMS + 1];
   logic [31:0] summary [8];
+  int case_record_total;
+  int case_word_total;
+  int case_output_total;
+  int case_latent_count;
+  int case_stream_total;
+  int case_words_per_stream;
+  int window_missed_latents;
+
+  // Traffic plan: streams taken from the loaded cases, in the order they are sent
+  logic [128:0] record_memory [MAX_RECORDS];
+  int record_misses [MAX_RECORDS];
+  logic [64:0] word_memory [MAX_WORDS];
+  bit word_ends_stream [MAX_WORDS];
+  logic [64:0] expected_memory [MAX_OUTPUTS];
+  int output_cost [MAX_OUTPUTS];
+  int output_latents [MAX_OUTPUTS];
+  int stream_latents [MAX_STREAMS];
+  int stream_record_end [MAX_STREAMS];
+  int stream_word_end [MAX_STREAMS];
+  int stream_output_end [MAX_STREAMS];
   int record_total;
   int word_total;
   int output_total;
-  int latent_count;
   int stream_total;
-  int words_per_stream;
-  int window_missed_latents;
+  int latent_count;
+  longint expect_useful;
+  longint expect_misses;
+  longint expect_latents;
+  longint plan_cost;
+  longint padded_stream_cost;
+  bit plan_short_groups;
+  int shortest_group;
+  int stall_limit = STALL_BASE;
 
-  // Traffic state, updated by the port monitor
+  // Traffic shaping, set per decode after the plan is built
+  int record_spacing_min;
+  int record_spacing_max;
+  bit record_gap_after_miss;
+  int word_spacing_min;
+  int word_spacing_max;
+  int tlast_delay_min;
+  int tlast_delay_max;
+  int stream_end_drop;
+
+  // Traffic state, updated by the drivers and the port monitor
   bit abort_traffic = 1'b0;
+  int record_limit = 0;
+  int word_limit = 0;
+  int record_waiting = 0;
   int output_index = 0;
   int record_transfers = 0;
   int word_transfers = 0;
   int first_record_cycle = -1;
+  int last_record_cycle = -1;
   int first_word_cycle = -1;
   int first_valid_cycle = -1;
   int last_output_cycle = -1;
@@ -158,6 +223,7 @@ module edec_tb;
 
   // Counters read at the end of a case
   logic [31:0] counter [8];
+  real pass_rate;
 
   // Reporting
   function automatic void finish_run();
@@ -246,6 +312,7 @@ module edec_tb;
     if (param_valid && param_ready) begin
       if (record_transfers == 0)
         first_record_cycle = cycle;
+      last_record_cycle = cycle;
       record_transfers = record_transfers + 1;
     end
 
@@ -508,87 +575,357 @@ module edec_tb;
     return misses;
   endfunction
 
-  task automatic load_case(string name);
+  task automatic load_case(string name, bit quiet = 1'b0);
     string folder;
     int misses;
     int missed;
+    int streams;
     case_name = name;
     folder = {case_root, "/", name, "/"};
     for (int i = 0; i < 8; i++)
       summary[i] = '1;
     for (int i = 0; i < MAX_RECORDS; i++)
-      record_memory[i] = '1;
+      case_records[i] = '1;
     for (int i = 0; i < MAX_WORDS; i++)
-      word_memory[i] = '1;
+      case_words[i] = '1;
     for (int i = 0; i < MAX_OUTPUTS; i++)
-      expected_memory[i] = '1;
+      case_expected[i] = '1;
     $readmemh({folder, "summary.hex"}, summary);
-    $readmemh({folder, "records.hex"}, record_memory);
-    $readmemh({folder, "stream.hex"}, word_memory);
-    $readmemh({folder, "latents.hex"}, expected_memory);
+    $readmemh({folder, "records.hex"}, case_records);
+    $readmemh({folder, "stream.hex"}, case_words);
+    $readmemh({folder, "latents.hex"}, case_expected);
 
-    record_total = int'(summary[0]);
-    word_total = int'(summary[1]);
-    output_total = int'(summary[2]);
-    latent_count = int'(summary[6]);
-    stream_total = int'(summary[7]);
-    note($sformatf("case %s: %0d records, %0d stream words, %0d output words, %0d useful passes, %0d misses,",
-                   name, summary[0], summary[1], summary[2], summary[3], summary[4]));
-    note($sformatf("case %s: %0d latents, LATENT_COUNT %0d, %0d streams", name, summary[5], summary[6], summary[7]));
+    case_record_total = int'(summary[0]);
+    case_word_total = int'(summary[1]);
+    case_output_total = int'(summary[2]);
+    case_latent_count = int'(summary[6]);
+    case_stream_total = int'(summary[7]);
+    if (!quiet) begin
+      note($sformatf("case %s: %0d records, %0d stream words, %0d output words, %0d useful passes, %0d misses,",
+                     name, summary[0], summary[1], summary[2], summary[3], summary[4]));
+      note($sformatf("case %s: %0d latents, LATENT_COUNT %0d, %0d streams", name, summary[5], summary[6],
+                     summary[7]));
+    end
 
     // Check the files against each other
     if (summary[7] === '1 || summary[0] === '1) begin
       fail($sformatf("case %s: summary.hex missing or short", name));
       finish_run();
     end
-    if (record_total < 1 || record_total > MAX_RECORDS - 1 || word_total < 2 || word_total > MAX_WORDS - 1 ||
-        output_total < 1 || output_total > MAX_OUTPUTS - 1 || stream_total < 1 || latent_count < 1 ||
-        latent_count >= (1 << LATENT_COUNT_BITS)) begin
+    if (case_record_total < 1 || case_record_total > MAX_RECORDS - 1 || case_word_total < 2 ||
+        case_word_total > MAX_WORDS - 1 || case_output_total < 1 || case_output_total > MAX_OUTPUTS - 1 ||
+        case_stream_total < 1 || case_stream_total > MAX_CASE_STREAMS || case_latent_count < 1 ||
+        case_latent_count >= (1 << LATENT_COUNT_BITS)) begin
       fail($sformatf("case %s: counts out of range", name));
       finish_run();
     end
-    if (record_memory[record_total - 1] === '1 || record_memory[record_total] !== '1)
-      fail($sformatf("case %s: records.hex does not hold %0d records", name, record_total));
-    if (word_memory[word_total - 1] === '1 || word_memory[word_total] !== '1)
-      fail($sformatf("case %s: stream.hex does not hold %0d words", name, word_total));
-    if (expected_memory[output_total - 1] === '1 || expected_memory[output_total] !== '1)
-      fail($sformatf("case %s: latents.hex does not hold %0d words", name, output_total));
-    words_per_stream = (latent_count + 7) / 8;
-    if (int'(summary[5]) != record_total || record_total != latent_count * stream_total ||
-        output_total != words_per_stream * stream_total || summary[3] != summary[4] + summary[5])
+    if (case_records[case_record_total - 1] === '1 || case_records[case_record_total] !== '1)
+      fail($sformatf("case %s: records.hex does not hold %0d records", name, case_record_total));
+    if (case_words[case_word_total - 1] === '1 || case_words[case_word_total] !== '1)
+      fail($sformatf("case %s: stream.hex does not hold %0d words", name, case_word_total));
+    if (case_expected[case_output_total - 1] === '1 || case_expected[case_output_total] !== '1)
+      fail($sformatf("case %s: latents.hex does not hold %0d words", name, case_output_total));
+    case_words_per_stream = (case_latent_count + 7) / 8;
+    if (int'(summary[5]) != case_record_total || case_record_total != case_latent_count * case_stream_total ||
+        case_output_total != case_words_per_stream * case_stream_total || summary[3] != summary[4] + summary[5])
       fail($sformatf("case %s: summary counts disagree", name));
-    if (!word_memory[word_total - 1][64])
+    if (!case_words[case_word_total - 1][64])
       fail($sformatf("case %s: the last stream word has no tlast", name));
-    for (int i = 0; i < output_total; i++) begin
-      if (expected_memory[i][64] != ((i % words_per_stream) == words_per_stream - 1))
+    for (int i = 0; i < case_output_total; i++) begin
+      if (case_expected[i][64] != ((i % case_words_per_stream) == case_words_per_stream - 1))
         fail($sformatf("case %s: latent_last of expected word %0d", name, i));
     end
-    if (latent_count % 8 != 0)
-      for (int s = 0; s < stream_total; s++)
-        if ((expected_memory[(s + 1) * words_per_stream - 1][63:0] >> (8 * (latent_count % 8))) != '0)
+    if (case_latent_count % 8 != 0)
+      for (int s = 0; s < case_stream_total; s++)
+        if ((case_expected[(s + 1) * case_words_per_stream - 1][63:0] >> (8 * (case_latent_count % 8))) != '0)
           fail($sformatf("case %s: stream %0d last word is not padded with zero bytes", name, s));
+
+    // Split the bitstream at tlast, which word 0 of a stream ignores
+    streams = 0;
+    case_stream_word[0] = 0;
+    for (int i = 0; i < case_word_total; i++)
+      if (case_words[i][64] && i > case_stream_word[streams] && streams < MAX_CASE_STREAMS) begin
+        streams++;
+        case_stream_word[streams] = i + 1;
+      end
+    if (streams != case_stream_total || case_stream_word[streams] != case_word_total)
+      fail($sformatf("case %s: stream.hex holds %0d streams, summary %0d", name, streams, case_stream_total));
 
     // Recount the misses from the window rule and the expected symbols
     misses = 0;
     missed = 0;
-    for (int n = 0; n < record_total && n < latent_count * stream_total; n++) begin
+    for (int n = 0; n < case_record_total; n++) begin
       int word;
       int position;
       logic [7:0] symbol;
-      int latent_misses;
-      word = (n / latent_count) * words_per_stream + (n % latent_count) / 8;
-      position = (n % latent_count) % 8;
-      symbol = expected_memory[word][8 * position +: 8] ^ 8'h80;
-      latent_misses = window_misses(record_memory[n][127:0], int'(symbol));
-      misses += latent_misses;
-      if (latent_misses > 0)
+      word = (n / case_latent_count) * case_words_per_stream + (n % case_latent_count) / 8;
+      position = (n % case_latent_count) % 8;
+      symbol = case_expected[word][8 * position +: 8] ^ 8'h80;
+      case_misses[n] = window_misses(case_records[n][127:0], int'(symbol));
+      misses += case_misses[n];
+      if (case_misses[n] > 0)
         missed++;
     end
     window_missed_latents = missed;
-    note($sformatf("case %s: %0d of %0d latents miss their first window (%0d%%), %0d misses from the window rule",
-                   name, missed, record_total, missed * 100 / record_total, misses));
+    if (!quiet)
+      note($sformatf("case %s: %0d of %0d latents miss their first window (%0d%%), %0d misses from the window rule",
+                     name, missed, case_record_total, missed * 100 / case_record_total, misses));
     if (misses != int'(summary[4]))
       fail($sformatf("case %s: summary gives %0d misses, the window rule %0d", name, summary[4], misses));
+  endtask
+
+  // Traffic plan
+  function automatic void clear_shaping();
+    record_spacing_min = 0;
+    record_spacing_max = 0;
+    record_gap_after_miss = 1'b1;
+    word_spacing_min = 0;
+    word_spacing_max = 0;
+    tlast_delay_min = 0;
+    tlast_delay_max = 0;
+    stream_end_drop = 0;
+  endfunction
+
+  function automatic void plan_clear();
+    record_total = 0;
+    word_total = 0;
+    output_total = 0;
+    stream_total = 0;
+    latent_count = 0;
+    expect_useful = 0;
+    expect_misses = 0;
+    expect_latents = 0;
+    plan_cost = 0;
+    padded_stream_cost = 0;
+    clear_shaping();
+  endfunction
+
+  // Append the first latents of stream s of the loaded case
+  // A stream cut short decodes its first latents as in full and leaves the rest of its halfwords unused.
+  function automatic void plan_add_stream(int s, int latents, int padding = 0, bit tlast_on_word0 = 1'b0);
+    int record_first;
+    int word_first;
+    int outputs;
+    longint stream_cost;
+    longint stream_misses;
+    if (s >= case_stream_total || latents < 1 || latents > case_latent_count) begin
+      fail($sformatf("plan: stream %0d of %s with %0d latents does not exist", s, case_name, latents));
+      return;
+    end
+    outputs = (latents + 7) / 8;
+    if (record_total + latents >= MAX_RECORDS || stream_total >= MAX_STREAMS || output_total + outputs >= MAX_OUTPUTS ||
+        word_total + case_stream_word[s + 1] - case_stream_word[s] + padding >= MAX_WORDS) begin
+      fail("plan: out of space");
+      return;
+    end
+
+    // Records
+    record_first = s * case_latent_count;
+    stream_misses = 0;
+    stream_cost = STREAM_START_CYCLES;
+    for (int j = 0; j < latents; j++) begin
+      record_memory[record_total] = case_records[record_first + j];
+      record_misses[record_total] = case_misses[record_first + j];
+      stream_misses += case_misses[record_first + j];
+      stream_cost += 1 + MISS_CYCLES * case_misses[record_first + j];
+      record_total++;
+    end
+
+    // Bitstream words, with noise words ahead of a moved tlast
+    word_first = word_total;
+    for (int w = case_stream_word[s]; w < case_stream_word[s + 1]; w++) begin
+      word_memory[word_total] = case_words[w];
+      word_ends_stream[word_total] = 1'b0;
+      word_total++;
+    end
+    if (padding > 0) begin
+      word_memory[word_total - 1][64] = 1'b0;
+      for (int i = 0; i < padding; i++) begin
+        word_memory[word_total] = {1'b0, noise64()};
+        word_ends_stream[word_total] = 1'b0;
+        word_total++;
+      end
+      word_memory[word_total - 1][64] = 1'b1;
+      if (stream_cost > padded_stream_cost)
+        padded_stream_cost = stream_cost;
+    end
+    if (tlast_on_word0)
+      word_memory[word_first][64] = 1'b1;
+    word_ends_stream[word_total - 1] = 1'b1;
+
+    // Expected words, the last one padded with zero bytes above the stream's last latent
+    for (int i = 0; i < outputs; i++) begin
+      logic [63:0] value;
+      int used;
+      int cost;
+      value = case_expected[s * case_words_per_stream + i][63:0];
+      used = latents - 8 * i;
+      if (used > 8)
+        used = 8;
+      if (used < 8)
+        value = value & ((64'd1 << (8 * used)) - 64'd1);
+      cost = (i == 0) ? STREAM_START_CYCLES : 0;
+      for (int j = 8 * i; j < 8 * i + used; j++)
+        cost += 1 + MISS_CYCLES * case_misses[record_first + j];
+      expected_memory[output_total] = {i == outputs - 1, value};
+      output_cost[output_total] = cost;
+      output_latents[output_total] = used;
+      output_total++;
+    end
+
+    expect_latents += latents;
+    expect_misses += stream_misses;
+    expect_useful += latents + stream_misses;
+    plan_cost += stream_cost;
+    stream_latents[stream_total] = latents;
+    stream_record_end[stream_total] = record_total;
+    stream_word_end[stream_total] = word_total;
+    stream_output_end[stream_total] = output_total;
+    if (stream_total == 0)
+      latent_count = latents;
+    stream_total++;
+  endfunction
+
+  // Append a copy of stream p of the plan
+  function automatic void plan_copy_stream(int p);
+    int record_first;
+    int word_first;
+    int output_first;
+    longint stream_misses;
+    record_first = p == 0 ? 0 : stream_record_end[p - 1];
+    word_first = p == 0 ? 0 : stream_word_end[p - 1];
+    output_first = p == 0 ? 0 : stream_output_end[p - 1];
+    if (record_total + stream_latents[p] >= MAX_RECORDS || stream_total >= MAX_STREAMS ||
+        output_total + stream_output_end[p] - output_first >= MAX_OUTPUTS ||
+        word_total + stream_word_end[p] - word_first >= MAX_WORDS) begin
+      fail("plan: out of space");
+      return;
+    end
+    stream_misses = 0;
+    for (int i = record_first; i < stream_record_end[p]; i++) begin
+      record_memory[record_total] = record_memory[i];
+      record_misses[record_total] = record_misses[i];
+      stream_misses += record_misses[i];
+      plan_cost += 1 + MISS_CYCLES * record_misses[i];
+      record_total++;
+    end
+    for (int i = word_first; i < stream_word_end[p]; i++) begin
+      word_memory[word_total] = word_memory[i];
+      word_ends_stream[word_total] = word_ends_stream[i];
+      word_total++;
+    end
+    for (int i = output_first; i < stream_output_end[p]; i++) begin
+      expected_memory[output_total] = expected_memory[i];
+      output_cost[output_total] = output_cost[i];
+      output_latents[output_total] = output_latents[i];
+      output_total++;
+    end
+    expect_latents += stream_latents[p];
+    expect_misses += stream_misses;
+    expect_useful += longint'(stream_latents[p]) + stream_misses;
+    plan_cost += STREAM_START_CYCLES;
+    stream_latents[stream_total] = stream_latents[p];
+    stream_record_end[stream_total] = record_total;
+    stream_word_end[stream_total] = word_total;
+    stream_output_end[stream_total] = output_total;
+    stream_total++;
+  endfunction
+
+  function automatic void plan_full_case();
+    plan_clear();
+    for (int s = 0; s < case_stream_total; s++)
+      plan_add_stream(s, case_latent_count);
+  endfunction
+
+  // Close groups at the given lengths, repeated; a length of 256 without a mark ends on its count
+  int pattern_length [8];
+  bit pattern_marked [8];
+
+  function automatic void regroup_pattern(int count);
+    int position;
+    int length;
+    position = 0;
+    length = 0;
+    for (int i = 0; i < record_total; i++) begin
+      length++;
+      record_memory[i][128] = 1'b0;
+      if (length == pattern_length[position]) begin
+        record_memory[i][128] = pattern_marked[position];
+        length = 0;
+        position = (position + 1) % count;
+      end
+    end
+  endfunction
+
+  function automatic void regroup_uniform(int length);
+    pattern_length[0] = length;
+    pattern_marked[0] = 1'b1;
+    regroup_pattern(1);
+  endfunction
+
+  // Groups of one or two records that end on a latent that misses wherever one comes
+  function automatic void regroup_on_misses();
+    int length;
+    length = 0;
+    for (int i = 0; i < record_total; i++) begin
+      length++;
+      record_memory[i][128] = (record_misses[i] > 0) || length == 2;
+      if (record_memory[i][128])
+        length = 0;
+    end
+  endfunction
+
+  // Close the last group, then size the stall limit from the two costliest neighbouring groups
+  // A record of group g + 2 may wait until group g has been released, so one wait can last
+  // through the decode of two groups with all their misses.
+  function automatic void plan_finish();
+    int length;
+    longint group_cost;
+    longint previous_cost;
+    longint worst;
+    record_memory[record_total - 1][128] = 1'b1;
+    length = 0;
+    group_cost = 0;
+    previous_cost = 0;
+    worst = 0;
+    shortest_group = GROUP_LIMIT;
+    for (int i = 0; i < record_total; i++) begin
+      length++;
+      group_cost += 1 + MISS_CYCLES * record_misses[i];
+      if (record_memory[i][128] || length == GROUP_LIMIT) begin
+        if (i != record_total - 1 && length < shortest_group)
+          shortest_group = length;
+        if (previous_cost + group_cost > worst)
+          worst = previous_cost + group_cost;
+        previous_cost = group_cost;
+        group_cost = 0;
+        length = 0;
+      end
+    end
+    plan_short_groups = shortest_group < FULL_RATE_GROUP;
+    stall_limit = STALL_BASE + int'(worst) + int'(padded_stream_cost);
+    note($sformatf("plan: %0d streams, %0d records, %0d words, %0d output words, %0d passes, %0d misses",
+                   stream_total, record_total, word_total, output_total, expect_useful, expect_misses));
+    note($sformatf("plan: shortest group %0d records, stall limit %0d cycles", shortest_group, stall_limit));
+  endfunction
+
+  // Allow every pass, miss, gap and stream hand-over of the plan, and more under back-pressure
+  task automatic plan_watchdog(int ready_pct, bit paced = 1'b0);
+    longint budget;
+    longint limit;
+    budget = 2 * plan_cost + longint'(record_total) * (1 + record_spacing_max) +
+             longint'(word_total) * (1 + word_spacing_max) +
+             longint'(stream_total) * (tlast_delay_max + STREAM_CONTROL_CYCLES);
+    if (paced)
+      budget += 2 * plan_cost + longint'(output_total) * QUIET_LIMIT;
+    limit = longint'(cycle) + WATCHDOG_BASE + budget * 100 / ready_pct;
+    if (limit > longint'(watchdog_cycles))
+      watchdog_cycles = int'(limit);
+  endtask
+
+  task automatic extend_watchdog(int length);
+    if (cycle + length > watchdog_cycles)
+      watchdog_cycles = cycle + length;
   endtask
 
   // Traffic
@@ -597,7 +934,11 @@ module edec_tb;
     output_index = 0;
     record_transfers = 0;
     word_transfers = 0;
+    record_limit = record_total;
+    word_limit = word_total;
+    record_waiting = 0;
     first_record_cycle = -1;
+    last_record_cycle = -1;
     first_word_cycle = -1;
     first_valid_cycle = -1;
     last_output_cycle = -1;
@@ -606,18 +947,29 @@ module edec_tb;
   // Offer records until the monitor has counted the given number of transfers
   task automatic drive_records(int last, int gap_pct, bit immediate = 1'b0);
     int offered;
-    int waiting;
+    int spacing;
+    bit gap;
     offered = -1;
-    waiting = 0;
+    spacing = 0;
+    record_waiting = 0;
     if (!immediate)
       clk_align();
     while (!abort_traffic) begin
-      if (offered >= 0 && record_transfers > offered)
+      if (offered >= 0 && record_transfers > offered) begin
         offered = -1;
+        record_waiting = 0;
+        if (record_spacing_max > 0)
+          spacing = $urandom_range(record_spacing_max, record_spacing_min);
+      end
       if (record_transfers >= last)
         break;
       if (offered < 0) begin
-        if (gap_pct > 0 && $urandom_range(99) < gap_pct) begin
+        gap = record_transfers >= record_limit || spacing > 0;
+        if (!gap && gap_pct > 0 && $urandom_range(99) < gap_pct)
+          gap = record_gap_after_miss || record_transfers == 0 || record_misses[record_transfers - 1] == 0;
+        if (spacing > 0)
+          spacing--;
+        if (gap) begin
           param_valid = 1'b0;
           param_data = noise128();
           param_last = 1'($urandom);
@@ -626,10 +978,9 @@ module edec_tb;
           param_valid = 1'b1;
           param_data = record_memory[offered][127:0];
           param_last = record_memory[offered][128];
-          waiting = 0;
         end
-      end else if (waiting++ > STALL_LIMIT) begin
-        fail($sformatf("record %0d not taken for %0d cycles", offered, STALL_LIMIT));
+      end else if (record_waiting++ > stall_limit) begin
+        fail($sformatf("record %0d not taken for %0d cycles", offered, stall_limit));
         break;
       end
       clk_align();
@@ -644,17 +995,32 @@ module edec_tb;
   task automatic drive_words(int last, int gap_pct, bit immediate = 1'b0);
     int offered;
     int waiting;
+    int spacing;
+    int delayed;
+    bit gap;
     offered = -1;
     waiting = 0;
+    spacing = 0;
+    delayed = -1;
     if (!immediate)
       clk_align();
     while (!abort_traffic) begin
-      if (offered >= 0 && word_transfers > offered)
+      if (offered >= 0 && word_transfers > offered) begin
         offered = -1;
+        if (word_spacing_max > 0)
+          spacing = $urandom_range(word_spacing_max, word_spacing_min);
+      end
       if (word_transfers >= last)
         break;
+      if (offered < 0 && tlast_delay_max > 0 && word_ends_stream[word_transfers] && delayed != word_transfers) begin
+        delayed = word_transfers;
+        spacing += $urandom_range(tlast_delay_max, tlast_delay_min);
+      end
       if (offered < 0) begin
-        if (gap_pct > 0 && $urandom_range(99) < gap_pct) begin
+        gap = word_transfers >= word_limit || spacing > 0 || (gap_pct > 0 && $urandom_range(99) < gap_pct);
+        if (spacing > 0)
+          spacing--;
+        if (gap) begin
           bs_tvalid = 1'b0;
           bs_tdata = noise64();
           bs_tlast = 1'($urandom);
@@ -665,8 +1031,8 @@ module edec_tb;
           bs_tlast = word_memory[offered][64];
           waiting = 0;
         end
-      end else if (waiting++ > STALL_LIMIT) begin
-        fail($sformatf("bitstream word %0d not taken for %0d cycles", offered, STALL_LIMIT));
+      end else if (waiting++ > stall_limit) begin
+        fail($sformatf("bitstream word %0d not taken for %0d cycles", offered, stall_limit));
         break;
       end
       clk_align();
@@ -678,21 +1044,35 @@ module edec_tb;
     end
   endtask
 
+  // Take output words at random, and drop latent_ready as a stream's last word appears if asked
   task automatic drain_outputs(int ready_pct, bit immediate = 1'b0);
     int seen;
     int waiting;
+    int drop;
+    int dropped_word;
     seen = output_index;
     waiting = 0;
+    drop = 0;
+    dropped_word = -1;
     if (!immediate)
       clk_align();
     while (output_index < output_total && !abort_traffic) begin
-      latent_ready = ($urandom_range(99) < ready_pct);
+      if (stream_end_drop > 0 && latent_valid === 1'b1 && latent_last === 1'b1 && dropped_word != output_index) begin
+        dropped_word = output_index;
+        drop = $urandom_range(stream_end_drop, 1);
+      end
+      if (drop > 0) begin
+        latent_ready = 1'b0;
+        drop--;
+      end else begin
+        latent_ready = ($urandom_range(99) < ready_pct);
+      end
       clk_align();
       if (output_index != seen) begin
         seen = output_index;
         waiting = 0;
-      end else if (waiting++ > STALL_LIMIT) begin
-        fail($sformatf("no output word for %0d cycles after word %0d", STALL_LIMIT, output_index));
+      end else if (waiting++ > stall_limit) begin
+        fail($sformatf("no output word for %0d cycles after word %0d", stall_limit, output_index));
         break;
       end
     end
@@ -700,7 +1080,66 @@ module edec_tb;
       latent_ready = 1'b1;
   endtask
 
-  task automatic run_traffic(int param_gap, int word_gap, int ready_pct, int word_delay, bit immediate = 1'b0);
+  // Hold the output until the parameter link backs up, then take words in pairs
+  // With the output buffer at its limit and the link quiet, a word taken lets the next burst of latents
+  // past the compare stage until the first of them reaches the buffer, 9 cycles after the take, and its
+  // space falls again. The second word of a pair follows 7 to 11 cycles after the first, and space rises
+  // 3 cycles after a take, so space stays low for 1 to 5 cycles. The link then shows the decoder at work,
+  // as each retired latent releases a record location and the stalled link takes one more record. The
+  // next pair waits until the link has taken a record and then been quiet for a while, when space is low
+  // again.
+  task automatic drain_paced();
+    int seen;
+    int waiting;
+    int ahead;
+    int deadline;
+    int target;
+    int takes;
+    int prefill_records;
+    prefill_records = 0;
+    for (int i = 0; i < output_total && i < OUTPUT_WORDS + 2; i++)
+      prefill_records += output_latents[i];
+    clk_align();
+    latent_ready = 1'b0;
+    while (!abort_traffic && !(record_transfers >= prefill_records && record_waiting >= PREFILL_STALL) &&
+           !(record_transfers == record_total && cycle - last_record_cycle > PREFILL_STALL))
+      clk_align();
+    note($sformatf("output held: %0d records in, link waiting %0d cycles, %0d words out", record_transfers,
+                   record_waiting, output_index));
+    takes = 0;
+    while (output_index < output_total && !abort_traffic) begin
+      seen = output_index;
+      waiting = 0;
+      latent_ready = 1'b1;
+      while (output_index == seen && !abort_traffic) begin
+        clk_align();
+        if (waiting++ > stall_limit) begin
+          fail($sformatf("no output word for %0d cycles after word %0d", stall_limit, output_index));
+          abort_traffic = 1'b1;
+        end
+      end
+      latent_ready = 1'b0;
+      takes++;
+      ahead = output_index + OUTPUT_WORDS;
+      if (ahead >= output_total)
+        ahead = output_total - 1;
+      deadline = cycle + 2 * output_cost[ahead] + QUIET_LIMIT;
+      if (takes % 2 == 1) begin
+        repeat ($urandom_range(10, 6))
+          clk_align();
+      end else begin
+        target = record_transfers + 1;
+        while (!abort_traffic && record_transfers < target && record_transfers < record_total && cycle < deadline)
+          clk_align();
+        while (!abort_traffic && cycle - last_record_cycle < QUIET_CYCLES && cycle < deadline)
+          clk_align();
+      end
+    end
+    latent_ready = 1'b1;
+  endtask
+
+  task automatic run_traffic(int param_gap, int word_gap, int ready_pct, int word_delay, bit immediate = 1'b0,
+                             bit paced = 1'b0);
     fork
       drive_records(record_total, param_gap, immediate);
       begin
@@ -710,14 +1149,16 @@ module edec_tb;
         end
         drive_words(word_total, word_gap, immediate && word_delay == 0);
       end
-      drain_outputs(ready_pct, immediate);
+      if (paced)
+        drain_paced();
+      else
+        drain_outputs(ready_pct, immediate);
     join
   endtask
 
   // Poll STATUS until the block is idle with the expected stream count
-  // A decoder that has already started the next stream and waits for its word 0 may read STREAM_ACTIVE as 1
-  function automatic bit status_idle(logic [31:0] status);
-    return (status & ~32'h1) === (STATUS_IDLE | (32'(streams_done) << 16));
+  function automatic logic [31:0] idle_status();
+    return STATUS_IDLE | (32'(streams_done) << 16);
   endfunction
 
   task automatic wait_idle();
@@ -725,14 +1166,25 @@ module edec_tb;
     int poll;
     for (poll = 0; poll < 100; poll++) begin
       reg_read(ADDRESS_STATUS, status);
-      if (status_idle(status))
+      if (status === idle_status())
         break;
       repeat (4) @(posedge apb_pclk);
     end
     if (poll == 100)
-      fail($sformatf("block not idle: STATUS %h, expected %h", status, STATUS_IDLE | (32'(streams_done) << 16)));
-    else if (status[0])
-      note("STREAM_ACTIVE reads 1 with no stream word left");
+      fail($sformatf("block not idle: STATUS %h, expected %h", status, idle_status()));
+  endtask
+
+  // Poll STATUS until STREAMS_DONE and STREAM_ACTIVE show the given values
+  task automatic wait_streams(int done, bit active, string what);
+    logic [31:0] status;
+    int poll;
+    for (poll = 0; poll < POLL_LIMIT; poll++) begin
+      reg_read(ADDRESS_STATUS, status);
+      if (status[31:16] == 16'(done) && status[0] == active)
+        break;
+    end
+    if (poll == POLL_LIMIT)
+      fail($sformatf("%s: STATUS %h, expected STREAMS_DONE %0d and STREAM_ACTIVE %b", what, status, done, active));
   endtask
 
   task automatic read_counters();
@@ -743,11 +1195,10 @@ module edec_tb;
                    counter[STARVED], counter[MISSES], counter[LATENTS]));
   endtask
 
-  // Stop the counters, then check them against each other and the summary
-  task automatic check_counters(input bit print_rate, input bit require_rate);
+  // Stop the counters, then check them against each other and the plan
+  task automatic check_counters(input bit print_rate, input bit require_rate, input bit exact);
     longint covered;
     longint judged;
-    real rate;
     logic [31:0] value;
     reg_write(ADDRESS_CTRL, '0);
     read_counters();
@@ -760,55 +1211,57 @@ module edec_tb;
     if (longint'(counter[USEFUL]) != longint'(counter[LATENTS]) + longint'(counter[MISSES]))
       fail("USEFUL differs from LATENTS + MISSES");
     covered = longint'(counter[USEFUL]) + longint'(counter[HELD]) + longint'(counter[STARVED]);
+    if (exact && longint'(counter[CYCLES]) != covered)
+      fail($sformatf("CYCLES %0d differs from USEFUL + HELD + STARVED = %0d by %0d", counter[CYCLES], covered,
+                     longint'(counter[CYCLES]) - covered));
     if (longint'(counter[CYCLES]) < covered)
       fail("CYCLES is below USEFUL + HELD + STARVED");
-    if (counter[USEFUL] !== summary[3])
-      fail($sformatf("USEFUL %0d, reference %0d", counter[USEFUL], summary[3]));
-    if (counter[MISSES] !== summary[4])
-      fail($sformatf("MISSES %0d, reference %0d", counter[MISSES], summary[4]));
-    if (counter[LATENTS] !== summary[5])
-      fail($sformatf("LATENTS %0d, reference %0d", counter[LATENTS], summary[5]));
+    if (longint'(counter[USEFUL]) != expect_useful)
+      fail($sformatf("USEFUL %0d, reference %0d", counter[USEFUL], expect_useful));
+    if (longint'(counter[MISSES]) != expect_misses)
+      fail($sformatf("MISSES %0d, reference %0d", counter[MISSES], expect_misses));
+    if (longint'(counter[LATENTS]) != expect_latents)
+      fail($sformatf("LATENTS %0d, reference %0d", counter[LATENTS], expect_latents));
 
     judged = longint'(counter[CYCLES]) - longint'(counter[HELD]) - longint'(counter[STARVED]);
     if (judged <= 0) begin
       fail("no cycle left to judge the pass rate");
-      rate = 0.0;
+      pass_rate = 0.0;
     end else begin
-      rate = 100.0 * real'(counter[USEFUL]) / real'(judged);
+      pass_rate = 100.0 * real'(counter[USEFUL]) / real'(judged);
     end
     if (print_rate)
-      $display("FIGURE pass_rate_pct %0.2f", rate);
-    note($sformatf("pass rate %0.2f%%: %0d useful passes in %0d cycles that are neither held nor starved", rate,
-                   counter[USEFUL], judged));
+      $display("FIGURE pass_rate_pct %0.2f", pass_rate);
+    note($sformatf("pass rate %0.2f%%: %0d useful passes in %0d cycles that are neither held nor starved%s",
+                   pass_rate, counter[USEFUL], judged, exact ? ", checked exact" : ""));
     if (require_rate && longint'(counter[USEFUL]) < judged)
-      fail($sformatf("pass rate %0.2f%% is below 100%%", rate));
+      fail($sformatf("pass rate %0.2f%% is below 100%%", pass_rate));
     reg_read(ADDRESS_STATUS, value);
-    if (!status_idle(value))
-      fail($sformatf("STATUS %h when idle, expected %h", value, STATUS_IDLE | (32'(streams_done) << 16)));
+    if (value !== idle_status())
+      fail($sformatf("STATUS %h when idle, expected %h", value, idle_status()));
   endtask
 
-  // Allow each pass of the case a full miss penalty, and more under back-pressure
-  task automatic extend_watchdog(int stall_pct);
-    int limit;
-    limit = cycle + 20000 + int'(summary[3]) * (40 + stall_pct) + record_total * 2;
-    if (limit > watchdog_cycles)
-      watchdog_cycles = limit;
-  endtask
-
-  // Decode the loaded case from the start of its traffic to the counter check
-  task automatic decode_case(int param_gap, int word_gap, int ready_pct, int word_delay, bit print_rate,
-                             bit require_rate);
-    extend_watchdog(100 - ready_pct);
+  // Decode the plan from the start of its traffic to the counter check
+  // RUN is set before the first record, so the counters must add up exactly unless short groups cost
+  // cycles that are neither held nor starved.
+  task automatic decode_plan(int param_gap, int word_gap, int ready_pct, int word_delay, bit print_rate,
+                             bit require_rate, bit paced = 1'b0);
+    plan_watchdog(ready_pct, paced);
+    if (paced)
+      stall_limit = 2 * stall_limit;
     start_case();
+    for (int s = 1; s < stream_total; s++)
+      if (stream_latents[s] != latent_count)
+        fail("plan: streams of different lengths need their own LATENT_COUNT writes");
     reg_write(ADDRESS_LATENT_COUNT, 32'(latent_count));
     reg_write(ADDRESS_CTRL, RUN | CLEAR);
-    note($sformatf("decode %s", case_name));
-    run_traffic(param_gap, word_gap, ready_pct, word_delay);
+    note($sformatf("decode %s: LATENT_COUNT %0d", case_name, latent_count));
+    run_traffic(param_gap, word_gap, ready_pct, word_delay, 1'b0, paced);
     note($sformatf("%s: %0d records, %0d words in, %0d output words checked", case_name, record_transfers,
                    word_transfers, output_index));
     streams_done += stream_total;
     wait_idle();
-    check_counters(print_rate, require_rate);
+    check_counters(print_rate, require_rate, !plan_short_groups);
   endtask
 
   // Make sure no word follows the last expected one
@@ -821,34 +1274,12 @@ module edec_tb;
       fail("output words after the end of the case");
   endtask
 
-  // Runs
-  task automatic test_workload();
-    watchdog_cycles = 60000;
-    load_case("workload");
-    decode_case(0, 0, 100, 0, 1'b1, 1'b1);
-    $display("FIGURE cycles %0d", last_output_cycle - first_record_cycle + 1);
-    check_quiet(50);
-  endtask
-
-  task automatic test_stress();
-    watchdog_cycles = 80000;
-    load_case("stress");
-    if (window_missed_latents * 100 < 30 * record_total)
-      fail($sformatf("stress case misses on only %0d of %0d latents", window_missed_latents, record_total));
-    decode_case(25, 25, 50, 0, 1'b1, 1'b1);
-    check_quiet(50);
-  endtask
-
-  task automatic test_single_case(string name, int param_gap, int word_gap, int ready_pct, bit print_rate);
-    watchdog_cycles = 40000;
-    load_case(name);
-    decode_case(param_gap, word_gap, ready_pct, 0, print_rate, 1'b0);
-    check_quiet(50);
-  endtask
-
   // Check the three core ports open again after a reset and that the fresh case decodes
   task automatic decode_after_reset(int release_cycle);
     load_case("small");
+    plan_full_case();
+    plan_finish();
+    plan_watchdog(100);
     start_case();
     issued_before_run = 1'b1;
     fork
@@ -869,14 +1300,17 @@ module edec_tb;
                    first_word_cycle - release_cycle));
     streams_done += stream_total;
     wait_idle();
-    check_counters(1'b0, 1'b0);
+    check_counters(1'b0, 1'b0, 1'b0);
     issued_before_run = 1'b0;
   endtask
 
   // Start the small case and stop it with a reset at a random point
   task automatic interrupt_small_case(bit apb, real core_ns, real apb_ns, output int release_cycle);
     int delay;
-    load_case("small");
+    load_case("small", 1'b1);
+    plan_full_case();
+    plan_finish();
+    plan_watchdog(50);
     start_case();
     reg_write(ADDRESS_LATENT_COUNT, 32'(latent_count));
     reg_write(ADDRESS_CTRL, RUN | CLEAR);
@@ -917,7 +1351,7 @@ module edec_tb;
   task automatic test_reset_core();
     logic [31:0] value;
     int release_cycle;
-    watchdog_cycles = 40000;
+    extend_watchdog(40000);
 
     // Access every kind of register while the core is held in reset
     note("APB accesses during a core reset");
@@ -991,8 +1425,10 @@ module edec_tb;
     logic [31:0] value;
     logic [31:0] previous;
     int length;
-    watchdog_cycles = 90000;
     load_case("stress");
+    plan_full_case();
+    plan_finish();
+    plan_watchdog(50);
     start_case();
     reg_write(ADDRESS_LATENT_COUNT, 32'(latent_count));
     reg_write(ADDRESS_CTRL, RUN | CLEAR);
@@ -1035,8 +1471,9 @@ module edec_tb;
                    word_transfers, output_index));
     streams_done += stream_total;
     wait_idle();
-    check_counters(1'b0, 1'b1);
+    check_counters(1'b0, 1'b1, !plan_short_groups);
     check_quiet(50);
+    extend_watchdog(40000);
 
     // Interrupt writes of new values on the idle block and look for a replayed write
     note("APB reset sweep with writes of new values");
@@ -1120,7 +1557,7 @@ module edec_tb;
     int release_cycle;
     int length;
     logic [31:0] value;
-    watchdog_cycles = 150000;
+    extend_watchdog(150000);
 
     // Both resets together in mid-traffic, with three release orders
     note("both resets together in mid-traffic, released together");
@@ -1154,8 +1591,10 @@ module edec_tb;
     // Decode again after the sweep
     note("small case after the sweep");
     load_case("small");
+    plan_full_case();
+    plan_finish();
     streams_done = 0;
-    decode_case(0, 0, 100, 0, 1'b0, 1'b0);
+    decode_plan(0, 0, 100, 0, 1'b0, 1'b0);
     check_quiet(50);
   endtask
 
@@ -1163,7 +1602,7 @@ module edec_tb;
     logic [31:0] value;
     logic [31:0] frozen;
     logic [11:0] unmapped [10];
-    watchdog_cycles = 40000;
+    extend_watchdog(40000);
 
     // Reset values
     note("reset values");
@@ -1248,6 +1687,9 @@ module edec_tb;
 
     // Traffic with RUN at 0 starts no stream
     load_case("small");
+    plan_full_case();
+    plan_finish();
+    plan_watchdog(40);
     start_case();
     note("traffic with RUN at 0");
     reg_write(ADDRESS_LATENT_COUNT, 32'(latent_count));
@@ -1278,17 +1720,17 @@ module edec_tb;
     drive_words(word_total, 0);
     for (int poll = 0; poll < 100; poll++) begin
       reg_read(ADDRESS_STATUS, value);
-      if ((value & ~32'h1) == 32'h0001_0006)
+      if (value === (PARAM_EMPTY | BITSTREAM_EMPTY | 32'h0001_0000))
         break;
     end
-    if ((value & ~32'h1) !== 32'h0001_0006)
+    if (value !== (PARAM_EMPTY | BITSTREAM_EMPTY | 32'h0001_0000))
       fail($sformatf("STATUS %h after the stream ends with its output held", value));
     note("drain the output");
     drain_outputs(40);
     streams_done = stream_total;
     wait_idle();
     issued_before_run = 1'b1;
-    check_counters(1'b0, 1'b0);
+    check_counters(1'b0, 1'b0, 1'b0);
     issued_before_run = 1'b0;
 
     // CLEAR leaves STREAMS_DONE alone
@@ -1296,26 +1738,291 @@ module edec_tb;
     for (int i = 0; i < 8; i++)
       reg_expect(ADDRESS_CYCLES + 12'(4 * i), '0, "counter after CLEAR");
     reg_read(ADDRESS_STATUS, value);
-    if (!status_idle(value))
+    if (value !== idle_status())
       fail($sformatf("STATUS %h after CLEAR", value));
     check_quiet(50);
   endtask
 
+
+  task automatic test_workload();
+    load_case("workload");
+    plan_full_case();
+    plan_finish();
+    decode_plan(0, 0, 100, 0, 1'b1, 1'b1);
+    $display("FIGURE cycles %0d", last_output_cycle - first_record_cycle + 1);
+    check_quiet(50);
+  endtask
+
+  task automatic test_stress();
+    load_case("stress");
+    if (window_missed_latents * 100 < 30 * case_record_total)
+      fail($sformatf("stress case misses on only %0d of %0d latents", window_missed_latents, case_record_total));
+    plan_full_case();
+    plan_finish();
+
+    // Model scenario: latent n missing with n + 1 right behind
+    record_gap_after_miss = 1'b0;
+
+    // Model scenario: miss while the record queue is full
+    // The link runs far ahead of a decoder that misses this often, so the queue is full at nearly every miss.
+    note("random back-pressure and gaps, no link gap after a latent that misses");
+    decode_plan(25, 25, 50, 0, 1'b1, 1'b1);
+    check_quiet(50);
+
+    // Model scenario: miss judged as latent_ready falls
+    note("output buffer at its limit: workload streams 0 and 1 fill it, stress stream 0 decodes word by word");
+    plan_clear();
+    load_case("workload", 1'b1);
+    plan_add_stream(0, case_latent_count);
+    plan_add_stream(1, case_latent_count);
+    load_case("stress", 1'b1);
+    plan_add_stream(0, case_latent_count);
+    plan_finish();
+    decode_plan(0, 0, 100, 0, 1'b0, 1'b1, 1'b1);
+    check_quiet(50);
+  endtask
+
+  task automatic test_edges();
+    load_case("edges");
+    plan_full_case();
+    plan_finish();
+    decode_plan(10, 10, 70, 0, 1'b0, 1'b0);
+    check_quiet(50);
+
+    // Model scenario: group of 256 records without param_last
+    note("groups of 256 records that end on their count, each followed by another group");
+    load_case("workload", 1'b1);
+    plan_clear();
+    plan_add_stream(0, case_latent_count);
+    pattern_length = '{256, 256, 40, 256, 216, 0, 0, 0};
+    pattern_marked = '{0, 0, 1, 1, 1, 0, 0, 0};
+    regroup_pattern(5);
+    plan_finish();
+    decode_plan(10, 10, 70, 0, 1'b0, 1'b0);
+    check_quiet(50);
+  endtask
+
+  task automatic test_malformed();
+    load_case("malformed");
+    plan_full_case();
+    plan_finish();
+    decode_plan(10, 10, 70, 0, 1'b0, 1'b0);
+    check_quiet(50);
+  endtask
+
+  task automatic test_short_groups();
+    int lengths [8];
+    load_case("short_groups");
+    plan_full_case();
+    plan_finish();
+    decode_plan(0, 0, 100, 0, 1'b1, 1'b0);
+    check_quiet(50);
+
+    // Model scenario: groups of 1 to 16 records
+    // The bank hand-over costs a group shorter than 12 records about 12 - length cycles.
+    lengths = '{1, 2, 4, 8, 9, 10, 12, 16};
+    foreach (lengths[i]) begin
+      note($sformatf("groups of %0d records", lengths[i]));
+      plan_full_case();
+      regroup_uniform(lengths[i]);
+      plan_finish();
+      decode_plan(0, 0, 100, 0, 1'b0, lengths[i] >= FULL_RATE_GROUP);
+      $display("[%0d] groups of %0d records: pass rate %0.2f%%, %0d%% from the bank hand-over", cycle, lengths[i],
+               pass_rate, lengths[i] >= FULL_RATE_GROUP ? 100 : 100 * lengths[i] / FULL_RATE_GROUP);
+    end
+    check_quiet(50);
+
+    // Model scenario: misses on a group's last latents
+    note("groups of 1 or 2 records that end on a latent that misses, link never idle");
+    load_case("stress", 1'b1);
+    plan_clear();
+    plan_add_stream(0, 192);
+    regroup_on_misses();
+    plan_finish();
+    decode_plan(0, 0, 100, 0, 1'b0, 1'b0);
+    check_quiet(50);
+  endtask
+
+  // Stream start rules, with the word 0 and records of each stream released by the test
+  task automatic test_stream_start();
+    int base;
+    load_case("streams", 1'b1);
+    plan_clear();
+    plan_add_stream(0, case_latent_count);
+    for (int pair = 0; pair < 4; pair++) begin
+      plan_add_stream(2 * pair, 1);
+      plan_add_stream(2 * pair + 1, 5);
+    end
+    regroup_uniform(64);
+    plan_finish();
+    plan_watchdog(100);
+    start_case();
+    record_limit = 0;
+    word_limit = 0;
+    base = streams_done;
+    reg_write(ADDRESS_LATENT_COUNT, '0);
+    reg_write(ADDRESS_CTRL, RUN | CLEAR);
+    fork
+      run_traffic(0, 0, 100, 0);
+      begin
+        note("RUN at 1 and LATENT_COUNT at 0: the first stream waits");
+        record_limit = stream_record_end[0];
+        word_limit = stream_word_end[0];
+        repeat (300) @(posedge clk);
+        reg_expect(ADDRESS_STATUS, OUTPUT_EMPTY | (32'(base) << 16), "STATUS with LATENT_COUNT at 0");
+        if (output_index != 0)
+          fail("an output word appeared while LATENT_COUNT is 0");
+        reg_write(ADDRESS_LATENT_COUNT, 32'(stream_latents[0]));
+        wait_streams(base + 1, 1'b0, "first stream after LATENT_COUNT was written");
+
+        // Model scenario: back-to-back streams of 1 then 5 latents
+        // LATENT_COUNT 1 is written between streams and 5 while the stream of 1 waits for its record, which
+        // is then sent right ahead of the five records of the next stream.
+        for (int pair = 0; pair < 4; pair++) begin
+          int first;
+          first = 1 + 2 * pair;
+          wait_streams(base + first, 1'b0, "streams ahead of the pair finished");
+          reg_write(ADDRESS_LATENT_COUNT, 32'(stream_latents[first]));
+          word_limit = stream_word_end[first + 1];
+          wait_streams(base + first, 1'b1, "stream of 1 latent started");
+          if (output_index != stream_output_end[first - 1])
+            fail($sformatf("%0d output words before the stream of 1 latent has a record", output_index));
+          reg_write(ADDRESS_LATENT_COUNT, 32'(stream_latents[first + 1]));
+          record_limit = stream_record_end[first + 1];
+        end
+      end
+    join
+    streams_done += stream_total;
+    wait_idle();
+    check_counters(1'b0, 1'b0, !plan_short_groups);
+    check_quiet(20);
+
+    // RUN at 0 between streams keeps the next stream from starting
+    note("RUN cleared between streams, LATENT_COUNT 13 written before the next word 0");
+    plan_clear();
+    plan_add_stream(3, case_latent_count);
+    plan_add_stream(4, 13);
+    regroup_uniform(64);
+    plan_finish();
+    plan_watchdog(100);
+    start_case();
+    base = streams_done;
+    record_limit = stream_record_end[0];
+    word_limit = stream_word_end[0];
+    reg_write(ADDRESS_LATENT_COUNT, 32'(stream_latents[0]));
+    reg_write(ADDRESS_CTRL, RUN | CLEAR);
+    fork
+      run_traffic(0, 0, 100, 0);
+      begin
+        wait_streams(base + 1, 1'b0, "first stream finished");
+        reg_write(ADDRESS_CTRL, '0);
+        reg_write(ADDRESS_LATENT_COUNT, 32'(stream_latents[1]));
+        record_limit = record_total;
+        word_limit = word_total;
+        repeat (300) @(posedge clk);
+        reg_expect(ADDRESS_STATUS, OUTPUT_EMPTY | (32'(base + 1) << 16), "STATUS with the next stream sent and RUN at 0");
+        if (output_index != stream_output_end[0])
+          fail($sformatf("%0d output words while RUN is 0, expected %0d", output_index, stream_output_end[0]));
+        reg_write(ADDRESS_CTRL, RUN);
+        wait_streams(base + 2, 1'b0, "stream of 13 latents finished after RUN was set");
+      end
+    join
+    streams_done += stream_total;
+    wait_idle();
+    issued_before_run = 1'b1;
+    check_counters(1'b0, 1'b0, 1'b0);
+    issued_before_run = 1'b0;
+    check_quiet(20);
+  endtask
+
   task automatic test_streams();
     logic [31:0] value;
-    watchdog_cycles = 40000;
     load_case("streams");
 
-    note("back-to-back streams");
-    decode_case(10, 10, 80, 0, 1'b0, 1'b0);
+    // Model scenario: stream ending as latent_ready falls
+    note("back-to-back streams, latent_ready low for 1 to 5 cycles from each last word, tlast on some word 0");
+    plan_clear();
+    for (int s = 0; s < case_stream_total; s++)
+      plan_add_stream(s, case_latent_count, 0, s % 2 == 1);
+    plan_finish();
+    stream_end_drop = 5;
+    decode_plan(10, 10, 80, 0, 1'b0, 1'b0);
     check_quiet(20);
 
     note("late bitstream: records first, words 300 cycles later");
-    decode_case(0, 0, 100, 300, 1'b0, 1'b0);
+    plan_full_case();
+    plan_finish();
+    decode_plan(0, 0, 100, 300, 1'b0, 1'b0);
+    check_quiet(20);
+
+    // Model scenario: halfwords left over fill the bitstream buffer
+    note("streams 2 and 5 carry more words than the bitstream buffer holds ahead of their tlast");
+    plan_clear();
+    for (int s = 0; s < case_stream_total; s++)
+      plan_add_stream(s, case_latent_count, (s == 2 || s == 5) ? BITSTREAM_WORDS + 88 : 0);
+    plan_finish();
+    decode_plan(0, 0, 100, 0, 1'b0, 1'b0);
+    check_quiet(20);
+
+    // Model scenario: halfword queue empty, late bs_tlast
+    note("small stream six times, words 20 to 80 cycles apart and each tlast word 50 to 300 cycles late");
+    load_case("small", 1'b1);
+    plan_clear();
+    for (int r = 0; r < 6; r++)
+      plan_add_stream(0, case_latent_count);
+    plan_finish();
+    word_spacing_min = 20;
+    word_spacing_max = 80;
+    tlast_delay_min = 50;
+    tlast_delay_max = 300;
+    decode_plan(0, 0, 100, 0, 1'b0, 1'b0);
+    check_quiet(20);
+
+    test_stream_start();
+
+    // Model scenario: stream ending as latent_ready falls
+    // Model scenario: miss judged as latent_ready falls
+    // Model scenario: first latent of a stream misses
+    // Each stream is cut to 6 latents, so it ends with its output word. With the output buffer at its limit,
+    // the latents of one word pass the compare stage after each take, and the sixth is judged about as the
+    // buffer's space falls. Stream 0 of workload misses on that latent, and stream 2 of streams, stream 1
+    // of stress and stream 0 of edges on their first.
+    note("streams of 6 latents with the output buffer at its limit, taken one word at a time");
+    plan_clear();
+    load_case("streams", 1'b1);
+    plan_add_stream(1, 6);
+    plan_add_stream(3, 6);
+    plan_add_stream(4, 6);
+    plan_add_stream(5, 6);
+    plan_add_stream(6, 6);
+    plan_add_stream(2, 6);
+    load_case("workload", 1'b1);
+    plan_add_stream(0, 6);
+    load_case("stress", 1'b1);
+    plan_add_stream(1, 6);
+    load_case("edges", 1'b1);
+    plan_add_stream(0, 6);
+    for (int r = 0; r < 56; r++)
+      for (int p = 0; p < 5; p++)
+        plan_copy_stream(p);
+    for (int r = 0; r < 8; r++)
+      for (int p = 0; p < 5; p++) begin
+        plan_copy_stream(p);
+        plan_copy_stream(6);
+        plan_copy_stream(p < 2 ? p + 2 : p - 2);
+        plan_copy_stream(5 + (p + r) % 4);
+        plan_copy_stream(p < 4 ? p + 1 : 0);
+      end
+    regroup_uniform(64);
+    plan_finish();
+    decode_plan(0, 0, 100, 0, 1'b0, 1'b0, 1'b1);
     check_quiet(20);
 
     // RUN at 0 lets the stream in progress finish and starts no other
     note("RUN cleared inside the first stream, after a core reset");
+    plan_full_case();
+    plan_finish();
+    plan_watchdog(100);
     @(posedge clk);
     #(random_offset(clk_period_ns));
     assert_core_reset();
@@ -1325,20 +2032,22 @@ module edec_tb;
     reg_write_settled(ADDRESS_LATENT_COUNT, 32'(latent_count));
     drive_words(word_total, 0);
     repeat (100) @(posedge clk);
-    reg_expect(ADDRESS_STATUS, 32'hA | (32'(streams_done) << 16), "STATUS with words waiting and RUN at 0");
+    reg_expect(ADDRESS_STATUS, PARAM_EMPTY | OUTPUT_EMPTY | (32'(streams_done) << 16),
+               "STATUS with words waiting and RUN at 0");
     reg_write(ADDRESS_CTRL, RUN);
     fork
       drive_records(record_total, 90);
       begin
         reg_write(ADDRESS_CTRL, '0);
-        wait (output_index >= words_per_stream);
+        wait (output_index >= stream_output_end[0]);
         latent_ready = 1'b1;
         repeat (300) @(posedge clk);
         reg_read(ADDRESS_STATUS, value);
         if (value[31:16] != 16'(streams_done + 1) || value[0] !== 1'b0)
           fail($sformatf("STATUS %h after RUN was cleared inside a stream", value));
-        if (output_index != words_per_stream)
-          fail($sformatf("%0d output words after RUN was cleared, expected %0d", output_index, words_per_stream));
+        if (output_index != stream_output_end[0])
+          fail($sformatf("%0d output words after RUN was cleared, expected %0d", output_index,
+                         stream_output_end[0]));
         reg_write(ADDRESS_CTRL, RUN);
       end
       drain_outputs(100);
@@ -1350,10 +2059,12 @@ module edec_tb;
 
   task automatic test_latency();
     int latency;
-    watchdog_cycles = 20000;
     load_case("single");
     if (summary[4] != '0)
       fail("the single case misses its first window");
+    plan_full_case();
+    plan_finish();
+    plan_watchdog(100);
     start_case();
     reg_write(ADDRESS_LATENT_COUNT, 32'(latent_count));
     reg_write(ADDRESS_CTRL, RUN | CLEAR);
@@ -1374,7 +2085,23 @@ module edec_tb;
       fail($sformatf("latency %0d cycles exceeds %0d", latency, LATENCY_LIMIT));
     streams_done += stream_total;
     wait_idle();
-    check_counters(1'b0, 1'b0);
+    check_counters(1'b0, 1'b0, 1'b1);
+
+    // Model scenario: starved tag with single records
+    note("single records separated by 1 to 10 idle cycles");
+    load_case("small", 1'b1);
+    plan_full_case();
+    plan_finish();
+    record_spacing_min = 1;
+    record_spacing_max = 10;
+    decode_plan(0, 0, 100, 0, 1'b0, 1'b0);
+    load_case("streams", 1'b1);
+    plan_full_case();
+    plan_finish();
+    record_spacing_min = 1;
+    record_spacing_max = 10;
+    decode_plan(0, 0, 100, 0, 1'b0, 1'b0);
+    check_quiet(50);
   endtask
 
   initial begin : main
@@ -1389,6 +2116,7 @@ module edec_tb;
       case_root = "tests/cases";
     void'($urandom(seed));
     $display("[0] %s: seed %0d, clk period %0.3f ns, cases in %s", test_name, seed, clk_period_ns, case_root);
+    clear_shaping();
 
     fork
       run_core_clock();
@@ -1405,9 +2133,9 @@ module edec_tb;
       "reset_both": test_reset_both();
       "apb": test_apb();
       "streams": test_streams();
-      "edges": test_single_case("edges", 10, 10, 70, 1'b0);
-      "malformed": test_single_case("malformed", 10, 10, 70, 1'b0);
-      "short_groups": test_single_case("short_groups", 0, 0, 100, 1'b1);
+      "edges": test_edges();
+      "malformed": test_malformed();
+      "short_groups": test_short_groups();
       "latency": test_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
