@@ -291,7 +291,10 @@ A bank address is released about 20 cycles after its record is read, when
 its latent retires, and a group always starts at address 0 of its bank. The
 front end therefore reads one record per cycle across group boundaries only
 when groups hold at least 12 records. Shorter groups stall it at each bank
-switch: groups of 4, 8 and 10 records run at 33%, 67% and 83% of the rate.
+switch. In simulations of the RTL with groups of one size back to back,
+groups of 1, 2, 4, 8, 9 and 10 records ran at 10.7%, 22.9%, 48%, 87%, 93.9%
+and 98% of the rate; the bench's short_groups run (groups of 1 to 8 records)
+runs at 46.6%.
 
 The buffer prefetches records at P into a two-entry record queue, whose head
 is the record register of cycle 1. The front end sees the head as

@@ -123,7 +123,6 @@ module edec_tb;
     .scan_out(scan_out)
   );
 
-
   // Run state
   string test_name;
   string case_root;
@@ -153,6 +152,7 @@ module edec_tb;
   int window_missed_latents;
 
   // Traffic plan: streams taken from the loaded cases, in the order they are sent
+  string plan_name;
   logic [128:0] record_memory [MAX_RECORDS];
   int record_misses [MAX_RECORDS];
   logic [64:0] word_memory [MAX_WORDS];
@@ -196,6 +196,7 @@ module edec_tb;
   int output_index = 0;
   int record_transfers = 0;
   int word_transfers = 0;
+  int refused_words = 0;
   int first_record_cycle = -1;
   int last_record_cycle = -1;
   int first_word_cycle = -1;
@@ -316,6 +317,9 @@ module edec_tb;
       record_transfers = record_transfers + 1;
     end
 
+    if (bs_tvalid && !bs_tready)
+      refused_words = refused_words + 1;
+
     if (bs_tvalid && bs_tready) begin
       if (word_transfers == 0)
         first_word_cycle = cycle;
@@ -329,7 +333,7 @@ module edec_tb;
       if (output_index >= output_total) begin
         fail($sformatf("unexpected output word %0d: %h last %b", output_index, latent_data, latent_last));
       end else if ({latent_last, latent_data} !== expected_memory[output_index]) begin
-        fail($sformatf("%s word %0d: got %h last %b, expected %h last %b", case_name, output_index,
+        fail($sformatf("%s word %0d: got %h last %b, expected %h last %b", plan_name, output_index,
                        latent_data, latent_last, expected_memory[output_index][63:0],
                        expected_memory[output_index][64]));
       end
@@ -722,11 +726,11 @@ module edec_tb;
     // Records
     record_first = s * case_latent_count;
     stream_misses = 0;
-    stream_cost = STREAM_START_CYCLES;
+    stream_cost = longint'(STREAM_START_CYCLES);
     for (int j = 0; j < latents; j++) begin
       record_memory[record_total] = case_records[record_first + j];
       record_misses[record_total] = case_misses[record_first + j];
-      stream_misses += case_misses[record_first + j];
+      stream_misses += longint'(case_misses[record_first + j]);
       stream_cost += 1 + MISS_CYCLES * case_misses[record_first + j];
       record_total++;
     end
@@ -773,16 +777,20 @@ module edec_tb;
       output_total++;
     end
 
-    expect_latents += latents;
+    expect_latents += longint'(latents);
     expect_misses += stream_misses;
-    expect_useful += latents + stream_misses;
+    expect_useful += longint'(latents) + stream_misses;
     plan_cost += stream_cost;
     stream_latents[stream_total] = latents;
     stream_record_end[stream_total] = record_total;
     stream_word_end[stream_total] = word_total;
     stream_output_end[stream_total] = output_total;
-    if (stream_total == 0)
+    if (stream_total == 0) begin
       latent_count = latents;
+      plan_name = case_name;
+    end else if (plan_name != case_name) begin
+      plan_name = "mixed";
+    end
     stream_total++;
   endfunction
 
@@ -805,7 +813,7 @@ module edec_tb;
     for (int i = record_first; i < stream_record_end[p]; i++) begin
       record_memory[record_total] = record_memory[i];
       record_misses[record_total] = record_misses[i];
-      stream_misses += record_misses[i];
+      stream_misses += longint'(record_misses[i]);
       plan_cost += 1 + MISS_CYCLES * record_misses[i];
       record_total++;
     end
@@ -820,10 +828,10 @@ module edec_tb;
       output_latents[output_total] = output_latents[i];
       output_total++;
     end
-    expect_latents += stream_latents[p];
+    expect_latents += longint'(stream_latents[p]);
     expect_misses += stream_misses;
     expect_useful += longint'(stream_latents[p]) + stream_misses;
-    plan_cost += STREAM_START_CYCLES;
+    plan_cost += longint'(STREAM_START_CYCLES);
     stream_latents[stream_total] = stream_latents[p];
     stream_record_end[stream_total] = record_total;
     stream_word_end[stream_total] = word_total;
@@ -837,7 +845,7 @@ module edec_tb;
       plan_add_stream(s, case_latent_count);
   endfunction
 
-  // Close groups at the given lengths, repeated; a length of 256 without a mark ends on its count
+  // Close groups at the pattern's lengths in turn, where a group of 256 without a mark ends on its count
   int pattern_length [8];
   bit pattern_marked [8];
 
@@ -913,12 +921,12 @@ module edec_tb;
   task automatic plan_watchdog(int ready_pct, bit paced = 1'b0);
     longint budget;
     longint limit;
-    budget = 2 * plan_cost + longint'(record_total) * (1 + record_spacing_max) +
-             longint'(word_total) * (1 + word_spacing_max) +
-             longint'(stream_total) * (tlast_delay_max + STREAM_CONTROL_CYCLES);
+    budget = 2 * plan_cost + longint'(record_total) * (longint'(record_spacing_max) + 1) +
+             longint'(word_total) * (longint'(word_spacing_max) + 1) +
+             longint'(stream_total) * (longint'(tlast_delay_max) + longint'(STREAM_CONTROL_CYCLES));
     if (paced)
       budget += 2 * plan_cost + longint'(output_total) * QUIET_LIMIT;
-    limit = longint'(cycle) + WATCHDOG_BASE + budget * 100 / ready_pct;
+    limit = longint'(cycle) + longint'(WATCHDOG_BASE) + budget * 100 / longint'(ready_pct);
     if (limit > longint'(watchdog_cycles))
       watchdog_cycles = int'(limit);
   endtask
@@ -956,10 +964,10 @@ module edec_tb;
       clk_align();
     while (!abort_traffic) begin
       if (offered >= 0 && record_transfers > offered) begin
+        if (record_spacing_max > 0 && (record_gap_after_miss || record_misses[offered] == 0))
+          spacing = $urandom_range(record_spacing_max, record_spacing_min);
         offered = -1;
         record_waiting = 0;
-        if (record_spacing_max > 0)
-          spacing = $urandom_range(record_spacing_max, record_spacing_min);
       end
       if (record_transfers >= last)
         break;
@@ -1081,13 +1089,10 @@ module edec_tb;
   endtask
 
   // Hold the output until the parameter link backs up, then take words in pairs
-  // With the output buffer at its limit and the link quiet, a word taken lets the next burst of latents
-  // past the compare stage until the first of them reaches the buffer, 9 cycles after the take, and its
-  // space falls again. The second word of a pair follows 7 to 11 cycles after the first, and space rises
-  // 3 cycles after a take, so space stays low for 1 to 5 cycles. The link then shows the decoder at work,
-  // as each retired latent releases a record location and the stalled link takes one more record. The
-  // next pair waits until the link has taken a record and then been quiet for a while, when space is low
-  // again.
+  // Each word taken lets a burst of latents past the compare stage until the output buffer's space falls
+  // again, about 9 cycles later. The second word of a pair follows 7 to 11 cycles after the first, which
+  // leaves space low for roughly 1 to 5 cycles. Each retired latent lets the stalled link take one more
+  // record, so the next pair waits for a record and then for a quiet link, when space is low again.
   task automatic drain_paced();
     int seen;
     int waiting;
@@ -1232,8 +1237,12 @@ module edec_tb;
     end
     if (print_rate)
       $display("FIGURE pass_rate_pct %0.2f", pass_rate);
-    note($sformatf("pass rate %0.2f%%: %0d useful passes in %0d cycles that are neither held nor starved%s",
-                   pass_rate, counter[USEFUL], judged, exact ? ", checked exact" : ""));
+    if (exact)
+      note($sformatf("pass rate %0.2f%%: %0d useful passes in %0d cycles that are neither held nor starved, exact",
+                     pass_rate, counter[USEFUL], judged));
+    else
+      note($sformatf("pass rate %0.2f%%: %0d useful passes in %0d cycles that are neither held nor starved",
+                     pass_rate, counter[USEFUL], judged));
     if (require_rate && longint'(counter[USEFUL]) < judged)
       fail($sformatf("pass rate %0.2f%% is below 100%%", pass_rate));
     reg_read(ADDRESS_STATUS, value);
@@ -1255,9 +1264,9 @@ module edec_tb;
         fail("plan: streams of different lengths need their own LATENT_COUNT writes");
     reg_write(ADDRESS_LATENT_COUNT, 32'(latent_count));
     reg_write(ADDRESS_CTRL, RUN | CLEAR);
-    note($sformatf("decode %s: LATENT_COUNT %0d", case_name, latent_count));
+    note($sformatf("decode %s plan: LATENT_COUNT %0d", plan_name, latent_count));
     run_traffic(param_gap, word_gap, ready_pct, word_delay, 1'b0, paced);
-    note($sformatf("%s: %0d records, %0d words in, %0d output words checked", case_name, record_transfers,
+    note($sformatf("%s: %0d records, %0d words in, %0d output words checked", plan_name, record_transfers,
                    word_transfers, output_index));
     streams_done += stream_total;
     wait_idle();
@@ -1467,7 +1476,7 @@ module edec_tb;
         note($sformatf("APB reset sweep done with %0d of %0d output words out", output_index, output_total));
       end
     join
-    note($sformatf("%s: %0d records, %0d words in, %0d output words checked", case_name, record_transfers,
+    note($sformatf("%s: %0d records, %0d words in, %0d output words checked", plan_name, record_transfers,
                    word_transfers, output_index));
     streams_done += stream_total;
     wait_idle();
@@ -1769,7 +1778,7 @@ module edec_tb;
     decode_plan(25, 25, 50, 0, 1'b1, 1'b1);
     check_quiet(50);
 
-    // Model scenario: miss judged as latent_ready falls
+    // Misses while the output buffer holds the array
     note("output buffer at its limit: workload streams 0 and 1 fill it, stress stream 0 decodes word by word");
     plan_clear();
     load_case("workload", 1'b1);
@@ -1777,6 +1786,31 @@ module edec_tb;
     plan_add_stream(1, case_latent_count);
     load_case("stress", 1'b1);
     plan_add_stream(0, case_latent_count);
+    plan_finish();
+    decode_plan(0, 0, 100, 0, 1'b0, 1'b1, 1'b1);
+    check_quiet(50);
+
+    // Model scenario: miss judged as latent_ready falls
+    // Stream 0 of workload hits on its first five latents and misses on its sixth. Cut to 6 latents and
+    // sent with the output buffer at its limit, its sixth latent is judged as the buffer's space falls.
+    note("streams of 6 latents with the output buffer at its limit, every third one missing on its last latent");
+    plan_clear();
+    load_case("streams", 1'b1);
+    plan_add_stream(1, 6);
+    plan_add_stream(3, 6);
+    plan_add_stream(4, 6);
+    plan_add_stream(6, 6);
+    load_case("workload", 1'b1);
+    plan_add_stream(0, 6);
+    for (int r = 0; r < 70; r++)
+      for (int p = 0; p < 4; p++)
+        plan_copy_stream(p);
+    for (int r = 0; r < 40; r++) begin
+      plan_copy_stream(4);
+      plan_copy_stream(r % 4);
+      plan_copy_stream((r + 1) % 4);
+    end
+    regroup_uniform(64);
     plan_finish();
     decode_plan(0, 0, 100, 0, 1'b0, 1'b1, 1'b1);
     check_quiet(50);
@@ -1827,7 +1861,7 @@ module edec_tb;
       regroup_uniform(lengths[i]);
       plan_finish();
       decode_plan(0, 0, 100, 0, 1'b0, lengths[i] >= FULL_RATE_GROUP);
-      $display("[%0d] groups of %0d records: pass rate %0.2f%%, %0d%% from the bank hand-over", cycle, lengths[i],
+      $display("[%0d] groups of %0d records: pass rate %0.2f%%, estimate %0d%%", cycle, lengths[i],
                pass_rate, lengths[i] >= FULL_RATE_GROUP ? 100 : 100 * lengths[i] / FULL_RATE_GROUP);
     end
     check_quiet(50);
@@ -1937,6 +1971,7 @@ module edec_tb;
 
   task automatic test_streams();
     logic [31:0] value;
+    int refused;
     load_case("streams");
 
     // Model scenario: stream ending as latent_ready falls
@@ -1956,12 +1991,32 @@ module edec_tb;
     check_quiet(20);
 
     // Model scenario: halfwords left over fill the bitstream buffer
+    // The records of each long stream wait until bs_tready has been low for 100 cycles.
     note("streams 2 and 5 carry more words than the bitstream buffer holds ahead of their tlast");
     plan_clear();
     for (int s = 0; s < case_stream_total; s++)
       plan_add_stream(s, case_latent_count, (s == 2 || s == 5) ? BITSTREAM_WORDS + 88 : 0);
     plan_finish();
-    decode_plan(0, 0, 100, 0, 1'b0, 1'b0);
+    plan_watchdog(100);
+    start_case();
+    record_limit = stream_record_end[1];
+    reg_write(ADDRESS_LATENT_COUNT, 32'(latent_count));
+    reg_write(ADDRESS_CTRL, RUN | CLEAR);
+    fork
+      run_traffic(0, 0, 100, 0);
+      begin
+        for (int s = 2; s < stream_total; s += 3) begin
+          wait (word_transfers > stream_word_end[s - 1] || abort_traffic);
+          refused = refused_words;
+          wait (refused_words > refused + 100 || abort_traffic);
+          note($sformatf("bitstream buffer full with %0d words of stream %0d in", word_transfers - stream_word_end[s - 1], s));
+          record_limit = s + 3 < stream_total ? stream_record_end[s + 2] : record_total;
+        end
+      end
+    join
+    streams_done += stream_total;
+    wait_idle();
+    check_counters(1'b0, 1'b0, !plan_short_groups);
     check_quiet(20);
 
     // Model scenario: halfword queue empty, late bs_tlast
@@ -2020,6 +2075,7 @@ module edec_tb;
 
     // RUN at 0 lets the stream in progress finish and starts no other
     note("RUN cleared inside the first stream, after a core reset");
+    load_case("streams", 1'b1);
     plan_full_case();
     plan_finish();
     plan_watchdog(100);
@@ -2088,18 +2144,21 @@ module edec_tb;
     check_counters(1'b0, 1'b0, 1'b1);
 
     // Model scenario: starved tag with single records
-    note("single records separated by 1 to 10 idle cycles");
+    // Model scenario: latent n missing with n + 1 right behind
+    note("single records separated by 1 to 10 idle cycles, none after a latent that misses");
     load_case("small", 1'b1);
     plan_full_case();
     plan_finish();
     record_spacing_min = 1;
     record_spacing_max = 10;
+    record_gap_after_miss = 1'b0;
     decode_plan(0, 0, 100, 0, 1'b0, 1'b0);
     load_case("streams", 1'b1);
     plan_full_case();
     plan_finish();
     record_spacing_min = 1;
     record_spacing_max = 10;
+    record_gap_after_miss = 1'b0;
     decode_plan(0, 0, 100, 0, 1'b0, 1'b0);
     check_quiet(50);
   endtask
