@@ -28,6 +28,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 PNR_SCRIPT = $(PNR_EXE) -no_splash -threads $(THREADS) -exit
 
+# Clock tree: laypnr's tree builder spends skew on timing unless -max_skew bounds it (ps)
+export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
+
 # Sign-off
 SIGNOFF := signoff
 
