@@ -15,7 +15,10 @@ set_clock_uncertainty -setup 20 [get_clocks {clk apb_pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk apb_pclk}]
 
 # Mode pins
-if {$edec_mode eq "func"} {
+if {[info exists edec_flow] && $edec_flow} {
+  # The place and route flow leaves both test controls free, so that the scan and test-mode paths
+  # get their slew, setup and hold repaired beside the functional ones
+} elseif {$edec_mode eq "func"} {
   # Functional mode holds both test controls low
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
@@ -85,38 +88,44 @@ if {$edec_mode eq "func"} {
   set_output_delay {*}$at_apb -max 5000 $apb_out
   set_output_delay {*}$at_apb -min 0 $apb_out
 
-  # rst_n and apb_presetn are asserted asynchronously and released through synchronizers, so their paths
-  # (to the synchronizers' clear pins and on through the clear arc) are bounded to one period of their own clock.
-  set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
-  set_false_path -hold -from [get_ports rst_n]
-  set_max_delay -ignore_clock_latency $apb_period -from [get_ports apb_presetn]
-  set_false_path -hold -from [get_ports apb_presetn]
-
-  # The handshake outputs are ANDed with their domain's reset synchronizer output, which falls at once
-  # when the reset is asserted. The port must see that fall within the cycle, inside its output budget.
-  set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to [concat $param_out $bs_out [get_ports latent_valid]]
-  set_max_delay -ignore_clock_latency $apb_period -from [get_ports apb_presetn] -to [get_ports apb_pready]
-
   # APB registers cross to clk and back by request and acknowledge handshakes through two-flop
   # synchronizers. The held data must settle within one clk cycle, so every path between the two clocks
   # is bounded to the clk period without clock latency, and hold is not checked across them.
   set_max_delay -ignore_clock_latency $clk_period -from [get_clocks apb_pclk] -to [get_clocks clk]
   set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks apb_pclk]
-  set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+
+  # The flow keeps hold on the crossings, since the test modes clock both domains in step
+  if {![info exists edec_flow] || !$edec_flow} {
+    set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+  }
 } else {
   # clk: every functional and scan port, from the tester
-  set clk_tester_in [concat $param_in $latent_in $bs_in $scan_in [get_ports rst_n]]
+  set clk_tester_in [concat $param_in $latent_in $bs_in $scan_in]
   set clk_tester_out [concat $param_out $latent_out $bs_out $scan_out]
   set_input_delay {*}$at_clk -max 2500 $clk_tester_in
   set_input_delay {*}$at_clk -min 0 $clk_tester_in
   set_output_delay {*}$at_clk -max 2500 $clk_tester_out
   set_output_delay {*}$at_clk -min 0 $clk_tester_out
 
-  # apb_pclk: APB, reset included, from the tester
-  set apb_tester_in [concat $apb_in [get_ports apb_presetn]]
-  set_input_delay {*}$at_apb -max 5000 $apb_tester_in
-  set_input_delay {*}$at_apb -min 0 $apb_tester_in
+  # apb_pclk: APB, from the tester
+  set_input_delay {*}$at_apb -max 5000 $apb_in
+  set_input_delay {*}$at_apb -min 0 $apb_in
   set_output_delay {*}$at_apb -max 5000 $apb_out
   set_output_delay {*}$at_apb -min 0 $apb_out
 }
+
+# Resets
+# rst_n and apb_presetn are asserted asynchronously and released through synchronizers, which test mode
+# bypasses. In every mode their paths (to the synchronizers' clear pins, on through the clear arc, and in
+# test mode to the registers' reset logic) are bounded to one period of their own clock, and the tester
+# holds them steady for at least that long around each clock edge.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $apb_period -from [get_ports apb_presetn]
+set_false_path -hold -from [get_ports apb_presetn]
+
+# The handshake outputs are ANDed with their domain's reset synchronizer output, which falls at once
+# when the reset is asserted. The port must see that fall within the cycle, inside its output budget.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to [concat $param_out $bs_out [get_ports latent_valid]]
+set_max_delay -ignore_clock_latency $apb_period -from [get_ports apb_presetn] -to [get_ports apb_pready]
