@@ -12,13 +12,18 @@ RTL_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 RTL_HEADERS := $(foreach dir,$(RTL_INCLUDES),$(wildcard $(dir)/*.svh))
 SDC_FILES := $(wildcard constraints/*.sdc)
 FUNC_SDC := constraints/edec_func.sdc
+FLOW_SDC := constraints/edec_flow.sdc
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/slices.tcl flow/slices_release.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl \
   flow/report_array.tcl
+CTS_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_SCRIPTS :=
+FINAL_SCRIPTS := flow/final_pre.tcl
 
 include tools/tools.mk
+include tools/scan_sim.mk
 
-.PHONY: all synth floorplan place equiv equiv-fault picture early check-floorplan check-floorplan-fault model model-check bench mutants ci clean FORCE
+.PHONY: all synth floorplan place cts route final layout-checks equiv equiv-fault picture early check-floorplan check-floorplan-fault model model-check bench mutants ci clean FORCE
 all: place
 
 # Stage input hashes. A hash file is rewritten only when its content changes, so a stage is redone
@@ -38,6 +43,15 @@ $(HASHES)/floorplan.hash: $(RESULTS)/1_2_yosys.v FORCE
 $(HASHES)/place.hash: $(RESULTS)/2_floorplan.def FORCE
 	$(call update_hash,cat $(HASHES)/floorplan.hash; sha256sum $(PLACE_SCRIPTS))
 
+$(HASHES)/cts.hash: $(RESULTS)/3_place.def FORCE
+	$(call update_hash,cat $(HASHES)/place.hash; sha256sum $(CTS_SCRIPTS))
+
+$(HASHES)/route.hash: $(RESULTS)/4_cts.odb FORCE
+	$(call update_hash,cat $(HASHES)/cts.hash; sha256sum /dev/null $(ROUTE_SCRIPTS))
+
+$(HASHES)/final.hash: $(RESULTS)/5_route.odb FORCE
+	$(call update_hash,cat $(HASHES)/route.hash; sha256sum /dev/null $(FINAL_SCRIPTS))
+
 # Synthesis
 synth: $(RESULTS)/1_2_yosys.v
 
@@ -45,7 +59,7 @@ $(RESULTS)/1_2_yosys.v: $(HASHES)/synth.hash
 	@mkdir -p $(RESULTS)
 	@echo "Synthesis of $(TOP), log in $(RESULTS)/synth.log"
 	@$(SYNTH_COMMAND) > $(RESULTS)/synth.log 2>&1
-	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	@tail -n 12 $(RESULTS)/synth.log
 
 # Floorplan: outline, scan flops, macros, pins, taps and grid
@@ -68,18 +82,23 @@ $(RESULTS)/3_place.v: $(RESULTS)/3_place.def
 	ODB=$(RESULTS)/3_place.odb NETLIST=$@ FUNCTIONAL_NETLIST=$(RESULTS)/3_place_functional.v \
 	  $(PNR_SCRIPT) flow/write_netlist.tcl
 
-# Equivalence of the placed netlist with the RTL
-EQUIV_FOLDER := $(BUILD)/equiv
-EQUIV_INPUT := $(RESULTS)/3_place_functional.v
+# Netlist of the routed design, and a copy without the scan outputs
+$(RESULTS)/6_final_functional.v: $(RESULTS)/6_final.gds
+	ODB=$(RESULTS)/6_final.odb NETLIST=$(RESULTS)/6_final_netlist.v FUNCTIONAL_NETLIST=$@ \
+	  $(PNR_SCRIPT) flow/write_netlist.tcl
 
-equiv: $(RESULTS)/3_place.v
+# Equivalence of the routed netlist with the RTL
+EQUIV_FOLDER := $(BUILD)/equiv
+EQUIV_INPUT := $(RESULTS)/6_final_functional.v
+
+equiv: $(RESULTS)/6_final_functional.v
 	$(EQUIV_COMMAND)
 
 # The check must fail on a netlist with an inverted output
 equiv-fault: EQUIV_FOLDER := $(BUILD)/faults/equiv
 equiv-fault: EQUIV_INPUT := $(BUILD)/faults/inverted_output.v
-equiv-fault: $(RESULTS)/3_place.v
-	tclsh tests/cases/equiv_invert_output.tcl $(RESULTS)/3_place_functional.v $(EQUIV_INPUT)
+equiv-fault: $(RESULTS)/6_final_functional.v
+	tclsh tests/cases/equiv_invert_output.tcl $(RESULTS)/6_final_functional.v $(EQUIV_INPUT)
 	@if $(EQUIV_COMMAND) > $(BUILD)/faults/inverted_output.log 2>&1; then \
 	  echo "FAULT NOT CAUGHT: the check passed an inverted output"; exit 1; fi
 	@grep -E "Verdict|EQUIVALENCE" $(BUILD)/faults/inverted_output.log
@@ -93,8 +112,30 @@ picture: $(RESULTS)/3_place.def
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui scripts/layout_picture.tcl
 
 # Checks on the placed design
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(HASHES)/cts.hash
+	$(ORFS) do-cts
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(HASHES)/route.hash
+	$(ORFS) do-route
+
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(HASHES)/final.hash
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
 early: $(RESULTS)/3_place.def
 	$(SIGNOFF) run signoff/edec.toml --early $<
+
+# Sign-off's checks on the routed design that CI runs: constraints, macros, supplies, routing and slack.
+# A failure passes only where signoff/pending lists it.
+layout-checks: $(RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/edec.toml --only lock,sdc,constrained,exceptions,macros,grid,routing,slack \
+	  --out build/signoff/layout
 
 check-floorplan: $(RESULTS)/3_place.def
 	FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$< FLOW_HOME=$(FLOW_HOME) $(PNR_SCRIPT) scripts/check_floorplan.tcl
@@ -107,6 +148,124 @@ check-floorplan-fault: $(RESULTS)/3_place.def
 	  echo "FAULT NOT CAUGHT: the check passed a flipped macro"; exit 1; fi
 	@grep -E "^(PASS|FAIL) |FLOORPLAN CHECK" $(BUILD)/faults/flipped_macro.log
 	@grep -q "^FAIL  orientation" $(BUILD)/faults/flipped_macro.log && echo "Fault caught: flipped macro"
+
+# Scan shift and four-state reset simulations of a netlist, the routed one unless NETLIST is given
+NETLIST ?= $(RESULTS)/6_final_netlist.v
+SCAN_SIM_FOLDER := build/scan-sim
+SCAN_SIM = SCAN_SIM_COMMAND="$(SCAN_SIM_COMMAND)" PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$(RTL_FILES)" \
+  RTL_INCLUDES="$(RTL_INCLUDES)" tclsh tests/scan/scan_sim.tcl
+SCAN_FAULTS := $(SCAN_SIM_FOLDER)/faults
+
+.PHONY: scan-shift scan-shift-fault reset-sim reset-sim-fault
+
+scan-shift:
+	@$(SCAN_SIM) shift $(NETLIST) $(SCAN_SIM_FOLDER)/shift
+
+# The shift check must fail on a netlist with one chain cut, in exactly that chain
+scan-shift-fault:
+	tclsh tests/scan/netlist_fault.tcl cut-chain $(NETLIST) $(SCAN_FAULTS)/cut_chain.v
+	@if $(SCAN_SIM) shift $(SCAN_FAULTS)/cut_chain.v $(SCAN_FAULTS)/shift > $(SCAN_FAULTS)/cut_chain.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the scan shift passed a cut chain"; exit 1; fi
+	@grep -E "^FAIL|SCAN SHIFT FAIL" $(SCAN_FAULTS)/cut_chain.log
+	@test "$$(grep -c '^FAIL  chain [0-9]*: no response' $(SCAN_FAULTS)/cut_chain.log)" = 1 && echo "Fault caught: cut chain"
+
+reset-sim:
+	@$(SCAN_SIM) reset rtl $(SCAN_SIM_FOLDER)/reset-rtl
+	@$(SCAN_SIM) reset $(NETLIST) $(SCAN_SIM_FOLDER)/reset-netlist
+
+# The reset check must fail on a core reset synchronizer stage that is never reset, and on a run that never
+# asserts rst_n
+reset-sim-fault:
+	tclsh tests/scan/netlist_fault.tcl tie-reset $(NETLIST) $(SCAN_FAULTS)/tied_reset.v
+	@if $(SCAN_SIM) reset $(SCAN_FAULTS)/tied_reset.v $(SCAN_FAULTS)/reset-tied > $(SCAN_FAULTS)/tied_reset.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the reset simulation passed a tied-off synchronizer"; exit 1; fi
+	@grep -E "^FAIL|RESET SIM FAIL" $(SCAN_FAULTS)/tied_reset.log
+	@grep -q "^FAIL .* param_ready is x in reset" $(SCAN_FAULTS)/tied_reset.log && echo "Fault caught: tied-off synchronizer"
+	@if $(SCAN_SIM) reset $(NETLIST) $(SCAN_FAULTS)/reset-never +no_core_reset > $(SCAN_FAULTS)/no_reset.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the reset simulation passed a run without rst_n"; exit 1; fi
+	@grep -E "^FAIL|RESET SIM FAIL" $(SCAN_FAULTS)/no_reset.log | head -n 8
+	@grep -q "^FAIL .* param_ready is x$$" $(SCAN_FAULTS)/no_reset.log && echo "Fault caught: rst_n never asserted"
+
+# Reports on the routed design: core skew, array endpoints, Vt mix, utilization and latency
+REPORT_ODB ?= $(RESULTS)/6_final.odb
+REPORT_SDC ?= $(basename $(REPORT_ODB)).sdc
+REPORT_DIR := build/reports
+BENCH_REPORT ?= build/signoff/bench/report.json
+FAULT_DIR := $(REPORT_DIR)/faults
+
+.PHONY: reports report-skew report-endpoints report-vt report-utilization check-latency
+.PHONY: reports-fault report-skew-fault report-endpoints-fault report-vt-fault report-utilization-fault check-latency-fault
+reports: report-skew report-endpoints report-vt report-utilization check-latency
+reports-fault: report-skew-fault report-endpoints-fault report-vt-fault report-utilization-fault check-latency-fault
+
+report-skew report-endpoints report-vt report-utilization: THREADS := 4
+report-skew-fault report-endpoints-fault report-vt-fault report-utilization-fault: THREADS := 4
+
+report-skew:
+	ODB=$(REPORT_ODB) SDC=$(REPORT_SDC) REPORT=$(REPORT_DIR)/skew.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_SCRIPT) scripts/report_skew.tcl
+
+report-endpoints:
+	ODB=$(REPORT_ODB) SDC=$(REPORT_SDC) REPORT=$(REPORT_DIR)/endpoints.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_SCRIPT) scripts/report_endpoints.tcl
+
+report-vt:
+	ODB=$(REPORT_ODB) REPORT=$(REPORT_DIR)/vt.rpt $(PNR_SCRIPT) scripts/report_vt.tcl
+
+report-utilization:
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FINAL_ODB=$(REPORT_ODB) REPORT=$(REPORT_DIR)/utilization.rpt \
+	  $(PNR_SCRIPT) scripts/report_utilization.tcl
+
+check-latency:
+	BENCH_REPORT=$(BENCH_REPORT) REPORT=$(REPORT_DIR)/latency.rpt $(PYTHON) scripts/check_latency.py
+
+# The skew check must fail on a register limit of 1 ps
+report-skew-fault:
+	@mkdir -p $(FAULT_DIR)
+	@if SKEW_LIMIT_PS=1 ODB=$(REPORT_ODB) SDC=$(REPORT_SDC) REPORT=$(FAULT_DIR)/skew.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_SCRIPT) scripts/report_skew.tcl > $(FAULT_DIR)/skew.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the skew check passed a 1 ps limit"; exit 1; fi
+	@grep -E "^(PASS|FAIL|info) |SKEW CHECK" $(FAULT_DIR)/skew.log
+	@grep -q "^FAIL  registers " $(FAULT_DIR)/skew.log && echo "Fault caught: register spread over a 1 ps limit"
+
+# The endpoint check must fail when the core clock is cut to 400 ps
+report-endpoints-fault:
+	@mkdir -p $(FAULT_DIR)
+	sed -E 's/^(create_clock -name clk -period )[0-9.]+/\1400.0000/' $(REPORT_SDC) > $(FAULT_DIR)/clk_400ps.sdc
+	@if ODB=$(REPORT_ODB) SDC=$(FAULT_DIR)/clk_400ps.sdc REPORT=$(FAULT_DIR)/endpoints.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_SCRIPT) scripts/report_endpoints.tcl > $(FAULT_DIR)/endpoints.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the endpoint check passed a 400 ps clock"; exit 1; fi
+	@grep -E "^(PASS|FAIL) |ENDPOINT CHECK" $(FAULT_DIR)/endpoints.log
+	@grep -q "^FAIL  \(broadcast\|hold enable\) endpoints" $(FAULT_DIR)/endpoints.log && \
+	  echo "Fault caught: negative slack at a 400 ps clock"
+
+# The Vt check must fail on an SLVT limit of 0%
+report-vt-fault:
+	@mkdir -p $(FAULT_DIR)
+	@if SLVT_LIMIT_PCT=0 ODB=$(REPORT_ODB) REPORT=$(FAULT_DIR)/vt.rpt \
+	    $(PNR_SCRIPT) scripts/report_vt.tcl > $(FAULT_DIR)/vt.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the Vt check passed an SLVT limit of 0%"; exit 1; fi
+	@grep -E "^(PASS|FAIL) |VT CHECK" $(FAULT_DIR)/vt.log
+	@grep -q "^FAIL  SLVT" $(FAULT_DIR)/vt.log && echo "Fault caught: SLVT share over a 0% limit"
+
+# The utilization check must fail when it is given the routed database, with its tree and repair cells, as the floorplan
+report-utilization-fault:
+	@mkdir -p $(FAULT_DIR)
+	@if FLOORPLAN_ODB=$(REPORT_ODB) REPORT=$(FAULT_DIR)/utilization.rpt \
+	    $(PNR_SCRIPT) scripts/report_utilization.tcl > $(FAULT_DIR)/utilization.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the utilization check passed the routed database"; exit 1; fi
+	@grep -E "^(PASS|FAIL) |UTILIZATION CHECK" $(FAULT_DIR)/utilization.log
+	@grep -q "^FAIL  starting utilization" $(FAULT_DIR)/utilization.log && echo "Fault caught: utilization off target"
+
+# The latency check must fail on a bench report that reads 26 cycles port to port
+check-latency-fault:
+	@mkdir -p $(FAULT_DIR)
+	sed -E 's/("bench_(max_)?latency_cycles": )[0-9.]+/\126.0/' $(BENCH_REPORT) > $(FAULT_DIR)/latency_26.json
+	@if BENCH_REPORT=$(FAULT_DIR)/latency_26.json REPORT=$(FAULT_DIR)/latency.rpt \
+	    $(PYTHON) scripts/check_latency.py > $(FAULT_DIR)/latency.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the latency check passed 26 cycles port to port"; exit 1; fi
+	@cat $(FAULT_DIR)/latency.log
+	@grep -q "^FAIL  inside latency 21 cycles" $(FAULT_DIR)/latency.log && echo "Fault caught: latency over the limit"
 
 # Reference model, its cases and the protocol models
 model-check:
@@ -123,7 +282,7 @@ mutants:
 	$(SIGNOFF) run signoff/edec.toml --only mutants --out build/signoff/mutants
 
 # Everything that CI runs
-ci: model-check bench mutants place check-floorplan check-floorplan-fault equiv equiv-fault early
+ci: model-check bench mutants place check-floorplan check-floorplan-fault early final layout-checks equiv equiv-fault
 
 clean:
 	rm -rf $(BUILD)

@@ -8,7 +8,7 @@ export DESIGN_NAME = edec
 export DESIGN_NICKNAME = edec
 export PLATFORM = asap7
 export WORK_HOME ?= $(PROJECT_DIR)/build/flow
-export SDC_FILE = $(PROJECT_DIR)/constraints/edec_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/edec_flow.sdc
 
 # Libraries: LVT first, so that taps, ties and hold buffers are LVT
 export ASAP7_USE_VT = LVT SLVT RVT
@@ -54,3 +54,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/slices_release.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/report_place.tcl
+
+# Clock tree: the SRAM clock pins go on the register tree, and the constraints are read again once the tree
+# stands, since the port budgets count from the mean clock arrival
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export EDEC_FLOW_SDC = $(SDC_FILE)
+
+# Routing and finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
+export GDS_ALLOW_EMPTY = fakeram.*

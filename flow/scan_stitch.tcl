@@ -159,6 +159,38 @@ for {set k 0} {$k < $chain_count} {incr k} {
   lappend lengths [llength $order]
 }
 
+# Put a buffer between a port and its logic where it has none. The scan ports were unbuffered while the RTL
+# left them unused, and the earlier repairs may have taken others' buffers out. The buffer starts at its
+# port, is legalized with the other cells, and is kept by the later repairs.
+proc port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} {
+      return 0
+    }
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "${name}_port_buffer"]
+  set inner [odb::dbNet_create $block "${name}_buffered"]
+  foreach iterm [$net getITerms] {
+    reconnect $iterm $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [$buffer getName]
+  return 1
+}
+
 # Remove the ties that held the scan outputs low
 foreach inst [$block getInsts] {
   if {[string match TIE* [[$inst getMaster] getName]]} {
@@ -177,3 +209,12 @@ foreach inst [$block getInsts] {
 
 puts [format "Scan chains: %d, flops %d, lengths %d to %d, lockup latches %d" $chain_count $flop_count \
   [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $lockups]
+
+# Buffer every port but the clocks, whose trees begin at the port
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni {clk apb_pclk} && [$bterm getSigType] eq "SIGNAL" && [$bterm getNet] ne "NULL"} {
+    incr port_buffers [port_buffer $bterm]
+  }
+}
+puts "Port buffers added: $port_buffers"

@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/edec/base/1_2_yosys.v"
+def = "build/flow/results/asap7/edec/base/6_final.def"
+gds = "build/flow/results/asap7/edec/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,100 @@
+# Utilization report
+
+# Read the settings
+foreach name {FLOORPLAN_ODB REPORT} {
+  if {![info exists ::env($name)]} {
+    error "$name is not set"
+  }
+}
+set floorplan_database $::env(FLOORPLAN_ODB)
+set final_database [expr {[info exists ::env(FINAL_ODB)] ? $::env(FINAL_ODB) : ""}]
+set report $::env(REPORT)
+set target 62.0
+set tolerance 1.0
+
+# Sum the areas of one database: logic cells, taps and fillers, macros and the core
+proc areas {database} {
+  puts "Reading $database"
+  if {[[ord::get_db] getChip] ne "NULL"} {
+    ord::clear
+  }
+  read_db $database
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set cells 0
+  set cells_area 0.0
+  set physical 0
+  set physical_area 0.0
+  set macros 0
+  set macros_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      incr macros
+      set macros_area [expr {$macros_area + $area}]
+    } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match ENDCAP* [$master getType]]} {
+      incr physical
+      set physical_area [expr {$physical_area + $area}]
+    } else {
+      incr cells
+      set cells_area [expr {$cells_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu)}]
+  if {$core_area <= 0 || $cells == 0} {
+    error "$database has no core area or no cells"
+  }
+  return [list $cells $cells_area $physical $physical_area $macros $macros_area $core_area]
+}
+
+# Print the utilization of one database
+proc describe {channel title figures} {
+  lassign $figures cells cells_area physical physical_area macros macros_area core_area
+  puts $channel $title
+  puts $channel [format "  %-28s %8s %10s" "" count "area um2"]
+  puts $channel [format "  %-28s %8d %10.1f" "standard cells" $cells $cells_area]
+  puts $channel [format "  %-28s %8d %10.1f" macros $macros $macros_area]
+  puts $channel [format "  %-28s %8d %10.1f" "taps, fillers and decaps" $physical $physical_area]
+  puts $channel [format "  %-28s %8s %10.1f" core "" $core_area]
+  puts $channel [format "  %-38s %9.2f%%" "cells and macros over core" [expr {100.0 * ($cells_area + $macros_area) / $core_area}]]
+  puts $channel [format "  %-38s %9.2f%%" "the same with taps, fillers and decaps" [expr {100.0 * ($cells_area + $macros_area + $physical_area) / $core_area}]]
+  puts $channel [format "  %-38s %9.2f%%" "cells over the core less macros" [expr {100.0 * $cells_area / ($core_area - $macros_area)}]]
+}
+
+# Measure the starting utilization and compare it with the target
+set start [areas $floorplan_database]
+lassign $start cells cells_area physical physical_area macros macros_area core_area
+set utilization [expr {100.0 * ($cells_area + $macros_area) / $core_area}]
+set passed [expr {abs($utilization - $target) <= $tolerance}]
+set verdict [expr {$passed ? "UTILIZATION CHECK PASS" : "UTILIZATION CHECK FAIL"}]
+puts [format "%-4s  starting utilization %.2f%% (target %.0f%% within %.0f point)" \
+  [expr {$passed ? "PASS" : "FAIL"}] $utilization $target $tolerance]
+if {$final_database ne ""} {
+  set final [areas $final_database]
+}
+
+# Write the report
+file mkdir [file dirname $report]
+set channel [open $report w]
+puts $channel "Utilization"
+puts $channel ""
+puts $channel "Starting utilization is the area of the synthesized cells and the macros over the core area, as"
+puts $channel "the floorplan database holds them after the scan flops are swapped in. Taps are left out, since"
+puts $channel "they are added after the core is sized."
+puts $channel ""
+describe $channel "Floorplan: $floorplan_database" $start
+puts $channel ""
+puts $channel [format "Starting utilization %.2f%% against %.0f%% within %.0f point" $utilization $target $tolerance]
+if {$final_database ne ""} {
+  puts $channel ""
+  describe $channel "Final, for information: $final_database" $final
+}
+puts $channel ""
+puts $channel $verdict
+close $channel
+puts "Wrote $report"
+
+puts $verdict
+exit [expr {$passed ? 0 : 1}]
