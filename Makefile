@@ -16,7 +16,7 @@ FLOW_SDC := constraints/edec_flow.sdc
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/slices.tcl flow/slices_release.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl \
   flow/report_array.tcl
-CTS_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl
+CTS_SCRIPTS := flow/cts_pre.tcl flow/htree.tcl flow/cts_post.tcl flow/htree_balance.tcl
 ROUTE_SCRIPTS :=
 FINAL_SCRIPTS := flow/final_pre.tcl
 
@@ -282,7 +282,8 @@ mutants:
 	$(SIGNOFF) run signoff/edec.toml --only mutants --out build/signoff/mutants
 
 # Everything that CI runs
-ci: model-check bench mutants place check-floorplan check-floorplan-fault early final layout-checks equiv equiv-fault
+ci: model-check bench mutants place check-floorplan check-floorplan-fault early final layout-checks equiv equiv-fault \
+  scan-shift scan-shift-fault reset-sim reset-sim-fault reports reports-fault
 
 clean:
 	rm -rf $(BUILD)

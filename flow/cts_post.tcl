@@ -1,5 +1,8 @@
 # Clock tree completion
 
+# Balance the taps of the trunk
+source $::env(FLOW_SCRIPTS)/htree_balance.tcl
+
 # Find the leaf nets of a clock tree: nets driven by a clock buffer that reach register clock pins
 proc edec_leaf_nets {} {
   set leaves {}
@@ -50,12 +53,16 @@ proc edec_tree_root {net} {
   error "clock net [$net getName] is deeper than 64 stages"
 }
 
-# Hang each SRAM clock pin on the nearest leaf of its own clock's register tree
+# Give each SRAM clock pin a leaf of its own beside it, a copy of the nearest ungated leaf driver of its
+# clock on the same parent net, so that the SRAM is clocked with the registers around it. Hanging the pin
+# on that leaf itself made the leaf late by the SRAM's pin and the wire to it.
 set leaves [edec_leaf_nets]
 puts "Register tree has [llength $leaves] leaf nets"
+set count 0
 foreach entry $::edec_sram_clock_pins {
   lassign $entry inst_name root_name
-  set inst [[ord::get_db_block] findInst $inst_name]
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
   set box [[$inst findITerm clk] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -71,17 +78,29 @@ foreach entry $::edec_sram_clock_pins {
     lassign [$driver getLocation] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "no ungated register leaf net for $inst_name"
+    error "no ungated register leaf for $inst_name"
   }
-  [$inst findITerm clk] connect $best
-  puts [format "Connected %s clk to %s, driver %.1f um away" $inst_name [$best getName] \
-    [expr {$best_distance / 1000.0}]]
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$best getMaster] "sram_clock_leaf_$count"]
+  set leaf_net [odb::dbNet_create $block "sram_clock_leaf_${count}_net"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf_net
+  [$inst findITerm clk] connect $leaf_net
+
+  # Start the buffer just west of the pin, outside the macro, for the legalizer to settle
+  $buffer setLocation [expr {[$box xMin] - 2000}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "Gave %s clk a leaf %s on %s, copied from %s %.1f um away" $inst_name [$buffer getName] \
+    [$parent getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  incr count
 }
+detailed_placement
 
 # Read the constraints again with the tree built, so that port budgets count from the mean clock arrival.
 # The constraints source their common part by a path from the project's root.

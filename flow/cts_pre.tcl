@@ -12,3 +12,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "Took [llength $::edec_sram_clock_pins] SRAM clock pins off the clock net"
+
+# Build the H-tree trunk and the trees behind the clock gates
+source $::env(FLOW_SCRIPTS)/htree.tcl

@@ -137,6 +137,16 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filt
 puts [format "Sinks of clk: %d registers, %d SRAM clock pins, %d clock gates" \
   [llength $registers] [llength $srams] [llength $gates]]
 
+# The trunk ends at the outputs of its tap buffers
+set taps {}
+foreach cell [get_cells -quiet -regexp {clk_tap_[0-9]+}] {
+  lappend taps [get_pins [get_full_name $cell]/Y]
+}
+if {![llength $taps]} {
+  error "no trunk tap buffers (clk_tap_*) in $database"
+}
+puts "Trunk taps: [llength $taps]"
+
 # Measure the spread of the latest rising arrival over a set of clock pins
 proc spread {pins} {
   if {![llength $pins]} {
@@ -169,7 +179,8 @@ foreach {name pins bound} [list \
   "registers" $registers $register_limit \
   "registers and SRAM clock pins" [concat $registers $srams] $register_limit \
   "SRAM clock pins" $srams "" \
-  "clock gates (trunk)" $gates $trunk_limit] {
+  "trunk taps" $taps $trunk_limit \
+  "clock gates" $gates ""] {
   set row [spread $pins]
   lassign $row count early late width
   if {$bound eq ""} {

@@ -1,10 +1,13 @@
 include = "signoff/edec.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/edec/base/1_2_yosys.v"
-def = "build/flow/results/asap7/edec/base/6_final.def"
-gds = "build/flow/results/asap7/edec/base/6_final.gds"
+synth = "$flow/results/asap7/edec/base/1_2_yosys.v"
+def = "$flow/results/asap7/edec/base/6_final.def"
+gds = "$flow/results/asap7/edec/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
