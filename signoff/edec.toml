@@ -41,3 +41,58 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches between the apb_pclk and clk parts of a chain"
+
+# APB inputs that no register uses
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, and the widest writable field (LATENT_COUNT) has 20 bits"
+
+# Crossings in the scan modes, where test_mode takes both resets straight from their ports
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds each reset steady around the capture edge"
+
+# Crossings in functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_apb_regs.acknowledge"]
+reason = "request and acknowledge of the APB register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_data", "u_apb_regs.request_write", "u_apb_regs.request_index"]
+reason = "held in apb_pclk from the request's toggle until its acknowledge, and taken in clk only when the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.core_read_data"]
+reason = "held in clk from the acknowledge's toggle until the next request, and taken in apb_pclk only when the synchronized acknowledge toggles"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_apb_regs.u_core_reset_sync.first_stage", "u_apb_regs.u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "rst_n is released through a two-stage synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_regs.u_apb_reset_sync.first_stage", "u_apb_regs.u_apb_reset_sync.second_stage"]
+modes = ["func"]
+reason = "apb_presetn is released through a two-stage synchronizer in the apb_pclk domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "each reset asserts through its synchronizer's clear at once; the registers take the synchronizer's output as a synchronous reset, which is held for at least four (two) cycles, so a first sample taken in the assertion's edge settles before the synchronous release"
+
+# Coverage
+[[coverage.exclude]]
+module = "edec_apb_regs"
+text = ["default: begin"]
+reason = "apb_state has three states in two bits, so no input leads to the fourth code that the default items of its two case statements handle"

@@ -37,6 +37,15 @@ module edec_tb;
   localparam int QUIET_CYCLES = 40;
   localparam int QUIET_LIMIT = 300;
 
+  // Words that the output side may read ahead of the port: the drain read, the drain register, the port register
+  localparam int DRAIN_AHEAD = 3;
+
+  // Two streams of 969 latents make 244 output words, and the last latent of each starts a word of its own.
+  // With the output held, 16 SRAM words stay free until the last latent is written and fewer remain after it,
+  // so every latent passes the compare stage before the array holds.
+  localparam int FULL_BUFFER_LATENTS = 8 * 121 + 1;
+  localparam int FULL_HOLD_CYCLES = 300;
+
   // Register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
@@ -187,6 +196,7 @@ module edec_tb;
   int tlast_delay_min;
   int tlast_delay_max;
   int stream_end_drop;
+  bit hold_idle_data;
 
   // Traffic state, updated by the drivers and the port monitor
   bit abort_traffic = 1'b0;
@@ -205,6 +215,10 @@ module edec_tb;
   int streams_done = 0;
   bit held_word_valid = 1'b0;
   logic [64:0] held_word;
+
+  // Output words kept for a later check in place of the check on arrival
+  bit collect_outputs = 1'b0;
+  logic [64:0] collected [MAX_OUTPUTS];
 
   // APB completions seen by the monitor
   int apb_completions = 0;
@@ -332,6 +346,8 @@ module edec_tb;
     if (latent_valid && latent_ready) begin
       if (output_index >= output_total) begin
         fail($sformatf("unexpected output word %0d: %h last %b", output_index, latent_data, latent_last));
+      end else if (collect_outputs) begin
+        collected[output_index] = {latent_last, latent_data};
       end else if ({latent_last, latent_data} !== expected_memory[output_index]) begin
         fail($sformatf("%s word %0d: got %h last %b, expected %h last %b", plan_name, output_index,
                        latent_data, latent_last, expected_memory[output_index][63:0],
@@ -449,6 +465,24 @@ module edec_tb;
     reg_read(address, value);
     if (value !== expected)
       fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  function automatic string access_kind(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  // Make one access of a back-to-back sequence, starting the first one after the next edge
+  // A read compares its data with value.
+  task automatic chained_access(input bit write, input logic [11:0] address, input logic [31:0] value,
+                                input bit error, input bit first);
+    apb_access(write, address, value, !first);
+    if (apb_dropped || apb_error != error || apb_cycles > ACCESS_LIMIT)
+      fail($sformatf("back-to-back %s of %h: dropped %b pslverr %b in %0d access cycles", access_kind(write),
+                     address, apb_dropped, apb_error, apb_cycles));
+    else if (!write && apb_data !== value)
+      fail($sformatf("back-to-back read of %h returns %h, expected %h", address, apb_data, value));
   endtask
 
   // Access a core register just after a core reset, while the APB side may still see the core in reset
@@ -688,6 +722,7 @@ module edec_tb;
     tlast_delay_min = 0;
     tlast_delay_max = 0;
     stream_end_drop = 0;
+    hold_idle_data = 1'b0;
   endfunction
 
   function automatic void plan_clear();
@@ -979,8 +1014,10 @@ module edec_tb;
           spacing--;
         if (gap) begin
           param_valid = 1'b0;
-          param_data = noise128();
-          param_last = 1'($urandom);
+          if (!hold_idle_data) begin
+            param_data = noise128();
+            param_last = 1'($urandom);
+          end
         end else begin
           offered = record_transfers;
           param_valid = 1'b1;
@@ -995,8 +1032,10 @@ module edec_tb;
     end
     if (!abort_traffic) begin
       param_valid = 1'b0;
-      param_data = noise128();
-      param_last = 1'b0;
+      if (!hold_idle_data) begin
+        param_data = noise128();
+        param_last = 1'b0;
+      end
     end
   endtask
 
@@ -1030,8 +1069,10 @@ module edec_tb;
           spacing--;
         if (gap) begin
           bs_tvalid = 1'b0;
-          bs_tdata = noise64();
-          bs_tlast = 1'($urandom);
+          if (!hold_idle_data) begin
+            bs_tdata = noise64();
+            bs_tlast = 1'($urandom);
+          end
         end else begin
           offered = word_transfers;
           bs_tvalid = 1'b1;
@@ -1047,8 +1088,10 @@ module edec_tb;
     end
     if (!abort_traffic) begin
       bs_tvalid = 1'b0;
-      bs_tdata = noise64();
-      bs_tlast = 1'b0;
+      if (!hold_idle_data) begin
+        bs_tdata = noise64();
+        bs_tlast = 1'b0;
+      end
     end
   endtask
 
@@ -1357,6 +1400,142 @@ module edec_tb;
     release_cycle = cycle;
   endtask
 
+  // Test mode with scan_en low, as in scan capture
+  // Records follow each other by 80 to 100 cycles, longer than a latent takes with its misses, and the five
+  // words by 8 to 16 once the stream can start. Each SRAM read then comes after the write of the word that it
+  // reads and before any later write, so the last registered write data is that word and the case decodes as
+  // in functional mode. The data stays on each bus between transfers, because a read is also an enabled
+  // access and registers whatever write data the buffer presents.
+  task automatic test_mode_capture();
+    int release_cycle;
+    note("test_mode high and scan_en low: core reset taken straight from its port");
+    load_case("small", 1'b1);
+    plan_full_case();
+    plan_finish();
+    record_spacing_min = 80;
+    record_spacing_max = 100;
+    word_spacing_min = 8;
+    word_spacing_max = 16;
+    hold_idle_data = 1'b1;
+    plan_watchdog(100);
+    start_case();
+    record_limit = 1;
+    word_limit = 1;
+    issued_before_run = 1'b1;
+    clk_align();
+    test_mode = 1'b1;
+    @(posedge clk);
+    #(random_offset(clk_period_ns));
+    assert_core_reset();
+    #(4.0 * clk_period_ns - 0.001);
+    clk_align();
+    rst_n = 1'b1;
+    release_cycle = cycle;
+
+    // Offer a record, a word and an APB access at once, and the rest of the case once RUN is set
+    fork
+      run_traffic(0, 0, 100, 0, 1'b1);
+      begin
+        apb_access(1'b0, ADDRESS_LATENT_COUNT, '0, 1'b1);
+        if (apb_dropped || apb_error || apb_data !== '0)
+          fail($sformatf("first access after a core reset in test mode: dropped %b error %b data %h", apb_dropped,
+                         apb_error, apb_data));
+        reg_write(ADDRESS_LATENT_COUNT, 32'(latent_count));
+        reg_write(ADDRESS_CTRL, RUN | CLEAR);
+        word_limit = word_total;
+        repeat (100) @(posedge clk);
+        record_limit = record_total;
+      end
+    join
+    if (first_record_cycle != release_cycle + 1 || first_word_cycle != release_cycle + 1)
+      fail($sformatf("test mode: first record %0d and first word %0d cycles after the reset ends, expected 1",
+                     first_record_cycle - release_cycle, first_word_cycle - release_cycle));
+    note($sformatf("%s in test mode: %0d records, %0d words in, %0d output words checked", plan_name,
+                   record_transfers, word_transfers, output_index));
+    streams_done += stream_total;
+    wait_idle();
+    check_counters(1'b0, 1'b0, 1'b0);
+    issued_before_run = 1'b0;
+    check_quiet(20);
+
+    // The APB reset also comes straight from its port, so ID answers in the first access cycle after it
+    note("test_mode high: APB reset taken straight from its port");
+    pulse_apb_reset(2.0 * APB_PERIOD_NS);
+    apb_access(1'b0, ADDRESS_ID, '0, 1'b1);
+    if (apb_dropped || apb_error || apb_data !== ID_VALUE || apb_cycles != 1)
+      fail($sformatf("ID after an APB reset in test mode: dropped %b error %b data %h in %0d access cycles",
+                     apb_dropped, apb_error, apb_data, apb_cycles));
+    reg_expect(ADDRESS_LATENT_COUNT, 32'(latent_count), "LATENT_COUNT after an APB reset in test mode");
+    clk_align();
+    test_mode = 1'b0;
+  endtask
+
+  // Drain in test mode the output words of a decode made in functional mode
+  // Every stream is one word long and the last two words are equal, so the last write to either output SRAM
+  // holds the same data. Once test_mode is high, each word read from the SRAMs must come out as that data.
+  task automatic test_mode_output_bypass();
+    int base;
+    int ahead;
+    int replaced;
+    logic [63:0] bypass;
+    note("output words decoded with the output held, then drained with test_mode high");
+    plan_clear();
+    load_case("streams", 1'b1);
+    for (int s = 0; s < case_stream_total; s++)
+      plan_add_stream(s, 8);
+    load_case("workload", 1'b1);
+    for (int s = 0; s < case_stream_total; s++)
+      plan_add_stream(s, 8);
+    plan_copy_stream(stream_total - 1);
+    plan_finish();
+    bypass = expected_memory[output_total - 1][63:0];
+    for (int i = 0; i < output_total - 2; i++)
+      if (expected_memory[i][63:0] === bypass)
+        fail($sformatf("plan: output word %0d equals the last word", i));
+    plan_watchdog(100);
+    start_case();
+    base = streams_done;
+    reg_write(ADDRESS_LATENT_COUNT, 32'(latent_count));
+    reg_write(ADDRESS_CTRL, RUN | CLEAR);
+    latent_ready = 1'b0;
+    fork
+      drive_records(record_total, 0);
+      drive_words(word_total, 0);
+    join
+    wait_streams(base + stream_total, 1'b0, "streams decoded with the output held");
+
+    // Drain with test_mode high
+    clk_align();
+    test_mode = 1'b1;
+    collect_outputs = 1'b1;
+    drain_outputs(100);
+    collect_outputs = 1'b0;
+    clk_align();
+    test_mode = 1'b0;
+
+    // Words read ahead before test_mode rose keep their data, and every later one carries the bypass data
+    ahead = 0;
+    while (ahead < output_total && collected[ahead] === expected_memory[ahead])
+      ahead++;
+    replaced = 0;
+    for (int i = ahead; i < output_total; i++) begin
+      if (collected[i] !== {expected_memory[i][64], bypass})
+        fail($sformatf("test mode: output word %0d is %h last %b, expected the last word written, %h last %b", i,
+                       collected[i][63:0], collected[i][64], bypass, expected_memory[i][64]));
+      if (expected_memory[i][63:0] !== bypass)
+        replaced++;
+    end
+    if (ahead > DRAIN_AHEAD)
+      fail($sformatf("test mode: %0d output words come out unchanged, at most %0d were read ahead", ahead,
+                     DRAIN_AHEAD));
+    note($sformatf("test mode: %0d words read ahead, %0d of %0d words replaced by the last word written", ahead,
+                   replaced, output_total));
+    streams_done += stream_total;
+    wait_idle();
+    check_counters(1'b0, 1'b0, !plan_short_groups);
+    check_quiet(20);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] value;
     int release_cycle;
@@ -1411,6 +1590,9 @@ module edec_tb;
     note("fresh small case from the first cycle after the reset");
     decode_after_reset(release_cycle);
     check_quiet(50);
+
+    test_mode_capture();
+    test_mode_output_bypass();
   endtask
 
   // Interrupt an APB access with apb_presetn in the given APB cycle of the access
@@ -1562,6 +1744,35 @@ module edec_tb;
       fail($sformatf("LATENT_COUNT %h after a core reset in cycle %0d of an access", value, reset_cycle));
   endtask
 
+  // Assert rst_n in the first access cycle of an access that follows another one back to back
+  task automatic reset_in_chained_access(bit write);
+    realtime asserted;
+    realtime completed;
+    logic [31:0] value;
+    reg_write_settled(ADDRESS_LATENT_COUNT, 32'h345);
+    chained_access(1'b0, ADDRESS_LATENT_COUNT, 32'h345, 1'b0, 1'b1);
+    fork
+      apb_access(write, ADDRESS_LATENT_COUNT, 32'h0ABCD, 1'b1);
+      begin
+        @(posedge apb_pclk);
+        #(APB_SKEW_NS + random_offset(APB_PERIOD_NS - 2.0 * APB_SKEW_NS));
+        asserted = $realtime;
+        assert_core_reset();
+        #(4.0 * clk_period_ns - 0.001);
+        rst_n = 1'b1;
+      end
+    join
+    completed = apb_completed_time;
+    if (apb_dropped || !apb_error || (!write && apb_data !== '0))
+      fail($sformatf("back-to-back %s at a core reset: dropped %b error %b data %h", access_kind(write),
+                     apb_dropped, apb_error, apb_data));
+    if (completed < asserted || completed > asserted + 2.0 * APB_PERIOD_NS + 0.01)
+      fail($sformatf("back-to-back access at a core reset ends %0.3f ns after the reset", completed - asserted));
+    reg_read_settled(ADDRESS_LATENT_COUNT, value);
+    if (value !== '0)
+      fail($sformatf("LATENT_COUNT %h after a core reset in a back-to-back access", value));
+  endtask
+
   task automatic test_reset_both();
     int release_cycle;
     int length;
@@ -1596,6 +1807,10 @@ module edec_tb;
     end
     repeat (10) @(posedge apb_pclk);
     reg_expect(ADDRESS_LATENT_COUNT, '0, "LATENT_COUNT after the sweep");
+
+    note("core reset in the first access cycle of a back-to-back access");
+    for (int round = 0; round < 4; round++)
+      reset_in_chained_access(round % 2 == 1);
 
     // Decode again after the sweep
     note("small case after the sweep");
@@ -1693,6 +1908,23 @@ module edec_tb;
     reg_expect(ADDRESS_LATENT_COUNT, 32'h0000_0123, "LATENT_COUNT after unmapped writes");
     for (int i = 0; i < 8; i++)
       reg_expect(ADDRESS_CYCLES + 12'(4 * i), '0, "counter after unmapped writes");
+
+    // Back-to-back accesses, each setup phase right after the access phase that completes the previous one
+    note("back-to-back accesses");
+    chained_access(1'b0, ADDRESS_LATENT_COUNT, 32'h0000_0123, 1'b0, 1'b1);
+    chained_access(1'b1, ADDRESS_LATENT_COUNT, 32'h0005_0F0F, 1'b0, 1'b0);
+    chained_access(1'b0, ADDRESS_LATENT_COUNT, 32'h0005_0F0F, 1'b0, 1'b0);
+    chained_access(1'b0, ADDRESS_ID, ID_VALUE, 1'b0, 1'b0);
+    chained_access(1'b1, ADDRESS_LATENT_COUNT, 32'h000A_BCDE, 1'b0, 1'b0);
+    chained_access(1'b0, 12'h030, '0, 1'b1, 1'b0);
+    chained_access(1'b0, ADDRESS_LATENT_COUNT, 32'h000A_BCDE, 1'b0, 1'b0);
+    chained_access(1'b1, ADDRESS_STATUS, 32'hFFFF_FFFF, 1'b0, 1'b0);
+    chained_access(1'b0, ADDRESS_STATUS, STATUS_IDLE, 1'b0, 1'b0);
+    chained_access(1'b1, 12'h104, 32'hFFFF_FFFF, 1'b1, 1'b0);
+    chained_access(1'b0, ADDRESS_CTRL, '0, 1'b0, 1'b0);
+    chained_access(1'b1, ADDRESS_LATENT_COUNT, 32'h0000_0123, 1'b0, 1'b0);
+    chained_access(1'b0, ADDRESS_LATENT_COUNT, 32'h0000_0123, 1'b0, 1'b0);
+    chained_access(1'b0, ADDRESS_CYCLES, '0, 1'b0, 1'b0);
 
     // Traffic with RUN at 0 starts no stream
     load_case("small");
@@ -2160,6 +2392,64 @@ module edec_tb;
     record_spacing_max = 10;
     record_gap_after_miss = 1'b0;
     decode_plan(0, 0, 100, 0, 1'b0, 1'b0);
+    check_quiet(50);
+
+    test_full_output_idle();
+  endtask
+
+  // Hold the output until both streams are decoded, so the array holds while the link has no record
+  // Every such cycle counts as held, and none as starved, since a starved cycle is one that is not held.
+  task automatic test_full_output_idle();
+    int base;
+    logic [31:0] earlier [8];
+    logic [31:0] later [8];
+    longint held;
+    longint starved;
+    longint elapsed;
+    note("output held until two streams fill the output buffer, then the link stays idle");
+    load_case("workload", 1'b1);
+    plan_clear();
+    plan_add_stream(0, FULL_BUFFER_LATENTS);
+    plan_add_stream(1, FULL_BUFFER_LATENTS);
+    plan_finish();
+    plan_watchdog(100);
+    start_case();
+    base = streams_done;
+    reg_write(ADDRESS_LATENT_COUNT, 32'(latent_count));
+    reg_write(ADDRESS_CTRL, RUN | CLEAR);
+    latent_ready = 1'b0;
+    fork
+      drive_records(record_total, 0);
+      drive_words(word_total, 0);
+    join
+    wait_streams(base + stream_total, 1'b0, "both streams decoded with the output held");
+    if (output_index != 0)
+      fail($sformatf("%0d output words taken while latent_ready is low", output_index));
+
+    // Read the counters around an idle stretch, each pair inside the CYCLES pair
+    reg_read(ADDRESS_CYCLES, earlier[CYCLES]);
+    reg_read(ADDRESS_CYCLES + 12'(4 * HELD), earlier[HELD]);
+    reg_read(ADDRESS_CYCLES + 12'(4 * STARVED), earlier[STARVED]);
+    repeat (FULL_HOLD_CYCLES) @(posedge clk);
+    reg_read(ADDRESS_CYCLES + 12'(4 * STARVED), later[STARVED]);
+    reg_read(ADDRESS_CYCLES + 12'(4 * HELD), later[HELD]);
+    reg_read(ADDRESS_CYCLES, later[CYCLES]);
+    held = longint'(later[HELD]) - longint'(earlier[HELD]);
+    starved = longint'(later[STARVED]) - longint'(earlier[STARVED]);
+    elapsed = longint'(later[CYCLES]) - longint'(earlier[CYCLES]);
+    note($sformatf("full output buffer, link idle: %0d cycles, %0d held, %0d starved", elapsed, held, starved));
+    if (starved != 0)
+      fail($sformatf("STARVED moves by %0d while the output buffer holds the array", starved));
+    if (held < longint'(FULL_HOLD_CYCLES))
+      fail($sformatf("HELD moves by %0d in %0d idle cycles with the output buffer full", held, FULL_HOLD_CYCLES));
+    if (held + starved > elapsed)
+      fail($sformatf("HELD and STARVED move by %0d in %0d cycles", held + starved, elapsed));
+
+    // Drain and check the counters of the whole case
+    drain_outputs(100);
+    streams_done += stream_total;
+    wait_idle();
+    check_counters(1'b0, 1'b0, !plan_short_groups);
     check_quiet(50);
   endtask
 
