@@ -23,7 +23,7 @@ FINAL_SCRIPTS := flow/final_pre.tcl
 include tools/tools.mk
 include tools/scan_sim.mk
 
-.PHONY: all synth floorplan place cts route final layout-checks equiv equiv-fault picture early check-floorplan check-floorplan-fault model model-check bench mutants ci clean FORCE
+.PHONY: all synth floorplan place cts route final layout-checks views coverage signoff equiv equiv-fault picture early check-floorplan check-floorplan-fault model model-check bench mutants ci clean FORCE
 all: place
 
 # Stage input hashes. A hash file is rewritten only when its content changes, so a stage is redone
@@ -82,6 +82,26 @@ $(RESULTS)/3_place.v: $(RESULTS)/3_place.def
 	ODB=$(RESULTS)/3_place.odb NETLIST=$@ FUNCTIONAL_NETLIST=$(RESULTS)/3_place_functional.v \
 	  $(PNR_SCRIPT) flow/write_netlist.tcl
 
+# Hand-off views: GDS, LEF, Liberty at SS and FF (each written in a session of its own), netlist, SPEF and
+# SDC. The constraints for the models drop the driving cells, which the models would count into every arc.
+VIEW_DIR := build/views
+VIEW_GROUPS := AO:211120.lib.gz INVBUF:220122.lib.gz OA:211120.lib.gz SEQ:220123.lib SIMPLE:211120.lib.gz
+view_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,$(VIEW_GROUPS),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(word 1,$(subst :, ,$(group)))_$(vt)_$(1)_nldm_$(word 2,$(subst :, ,$(group))))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+views: $(RESULTS)/6_final_functional.v
+	@mkdir -p $(VIEW_DIR)
+	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(VIEW_DIR)/edec_model.sdc
+	VIEW_CORNER=slow VIEW_LIBS="$(call view_libs,SS)" ODB=$(RESULTS)/6_final.odb SDC=$(VIEW_DIR)/edec_model.sdc \
+	  VIEW_DIR=$(VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/write_views.tcl > $(VIEW_DIR)/slow.log 2>&1
+	VIEW_CORNER=fast VIEW_LIBS="$(call view_libs,FF)" ODB=$(RESULTS)/6_final.odb SDC=$(VIEW_DIR)/edec_model.sdc \
+	  VIEW_DIR=$(VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/write_views.tcl > $(VIEW_DIR)/fast.log 2>&1
+	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/edec.gds
+	cp $(RESULTS)/6_final_netlist.v $(VIEW_DIR)/edec.v
+	cp $(RESULTS)/6_final.sdc $(VIEW_DIR)/edec.sdc
+	@ls -l $(VIEW_DIR)
+
 # Netlist of the routed design, and a copy without the scan outputs
 $(RESULTS)/6_final_functional.v: $(RESULTS)/6_final.gds
 	ODB=$(RESULTS)/6_final.odb NETLIST=$(RESULTS)/6_final_netlist.v FUNCTIONAL_NETLIST=$@ \
@@ -107,8 +127,8 @@ equiv-fault: $(RESULTS)/6_final_functional.v
 # Layout picture for the README, drawn by OpenROAD without a display
 OPENROAD ?= openroad
 
-picture: $(RESULTS)/3_place.def
-	PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DEF=$< PICTURE=runs/edec_placed.png PICTURE_WIDTH=800 \
+picture: $(RESULTS)/6_final.gds
+	PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DEF=$(RESULTS)/6_final.def PICTURE=runs/edec_routed.png PICTURE_WIDTH=1600 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui scripts/layout_picture.tcl
 
 # Checks on the placed design
@@ -281,8 +301,22 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/edec.toml --only mutants --out build/signoff/mutants
 
+# Coverage of the RTL by the testbench, under sign-off
+coverage:
+	$(SIGNOFF) run signoff/edec.toml --only lock,design,bench,coverage --out build/signoff/coverage
+
+# The whole sign-off from a clean checkout: the flow to GDS, the views, the sign-off command in every
+# mode and corner, and the project's own checks beside it. Sign-off's verdict and the checks' results
+# are both reported before the target fails on either.
+SIGNOFF_ARGS ?=
+signoff: views
+	@status=0; \
+	$(SIGNOFF) run signoff/edec.toml $(SIGNOFF_ARGS) --out build/signoff/edec || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift reset-sim reports BENCH_REPORT=build/signoff/edec/report.json || status=1; \
+	exit $$status
+
 # Everything that CI runs
-ci: model-check bench mutants place check-floorplan check-floorplan-fault early final layout-checks equiv equiv-fault \
+ci: model-check bench mutants coverage place check-floorplan check-floorplan-fault early final layout-checks equiv equiv-fault \
   scan-shift scan-shift-fault reset-sim reset-sim-fault reports reports-fault
 
 clean:

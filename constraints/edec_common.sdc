@@ -76,8 +76,9 @@ if {$edec_mode eq "func"} {
   set_output_delay {*}$at_clk -max 408 $bs_out
   set_output_delay {*}$at_clk -min 0 $bs_out
 
-  # Scan ports, idle in this mode. Each chain starts at APB registers, so the inputs are timed against
-  # apb_pclk. Against clk, the bound on the crossing would count the input from the clk tree's latency.
+  # Scan ports, idle in this mode. The scan inputs are timed against apb_pclk, since the chains that hold
+  # APB registers start with them. Against clk, the bound on the crossing into those registers would count
+  # the input from the clk tree's latency.
   set_input_delay {*}$at_apb -max 296 $scan_in
   set_input_delay {*}$at_apb -min 0 $scan_in
   set_output_delay {*}$at_clk -max 296 $scan_out

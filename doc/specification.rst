@@ -396,6 +396,99 @@ while ``run`` is 1: ``event_issued``, ``event_useful``, ``event_dropped``,
 ``event_stream_done``, and the status levels ``stream_active``,
 ``param_empty``, ``bitstream_empty`` and ``output_empty``.
 
+Floorplan and clocking
+----------------------
+
+The block is a strip of 5:1 whose die is 331.02 x 69.93 um and whose core is
+327.56 x 65.61 um, inset by 1.73 um at the sides and 2.16 um at the top and
+bottom. The outline follows from the synthesized netlist with its scan flops
+at 62% starting utilization, and it is frozen with the RTL. The data flows
+from north to south through the spine in the middle of the strip, and the ten
+columns fill the strip on both sides of it.
+
+Macros
+~~~~~~
+
+Each macro is placed by ``flow/macro_place.tcl`` from the core's outline and
+the other macros' positions, with a halo of 2.16 um. The SRAM pins lie on one
+short edge of the LEF view (x = 0, on M4), so the orientation (R0 or MY) turns
+that edge towards the channel between a pair.
+
+========= ====== ========================== ==================================
+Instances Orient Lower left (um)            Place
+========= ====== ========================== ==================================
+B0, B1    MY, R0 (1.73, 25.78), (30.45, 25.78) West end, on the north edge
+P0, P2    MY, R0 (118.83, 25.78), (147.55, 25.78) West of the spine, on the north edge
+P1, P3    MY, R0 (214.35, 25.78), (243.07, 25.78) East of the spine, on the north edge
+O0, O1    MY, R0 (168.59, 2.16), (193.31, 2.16) Either side of the spine, on the south edge
+========= ====== ========================== ==================================
+
+Columns 0 to 4 lie west of the spine from the west end on, columns 5 to 9
+east of it up to the east edge. Global placement holds each column in a slice
+of equal open area (``flow/slices.tcl``), and the slices are opened again
+before the repairs. The front end, the compare stage, the decoder and the
+output buffer sit in the spine, and the bitstream buffer and the APB
+registers in the west end.
+
+Pins
+~~~~
+
+``flow/pins.tcl`` places the pins by edge on M4 (east and west) and M5 (north
+and south). ``clk`` and ``rst_n`` are at the middle of the north edge, the
+parameter words above the channels between the parameter SRAMs, the latent
+output under the spine on the south edge, and the scan, bitstream and APB
+pins on the west edge.
+
+Power grid
+~~~~~~~~~~
+
+Rails run on M1 and M2 at the row pitch of 0.54 um. Straps run on M5 and M6
+at a pitch of 5.4 um, on M7 and M8 at 10.8 um and on M9 at 21.6 um, and the
+M8 and M9 straps over the whole block are its supply pins. The SRAMs' M4
+supply pins join the M5 straps that cross them. The vias between M6 and M7 and
+between M8 and M9 use wider cut pitches (0.078 and 0.114 um), since the
+default arrays break the via spacing rules.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the north edge and feeds an H-tree of equal
+branches (``flow/htree.tcl``). A root buffer under the pin drives a branch
+point at the middle of the strip, and four levels of branch points, each at
+the middle of an equal part of the core, end in 16 taps on a pitch of
+20.47 um. The trunk runs along the row at y = 12.69 um, below the north
+macros, and its wires are routed at twice the width and spacing. Every
+register, clock gate and SRAM clock pin of ``clk`` hangs on the tap of its
+part of the strip.
+
+The trees behind the 193 clock gates are built first, and then the trees
+below the taps, which balance the ungated registers against the gated ones.
+Taps whose trees end early are padded with buffers until every tap's latest
+register is within 7.5 ps of the latest of all
+(``flow/htree_balance.tcl``). The tree builder bounds the skew below each tap
+to 30 ps. The clock gates are not at one depth of the tree, since the trees
+behind them differ in delay, and their arrivals spread over about 80 ps.
+``apb_pclk`` has a small tree of its own in the west end.
+
+Of the 60 ps of skew allowed over the ``clk`` domain, the trunk may take
+25 ps. ``scripts/report_skew.tcl`` measures both on the routed database, as
+the spread of the latest clock arrival at the slow corner.
+
+Scan
+~~~~
+
+Every flop is swapped for its scan twin after the floorplan
+(``flow/scan_swap.tcl``), except the six flops of the reset synchronizers,
+whose asynchronous clear has no scan twin. After the first global
+placement the flops are cut into 24 horizontal bands of equal count and
+stitched by location (``flow/scan_stitch.tcl``): the APB registers first,
+then east along the upper half of the band and back west along the lower
+half, so that both ends of a chain lie near the scan pins. A lockup latch
+(DLLx1) stands wherever a chain passes from ``apb_pclk`` to ``clk``
+registers, and a synchronizer's second stage always follows its first. The
+chains hold 476 or 477 flops. ``scan_en`` drives every clock gate's test
+enable and reaches the flops through a buffer tree.
+
 Protocol models
 ---------------
 

@@ -7,3 +7,5 @@ place-005,place,18.3,0.0,-3.9,0.10,,8655.5,runs/place-005.rst
 equiv-001,equivalence,,,,,,,runs/equiv-001.rst
 place-006,place,25.4,0.0,-4.0,0.10,,8637.8,runs/place-006.rst
 cts-trial-001,global route,-205.6,-1694.5,,6 tracks,,,runs/cts-trial-001.rst
+route-001,route,9.4,0.0,,3 tracks,0,9623.5,runs/route-001.rst
+signoff-001,signoff,15.7,0.0,15.2,,0,9623.5,runs/signoff-001.rst

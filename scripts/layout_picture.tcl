@@ -1,4 +1,4 @@
-# Layout picture of the placed design
+# Layout picture
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
