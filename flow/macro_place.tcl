@@ -45,7 +45,9 @@ proc place_with_halo {inst x y orient} {
 # Channel widths between facing macros, halos included
 set param_channel 12.0
 set bitstream_channel 12.0
-set output_channel 8.0
+# The output channel holds the 67 latent pins (12.7 um at the pin pitch) between O0 and O1, so that
+# their wires need not pass under the macros along the die's edge.
+set output_channel 14.0
 
 # West end: B0 and B1 face each other across a channel in the north-west corner
 set b0 [dict get $macros B0]
