@@ -67,6 +67,7 @@ foreach net [$block getNets] {
 if {$wired} {
   set parasitics "extracted from the routed wires"
   set spef [file rootname $report].spef
+  file mkdir [file dirname $spef]
   puts "Extracting $wired routed nets into $spef"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
