@@ -114,7 +114,8 @@ Latent i of a stream (counting from 0) is in word i / 8, bits
 as an int8 in two's complement. The last word of a stream holds its last
 latent and is padded with zero bytes above it. The next stream starts a new
 word. ``latent_valid`` stays high, with the word unchanged, until the word is
-taken.
+taken. While ``latent_valid`` is low, ``latent_data`` and ``latent_last``
+have no meaning, and ``latent_data`` may be unknown after reset.
 
 APB
 ---
@@ -241,7 +242,9 @@ In functional mode hold ``test_mode`` and ``scan_en`` low. With
 ``test_mode`` high, both reset synchronizers are bypassed (each reset comes
 straight from its port), every SRAM returns its last registered write data in
 place of its read data, and every clock gate is opened by ``scan_en``. The
-chains are stitched after synthesis, so in the RTL ``scan_out`` is zero.
+chains are stitched after synthesis, so in the RTL ``scan_out`` is zero. In
+the routed block ``scan_out`` shows the chains' last flops, which no reset
+clears, so in functional mode its value has no meaning.
 
 Resets
 ------

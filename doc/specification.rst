@@ -402,7 +402,9 @@ Floorplan and clocking
 The block is a strip of 5:1 whose die is 331.02 x 69.93 um and whose core is
 327.56 x 65.61 um, inset by 1.73 um at the sides and 2.16 um at the top and
 bottom. The outline follows from the synthesized netlist with its scan flops
-at 62% starting utilization, and it is frozen with the RTL. The data flows
+at 62% starting utilization. The RTL is frozen at commit 266b2aa, and the
+outline with it. A later RTL change needs a reason from a report, a review
+finding or a failing test. The data flows
 from north to south through the spine in the middle of the strip, and the ten
 columns fill the strip on both sides of it.
 
@@ -467,7 +469,7 @@ Taps whose trees end early are padded with buffers until every tap's latest
 register is within 7.5 ps of the latest of all
 (``flow/htree_balance.tcl``). The tree builder bounds the skew below each tap
 to 30 ps. The clock gates are not at one depth of the tree, since the trees
-behind them differ in delay, and their arrivals spread over about 80 ps.
+behind them differ in delay, and their arrivals spread over 80 to 130 ps.
 ``apb_pclk`` has a small tree of its own in the west end.
 
 Of the 60 ps of skew allowed over the ``clk`` domain, the trunk may take

@@ -9,3 +9,5 @@ place-006,place,25.4,0.0,-4.0,0.10,,8637.8,runs/place-006.rst
 cts-trial-001,global route,-205.6,-1694.5,,6 tracks,,,runs/cts-trial-001.rst
 route-001,route,9.4,0.0,,3 tracks,0,9623.5,runs/route-001.rst
 signoff-001,signoff,15.7,0.0,15.2,,0,9623.5,runs/signoff-001.rst
+route-002,route,5.1,0.0,,0,0,9711.5,runs/route-002.rst
+signoff-002,signoff,9.9,0.0,14.6,0,0,9711.5,runs/signoff-002.rst
