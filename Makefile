@@ -17,7 +17,7 @@ FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl 
 PLACE_SCRIPTS := flow/slices.tcl flow/slices_release.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl \
   flow/report_array.tcl
 CTS_SCRIPTS := flow/cts_pre.tcl flow/htree.tcl flow/cts_post.tcl flow/htree_balance.tcl
-ROUTE_SCRIPTS :=
+ROUTE_SCRIPTS := flow/eco.tcl
 FINAL_SCRIPTS := flow/final_pre.tcl
 
 include tools/tools.mk
@@ -139,8 +139,11 @@ $(RESULTS)/4_cts.odb: $(HASHES)/cts.hash
 
 route: $(RESULTS)/5_route.odb
 
+# Routing, then the ECO on the routed design ahead of the fill cells
 $(RESULTS)/5_route.odb: $(HASHES)/route.hash
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt do-5_2_route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(RESULTS)/6_final.gds
 

@@ -79,8 +79,17 @@ if {$edec_mode eq "func"} {
   # Scan ports, idle in this mode. The scan inputs are timed against apb_pclk, since the chains that hold
   # APB registers start with them. Against clk, the bound on the crossing into those registers would count
   # the input from the clk tree's latency.
-  set_input_delay {*}$at_apb -max 296 $scan_in
-  set_input_delay {*}$at_apb -min 0 $scan_in
+  if {[info exists edec_flow] && $edec_flow} {
+    # The flow times them against clk, as the scan modes do, so that their hold into the clk registers is
+    # repaired against the clock that shift mode uses. Their setup into the APB registers is timed by the
+    # scan modes at the tester's period, so the flow leaves it out.
+    set_input_delay {*}$at_clk -max 296 $scan_in
+    set_input_delay {*}$at_clk -min 0 $scan_in
+    set_false_path -setup -from $scan_in -to [get_clocks apb_pclk]
+  } else {
+    set_input_delay {*}$at_apb -max 296 $scan_in
+    set_input_delay {*}$at_apb -min 0 $scan_in
+  }
   set_output_delay {*}$at_clk -max 296 $scan_out
   set_output_delay {*}$at_clk -min 0 $scan_out
 
