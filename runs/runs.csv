@@ -11,3 +11,6 @@ route-001,route,9.4,0.0,,3 tracks,0,9623.5,runs/route-001.rst
 signoff-001,signoff,15.7,0.0,15.2,,0,9623.5,runs/signoff-001.rst
 route-002,route,5.1,0.0,,0,0,9711.5,runs/route-002.rst
 signoff-002,signoff,9.9,0.0,14.6,0,0,9711.5,runs/signoff-002.rst
+gates-trial-001,clock tree,6.9,0.0,,,,,runs/gates-trial-001.rst
+route-003,route,7.9,0.0,15.6,0,0,9674.7,runs/route-003.rst
+signoff-003,signoff,10.5,0.0,1.9,0,0,9674.7,runs/signoff-003.rst
