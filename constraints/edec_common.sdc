@@ -82,10 +82,14 @@ if {$edec_mode eq "func"} {
   if {[info exists edec_flow] && $edec_flow} {
     # The flow times them against clk, as the scan modes do, so that their hold into the clk registers is
     # repaired against the clock that shift mode uses. Their setup into the APB registers is timed by the
-    # scan modes at the tester's period, so the flow leaves it out.
+    # scan modes at the tester's period, so the flow leaves it out. Their hold into the APB registers is
+    # also timed against apb_pclk, as this mode does, and that view's hold into clk registers, which the
+    # crossing's bound leaves unchecked here, is left out.
     set_input_delay {*}$at_clk -max 296 $scan_in
     set_input_delay {*}$at_clk -min 0 $scan_in
+    set_input_delay {*}$at_apb -min 0 -add_delay $scan_in
     set_false_path -setup -from $scan_in -to [get_clocks apb_pclk]
+    set_false_path -hold -from [get_clocks apb_pclk] -through $scan_in -to [get_clocks clk]
   } else {
     set_input_delay {*}$at_apb -max 296 $scan_in
     set_input_delay {*}$at_apb -min 0 $scan_in
