@@ -62,8 +62,8 @@ Findings on the plan
    * - R9
      - high
      - A fishbone clock trunk spreads arrivals by 56 to 84 ps over 140 um at SS.
-     - Balanced H-tree with 16 taps, at most 25 ps of skew in the trunk, the trees below the taps built with a skew bound of 30 ps and padded to one latency. The clock gates are not at one depth: the trees behind them differ by up to 140 ps, and their arrivals spread over 115.9 ps (open, ``signoff/pending``; gates-trial-001 split them to 33.7 ps, but the copies did not prove equivalent).
-     - ``scripts/report_skew.tcl`` on the routed database (route-003: 35.2 ps over the registers and SRAM pins, 7.5 ps over the taps); sign-off's clock check (signoff-003: skew 31.7 ps, port registers 11.8 ps)
+     - Balanced H-tree with 16 taps, at most 25 ps of skew in the trunk, the trees below the taps built with a skew bound of 30 ps and padded to one latency. The clock gates are not at one depth: the trees behind them differ by up to 140 ps, and their arrivals spread over 115.6 ps (open, ``signoff/pending``; gates-trial-001 split them to 33.7 ps, but the copies did not prove equivalent).
+     - ``scripts/report_skew.tcl`` on the routed database (route-004: 38.3 ps over the registers and SRAM pins, 6.4 ps over the taps); sign-off's clock check (signoff-004: skew 33.0 ps, port registers 13.0 ps)
    * - R10
      - low
      - The plan put the SRAM pins on a short edge.

@@ -14,3 +14,5 @@ signoff-002,signoff,9.9,0.0,14.6,0,0,9711.5,runs/signoff-002.rst
 gates-trial-001,clock tree,6.9,0.0,,,,,runs/gates-trial-001.rst
 route-003,route,7.9,0.0,15.6,0,0,9674.7,runs/route-003.rst
 signoff-003,signoff,10.5,0.0,1.9,0,0,9674.7,runs/signoff-003.rst
+route-004,route,12.0,0.0,12.8,0,0,9686.2,runs/route-004.rst
+signoff-004,signoff,16.2,0.0,15.0,0,0,9686.2,runs/signoff-004.rst
