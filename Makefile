@@ -83,7 +83,7 @@ $(RESULTS)/3_place.v: $(RESULTS)/3_place.def
 	  $(PNR_SCRIPT) flow/write_netlist.tcl
 
 # Hand-off views: GDS, LEF, Liberty at SS and FF (each written in a session of its own), netlist, SPEF and
-# SDC. The constraints for the models drop the driving cells, which the models would count into every arc.
+# SDC. The models come from the functional constraints without the outside driver (edec_model.sdc).
 VIEW_DIR := build/views
 VIEW_GROUPS := AO:211120.lib.gz INVBUF:220122.lib.gz OA:211120.lib.gz SEQ:220123.lib SIMPLE:211120.lib.gz
 view_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,$(VIEW_GROUPS),\
@@ -91,15 +91,15 @@ view_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,$(VIEW_GROUPS),\
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
 views: $(RESULTS)/6_final_functional.v
-	@mkdir -p $(VIEW_DIR)
-	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(VIEW_DIR)/edec_model.sdc
-	VIEW_CORNER=slow VIEW_LIBS="$(call view_libs,SS)" ODB=$(RESULTS)/6_final.odb SDC=$(VIEW_DIR)/edec_model.sdc \
+	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=slow VIEW_LIBS="$(call view_libs,SS)" ODB=$(RESULTS)/6_final.odb SDC=constraints/edec_model.sdc \
 	  VIEW_DIR=$(VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/write_views.tcl > $(VIEW_DIR)/slow.log 2>&1
-	VIEW_CORNER=fast VIEW_LIBS="$(call view_libs,FF)" ODB=$(RESULTS)/6_final.odb SDC=$(VIEW_DIR)/edec_model.sdc \
+	VIEW_CORNER=fast VIEW_LIBS="$(call view_libs,FF)" ODB=$(RESULTS)/6_final.odb SDC=constraints/edec_model.sdc \
 	  VIEW_DIR=$(VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/write_views.tcl > $(VIEW_DIR)/fast.log 2>&1
 	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/edec.gds
 	cp $(RESULTS)/6_final_netlist.v $(VIEW_DIR)/edec.v
-	cp $(RESULTS)/6_final.sdc $(VIEW_DIR)/edec.sdc
+	cp constraints/edec_func.sdc constraints/edec_shift.sdc constraints/edec_capture.sdc constraints/edec_common.sdc \
+	  $(VIEW_DIR)/
 	@ls -l $(VIEW_DIR)
 
 # Netlist of the routed design, and a copy without the scan outputs

@@ -43,7 +43,10 @@ foreach macro {fakeram_256x64 fakeram7_128x64} {
 }
 
 # Outside drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The timing models leave the driver out, since a model would count it into every arc
+if {![info exists edec_model] || !$edec_model} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port groups

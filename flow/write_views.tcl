@@ -13,10 +13,9 @@ foreach library $::env(VIEW_LIBS) {
   read_liberty $library
 }
 
-# Read the routed design and the constraints without driving cells, which would be counted into
-# every arc of the model
+# Read the routed design and the functional constraints without driving cells, which would be counted
+# into every arc of the model. The port budgets count from the built tree's mean arrival.
 read_db $::env(ODB)
-read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Extract the routed wires
@@ -24,6 +23,8 @@ file mkdir $::env(VIEW_DIR)
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(VIEW_DIR)/edec.spef
 read_spef $::env(VIEW_DIR)/edec.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 
 # Write the timing model with the tree's latency inside it and no source latency
 set_propagated_clock [all_clocks]
