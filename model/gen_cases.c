@@ -18,6 +18,7 @@
 
 typedef struct {
     size_t latents;
+    size_t stream_latents;
     edec_record *record;
     uint8_t *symbol;
     uint8_t *last;
@@ -349,6 +350,61 @@ static void build_single(case_data *data, uint64_t *random)
     data->last[0] = 1;
 }
 
+static int in_first_window(const edec_record *record, int symbol)
+{
+    int base = edec_first_base(record);
+
+    return symbol >= base && symbol <= base + EDEC_BINS_PER_PASS - 1;
+}
+
+/* A symbol outside the first window, 5 to 40 bins from the heaviest mean */
+static uint8_t symbol_outside(const edec_record *record, uint64_t *random)
+{
+    uint8_t symbol;
+
+    do
+        symbol = symbol_near(record, random, 5, 40);
+    while (in_first_window(record, symbol));
+    return symbol;
+}
+
+/* Every stream's last latent misses, and some streams also miss on their first or second-last latent */
+static void build_tails(case_data *data, uint64_t *random)
+{
+    size_t n;
+
+    for (n = 0; n < data->latents; n++) {
+        size_t position = n % data->stream_latents;
+        size_t stream = n / data->stream_latents;
+        edec_record *record = &data->record[n];
+
+        *record = workload_record(random);
+        if (position == data->stream_latents - 1
+            || (position == data->stream_latents - 2 && stream % 3 == 1)
+            || (position == 0 && stream % 4 == 2))
+            data->symbol[n] = symbol_outside(record, random);
+        else
+            data->symbol[n] = draw_symbol(record, random);
+    }
+    mark_groups(data, random, 16, 64);
+}
+
+/* Narrow records and symbols at the window's outer bins, whose frequency of 1 renormalizes every latent */
+static void build_dense(case_data *data, uint64_t *random)
+{
+    static const int outer[] = {0, 1, EDEC_COLUMNS - 3, EDEC_COLUMNS - 2};
+    size_t n;
+
+    for (n = 0; n < data->latents; n++) {
+        edec_record *record = &data->record[n];
+        int pick = edec_random_range(random, 0, 3);
+
+        *record = mixture_record(random, random_center(random), BIN / 4, BIN / 2, BIN / 8);
+        data->symbol[n] = (uint8_t)(edec_first_base(record) + outer[pick]);
+    }
+    mark_groups(data, random, 64, GROUP_MAX);
+}
+
 static const case_spec cases[] = {
     {"workload", 1, 4, 1024, build_workload},
     {"stress", 2, 2, 1024, build_stress},
@@ -358,6 +414,9 @@ static const case_spec cases[] = {
     {"streams", 6, 8, 32, build_streams},
     {"small", 7, 1, 64, build_small},
     {"single", 8, 1, 1, build_single},
+    {"tails", 9, 24, 12, build_tails},
+    {"dense", 10, 6, 448, build_dense},
+    {"long", 11, 1, 2100, build_dense},
 };
 
 #define CASE_COUNT (sizeof cases / sizeof cases[0])
@@ -530,9 +589,25 @@ static void make_folder(const char *path)
 }
 
 /* Check the properties that each case promises */
-static int check_case(const case_spec *spec, const case_data *data, const decode_summary *summary)
+static int check_case(const case_spec *spec, const case_data *data, const decode_summary *summary,
+                      const word_list *stream)
 {
     const char *name = spec->name;
+    size_t shortest = stream->count;
+    size_t longest = 0;
+    size_t start = 0;
+    size_t n;
+
+    /* Measure the streams in words */
+    for (n = 0; n < stream->count; n++) {
+        if (stream->flag[n]) {
+            size_t words = n + 1 - start;
+
+            shortest = words < shortest ? words : shortest;
+            longest = words > longest ? words : longest;
+            start = n + 1;
+        }
+    }
 
     if (strcmp(name, "stress") == 0 && summary->missed_latents * 10 < summary->latents * 3) {
         fprintf(stderr, "gen_cases: stress misses on fewer than 30%% of latents\n");
@@ -552,6 +627,24 @@ static int check_case(const case_spec *spec, const case_data *data, const decode
         fprintf(stderr, "gen_cases: single is not a middle-bin hit\n");
         return 1;
     }
+    if (strcmp(name, "tails") == 0) {
+        for (n = data->stream_latents - 1; n < data->latents; n += data->stream_latents) {
+            if (in_first_window(&data->record[n], data->symbol[n])) {
+                fprintf(stderr, "gen_cases: tails: latent %zu, the last of its stream, hits its first window\n", n);
+                return 1;
+            }
+        }
+    }
+    if (strcmp(name, "dense") == 0 && (shortest < 64 || 4 * longest > 512)) {
+        fprintf(stderr, "gen_cases: dense streams of %zu to %zu words, not 64 to 128\n", shortest, longest);
+        return 1;
+    }
+    if (strcmp(name, "long") == 0 && longest <= 512) {
+        fprintf(stderr, "gen_cases: long stream of %zu words fits the bitstream buffer\n", longest);
+        return 1;
+    }
+    if (strcmp(name, "dense") == 0 || strcmp(name, "long") == 0)
+        printf("gen_cases: %s: streams of %zu to %zu words\n", name, shortest, longest);
     if (strcmp(name, "edges") == 0)
         printf("gen_cases: %s: first windows clamped at 0 %u and at %d %u, walks to 0 %u and to %d %u\n",
                name, summary->clamped_low, EDEC_BASE_MAX, summary->clamped_high, summary->walked_low,
@@ -578,6 +671,7 @@ static int generate_case(const case_spec *spec, const char *root)
     printf("gen_cases: %s: building %u x %u latents from seed %" PRIu64 "\n",
            spec->name, spec->streams, spec->latent_count, spec->seed);
     data.latents = latents;
+    data.stream_latents = spec->latent_count;
     data.record = allocate(latents, sizeof *data.record);
     data.symbol = allocate(latents, 1);
     data.last = allocate(latents, 1);
@@ -609,7 +703,7 @@ static int generate_case(const case_spec *spec, const char *root)
             errors++;
         }
     }
-    errors += check_case(spec, &data, &summary);
+    errors += check_case(spec, &data, &summary, &stream);
     if (errors != 0)
         return errors;
     print_statistics(spec->name, &summary);

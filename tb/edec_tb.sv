@@ -1357,7 +1357,7 @@ module edec_tb;
   endtask
 
   // Start the small case and stop it with a reset at a random point
-  task automatic interrupt_small_case(bit apb, real core_ns, real apb_ns, output int release_cycle);
+  task automatic interrupt_small_case(bit apb, real core_ns, real apb_ns, output int release_cycle, input real lead_ns = 0.0);
     int delay;
     load_case("small", 1'b1);
     plan_full_case();
@@ -1376,7 +1376,10 @@ module edec_tb;
                        word_transfers, output_index));
         abort_traffic = 1'b1;
         @(posedge clk);
-        #(random_offset(clk_period_ns));
+        if (lead_ns > 0.0)
+          #(clk_period_ns - lead_ns);
+        else
+          #(random_offset(clk_period_ns));
         if (apb)
           apb_presetn = 1'b0;
         assert_core_reset();
@@ -1773,10 +1776,44 @@ module edec_tb;
       fail($sformatf("LATENT_COUNT %h after a core reset in a back-to-back access", value));
   endtask
 
+  // Assert rst_n a given time ahead of an apb_pclk edge while a core-register access waits for the core
+  // In a zero-delay simulation the error response is registered at that edge and ends the access at the next.
+  // The hazard of a real assertion close to the edge is a timing one, which this run cannot show.
+  task automatic reset_before_apb_edge(bit write, real lead_ns);
+    realtime asserted;
+    realtime completed;
+    logic [31:0] value;
+    reg_write_settled(ADDRESS_LATENT_COUNT, 32'h345);
+    apb_align();
+    fork
+      apb_access(write, ADDRESS_LATENT_COUNT, 32'h0ABCD, 1'b1);
+      begin
+        @(posedge apb_pclk);
+        @(posedge apb_pclk);
+        #(APB_PERIOD_NS - lead_ns);
+        asserted = $realtime;
+        assert_core_reset();
+        #(4.0 * clk_period_ns - 0.001);
+        rst_n = 1'b1;
+      end
+    join
+    completed = apb_completed_time;
+    if (apb_dropped || !apb_error || (!write && apb_data !== '0))
+      fail($sformatf("%s with rst_n asserted %0.3f ns ahead of an apb_pclk edge: dropped %b error %b data %h",
+                     access_kind(write), lead_ns, apb_dropped, apb_error, apb_data));
+    if (completed < asserted + lead_ns + APB_PERIOD_NS - 0.001 || completed > asserted + lead_ns + APB_PERIOD_NS + 0.001)
+      fail($sformatf("access with rst_n asserted %0.3f ns ahead of an apb_pclk edge ends %0.3f ns after the reset, not at the second edge",
+                     lead_ns, completed - asserted));
+    reg_read_settled(ADDRESS_LATENT_COUNT, value);
+    if (value !== '0)
+      fail($sformatf("LATENT_COUNT %h after a core reset %0.3f ns ahead of an apb_pclk edge", value, lead_ns));
+  endtask
+
   task automatic test_reset_both();
     int release_cycle;
     int length;
     logic [31:0] value;
+    real edge_leads [4] = '{0.001, 0.005, 0.020, 0.100};
     extend_watchdog(150000);
 
     // Both resets together in mid-traffic, with three release orders
@@ -1811,6 +1848,16 @@ module edec_tb;
     note("core reset in the first access cycle of a back-to-back access");
     for (int round = 0; round < 4; round++)
       reset_in_chained_access(round % 2 == 1);
+
+    // Assertion close to the sampling edge of each clock
+    note("rst_n asserted 1 to 100 ps ahead of an apb_pclk edge while a core-register access waits for the core");
+    foreach (edge_leads[i])
+      reset_before_apb_edge(i % 2 == 0, edge_leads[i]);
+    note("rst_n asserted 1 ps ahead of a clk edge in mid-traffic, with the port inputs left as they were");
+    interrupt_small_case(1'b0, 4.0 * clk_period_ns, 0.0, release_cycle, 0.001);
+    reg_read_settled(ADDRESS_LATENT_COUNT, value);
+    if (value !== '0)
+      fail($sformatf("LATENT_COUNT reads %h after a core reset ahead of a clk edge", value));
 
     // Decode again after the sweep
     note("small case after the sweep");
@@ -1982,8 +2029,62 @@ module edec_tb;
     if (value !== idle_status())
       fail($sformatf("STATUS %h after CLEAR", value));
     check_quiet(50);
+
+    test_latent_count_changes();
   endtask
 
+
+  // LATENT_COUNT is sampled when a stream's word 0 is taken, so a write applies to the next stream to start
+  // Streams of 1,000, 600, 1,024 and 300 latents follow each other with every word and record sent at once.
+  // The count of the second stream is written while the first is near its latent 700. The other two counts
+  // are written right after the stream ahead of the next one ends, when the next one has already started.
+  task automatic test_latent_count_changes();
+    int base;
+    logic [31:0] status;
+    note("LATENT_COUNT written while back-to-back streams of 1000, 600, 1024 and 300 latents run");
+    load_case("workload", 1'b1);
+    plan_clear();
+    plan_add_stream(0, 1000);
+    plan_add_stream(1, 600);
+    plan_add_stream(2, 1024);
+    plan_add_stream(3, 300);
+    plan_finish();
+    plan_watchdog(100);
+    start_case();
+    base = streams_done;
+    reg_write(ADDRESS_LATENT_COUNT, 32'(stream_latents[0]));
+    reg_write(ADDRESS_CTRL, RUN | CLEAR);
+    fork
+      run_traffic(0, 0, 100, 0);
+      begin
+        wait (output_index >= 85 || abort_traffic);
+        reg_read(ADDRESS_STATUS, status);
+        if (status[31:16] != 16'(base) || status[0] !== 1'b1)
+          fail($sformatf("STATUS %h near latent 700 of the first stream", status));
+        reg_write(ADDRESS_LATENT_COUNT, 32'(stream_latents[1]));
+        reg_read(ADDRESS_STATUS, status);
+        note($sformatf("LATENT_COUNT %0d written with %0d output words out, STATUS %h", stream_latents[1], output_index,
+                       status));
+        if (status[31:16] != 16'(base))
+          fail("the first stream ended before the write of the second count was read back");
+
+        for (int s = 1; s < 3; s++) begin
+          wait_streams(base + s, 1'b1, "stream ended and the next one started");
+          reg_write(ADDRESS_LATENT_COUNT, 32'(stream_latents[s + 1]));
+          reg_read(ADDRESS_STATUS, status);
+          note($sformatf("LATENT_COUNT %0d written after stream %0d ended, STATUS %h", stream_latents[s + 1], s - 1,
+                         status));
+          if (status[31:16] != 16'(base + s))
+            fail($sformatf("stream %0d ended before the write of the next count was read back", s));
+        end
+      end
+    join
+    streams_done += stream_total;
+    wait_idle();
+    check_counters(1'b0, 1'b0, !plan_short_groups);
+    reg_expect(ADDRESS_LATENT_COUNT, 32'(stream_latents[3]), "LATENT_COUNT after the streams");
+    check_quiet(20);
+  endtask
 
   task automatic test_workload();
     load_case("workload");
@@ -2065,6 +2166,26 @@ module edec_tb;
     regroup_pattern(5);
     plan_finish();
     decode_plan(10, 10, 70, 0, 1'b0, 1'b0);
+    check_quiet(50);
+
+    // A group ends on its 256th record or on param_last, whichever comes first, so a longer run of records
+    // without param_last spans banks. The 257th record of a group closed by param_last is a group of its own.
+    note("param_last after 257, 256, 300 and 600 records, and 520 records without it, link never idle");
+    load_case("workload", 1'b1);
+    plan_clear();
+    plan_add_stream(0, case_latent_count);
+    plan_add_stream(1, case_latent_count);
+    pattern_length = '{257, 256, 300, 600, 520, 115, 0, 0};
+    pattern_marked = '{1, 1, 1, 1, 0, 1, 0, 0};
+    regroup_pattern(6);
+    plan_finish();
+    decode_plan(0, 0, 100, 0, 1'b0, 1'b0);
+    check_quiet(50);
+
+    note("the same groups with random gaps and back-pressure");
+    regroup_pattern(6);
+    plan_finish();
+    decode_plan(20, 10, 60, 0, 1'b0, 1'b0);
     check_quiet(50);
   endtask
 
@@ -2201,6 +2322,87 @@ module edec_tb;
     check_quiet(20);
   endtask
 
+  // Misses on each stream's last latent, with the next stream's records right behind in the array
+  // The reissued pass of a stream's last latent waits behind passes of the next stream, which are stale and
+  // must drain although the next stream's states are not loaded yet.
+  task automatic test_stream_tails();
+    note("tails: every stream's last latent misses, the next stream's records right behind, link never idle");
+    load_case("tails");
+    plan_full_case();
+    plan_finish();
+    decode_plan(0, 0, 100, 0, 1'b0, 1'b0);
+    check_quiet(20);
+
+    note("tails: each tlast word 20 to 120 cycles late, so the halfword queue runs short behind a missed last latent");
+    plan_full_case();
+    plan_finish();
+    tlast_delay_min = 20;
+    tlast_delay_max = 120;
+    decode_plan(0, 0, 100, 0, 1'b0, 1'b0);
+    check_quiet(20);
+
+    note("tails: random gaps and back-pressure");
+    plan_full_case();
+    plan_finish();
+    decode_plan(15, 15, 60, 0, 1'b0, 1'b0);
+    check_quiet(20);
+  endtask
+
+  // Fill the bitstream buffer and the array with RUN at 0, then set RUN
+  // Every latent of these cases renormalizes, so the first latents of each stream need halfwords at once,
+  // while the stream's tlast word already sits in the buffer's SRAM and later words are still written to it.
+  task automatic decode_prefilled(string name);
+    int base;
+    int refused;
+    load_case(name);
+    plan_full_case();
+    plan_finish();
+    plan_watchdog(100);
+    start_case();
+    base = streams_done;
+    refused = refused_words;
+    record_limit = 0;
+    issued_before_run = 1'b1;
+    reg_write(ADDRESS_LATENT_COUNT, 32'(latent_count));
+    reg_write(ADDRESS_CTRL, CLEAR);
+    fork
+      run_traffic(0, 0, 100, 0);
+      begin
+        wait (word_transfers == word_total || (word_transfers >= BITSTREAM_WORDS && refused_words > refused + 50) ||
+              abort_traffic);
+        note($sformatf("%s: %0d of %0d words in the bitstream buffer, %0d stream ends among them", name, word_transfers,
+                       word_total, count_stream_ends(word_transfers)));
+        record_limit = record_total;
+        repeat (200) @(posedge clk);
+        reg_expect(ADDRESS_STATUS, OUTPUT_EMPTY | (32'(base) << 16), "STATUS with words and records waiting for RUN");
+        reg_write(ADDRESS_CTRL, RUN);
+      end
+    join
+    note($sformatf("%s: %0d records, %0d words in, %0d output words checked", name, record_transfers, word_transfers,
+                   output_index));
+    streams_done += stream_total;
+    wait_idle();
+    check_counters(1'b0, 1'b0, 1'b0);
+    issued_before_run = 1'b0;
+    check_quiet(20);
+  endtask
+
+  function automatic int count_stream_ends(int words);
+    int ends;
+    ends = 0;
+    for (int i = 0; i < words; i++)
+      if (word_ends_stream[i])
+        ends++;
+    return ends;
+  endfunction
+
+  task automatic test_prefilled_bitstream();
+    note("dense: four streams of 114 words wholly in the bitstream buffer before RUN, two more written while decoding");
+    decode_prefilled("dense");
+    note("long: a stream of 527 words, whose tlast enters the buffer with 512 words still ahead of it");
+    decode_prefilled("long");
+  endtask
+
   task automatic test_streams();
     logic [31:0] value;
     int refused;
@@ -2266,6 +2468,8 @@ module edec_tb;
     check_quiet(20);
 
     test_stream_start();
+    test_stream_tails();
+    test_prefilled_bitstream();
 
     // Model scenario: stream ending as latent_ready falls
     // Model scenario: miss judged as latent_ready falls
