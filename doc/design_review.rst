@@ -100,3 +100,44 @@ way.
      - Groups shorter than 12 records still stall the front end at a bank switch, since a bank address is released only when its latent retires (about 20 cycles after its read).
      - None. Two banks are part of the plan, and the specification states the limit.
      - Bench run ``short_groups`` prints its pass rate, which is below 100
+
+Findings of a second review
+---------------------------
+
+A second reading of the plan gave five more cases. Each was tested on the
+design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R14
+     - high
+     - A miss on a stream's last latent, with the next stream's passes behind it, could deadlock if the third hold case waited for the next stream's states.
+     - None needed. The third hold case follows the decoder's own latent count, which a miss does not advance, so stale passes drain while hold waits for the reissued pass.
+     - Case ``tails`` (every stream's last latent misses) in run ``streams``, with the link never idle, late ``bs_tlast`` words, and gaps with back-pressure; ``model/murphi/pipeline.m`` (streams of 1 and 5 latents)
+   * - R15
+     - high
+     - The halfword-queue hold case is waived once ``bs_tlast`` has arrived. Counted at the port or in the SRAM, a long stream would renormalize from halfwords not yet read.
+     - None needed. The waiver counts ``bs_tlast`` only at the head of the bitstream buffer's read queue, and a read wins its SRAM over a write. The specification now says where.
+     - Cases ``dense`` and ``long`` (every latent renormalizes, the buffer filled before ``RUN``) in run ``streams``
+   * - R16
+     - high
+     - The port handshakes fall at the assertion of a reset at any phase of their clock. On the APB side, the core reset's ``apb_pclk`` copy feeds the response registers as data, so an assertion near an edge can end a failed access as good.
+     - Open. The interface now says that neighbours must share the reset. Synchronizing the assertion in each receiving domain is the fix that remains.
+     - Run ``reset_both`` asserts ``rst_n`` 1 to 100 ps before an ``apb_pclk`` edge, which zero-delay simulation passes but cannot judge; ``signoff/pending``
+   * - R17
+     - medium
+     - A channel group of more than 256 records would wait for a ``param_last`` that can never be accepted.
+     - None needed. A group ends at ``param_last`` or its 256th record, whichever comes first, and the next record starts a new group.
+     - Run ``edges``: groups of 257, 256, 300, 600 and 520 records, with and without gaps
+   * - R18
+     - medium
+     - One ``LATENT_COUNT`` register does not say which stream a new count applies to when streams run back to back.
+     - The rule stands in the interface: a stream takes the count in the cycle it takes its word 0. A pending flag is not built, so software holds back a short stream's word 0 to change the length.
+     - Run ``apb``: streams of 1,000, 600, 1,024 and 300 latents, the count written while a stream runs and between streams; ``signoff/pending``

@@ -251,7 +251,10 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own clock domain. Every other register resets
-synchronously from the synchronizer's output.
+synchronously from the synchronizer's output. Since ``param_ready``,
+``bs_tready``, ``latent_valid`` and ``apb_pready`` are gated by the
+synchronizer outputs, they fall at the assertion of a reset at any phase of
+their clock. A neighbour that samples them must be reset by the same reset.
 
 ``rst_n`` alone clears the whole core: both parameter banks, the bitstream
 buffer, the pipeline, the decoder's states, the output buffer, ``CTRL``,

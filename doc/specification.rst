@@ -226,7 +226,9 @@ pipeline register, the enables of the clock gates of every array register
 #. The output buffer cannot take the latents already past the compare
    stage (its ``space`` output is low).
 #. The halfword queue cannot cover the renormalizations in flight, and the
-   stream's ``bs_tlast`` word has not arrived yet.
+   stream's ``bs_tlast`` word has not yet reached the head of the bitstream
+   buffer's read queue. A ``bs_tlast`` word that waits in the SRAM or the
+   skid buffer does not count.
 #. The state that the pass at the compare stage needs is not loaded: at the
    start of a stream, or while the previous stream's tail is still being
    discarded.

@@ -89,7 +89,7 @@ reason = "apb_presetn is released through a two-stage synchronizer in the apb_pc
 scheme = "other"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
-reason = "each reset asserts through its synchronizer's clear at once; the registers take the synchronizer's output as a synchronous reset, which is held for at least four (two) cycles, so a first sample taken in the assertion's edge settles before the synchronous release"
+reason = "each reset asserts through its synchronizer's clear at once, and its own domain's registers take the synchronizer's output as a synchronous reset held for at least four (two) cycles, so a first sample taken in the assertion's edge settles before the synchronous release; the APB response registers also take the core reset's apb_pclk copy as data at its assertion, which is open (signoff/pending core_reset_apb_response)"
 
 # Coverage
 [[coverage.exclude]]
