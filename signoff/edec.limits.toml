@@ -71,3 +71,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pass_rate_pct"
 min = 100.0
+
+# Outline frozen with the RTL: 331.02 x 69.93 um die, 5:1 at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 23148.3
