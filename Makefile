@@ -163,7 +163,7 @@ layout-checks: $(RESULTS)/6_final.gds
 check-floorplan: $(RESULTS)/3_place.def
 	FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$< FLOW_HOME=$(FLOW_HOME) $(PNR_SCRIPT) scripts/check_floorplan.tcl
 
-# The check must fail on a placed design with a flipped macro
+# The check must fail on a placed design with a flipped macro, and on one with a moved outline
 check-floorplan-fault: $(RESULTS)/3_place.def
 	tclsh tests/cases/floorplan_flip_macro.tcl $< $(BUILD)/faults/flipped_macro.def
 	@if FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(BUILD)/faults/flipped_macro.def FLOW_HOME=$(FLOW_HOME) \
@@ -171,6 +171,12 @@ check-floorplan-fault: $(RESULTS)/3_place.def
 	  echo "FAULT NOT CAUGHT: the check passed a flipped macro"; exit 1; fi
 	@grep -E "^(PASS|FAIL) |FLOORPLAN CHECK" $(BUILD)/faults/flipped_macro.log
 	@grep -q "^FAIL  orientation" $(BUILD)/faults/flipped_macro.log && echo "Fault caught: flipped macro"
+	tclsh tests/cases/floorplan_move_outline.tcl $< $(BUILD)/faults/moved_outline.def
+	@if FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(BUILD)/faults/moved_outline.def FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR_SCRIPT) scripts/check_floorplan.tcl > $(BUILD)/faults/moved_outline.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the check passed a moved outline"; exit 1; fi
+	@grep -E "^(PASS|FAIL) |FLOORPLAN CHECK" $(BUILD)/faults/moved_outline.log
+	@grep -q "^FAIL  outline" $(BUILD)/faults/moved_outline.log && echo "Fault caught: moved outline"
 
 # Scan shift and four-state reset simulations of a netlist, the routed one unless NETLIST is given
 NETLIST ?= $(RESULTS)/6_final_netlist.v

@@ -25,8 +25,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 
 # Floorplan
+# The outline was frozen with the RTL: die 331.02 x 69.93 um, core 327.56 x 65.61 um (5:1), sized from the
+# frozen netlist at 62% starting utilization. The pin margin is 32 sites on either side and 8 rows above and
+# below. The floorplan hook reports the utilization that the netlist gives in it.
+export DIE_AREA = 0 0 331.02 69.93
+export CORE_AREA = 1.728 2.16 329.292 67.77
 export FLOORPLAN_UTILIZATION = 62
-export FLOORPLAN_ASPECT = 5
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pins.tcl

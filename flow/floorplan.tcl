@@ -1,7 +1,7 @@
 # Kunzum-EDEC outline
 
 # Flops that scan_swap.tcl will swap count at their scan twin's area, so that the starting utilization
-# holds for the scan netlist. Macros count at their full area.
+# is that of the scan netlist. Macros count at their full area.
 proc scan_twin_name {master_name} {
   if {[regexp {^DFF([HL])QNx(\d)_(ASAP7_75t_\w+)$} $master_name -> edge drive suffix]} {
     return "SDF${edge}x${drive}_${suffix}"
@@ -11,15 +11,7 @@ proc scan_twin_name {master_name} {
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-foreach lib [$db getLibs] {
-  set found [$lib findSite $::env(PLACE_SITE)]
-  if {$found ne "NULL"} {
-    set site $found
-  }
-}
 set dbu [$block getDbUnitsPerMicron]
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
 
 # Sum the starting area
 set cell_area 0.0
@@ -38,20 +30,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size a 5:1 core at the starting utilization, whole rows and sites
-set core_area [expr {($cell_area + $macro_area) / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]
-set rows [expr {round(sqrt($core_area / $::env(FLOORPLAN_ASPECT)) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-
-# Leave a margin of whole sites and rows for the pins
-set margin_x [expr {8 * 4 * $site_width}]
-set margin_y [expr {8 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
-set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-
+# Report the starting utilization in the frozen outline
+set core [split $::env(CORE_AREA)]
+set core_width [expr {[lindex $core 2] - [lindex $core 0]}]
+set core_height [expr {[lindex $core 3] - [lindex $core 1]}]
 puts [format "Outline: cells %.1f um2 (scan flops counted), macros %.1f um2, core %.2f x %.2f um, utilization %.2f%%" \
   $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

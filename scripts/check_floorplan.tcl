@@ -91,12 +91,17 @@ check utilization {
     [format "%.2f%% of %.1f um2 by %d cells and macros (setting %s, wanted 62 within 1 point)" $utilization $core_area $count $target]
 }
 
-# Outline 5:1
+# Outline frozen with the RTL: die 331.02 x 69.93 um, core from (1.728, 2.16) to (329.292, 67.77) um
 check outline {
+  set frozen_die {0 0 331020 69930}
+  set frozen_core {1728 2160 329292 67770}
+  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
   set width [expr {([$core xMax] - [$core xMin]) / $dbu}]
   set height [expr {([$core yMax] - [$core yMin]) / $dbu}]
-  set ratio [expr {$width / $height}]
-  verdict outline [expr {abs($ratio - 5.0) <= 0.05}] [format "core %.2f x %.2f um, %.3f:1 (wanted 5:1 within 1%%)" $width $height $ratio]
+  verdict outline [expr {$die_box eq $frozen_die && $core_box eq $frozen_core}] \
+    [format "die %.2f x %.2f um, core %.3f x %.2f um, %.3f:1 (wanted the frozen die 331.02 x 69.93 um and core 327.564 x 65.61 um exactly)" \
+      [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $width $height [expr {$width / $height}]]
 }
 
 # Macros: halos present and empty, orientation, pins toward the logic
