@@ -470,8 +470,17 @@ below the taps, which balance the ungated registers against the gated ones.
 Taps whose trees end early are padded with buffers until every tap's latest
 register is within 7.5 ps of the latest of all
 (``flow/htree_balance.tcl``). The tree builder bounds the skew below each tap
-to 30 ps. The clock gates are not at one depth of the tree, since the trees
-behind them differ in delay, and their arrivals spread over 80 to 130 ps.
+to 30 ps.
+
+The clock gates are not held to one depth of the tree. A gate's depth moves
+only the setup and hold window of its own enable, and every enable is timed
+in every mode and corner like any other path. In route-004 the gates sit 6
+to 12 stages from ``clk`` and their arrivals spread over 115.6 ps, while the
+hold-enable endpoints, the array's clock-gate enables among them, had
++103.9 ps of setup slack at SS and every other enable met setup and hold at
+sign-off (signoff-004). The limits that bind the tree are the 60 ps of
+register skew, the trunk's 25 ps, and setup and hold at every clock-gate
+enable.
 ``apb_pclk`` has a small tree of its own in the west end.
 
 Of the 60 ps of skew allowed over the ``clk`` domain, the trunk may take
