@@ -168,11 +168,16 @@ Module                     Function
 ========================== ====================================================
 
 ``edec_pkg`` holds the sizing parameter COLUMNS and the shared widths.
-COLUMNS may be 4 to 10 and is set to 10. The first synthesis at COLUMNS = 8
-gave 45,437 cells, of which each column takes about 3,500, so 10 columns give
-about 52,500 cells. That is the nearest that the range comes to the planned
-80,000 placed instances. ``EDEC_COLUMNS`` in ``model/edec_model.h`` must
-equal it.
+COLUMNS may be 4 to 10 and is set to 10. ``EDEC_COLUMNS`` in
+``model/edec_model.h`` must equal it.
+
+The plan estimated about 80,000 placed instances from a column of about
+7,500 cells. The built column is smaller. With the frozen RTL routed in the
+frozen outline at 8 and at 10 columns (size-001), a column takes about 4,620
+placed cells (3,330 synthesized), and the rest of the block about 21,500
+placed instances (18,150 cells, 3,334 taps and the 8 macros). The plan is
+therefore corrected to about 21,500 + 4,620 x COLUMNS placed instances
+without fill, or about 67,700 at 10 columns, the top of the range.
 
 Pipeline
 --------

@@ -16,3 +16,4 @@ route-003,route,7.9,0.0,15.6,0,0,9674.7,runs/route-003.rst
 signoff-003,signoff,10.5,0.0,1.9,0,0,9674.7,runs/signoff-003.rst
 route-004,route,12.0,0.0,12.8,0,0,9686.2,runs/route-004.rst
 signoff-004,signoff,16.2,0.0,15.0,0,0,9686.2,runs/signoff-004.rst
+size-001,route,8.4,0.0,14.9,,,8453.6,runs/size-001.rst
