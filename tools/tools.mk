@@ -40,3 +40,13 @@ EQUIV_COMMAND = EQUIV_DIR=$(EQUIV_FOLDER) EQUIV_NETLIST=$(EQUIV_INPUT) \
   EQUIV_HINTS=$(RESULTS)/synth_stages EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_TOP=$(TOP) \
   EQUIV_SOURCES="$(RTL_FILES)" EQUIV_INCLUDES="$(RTL_INCLUDES)" EQUIV_CLOCKS="clk apb_pclk" \
   EQUIV_THREADS=$(THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_JOB=tools/equiv.yaml tools/equiv.sh
+
+# Mutant proof: eqcheck proves the CDF lookup with the surviving mutant equal to the original after a
+# reset of MUTANT_RESET_TICKS cycles with hold low, and must find the difference of a live slope bit
+MUTANT_BUDGET_S ?= 600
+MUTANT_RESET_TICKS ?= 3
+MUTANT_PROOF_COMMAND = MUTANT_DIR=$(MUTANT_FOLDER) MUTANT_TOP=edec_cdf_pwl MUTANT_RTL=rtl \
+  MUTANT_SOURCES=rtl/edec_clock_gate.sv MUTANT_GENERATOR=tests/cases/mutant_cdf_slope.tcl \
+  MUTANT_LIBS="$(SYNTH_LIBS)" MUTANT_DONT_USE="$(SYNTH_DONT_USE)" MUTANT_PERIOD_PS=741 \
+  MUTANT_RESET_TICKS=$(MUTANT_RESET_TICKS) MUTANT_THREADS=$(THREADS) MUTANT_BUDGET_S=$(MUTANT_BUDGET_S) \
+  MUTANT_JOB=tools/mutant_proof.yaml tools/mutant_proof.sh
