@@ -310,6 +310,15 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/edec.toml --only mutants --out build/signoff/mutants
 
+# Proof that the surviving mutant, a slope bit of the CDF lookup at position 2,048, changes no output
+# after a reset, and that the same proof fails on that bit in a segment with nonzero fractions
+MUTANT_FOLDER := build/mutant-proof
+
+.PHONY: mutant-proof
+mutant-proof: THREADS := 4
+mutant-proof:
+	$(MUTANT_PROOF_COMMAND)
+
 # Coverage of the RTL by the testbench, under sign-off
 coverage:
 	$(SIGNOFF) run signoff/edec.toml --only lock,design,bench,coverage --out build/signoff/coverage
