@@ -83,12 +83,18 @@ $(RESULTS)/3_place.v: $(RESULTS)/3_place.def
 	  $(PNR_SCRIPT) flow/write_netlist.tcl
 
 # Hand-off views: GDS, LEF, Liberty at SS and FF (each written in a session of its own), netlist, SPEF and
-# SDC. The models come from the functional constraints without the outside driver (edec_model.sdc).
+# the SDC of each mode. The models come from the functional constraints without the outside driver
+# (edec_model.sdc). Each mode's SDC is written from its constraints on the routed design, so that it needs
+# nothing of this machine.
 VIEW_DIR := build/views
+VIEW_MODES := func shift capture
+VIEW_RELEASE := edec.lef edec_slow.lib edec_fast.lib $(foreach mode,$(VIEW_MODES),edec_$(mode).sdc)
 VIEW_GROUPS := AO:211120.lib.gz INVBUF:220122.lib.gz OA:211120.lib.gz SEQ:220123.lib SIMPLE:211120.lib.gz
 view_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,$(VIEW_GROUPS),\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(word 1,$(subst :, ,$(group)))_$(vt)_$(1)_nldm_$(word 2,$(subst :, ,$(group))))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+.PHONY: views-release views-check views-check-fault
 
 views: $(RESULTS)/6_final_functional.v
 	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
@@ -96,11 +102,57 @@ views: $(RESULTS)/6_final_functional.v
 	  VIEW_DIR=$(VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/write_views.tcl > $(VIEW_DIR)/slow.log 2>&1
 	VIEW_CORNER=fast VIEW_LIBS="$(call view_libs,FF)" ODB=$(RESULTS)/6_final.odb SDC=constraints/edec_model.sdc \
 	  VIEW_DIR=$(VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/write_views.tcl > $(VIEW_DIR)/fast.log 2>&1
+	@for mode in $(VIEW_MODES); do \
+	  echo "Writing the $$mode constraints, log in $(VIEW_DIR)/$$mode.log"; \
+	  VIEW_MODE=$$mode VIEW_SLOW_LIBS="$(call view_libs,SS)" VIEW_FAST_LIBS="$(call view_libs,FF)" \
+	    ODB=$(RESULTS)/6_final.odb SDC=constraints/edec_$$mode.sdc VIEW_DIR=$(VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_SCRIPT) flow/write_views.tcl > $(VIEW_DIR)/$$mode.log 2>&1 || exit 1; \
+	done
 	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/edec.gds
 	cp $(RESULTS)/6_final_netlist.v $(VIEW_DIR)/edec.v
-	cp constraints/edec_func.sdc constraints/edec_shift.sdc constraints/edec_capture.sdc constraints/edec_common.sdc \
-	  $(VIEW_DIR)/
 	@ls -l $(VIEW_DIR)
+
+# Committed copies of the abstract, the models and the hand-off SDCs, which sign-off compares with the
+# ones just built
+views-release: views
+	cp $(addprefix $(VIEW_DIR)/,$(VIEW_RELEASE)) views/
+
+# Read the views back as the chip would, each in a fresh session: the abstract against the GDS's labels,
+# the models' and the abstract's pins against the netlist's ports, the netlist, SPEF and each mode's SDC
+# without a warning in the router's timer and in OpenSTA, each SDC's port slacks against the mode's own
+# constraints on the routed database, and the models against that database at their corners
+VIEW_CHECK_DIR := build/views-check
+VIEW_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VIEW_LEFS := $(VIEW_TECH_LEF) $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+STA ?= sta
+VIEW_CHECK = VIEW_DIR=$(1) VIEW_CHECK_DIR=$(2) VIEW_MODES="$(VIEW_MODES)" ODB=$(RESULTS)/6_final.odb \
+  MODEL_SDC=constraints/edec_model.sdc PLATFORM_DIR=$(PLATFORM_DIR) VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_LEFS="$(VIEW_LEFS)" \
+  VIEW_SLOW_LIBS="$(call view_libs,SS)" VIEW_FAST_LIBS="$(call view_libs,FF)" ROUTER_COMMAND="$(PNR_SCRIPT)" \
+  TIMER_COMMAND="$(STA) -no_splash -threads 1 -exit" THREADS=$(THREADS) $(PYTHON) scripts/check_views.py
+
+views-check views-check-fault: THREADS := 4
+
+views-check:
+	@$(call VIEW_CHECK,$(VIEW_DIR),$(VIEW_CHECK_DIR))
+
+# The check must fail on an abstract with a renamed pin and on a functional SDC without the setup budget
+# of one output
+VIEW_FAULT_DIR := $(VIEW_CHECK_DIR)/faults
+views-check-fault:
+	@rm -rf $(VIEW_FAULT_DIR) && mkdir -p $(VIEW_FAULT_DIR)/views
+	@for file in $(VIEW_DIR)/*; do ln -s $(CURDIR)/$$file $(VIEW_FAULT_DIR)/views/; done
+	rm $(VIEW_FAULT_DIR)/views/edec.lef $(VIEW_FAULT_DIR)/views/edec_func.sdc
+	sed -E 's/^(  PIN|  END) param_valid$$/\1 param_valid_renamed/' $(VIEW_DIR)/edec.lef > $(VIEW_FAULT_DIR)/views/edec.lef
+	sed -E '/^set_output_delay .* -max .*\[get_ports \{latent_last\}\]$$/d' $(VIEW_DIR)/edec_func.sdc \
+	  > $(VIEW_FAULT_DIR)/views/edec_func.sdc
+	@if $(call VIEW_CHECK,$(VIEW_FAULT_DIR)/views,$(VIEW_FAULT_DIR)) > $(VIEW_FAULT_DIR)/check.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the check passed a renamed pin and a dropped output budget"; exit 1; fi
+	@grep -E "^FAIL |VIEWS CHECK" $(VIEW_FAULT_DIR)/check.log
+	@grep -q "^FAIL  GDS labels: .*others param_valid on M" $(VIEW_FAULT_DIR)/check.log && \
+	  echo "Fault caught: renamed abstract pin"
+	@grep -q "^FAIL  func: .*latent_last setup unconstrained" $(VIEW_FAULT_DIR)/check.log && \
+	  echo "Fault caught: dropped output budget"
 
 # Netlist of the routed design, and a copy without the scan outputs
 $(RESULTS)/6_final_functional.v: $(RESULTS)/6_final.gds
