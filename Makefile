@@ -23,7 +23,7 @@ FINAL_SCRIPTS := flow/final_pre.tcl
 include tools/tools.mk
 include tools/scan_sim.mk
 
-.PHONY: all synth floorplan place cts route final layout-checks views coverage signoff equiv equiv-fault picture early check-floorplan check-floorplan-fault model model-check bench mutants ci clean FORCE
+.PHONY: worst-paths-fault all synth floorplan place cts route final layout-checks views coverage signoff equiv equiv-fault picture early check-floorplan check-floorplan-fault model model-check bench mutants ci clean FORCE
 all: place
 
 # Stage input hashes. A hash file is rewritten only when its content changes, so a stage is redone
@@ -383,7 +383,19 @@ signoff: views
 	@status=0; \
 	$(SIGNOFF) run signoff/edec.toml $(SIGNOFF_ARGS) --out build/signoff/edec || status=1; \
 	$(MAKE) --no-print-directory -k scan-shift reset-sim reports BENCH_REPORT=build/signoff/edec/report.json || status=1; \
+	$(PYTHON) scripts/report_worst_paths.py build/signoff/edec $(REPORT_DIR)/worst_paths.rst || status=1; \
 	exit $$status
+
+# The worst-path list must fail on a sign-off run whose timing report has a cut line
+WORST_FAULT_DIR := $(REPORT_DIR)/faults/worst-paths
+worst-paths-fault:
+	@rm -rf $(WORST_FAULT_DIR) && mkdir -p $(WORST_FAULT_DIR)
+	cp -r build/signoff/edec/timing $(WORST_FAULT_DIR)/
+	sed -i '0,/^slack\t/s/^\(slack\t[^\t]*\t[^\t]*\)\t.*/\1/' $(WORST_FAULT_DIR)/timing/func/SS/sta.tsv
+	@if $(PYTHON) scripts/report_worst_paths.py $(WORST_FAULT_DIR) $(WORST_FAULT_DIR)/worst_paths.rst \
+	    > $(WORST_FAULT_DIR)/check.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the worst-path list read a cut line"; exit 1; fi
+	@grep "WORST PATHS FAIL" $(WORST_FAULT_DIR)/check.log && echo "Fault caught: cut timing line"
 
 # Everything that CI runs
 ci: model-check bench mutants coverage place check-floorplan check-floorplan-fault early final layout-checks equiv equiv-fault \

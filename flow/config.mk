@@ -52,7 +52,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
+
+# The constraints already carry 8 ps of hold uncertainty. The flow's hold came out at most 6.4 ps above
+# sign-off's at endpoints near the margin (hold-001), so 8 ps covers that and no more.
+export HOLD_SLACK_MARGIN = 8
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slices.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/slices_release.tcl

@@ -36,12 +36,44 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Collect the scan flops with their clock port and place
+# Find the clock tree sink above a flop: its outermost clock gate, or the flop itself when it is ungated
+proc clock_sink {inst} {
+  set sink $inst
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match ICG* [[$driver getMaster] getName]]} {
+      return $sink
+    }
+    set sink $driver
+    set net [[$driver findITerm CLK] getNet]
+  }
+  return $sink
+}
+
+# Collect the scan flops with their clock port, place and branch of the clock tree. A clk sink hangs on
+# the H-tree tap of its slice of the strip, so a gated flop takes the tap of its clock gate.
+set core [$block getCoreArea]
+set tap_count 16
+set pitch [expr {([$core xMax] - [$core xMin]) / double($tap_count)}]
 set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst [clock_root [$inst findITerm CLK]] $x $y]
+    set root [clock_root [$inst findITerm CLK]]
+    set sink [clock_sink $inst]
+    set box [[$sink findITerm CLK] getBBox]
+    set tap [expr {min($tap_count - 1, max(0, int((([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $pitch)))}]
+    if {$root eq "apb_pclk"} {
+      set tap -1
+    }
+    set group [expr {$sink eq $inst ? "ungated" : [$sink getName]}]
+    lappend flops [list $inst $root $x $y $tap $group]
   }
 }
 set flop_count [llength $flops]
@@ -49,33 +81,60 @@ if {$flop_count < $chain_count} {
   utl::error FLW 911 "Only $flop_count scan flops found"
 }
 
-# Cut the flops into 24 horizontal bands of equal count, so the chains balance to one flop
-set flops [lsort -integer -index 3 $flops]
-set chains {}
-set first 0
-for {set k 0} {$k < $chain_count} {incr k} {
-  set last [expr {($k + 1) * $flop_count / $chain_count - 1}]
-  lappend chains [lrange $flops $first $last]
-  set first [expr {$last + 1}]
+# Order the flops of one clock gate, or the ungated flops of one tap, in strips along the longer side of
+# their area, so that each hop is short
+proc order_group {members} {
+  if {[llength $members] < 3} {
+    return [lsort -integer -index 2 $members]
+  }
+  set xs [lmap member $members {lindex $member 2}]
+  set ys [lmap member $members {lindex $member 3}]
+  set left [tcl::mathfunc::min {*}$xs]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - $left + 500}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - $bottom + 500}]
+  set strip [expr {max(540.0, 1.5 * sqrt(double($width) * $height / [llength $members]))}]
+  if {$width >= $height} {
+    set across 2
+    set along 3
+    set origin $left
+  } else {
+    set across 3
+    set along 2
+    set origin $bottom
+  }
+  set strips [dict create]
+  foreach member $members {
+    dict lappend strips [expr {int(([lindex $member $across] - $origin) / $strip)}] $member
+  }
+  set order {}
+  set reverse 0
+  foreach key [lsort -integer [dict keys $strips]] {
+    if {$reverse} {
+      lappend order {*}[lsort -integer -decreasing -index $along [dict get $strips $key]]
+    } else {
+      lappend order {*}[lsort -integer -index $along [dict get $strips $key]]
+    }
+    set reverse [expr {!$reverse}]
+  }
+  return $order
 }
 
-# Order each chain as a loop from the west edge and back: APB flops first, then east along the upper
-# half of the band and west along the lower half. The loop keeps both ends near the scan pins.
-proc order_chain {members} {
-  set apb {}
-  set core {}
-  foreach member $members {
-    if {[lindex $member 1] eq "apb_pclk"} {
-      lappend apb $member
-    } else {
-      lappend core $member
-    }
-  }
-  set core [lsort -integer -index 3 $core]
-  set half [expr {[llength $core] / 2}]
-  set lower [lsort -integer -decreasing -index 2 [lrange $core 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -index 2 [lrange $core $half end]]
-  concat [lsort -integer -index 2 $apb] $upper $lower
+# Order all flops by branch of the clock tree: the APB flops first, then the taps from west to east, and
+# within a tap its clock gates by their flops' mean x. Hops between taps are timed with the derates on
+# both whole branches below their common point, which cost hold padding at almost every such hop.
+set groups [dict create]
+foreach member $flops {
+  dict lappend groups [list [lindex $member 4] [lindex $member 5]] $member
+}
+set ranked {}
+dict for {key members} $groups {
+  set xs [lmap member $members {lindex $member 2}]
+  lappend ranked [list [lindex $key 0] [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] $members]
+}
+set order {}
+foreach entry [lsort -integer -index 0 [lsort -real -index 1 $ranked]] {
+  lappend order {*}[order_group [lindex $entry 2]]
 }
 
 # A synchronizer's first stage may feed nothing but its second stage, so the second stage follows it
@@ -105,17 +164,33 @@ proc keep_synchronizers {order} {
   return $result
 }
 
+# Cut the order into 24 chains of equal count, so the chains balance to one flop. A cut after a
+# synchronizer's first stage takes the flop after its second stage into the earlier chain instead.
+set order [keep_synchronizers $order]
+set chains {}
+set first 0
+for {set k 0} {$k < $chain_count} {incr k} {
+  set last [expr {($k + 1) * $flop_count / $chain_count - 1}]
+  if {$k < $chain_count - 1 && [regexp {_sync\.first_stage} [[lindex $order $last 0] getName]]} {
+    set moved [lindex $order [expr {$last + 2}]]
+    set order [lreplace $order [expr {$last + 2}] [expr {$last + 2}]]
+    set order [linsert $order $last $moved]
+  }
+  lappend chains [lrange $order $first $last]
+  set first [expr {$last + 1}]
+}
+
 # Reconnect one input pin
 proc reconnect {iterm net} {
   $iterm disconnect
   $iterm connect $net
 }
 
-# Stitch the chains, bands from the top, so chain 0 meets the topmost scan pins
+# Stitch the chains, chain 0 from the west end
 set lockups 0
 set lengths {}
 for {set k 0} {$k < $chain_count} {incr k} {
-  set order [keep_synchronizers [order_chain [lindex $chains [expr {$chain_count - 1 - $k}]]]]
+  set order [lindex $chains $k]
   set previous [[$block findBTerm "scan_in\[$k\]"] getNet]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block "scan_in\[$k\]"]

@@ -17,3 +17,11 @@ signoff-003,signoff,10.5,0.0,1.9,0,0,9674.7,runs/signoff-003.rst
 route-004,route,12.0,0.0,12.8,0,0,9686.2,runs/route-004.rst
 signoff-004,signoff,16.2,0.0,15.0,0,0,9686.2,runs/signoff-004.rst
 size-001,route,8.4,0.0,14.9,,,8453.6,runs/size-001.rst
+hold-2,signoff slack,13.5,0.0,3.9,,0,9371.8,runs/hold-001.rst
+hold-3,signoff slack,16.5,0.0,4.3,,0,9427.1,runs/hold-001.rst
+hold-4,signoff slack,-130.9,-1749.0,4.4,,0,9317.5,runs/hold-001.rst
+hold-5,signoff slack,-150.5,-2697.0,4.8,,0,9197.6,runs/hold-001.rst
+hold-6,route,9.3,0.0,14.2,,0,9508.8,runs/hold-001.rst
+hold-7,signoff slack,15.6,0.0,6.9,,0,9309.2,runs/hold-001.rst
+hold-8,route,15.5,0.0,6.7,,0,9312.1,runs/hold-001.rst
+hold-9,signoff slack,-47.0,-47.0,8.2,,0,9201.7,runs/hold-001.rst
