@@ -47,12 +47,37 @@ Scan (test modes)   tester, 10 ns    2.5 ns
 ``apb_pclk`` is asynchronous to ``clk`` in functional mode. In the scan
 modes both clocks come from the tester at 10 ns, in phase.
 
+Resets
+------
+
+``rst_n`` must be shared by every block that drives or samples the core's
+ports: the context-model engine on the parameter link, the synthesis engine
+on the latent output and the bitstream source. ``param_ready``, ``bs_tready``
+and ``latent_valid`` fall as soon as ``rst_n`` is asserted, at any phase of
+``clk``, so a neighbour that stays out of reset could sample them while they
+change. A neighbour in the same reset discards what it sampled. The release
+may come at any time, because the block releases each reset through its own
+synchronizers.
+
+``apb_presetn`` belongs to the APB bridge, and the same rule holds for
+``apb_pready``. The two resets need not be related. The block sees ``rst_n``
+on the APB side through a synchronizer that samples both edges, so an APB
+access that meets a core reset completes with ``apb_pslverr`` or, if the core
+had already taken it, without error, as :doc:`interface` (section Resets)
+states.
+
+Hold ``rst_n`` low for at least 4 ``clk`` cycles and at least 2 ``apb_pclk``
+cycles, whichever is longer, with both clocks running, and ``apb_presetn`` for
+at least 2 ``apb_pclk`` cycles. A shorter ``rst_n`` can be missed by the APB
+side and leave an access waiting forever.
+
 Bring-up sequence
 -----------------
 
-#. Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``apb_presetn`` low
-   for at least 2 ``apb_pclk`` cycles, then release them.
-#. Write ``LATENT_COUNT`` with the number of latents per stream.
+#. Hold both resets low for their minimum lengths, then release them.
+#. Write ``LATENT_COUNT`` with the number of latents per stream. One write
+   serves every following stream of that length. To change the length, wait
+   until ``STATUS.COUNT_PENDING`` reads 0 and write the new count.
 #. Write ``CTRL`` with ``RUN`` set.
 #. Send records on the parameter link and the stream on the bitstream port,
    in any order and at any rate. Take output words from the latent port.

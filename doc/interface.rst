@@ -43,6 +43,16 @@ A channel group is at most 256 records. It ends with the record that has
 are independent of streams: they only decide which parameter bank a record
 is stored in.
 
+The block stores up to 512 records whose latents have not retired, 256 in
+each of two banks. Channel groups alternate between the banks, and each group
+is stored behind the records that its bank still holds. A record whose bank
+already holds 256 of them waits until the oldest one retires, and up to three
+records (the waiting one included) are held at the port while the link
+stalls. While ``CTRL.RUN`` is 0 and no stream is in progress, no latent
+retires. From an empty block the link then delivers 512 records in groups
+of 1 or of 256 records, and 300 in groups of 300 records (256 in one bank
+and 44 in the other), before the waiting records at the port.
+
 Record layout
 ~~~~~~~~~~~~~
 
@@ -148,7 +158,7 @@ Offset Name             Type Reset  Description
 ====== ================ ==== ====== ========================================
 0x000  ``ID``           RO   fixed  0x4544_4543 (ASCII "EDEC")
 0x004  ``CTRL``         RW   0      Bit 0 ``RUN``, bit 1 ``CLEAR`` (below)
-0x008  ``LATENT_COUNT`` RW   0      Bits 19:0, latents per stream
+0x008  ``LATENT_COUNT`` RW   0      Bits 19:0, latents per stream (below)
 0x00C  ``STATUS``       RO   0xE    Below
 0x010  ``CYCLES``       RO   0      Counter, below
 0x014  ``ISSUED``       RO   0      Counter
@@ -166,11 +176,45 @@ changes nothing and completes without error. Unused bits read zero.
 
 ``CTRL.RUN`` lets the decoder start a stream. A stream starts when the
 decoder takes its word 0, which it does only while ``RUN`` is 1 and
-``LATENT_COUNT`` is not zero. ``LATENT_COUNT`` is sampled at that moment, so a
-value written before a stream's word 0 is taken applies to that stream. While
-``RUN`` is 0 the decoder starts no new stream, and a stream in progress is
-finished. Records and bitstream words are still accepted while space lasts. Writing 1 to
-``CTRL.CLEAR`` sets every counter to zero; the bit reads 0.
+``LATENT_COUNT`` is not zero. While ``RUN`` is 0 the decoder starts no new
+stream, and a stream in progress is finished. Records and bitstream words are
+still accepted while space lasts. Writing 1 to ``CTRL.CLEAR`` sets every
+counter to zero; the bit reads 0.
+
+Latent count
+~~~~~~~~~~~~
+
+``LATENT_COUNT`` holds the count that the next stream takes, and
+``STATUS.COUNT_PENDING`` says whether that count has been written since the
+last stream took it (design review, case R18). The rules are:
+
+#. A write of a nonzero count while ``COUNT_PENDING`` is 0 loads the count
+   and sets ``COUNT_PENDING``. It completes without error.
+#. A write while ``COUNT_PENDING`` is 1 completes with ``apb_pslverr`` high
+   and changes neither the count nor the flag. This holds for every value,
+   zero included.
+#. A write of zero while ``COUNT_PENDING`` is 0 loads zero and leaves the flag
+   at 0. No stream starts until a nonzero count is written.
+#. A stream takes the count in the ``clk`` cycle in which the decoder takes
+   its word 0, and that clears ``COUNT_PENDING``. A write that the core takes
+   in the same cycle is judged by the flag as it was before that cycle: if the
+   flag was 0, the stream takes the old count and the written count is
+   pending for the next stream, and if it was 1, the write is refused.
+#. While no count is pending, each stream takes the count that the stream
+   before it took. One write therefore serves any number of streams of one
+   length, and you write again only to change the length.
+#. A read returns the count that the next stream will take. That is the
+   value of the last write that completed without error since the core reset,
+   or 0 if there was none.
+#. The core reset sets the count to 0 and ``COUNT_PENDING`` to 0. The APB
+   reset changes neither.
+
+To change the length between streams, wait until ``COUNT_PENDING`` reads 0,
+which means that the stream using the previous count has started, and then
+write the new count. It applies to the first stream whose word 0 the decoder
+takes after the write. A write of ``LATENT_COUNT`` that an APB reset drops may
+or may not have taken effect, so read ``STATUS`` and ``LATENT_COUNT`` after an
+APB reset instead of writing again at once.
 
 ``STATUS`` holds:
 
@@ -184,7 +228,9 @@ Bits    Name                 Meaning
 2       ``BITSTREAM_EMPTY``  The bitstream buffer holds no word
 3       ``OUTPUT_EMPTY``     No latent or word is held anywhere after the
                              decoder
-15:4    reserved             zero
+4       ``COUNT_PENDING``    ``LATENT_COUNT`` was written and no stream has
+                             taken the count yet
+15:5    reserved             zero
 31:16   ``STREAMS_DONE``     Streams finished since the core reset, modulo
                              65,536
 ======= ==================== ==============================================
@@ -239,9 +285,10 @@ Port                Dir Description
 =================== === ====================================================
 
 In functional mode hold ``test_mode`` and ``scan_en`` low. With
-``test_mode`` high, both reset synchronizers are bypassed (each reset comes
-straight from its port), every SRAM returns its last registered write data in
-place of its read data, and every clock gate is opened by ``scan_en``. The
+``test_mode`` high, both reset synchronizers and the APB side's synchronizer
+of ``rst_n`` are bypassed (each reset comes straight from its port), every
+SRAM returns its last registered write data in place of its read data, and
+every clock gate is opened by ``scan_en``. The
 chains are stitched after synthesis, so in the RTL ``scan_out`` is zero. In
 the routed block ``scan_out`` shows the chains' last flops, which no reset
 clears, so in functional mode its value has no meaning.
@@ -258,15 +305,53 @@ their clock. A neighbour that samples them must be reset by the same reset.
 
 ``rst_n`` alone clears the whole core: both parameter banks, the bitstream
 buffer, the pipeline, the decoder's states, the output buffer, ``CTRL``,
-``LATENT_COUNT``, ``STATUS`` and the counters. The SRAM contents are not
-cleared, but nothing reads them before they are written again. A stream in
-progress is abandoned, and after the reset you must start again with word 0
-of a stream and the first record of its first latent. ``rst_n`` also has a
-synchronizer in the ``apb_pclk`` domain. While the core is in reset, an APB
-access to any register but ``ID`` completes in its first access cycle with
-``apb_pslverr`` high and zero read data. An access that is waiting for the
-core when ``rst_n`` is asserted completes the same way within two
-``apb_pclk`` cycles.
+``LATENT_COUNT`` with ``STATUS.COUNT_PENDING``, ``STATUS`` and the counters.
+The SRAM contents are not cleared, but nothing reads them before they are
+written again. A stream in progress is abandoned, and after the reset you must
+start again with word 0 of a stream and the first record of its first latent.
+
+Core reset seen from the APB side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB side learns of the core reset from a two-stage synchronizer of
+``rst_n`` clocked by ``apb_pclk``. It samples the assertion as well as the
+release, so no ``apb_pclk`` register ever takes the core reset while it
+changes (design review, case R16). The APB side therefore sees ``rst_n`` fall
+after the second ``apb_pclk`` rising edge that follows the fall, or after the
+third when the fall comes too close to the first edge, and it sees the release
+with the same delay. The synchronizer has no reset of its own and follows
+``rst_n`` also while ``apb_presetn`` is low.
+
+Once the APB side has seen the core reset, and until it has seen the release,
+an APB access to any register but ``ID`` completes in its first access cycle
+with ``apb_pslverr`` high and zero read data. ``ID`` is not affected by
+either reset.
+
+An access to a core register that is in progress when ``rst_n`` falls, or
+whose setup phase comes before the APB side has seen the fall, completes with
+``apb_pready`` high no later than the fourth ``apb_pclk`` rising edge after the
+fall, or in its first access cycle if that comes later. It completes in one of
+two ways:
+
+- with ``apb_pslverr`` high and zero read data, when the APB side sees the
+  reset before it sees the core's acknowledge, or
+- without error, when the core took the access before its reset and the APB
+  side sees the acknowledge first. A read then returns the register's value
+  from before the reset, and a write took effect before the reset cleared the
+  register.
+
+No other outcome is allowed: an access never completes without error unless
+the core took it, and the read data that comes with ``apb_pready`` is never
+unknown. This holds in each state of the handshake (idle, waiting for the
+previous acknowledge to fall, waiting for the acknowledge) and for a fall of
+``rst_n`` in any ``apb_pclk`` or ``clk`` cycle, also when it meets the cycle in
+which the core takes the request. After either outcome the register holds its
+reset value, so a write must be repeated after the reset.
+
+The core leaves its reset two ``clk`` edges after ``rst_n`` rises, and always
+before the APB side sees the release. An access whose setup phase comes after
+the release, but before the APB side has seen it, completes with
+``apb_pslverr``. The first access after that is taken by the core.
 
 ``apb_presetn`` alone clears the APB side of the block: the access in
 progress is dropped and the request handshake returns to idle. The core keeps
@@ -274,9 +359,16 @@ decoding and its registers keep their values. After ``apb_presetn`` is
 released, the next access waits until the core has seen the dropped request
 end.
 
-Minimum reset length: hold ``rst_n`` low for at least 4 ``clk`` cycles, and
-``apb_presetn`` low for at least 2 ``apb_pclk`` cycles. Both resets may be
-asserted and released at any time relative to each other and to any transfer.
+Minimum reset length: hold ``rst_n`` low for at least 4 ``clk`` cycles and
+at least 2 ``apb_pclk`` cycles, whichever is longer, with both clocks running
+(20 ns with the clocks of functional mode). Hold ``apb_presetn`` low for at
+least 2 ``apb_pclk`` cycles. Both resets may be asserted and released at any
+time relative to each other and to any transfer.
+
+The 2 ``apb_pclk`` cycles of ``rst_n`` make sure that the APB side samples
+the core reset at least once. A core reset that the APB side missed would leave
+an access waiting for an acknowledge that the core, having dropped the request
+in its reset, never gives.
 
 While a domain is in reset, no port of that domain accepts or offers a
 transfer: ``param_ready``, ``bs_tready`` and ``latent_valid`` are low while
@@ -302,10 +394,20 @@ A bitstream write and a prefetch read on one     The read goes first, the
 SRAM                                             write waits a cycle
 An output-word write and the drain read on one   The write goes first, the
 SRAM                                             drain waits a cycle
-An APB access during a core reset                Completes at once with
-                                                 ``apb_pslverr``
+An APB access during a core reset                Completes with
+                                                 ``apb_pslverr``, or without
+                                                 error if the core took it
+                                                 before the reset (section
+                                                 Resets)
 Writes of ``CTRL`` and ``LATENT_COUNT`` while a  Take effect from the next
 stream runs                                      stream
+A ``LATENT_COUNT`` write while                   Completes with
+``STATUS.COUNT_PENDING`` is 1                    ``apb_pslverr``, nothing
+                                                 changes
+A ``LATENT_COUNT`` write in the ``clk`` cycle    The stream takes the count
+in which a stream takes its word 0               from before the write, and
+                                                 the flag from before that
+                                                 cycle decides the write
 ================================================ ==========================
 
 A waiting write is held in the port's skid buffer, so ``param_ready`` or

@@ -165,6 +165,8 @@ Module                     Function
 ``edec_clock_gate``        Clock gate wrapper (latch-based ICG cell)
 ``edec_sync``              Two-stage synchronizer
 ``edec_reset_sync``        Reset synchronizer, asynchronous assertion
+``edec_reset_state_sync``  Two-stage synchronizer of a reset level, with
+                           the test-mode bypass
 ========================== ====================================================
 
 ``edec_pkg`` holds the sizing parameter COLUMNS and the shared widths.
@@ -267,54 +269,90 @@ Parameter buffer
 The buffer has two banks of 256 records. Each bank is a pair of 256x64 SRAMs
 (P0 and P1 for bank 0, P2 and P3 for bank 1) that share one address: the low
 SRAM holds record bits 63:0 and the high SRAM bits 127:64. Channel group g
-goes to bank g mod 2, from address 0.
+goes to bank g mod 2. Each bank is a circular buffer of records, and a group
+starts at the address that follows the previous group of its bank, so a bank
+holds any number of short groups back to back.
 
-A record's location is 10 bits: the two low bits of its group number, whose
-low bit is the bank, and its address in the bank. The buffer keeps three
-pointers in this form:
+The buffer keeps three pointers:
 
 - the write pointer W, where the next record from the link goes,
 - the read pointer P, of the next record to be read for the front end,
 - the release pointer R, of the oldest record whose latent has not retired.
 
-R <= P <= W in the order of the records. At most four groups are alive
-between R and W, so each of the four group numbers keeps the end address of
-its group and a bit that says it has closed. A pointer steps from a group's
-last record to address 0 of the next group, and otherwise to the next
-address. Each retire from the decoder steps R. A rewind from the
-front end sets P back to a missed latent's location.
+R <= P <= W in the order of the records. Each pointer is a bank and one
+position in each bank. A position has 9 bits, the bank address and a wrap bit
+above it, so that a full bank differs from an empty one. A pointer steps the
+position of its bank after every record, and changes banks after the last
+record of a group. Its position in the other bank then waits at the start of
+that bank's next group. Each retire from the decoder steps R. A rewind from
+the front end sets P back to a missed latent's location.
 
-The writer may write location (gw, aw) when the record there before has been
-released. With the group counts taken modulo 4 that is when gw - gr is 0 or
-1, or when gw - gr is 2 and aw < ar or aw lies beyond the end of group gr
-(group gr's end address). A group can therefore be
-written into a bank while the previous group in the same bank still drains,
-address by address behind R. A record can be read when P differs from W, or
-when P equals W and the record is written in that cycle, in which case the
-write data is forwarded. Each bank does one access per cycle. A read goes
-first, and a write that meets a read on its bank waits in the skid buffer.
+Every address has a group-end flag beside the SRAMs, written with its
+record, which tells P and R where to change banks. A group ends with the
+record that has ``param_last``, or with its 256th record, which a count of
+the group's records marks. A circular bank could take a longer group, but
+the group still ends at 256 records so that a long group fills both banks
+while no latent retires, as the section Parameter link of :doc:`interface`
+states. The flags have no reset, since no flag is used before its record
+is written.
+
+The writer may write while its bank holds fewer than 256 records that are not
+released, that is unless the positions of W and R in that bank have equal
+addresses and different wrap bits. A group can therefore be written into a
+bank while the previous groups of that bank still drain, address by address
+behind R. A record can be read when P differs from W. P can only reach W in
+W's own bank, so P equals W when both are in one bank at one position, wrap
+bit included. When they are, and the record is written in that cycle, the
+write data is forwarded. Each bank
+does one access per cycle. A read goes first, and a write that meets a read
+on its bank waits in the skid buffer.
+
+A record's location is the whole state of P before the record was read, 19
+bits:
+
+====== ===================================
+Bits   Field
+====== ===================================
+18     Bank of the record
+17:9   Position of P in bank 1
+8:0    Position of P in bank 0
+====== ===================================
+
+A rewind restores P's bank and both positions from the location. The
+position in the other bank must be restored too, because P may have read
+later groups of that bank since it read the missed record.
 
 A bank address is released about 20 cycles after its record is read, when
-its latent retires, and a group always starts at address 0 of its bank. The
-front end therefore reads one record per cycle across group boundaries only
-when groups hold at least 12 records. Shorter groups stall it at each bank
-switch. In simulations of the RTL with groups of one size back to back,
-groups of 1, 2, 4, 8, 9 and 10 records ran at 10.7%, 22.9%, 48%, 87%, 93.9%
-and 98% of the rate; the bench's short_groups run (groups of 1 to 8 records)
-runs at 46.6%.
+its latent retires. The writer waits for a release only when its bank holds
+256 records that are not released. That happens only after the decoder has
+held long enough for the link to fill the bank, and P is then far behind W,
+so the front end reads one record per cycle at every group length from 1 to
+256. In the bench's short_groups run, groups of 1 to 8 records, and groups
+of 1, 2, 4, 8, 9, 10, 12 and 16 records each, run at a pass rate of 100.
+
+This layout replaces the one of the frozen RTL (commit 266b2aa), in which
+every group started at address 0 of its bank and each of four group numbers
+kept one end address. A group there waited at the bank switch for the
+release of its bank's first address, so groups under 12 records stalled the
+front end and the short_groups run gave a pass rate of 46.6% (review case
+R13 in :doc:`design_review`). The circular banks are the fix of that case. They
+cost a flag per address and 9 more bits of location in every stage that
+carries it.
 
 The buffer prefetches records at P into a two-entry record queue, whose head
 is the record register of cycle 1. The front end sees the head as
-``record_valid``, ``record_data[127:0]`` and ``record_location[9:0]``, and
+``record_valid``, ``record_data[127:0]`` and ``record_location[18:0]``, and
 takes it with ``record_take``. In each cycle in which the buffer issues no
 read, it tags the read slot as starved when P equals W and no record is held
-back from its write by the write permission. The tag moves with the slot
-through the SRAM and record stages, and ``record_starved`` is high when the
-queue is empty and the slot two cycles earlier was tagged. A ``rewind`` with
+back from its write by the write permission, which only a full bank does.
+The tag moves with the slot through the SRAM and record stages, and
+``record_starved`` is high when the queue is empty and the slot two cycles
+earlier was tagged. A ``rewind`` with
 ``rewind_location`` empties the queue, discards any read in flight and sets P,
 and a take in the same cycle is ignored. ``retire`` comes from the decoder
-once per retired latent, in order. ``empty`` is high when R equals W and
-the port register and skid buffer hold no record.
+once per retired latent, in order. ``empty`` is high when R equals W (one
+bank and equal positions in both banks) and the port register and skid
+buffer hold no record.
 
 Memories
 --------
@@ -361,7 +399,7 @@ Signal              Width         Meaning
 ``bcast_valid``     1             The pass is valid
 ``bcast_epoch``     1             Epoch of the pass
 ``bcast_base``      8             Window base
-``bcast_location``  10            Record location (group, address)
+``bcast_location``  19            Record location (bank, read positions)
 ``bcast_offset``    3 x 24 signed z(i, base)
 ``bcast_inv_scale`` 3 x 14        Inverse scales
 ``bcast_weight``    3 x 12        Weights
@@ -401,7 +439,44 @@ Core to registers
 while ``run`` is 1: ``event_issued``, ``event_useful``, ``event_dropped``,
 ``event_held``, ``event_starved``, ``event_miss``, ``event_latent`` and
 ``event_stream_done``, and the status levels ``stream_active``,
-``param_empty``, ``bitstream_empty`` and ``output_empty``.
+``param_empty``, ``bitstream_empty`` and ``output_empty``. The decoder also
+gives it ``stream_start``, high in the cycle in which it takes a stream's
+word 0 and loads its latent counter from ``latent_count``.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two changes to ``edec_apb_regs`` and its wiring were made after the RTL
+freeze, each for a case of the design review. Their rules for you are in
+:doc:`interface`, sections Resets and Latent count.
+
+*Core reset on the APB side (case R16).* The ``apb_pclk`` copy of ``rst_n``
+was the output of a reset synchronizer, which falls at once when ``rst_n`` is
+asserted. It fed the response registers (``apb_pready``, ``apb_pslverr``,
+``apb_prdata``), the handshake state and the request as data, none of which it
+reset, so an assertion close to an ``apb_pclk`` edge could end a failed access
+as good. The copy now comes from ``edec_reset_state_sync``, a two-stage
+synchronizer of ``rst_n`` without a reset of its own, so every ``apb_pclk``
+register samples a synchronized level. The APB side now sees the assertion
+after two or three ``apb_pclk`` edges instead of at once, and ``rst_n`` must
+last at least 2 ``apb_pclk`` cycles so that it is sampled. The core side of the handshake is
+unchanged: its acknowledge resets, and ``core_read_data`` holds its value
+through the reset, because no request is accepted in reset. The response
+from the core carries an error bit beside ``core_read_data`` for the refused
+write below.
+
+*Pending latent count (case R18).* One ``LATENT_COUNT`` register did not
+say which stream a new count applies to when streams run back to back.
+``LATENT_COUNT`` keeps its 20-bit register, which the decoder takes at each
+stream start, and gains a pending flag in the ``clk`` domain. A write that the
+core takes while the flag is 0 loads the register and sets the flag (a zero
+write leaves it at 0), ``stream_start`` clears it, and a write while it is 1
+changes nothing and returns the error bit. Because the register keeps the
+count when a stream takes it, a stream with no count pending reuses the count
+of the stream before it. The reference model states the same rule in
+``edec_latent_count_cycle``, which takes one ``clk`` cycle with a write, a
+stream start or both, and in ``edec_latent_count_write``,
+``edec_latent_count_take`` and ``edec_latent_count_reset``.
 
 Floorplan and clocking
 ----------------------
@@ -423,14 +498,14 @@ the other macros' positions, with a halo of 2.16 um. The SRAM pins lie on one
 short edge of the LEF view (x = 0, on M4), so the orientation (R0 or MY) turns
 that edge towards the channel between a pair.
 
-========= ====== ========================== ==================================
-Instances Orient Lower left (um)            Place
-========= ====== ========================== ==================================
-B0, B1    MY, R0 (1.73, 25.78), (30.45, 25.78) West end, on the north edge
-P0, P2    MY, R0 (118.83, 25.78), (147.55, 25.78) West of the spine, on the north edge
-P1, P3    MY, R0 (214.35, 25.78), (243.07, 25.78) East of the spine, on the north edge
-O0, O1    MY, R0 (168.59, 2.16), (193.31, 2.16) Either side of the spine, on the south edge
-========= ====== ========================== ==================================
+========= ====== ================================= ===========================================
+Instances Orient Lower left (um)                   Place
+========= ====== ================================= ===========================================
+B0, B1    MY, R0 (1.73, 25.78), (30.45, 25.78)     West end, on the north edge
+P0, P2    MY, R0 (118.83, 25.78), (147.55, 25.78)  West of the spine, on the north edge
+P1, P3    MY, R0 (214.35, 25.78), (243.07, 25.78)  East of the spine, on the north edge
+O0, O1    MY, R0 (168.59, 2.16), (193.31, 2.16)    Either side of the spine, on the south edge
+========= ====== ================================= ===========================================
 
 Columns 0 to 4 lie west of the spine from the west end on, columns 5 to 9
 east of it up to the east edge. Global placement holds each column in a slice
@@ -496,15 +571,20 @@ Scan
 ~~~~
 
 Every flop is swapped for its scan twin after the floorplan
-(``flow/scan_swap.tcl``), except the six flops of the reset synchronizers,
-whose asynchronous clear has no scan twin. After the first global
-placement the flops are cut into 24 horizontal bands of equal count and
-stitched by location (``flow/scan_stitch.tcl``): the APB registers first,
-then east along the upper half of the band and back west along the lower
-half, so that both ends of a chain lie near the scan pins. A lockup latch
-(DLLx1) stands wherever a chain passes from ``apb_pclk`` to ``clk``
-registers, and a synchronizer's second stage always follows its first. The
-chains hold 476 or 477 flops. ``scan_en`` drives every clock gate's test
+(``flow/scan_swap.tcl``), except the four flops of the two reset
+synchronizers, whose asynchronous clear has no scan twin. After the first global
+placement the flops are stitched in the order of the clock tree
+(``flow/scan_stitch.tcl``). The APB registers come first, then the ``clk``
+flops tap by tap from west to east, and within a tap clock gate by clock
+gate, each gate's flops in short strips. The order is cut into 24 chains of
+equal count. A hop between two taps is timed for hold with the derates on
+both branches down from the trunk, and so needs padding almost every time.
+Ordering by tap cut those hops from 1,089 to 50 and the hold buffers from
+8,541 to 3,887 (hold-001), at the cost of about 10 mm of wire, since the
+chains' ends no longer lie near the scan pins. A lockup latch (DLLx1) stands
+wherever a chain passes from ``apb_pclk`` to ``clk`` registers, and a
+synchronizer's second stage always follows its first. The chains hold 476 or
+477 flops. ``scan_en`` drives every clock gate's test
 enable and reaches the flops through a buffer tree.
 
 Protocol models
@@ -530,17 +610,48 @@ buffer is one cycle with at most one read and one write. The read goes
 first on a shared bank, and a read at the write location in the cycle of
 its write is forwarded. A miss and its rewind are one step.
 
-Each address is free or held by one latent. A write to a held address, a
-read of a free address and a retire of another latent's record are errors,
-as are a pass of the wrong latent and a second miss before the first has
-been acted on. A liveness property requires that from every state all
-written records can retire.
+The pointers with their banks and wrapping positions, the group-end flags,
+the group count, the write permission and the test of P against W are those
+of the RTL, and a record's location is the whole state of P. Each address
+is free or held by one latent, and a held address also keeps the state of W
+before its write, which P must have when it reads the record. A write to a
+held address, a read of a free address, a read out of order (another
+latent's record, or with another state of P) and a retire of another
+latent's record are errors, as are a pass of the wrong latent, a retire out
+of order and a second miss before the first has been acted on. No bank
+may hold more records than it has addresses, and the buffer's empty test
+(R equals W with the skid buffer empty) must hold exactly when every record
+sent has retired. A liveness property requires that from every state all
+written records can retire, and a state with no step left is a deadlock.
+The state of W that a held address keeps follows from the rest of the
+state, so it adds no states.
 
-The banks have two addresses, groups have one or two records, and a latent
-misses up to twice. That is the smallest size at which a reissue read meets
-a write on its bank. The run covers a write waiting for a read of the older
-group in its bank, forwarding, a rewind into the bank being filled, and a
-second miss of one latent.
+The banks have two addresses, a group closes at one or two records (two
+stand for 256), and a latent misses up to twice. That is the smallest size
+at which a reissue read meets a write on its bank and a bank wraps while
+older groups still hold it. The run covers a write waiting for a full bank,
+a write behind a closed group in its bank, a write that wraps, a group that
+fills its bank, a read from a full bank that P has not yet read, a write
+waiting for a read on its bank, forwarding, a rewind into the bank being
+filled, a rewind that moves P back in the other bank, and a second miss of
+one latent.
+
+Each edited copy of the bank model must fail as the table says.
+
+============================= ========================================= ===================================
+Copy                          Edit                                      Error
+============================= ========================================= ===================================
+``bank_write_against_read``   The write permission counts from P, not R Record overwritten before its
+                                                                        latent retired
+``bank_wrap_ignored``         P and W compared without the wrap bits    Deadlock
+``bank_rewind_keeps_queue``   A rewind keeps the record queue           Pass of the wrong latent
+``bank_rewind_one_bank``      A rewind restores P's bank and its        Read out of order
+                              position there, not the other bank's
+``bank_forward_stored_flag``  A forwarded read takes its group end from Read of an undefined value (the
+                              the flag beside its address               flag of a free address)
+``bank_full_group_unflagged`` No group end at the bank's size           Write of an out-of-range value
+                                                                        (the group count)
+============================= ========================================= ===================================
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -559,7 +670,7 @@ cycles 17 and 18, and the state write. The decoder keeps its full depth,
 so the four-state loop is checked exactly. Every stage has the valid,
 epoch, base, location and starved fields. The base is kept as the latent's
 pass number. The buffer is reduced to a limit of 10 unreleased records,
-which stands for long channel groups.
+which stands for the two banks of 256 records at any group length.
 
 The model checks that latents retire exactly once and in order, that every
 judged pass of the current epoch is the expected latent with the expected
@@ -579,13 +690,14 @@ arrive only after its states are loaded. APB, resets, ``RUN`` and
 ======================= =========== ============ ======= ==========
 Model                   States      Rules fired  Time    Result
 ======================= =========== ============ ======= ==========
-``bank_handoff.m``      1,830,360   6,303,978    9 s     no error
+``bank_handoff.m``      3,700,480   13,159,424   33 s    no error
 ``pipeline.m``          1,879,350   27,167,846   171 s   no error
-Banks of 3 addresses    35,541,709  133,307,769  260 s   no error
+Banks of 3 addresses    241,430,000 236,090,178  600 s   stopped
 ======================= =========== ============ ======= ==========
 
-The run with banks of three addresses is not part of ``make model``, and
-was made before the starved rule took its present form.
+The run with banks of three addresses (and ten latent numbers) is not part
+of ``make model``. It was stopped after 600 s with no error in the states
+it had reached, so it proves nothing at that size.
 
 Rules fixed by the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -615,25 +727,29 @@ Rules fixed by the models
 #. The starved tags of the pipeline reset to 1. The model resets the hold
    register high; the RTL resets it low, which only lets the array load the
    empty front-end stages in the first cycle after reset.
-#. A group of 256 records without ``param_last`` ends on the bank's last
-   address.
+#. A group of 256 records without ``param_last`` ends on its 256th
+   record, wherever in its bank it started. The group count marks it.
+#. P and W are compared with their wrap bits. After a rewind, P can wait
+   at R's position in a bank full of records that it has not read. By
+   address alone P then seems to have reached W, which deadlocks the
+   buffer.
+#. A rewind restores P's position in both banks, not only in the bank of
+   the missed record.
+#. A read forwarded from a write changes banks on the write's own group
+   end, since the flag beside the address is written in the same cycle.
 #. After a stream's last latent, its remaining words are discarded up to
    ``bs_tlast`` without waiting for buffer space.
 
 Findings
 ~~~~~~~~
 
-Short channel groups break the throughput claim, as the section Parameter
-buffer states. When the buffer's unreleased records are fewer than the
-records between read and retire, the writer waits for a release while
-``param_valid`` is high, and the front end inserts bubbles that are neither
-held nor starved. In the model, whose read-to-retire depth is eight cycles,
-a limit of 7 unreleased records passes and 6 fails.
-
-The write rule's clause "aw lies beyond the end of group gr" never decides
-a write: the writer reaches address ar of group gr + 2 only after the
-release pointer has left group gr. The model raises an error if the clause
-ever decides, and none was found.
+The buffer must hold more unreleased records than lie between read and
+retire. Otherwise the writer waits for a release while ``param_valid`` is
+high, and the front end inserts bubbles that are neither held nor starved.
+In the pipeline model, whose read-to-retire depth is eight cycles, a limit
+of 7 unreleased records passes and 6 fails. Banks that start every group at
+address 0 cut that limit to about twice the group length, which is why
+short groups ran below the full rate before the banks became circular.
 
 Hold case 4 is not needed for correctness or for the pass accounting. With
 it removed the pipeline model still passes (2,732,538 states). The case only
