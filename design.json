@@ -4,6 +4,7 @@
     "rtl/edec_pkg.sv",
     "rtl/edec_sync.sv",
     "rtl/edec_reset_sync.sv",
+    "rtl/edec_reset_state_sync.sv",
     "rtl/edec_clock_gate.sv",
     "rtl/edec_sram_256x64.sv",
     "rtl/edec_sram_128x64.sv",

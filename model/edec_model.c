@@ -316,6 +316,56 @@ int edec_decode(edec_decoder *decoder, const edec_record *record, edec_search_re
     return result->symbol - 128;
 }
 
+/* Latent count register */
+
+/* Core reset; the APB reset leaves both fields alone */
+void edec_latent_count_reset(edec_latent_count *reg)
+{
+    reg->count = 0;
+    reg->pending = 0;
+}
+
+/*
+ * One clk cycle in which the core may take a LATENT_COUNT write and the decoder may be ready to take a word 0
+ * (RUN set, no stream in progress, word 0 at the buffer's head). Both are judged by the register as it was
+ * before the cycle. Sets *taken to the count of the stream that starts, or 0 if none starts, and returns 1 if
+ * the write ends with apb_pslverr.
+ */
+int edec_latent_count_cycle(edec_latent_count *reg, int write, uint32_t value, int start, uint32_t *taken)
+{
+    int refused = write && reg->pending;
+    int started = start && reg->count != 0;
+
+    *taken = started ? reg->count : 0;
+
+    if (started)
+        reg->pending = 0;
+
+    if (write && !refused) {
+        reg->count = value & EDEC_LATENT_COUNT_MASK;
+        reg->pending = reg->count != 0;
+    }
+
+    return refused;
+}
+
+/* A write in a cycle without a stream start */
+int edec_latent_count_write(edec_latent_count *reg, uint32_t value)
+{
+    uint32_t taken;
+
+    return edec_latent_count_cycle(reg, 1, value, 0, &taken);
+}
+
+/* A stream start in a cycle without a write; returns the stream's count, or 0 if no stream can start */
+uint32_t edec_latent_count_take(edec_latent_count *reg)
+{
+    uint32_t taken;
+
+    edec_latent_count_cycle(reg, 0, 0, 1, &taken);
+    return taken;
+}
+
 /* rANS encoder */
 
 static void put_halfword(uint64_t *word, size_t index, uint16_t halfword)

@@ -37,6 +37,9 @@
 #define EDEC_HEADER_WORDS 2
 #define EDEC_STREAM_WORDS_MAX(latents) (EDEC_HEADER_WORDS + ((latents) + 3) / 4)
 
+/* LATENT_COUNT register */
+#define EDEC_LATENT_COUNT_MASK 0xFFFFFu
+
 typedef char edec_columns_in_range[(EDEC_COLUMNS >= 4 && EDEC_COLUMNS <= 10) ? 1 : -1];
 
 /* Record bits 63:0 and 127:64 */
@@ -75,6 +78,12 @@ typedef struct {
     uint32_t latent_index;
 } edec_decoder;
 
+/* LATENT_COUNT and STATUS.COUNT_PENDING, as the core holds them */
+typedef struct {
+    uint32_t count;
+    int pending;
+} edec_latent_count;
+
 extern const uint16_t edec_cdf_table[EDEC_CDF_POINTS];
 
 /* Record format */
@@ -102,6 +111,12 @@ void edec_search(const edec_record *record, uint32_t slot, edec_search_result *r
 uint16_t edec_stream_halfword(const uint64_t *word, size_t word_count, size_t index);
 void edec_decoder_start(edec_decoder *decoder, const uint64_t *word, size_t word_count);
 int edec_decode(edec_decoder *decoder, const edec_record *record, edec_search_result *result);
+
+/* Latent count register */
+void edec_latent_count_reset(edec_latent_count *reg);
+int edec_latent_count_cycle(edec_latent_count *reg, int write, uint32_t value, int start, uint32_t *taken);
+int edec_latent_count_write(edec_latent_count *reg, uint32_t value);
+uint32_t edec_latent_count_take(edec_latent_count *reg);
 
 /* rANS encoder */
 size_t edec_encode(const edec_record *record, const uint8_t *symbol, size_t latent_count,

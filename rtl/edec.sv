@@ -206,6 +206,7 @@ module edec
   // Decoder
   logic run;
   logic [LATENT_COUNT_BITS-1:0] latent_count;
+  logic stream_start;
   logic word_valid;
   logic [63:0] word_data;
   logic word_last;
@@ -224,6 +225,7 @@ module edec
     .scan_en           (scan_en),
     .run               (run),
     .latent_count      (latent_count),
+    .stream_start      (stream_start),
     .word_valid        (word_valid),
     .word_data         (word_data),
     .word_last         (word_last),
@@ -313,6 +315,7 @@ module edec
     .apb_pslverr       (apb_pslverr),
     .run               (run),
     .latent_count      (latent_count),
+    .stream_start      (stream_start),
     .event_issued      (event_issued),
     .event_useful      (event_useful),
     .event_dropped     (event_dropped),

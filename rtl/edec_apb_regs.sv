@@ -20,6 +20,7 @@ module edec_apb_regs (
 
   output logic        run,
   output logic [19:0] latent_count,
+  input  logic        stream_start,
 
   input  logic        event_issued,
   input  logic        event_useful,
@@ -78,8 +79,12 @@ module edec_apb_regs (
   logic        accept;
   logic        accept_write;
   logic        clear;
+  logic        count_write;
+  logic        count_refused;
+  logic        count_pending;
   logic [31:0] read_value;
   logic [31:0] core_read_data;
+  logic        core_error;
   logic        read_clock;
   logic        control_clock;
   logic [31:0] counter [COUNTERS];
@@ -89,7 +94,7 @@ module edec_apb_regs (
   logic [15:0] streams_done;
   logic        streams_clock;
 
-  // Synchronize both resets into the APB clock
+  // Synchronize the APB reset into the APB clock
   edec_reset_sync u_apb_reset_sync (
     .clk       (apb_pclk),
     .rst_n_in  (apb_presetn),
@@ -97,7 +102,9 @@ module edec_apb_regs (
     .rst_n_out (apb_rst_n)
   );
 
-  edec_reset_sync u_core_reset_sync (
+  // The core reset feeds the response and the handshake as data, none of which it resets, so its assertion is
+  // synchronized as well as its release. rst_n must therefore last two apb_pclk cycles to be seen here.
+  edec_reset_state_sync u_core_alive_sync (
     .clk       (apb_pclk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
@@ -159,6 +166,7 @@ module edec_apb_regs (
           respond_error = 1'b1;
         end else if (acknowledge_seen) begin
           respond = 1'b1;
+          respond_error = core_error;
           respond_data = core_read_data;
         end
       end
@@ -258,6 +266,8 @@ module edec_apb_regs (
   assign accept = armed & request_seen & ~acknowledge;
   assign accept_write = accept & request_write;
   assign clear = accept_write & (request_index == INDEX_CTRL) & request_data[1];
+  assign count_write = accept_write & (request_index == INDEX_LATENT_COUNT);
+  assign count_refused = count_write & count_pending;
 
   // Write the control registers
   edec_clock_gate u_control_gate (
@@ -275,9 +285,21 @@ module edec_apb_regs (
       if (request_index == INDEX_CTRL) begin
         run <= request_data[0];
       end
-      if (request_index == INDEX_LATENT_COUNT) begin
+      if (request_index == INDEX_LATENT_COUNT && !count_pending) begin
         latent_count <= request_data[19:0];
       end
+    end
+  end
+
+  // Hold a written count pending until a stream takes it. A write in the cycle of the take is judged by the old
+  // flag, and a zero count is never pending, since no stream could take it.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      count_pending <= 1'b0;
+    end else if (count_write && !count_pending) begin
+      count_pending <= (request_data[19:0] != 20'd0);
+    end else if (stream_start) begin
+      count_pending <= 1'b0;
     end
   end
 
@@ -332,7 +354,8 @@ module edec_apb_regs (
       case (request_index)
         INDEX_CTRL: read_value = {31'd0, run};
         INDEX_LATENT_COUNT: read_value = {12'd0, latent_count};
-        INDEX_STATUS: read_value = {streams_done, 12'd0, output_empty, bitstream_empty, param_empty, stream_active};
+        INDEX_STATUS: read_value = {streams_done, 11'd0, count_pending, output_empty, bitstream_empty, param_empty,
+                                    stream_active};
         default: read_value = 32'd0;
       endcase
     end
@@ -348,6 +371,7 @@ module edec_apb_regs (
 
   always_ff @(posedge read_clock) begin
     core_read_data <= request_write ? 32'd0 : read_value;
+    core_error <= count_refused;
   end
 
 endmodule

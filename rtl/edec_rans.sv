@@ -10,6 +10,7 @@ module edec_rans
   // Registers
   input  logic                          run,
   input  logic [LATENT_COUNT_BITS-1:0]  latent_count,
+  output logic                          stream_start,
 
   // Bitstream buffer
   input  logic                          word_valid,
@@ -61,7 +62,6 @@ module edec_rans
 
   phase_t phase;
   logic decoding;
-  logic stream_start;
 
   assign decoding = (phase == DECODE);
 
