@@ -68,15 +68,22 @@ reason = "held in apb_pclk from the request's toggle until its acknowledge, and 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.core_read_data"]
+from = ["u_apb_regs.core_read_data", "u_apb_regs.core_error"]
 reason = "held in clk from the acknowledge's toggle until the next request, and taken in apb_pclk only when the synchronized acknowledge toggles"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_apb_regs.u_core_reset_sync.first_stage", "u_apb_regs.u_core_reset_sync.second_stage"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
 modes = ["func"]
-reason = "rst_n is released through a two-stage synchronizer in each clock domain"
+reason = "rst_n is released through a two-stage synchronizer in the clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_apb_regs.u_core_alive_sync.u_sync.first_stage"]
+modes = ["func"]
+reason = "the APB side samples rst_n as data through a two-flop synchronizer, so that its assertion reaches the apb_pclk registers synchronized like its release"
 
 [[crossing]]
 scheme = "reset"
@@ -89,10 +96,11 @@ reason = "apb_presetn is released through a two-stage synchronizer in the apb_pc
 scheme = "other"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
-reason = "each reset asserts through its synchronizer's clear at once, and its own domain's registers take the synchronizer's output as a synchronous reset held for at least four (two) cycles, so a first sample taken in the assertion's edge settles before the synchronous release; the APB response registers also take the core reset's apb_pclk copy as data at its assertion, which is open (signoff/pending core_reset_apb_response)"
+reason = "each reset asserts through its synchronizer's clear at once, and its own domain's registers take the synchronizer's output as a synchronous reset held for at least four (two) cycles, so a first sample taken in the assertion's edge settles before the synchronous release; no register of the other domain takes either synchronizer's output"
 
 # Coverage
 [[coverage.exclude]]
 module = "edec_apb_regs"
 text = ["default: begin"]
 reason = "apb_state has three states in two bits, so no input leads to the fourth code that the default items of its two case statements handle"
+
