@@ -104,3 +104,27 @@ module = "edec_apb_regs"
 text = ["default: begin"]
 reason = "apb_state has three states in two bits, so no input leads to the fourth code that the default items of its two case statements handle"
 
+# Hand-off views, written by make views and committed in views/
+[[rebuilt]]
+committed = "views/edec.lef"
+built = "build/views/edec.lef"
+
+[[rebuilt]]
+committed = "views/edec_slow.lib"
+built = "build/views/edec_slow.lib"
+
+[[rebuilt]]
+committed = "views/edec_fast.lib"
+built = "build/views/edec_fast.lib"
+
+[[rebuilt]]
+committed = "views/edec_func.sdc"
+built = "build/views/edec_func.sdc"
+
+[[rebuilt]]
+committed = "views/edec_shift.sdc"
+built = "build/views/edec_shift.sdc"
+
+[[rebuilt]]
+committed = "views/edec_capture.sdc"
+built = "build/views/edec_capture.sdc"
