@@ -1,6 +1,8 @@
 // Parameter buffer
 
-module edec_param_buffer (
+module edec_param_buffer
+  import edec_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
@@ -13,12 +15,12 @@ module edec_param_buffer (
 
   output logic         record_valid,
   output logic [127:0] record_data,
-  output logic [9:0]   record_location,
+  output logic [LOCATION_BITS-1:0] record_location,
   output logic         record_starved,
   input  logic         record_take,
 
   input  logic         rewind,
-  input  logic [9:0]   rewind_location,
+  input  logic [LOCATION_BITS-1:0] rewind_location,
   input  logic         retire,
 
   output logic         empty
@@ -45,27 +47,30 @@ module edec_param_buffer (
   logic         skid_pop;
   logic         skid_push_slot;
 
-  // Pointers as {group, address}
-  logic [9:0]   write_location;
-  logic [9:0]   read_location;
-  logic [9:0]   release_location;
-  logic [1:0]   write_group;
-  logic [7:0]   write_address;
-  logic [1:0]   read_group;
-  logic [7:0]   read_address;
-  logic [1:0]   release_group;
-  logic [7:0]   release_address;
+  // Pointers as a bank and a position in each bank, each position an address with a wrap bit above it
+  localparam int POSITION_BITS = 9;
 
-  // Group end addresses
-  logic [7:0]   group_end [4];
-  logic [3:0]   group_closed;
+  logic                          write_bank;
+  logic [1:0][POSITION_BITS-1:0] write_position;
+  logic [7:0]                    write_address;
+  logic [7:0]                    write_count;
+  logic                          read_bank;
+  logic [1:0][POSITION_BITS-1:0] read_position;
+  logic                          release_bank;
+  logic [1:0][POSITION_BITS-1:0] release_position;
+  logic [1:0]                    bank_full;
+  logic [1:0]                    read_at_write;
+  logic [1:0]                    read_flag;
+  logic [1:0]                    release_flag;
+
+  // Group-end flag of every address
+  logic [1:0][255:0]             group_end;
 
   // Write side
   logic         source_valid;
   logic [127:0] source_data;
   logic         source_last;
   logic         write_last;
-  logic [1:0]   group_distance;
   logic         write_allowed;
   logic         write_go;
 
@@ -80,7 +85,7 @@ module edec_param_buffer (
   logic         inflight_valid;
   logic         inflight_forward;
   logic         inflight_bank;
-  logic [9:0]   inflight_location;
+  logic [LOCATION_BITS-1:0] inflight_location;
   logic [127:0] forward_data;
   logic         forward_clock;
   logic         writer_waiting;
@@ -103,18 +108,13 @@ module edec_param_buffer (
   logic [1:0]   queue_load;
   logic [1:0]   queue_clock;
   logic [127:0] head_data;
-  logic [9:0]   head_location;
+  logic [LOCATION_BITS-1:0] head_location;
   logic [127:0] next_data;
-  logic [9:0]   next_location;
+  logic [LOCATION_BITS-1:0] next_location;
   logic         take;
   logic [127:0] landing_data;
 
-  assign write_group = write_location[9:8];
-  assign write_address = write_location[7:0];
-  assign read_group = read_location[9:8];
-  assign read_address = read_location[7:0];
-  assign release_group = release_location[9:8];
-  assign release_address = release_location[7:0];
+  assign write_address = write_position[write_bank][7:0];
 
   // Sample the port
   edec_clock_gate u_port_gate (
@@ -150,25 +150,33 @@ module edec_param_buffer (
   assign source_last = (skid_count != 2'd0) ? skid_head_last : port_last;
 
   // Close a group at 256 records
-  assign write_last = source_last | (write_address == 8'd255);
+  assign write_last = source_last | (write_count == 8'd255);
 
-  // Check write permission
-  assign group_distance = write_group - release_group;
-  assign write_allowed = ~group_distance[1] | ((group_distance == 2'd2) & ((write_address < release_address) | (write_address > group_end[release_group])));
+  // Compare positions and look up group ends in each bank, so that the pointer's bank selects only the results
+  for (genvar b = 0; b < 2; b++) begin : g_compare
+    assign bank_full[b] = (write_position[b][7:0] == release_position[b][7:0]) & (write_position[b][8] != release_position[b][8]);
+    assign read_at_write[b] = read_position[b] == write_position[b];
+    assign read_flag[b] = group_end[b][read_position[b][7:0]];
+    assign release_flag[b] = group_end[b][release_position[b][7:0]];
+  end
 
-  // A record is the last of its group when the group is closed and the record sits at its end address.
-  // The four end registers replace a flag per address, since at most four groups are alive.
-  assign read_last = forward_read ? write_last : (group_closed[read_group] & (read_address == group_end[read_group]));
-  assign release_last = group_closed[release_group] & (release_address == group_end[release_group]);
+  // Check write permission against the write bank's release pointer
+  assign write_allowed = ~bank_full[write_bank];
+
+  // The read pointer reaches the write pointer only in the write bank, so only that bank's positions decide.
+  assign read_stored = (read_bank != write_bank) | ~read_at_write[read_bank];
+
+  // Find the group ends at P and R
+  assign read_last = forward_read ? write_last : read_flag[read_bank];
+  assign release_last = release_flag[release_bank];
 
   // The room counts the read in flight and a take in this cycle, so two entries carry a record a cycle.
   assign take = record_take & queue_valid[0] & ~rewind;
   assign queue_room = (~queue_valid[1] & (~queue_valid[0] | ~inflight_valid | take)) | (queue_valid[1] & take & ~inflight_valid);
-  assign read_stored = read_location != write_location;
   assign sram_read = queue_room & read_stored;
 
   // Arbitrate each bank, read first
-  assign write_go = source_valid & write_allowed & ~(sram_read & (read_group[0] == write_group[0]));
+  assign write_go = source_valid & write_allowed & ~(sram_read & (read_bank == write_bank));
 
   // Forward a record written now
   assign forward_read = queue_room & ~read_stored & write_go;
@@ -217,39 +225,41 @@ module edec_param_buffer (
     end
   end
 
-  // Step the write pointer and close groups
+  // Step the write pointer, and change banks after a group's last record
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_location <= 10'd0;
-      group_closed <= 4'd0;
+      write_bank <= 1'b0;
+      write_position <= '0;
+      write_count <= 8'd0;
     end else if (write_go) begin
+      write_position[write_bank] <= write_position[write_bank] + 1'b1;
       if (write_last) begin
-        write_location <= {write_group + 2'd1, 8'd0};
-        group_closed[write_group] <= 1'b1;
-        group_closed[write_group + 2'd1] <= 1'b0;
+        write_bank <= ~write_bank;
+        write_count <= 8'd0;
       end else begin
-        write_location <= write_location + 10'd1;
+        write_count <= write_count + 8'd1;
       end
     end
   end
 
+  // Flag the group end beside each record
   always_ff @(posedge clk) begin
-    if (write_go & write_last) begin
-      group_end[write_group] <= write_address;
+    if (write_go) begin
+      group_end[write_bank][write_address] <= write_last;
     end
   end
 
-  // Step the read pointer, or set it back on a rewind
+  // Step the read pointer, or restore the whole read state on a rewind
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_location <= 10'd0;
+      read_bank <= 1'b0;
+      read_position <= '0;
     end else if (rewind) begin
-      read_location <= rewind_location;
+      {read_bank, read_position} <= rewind_location;
     end else if (read_go) begin
+      read_position[read_bank] <= read_position[read_bank] + 1'b1;
       if (read_last) begin
-        read_location <= {read_group + 2'd1, 8'd0};
-      end else begin
-        read_location <= read_location + 10'd1;
+        read_bank <= ~read_bank;
       end
     end
   end
@@ -257,22 +267,22 @@ module edec_param_buffer (
   // Step the release pointer on each retired latent
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_location <= 10'd0;
+      release_bank <= 1'b0;
+      release_position <= '0;
     end else if (retire) begin
+      release_position[release_bank] <= release_position[release_bank] + 1'b1;
       if (release_last) begin
-        release_location <= {release_group + 2'd1, 8'd0};
-      end else begin
-        release_location <= release_location + 10'd1;
+        release_bank <= ~release_bank;
       end
     end
   end
 
   // Drive both banks
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    assign bank_read[b] = sram_read & (read_group[0] == 1'(b));
-    assign bank_write[b] = write_go & (write_group[0] == 1'(b));
+    assign bank_read[b] = sram_read & (read_bank == 1'(b));
+    assign bank_write[b] = write_go & (write_bank == 1'(b));
     assign bank_enable[b] = bank_read[b] | bank_write[b];
-    assign bank_address[b] = bank_read[b] ? read_address : write_address;
+    assign bank_address[b] = bank_read[b] ? read_position[b][7:0] : write_position[b][7:0];
   end
 
   edec_sram_256x64 u_sram_p0 (
@@ -341,14 +351,14 @@ module edec_param_buffer (
       inflight_valid <= read_go & ~rewind;
       if (read_go) begin
         inflight_forward <= forward_read;
-        inflight_bank <= read_group[0];
+        inflight_bank <= read_bank;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_go) begin
-      inflight_location <= read_location;
+      inflight_location <= {read_bank, read_position};
     end
   end
 
@@ -415,6 +425,6 @@ module edec_param_buffer (
 
   // Report starvation and an empty buffer
   assign record_starved = ~queue_valid[0] & landed_starved;
-  assign empty = (release_location == write_location) & ~port_valid & (skid_count == 2'd0);
+  assign empty = (release_bank == write_bank) & (release_position == write_position) & ~port_valid & (skid_count == 2'd0);
 
 endmodule

@@ -21,7 +21,7 @@ package edec_pkg;
   localparam int SCALE_LIMIT = 65280;
 
   // Buffers
-  localparam int LOCATION_BITS = 10;
+  localparam int LOCATION_BITS = 19;
   localparam int LATENT_COUNT_BITS = 20;
 
 endpackage

@@ -1,9 +1,11 @@
 -- Parameter bank hand-off
 
 -- Latent numbers wrap at TAGS, which is above the number of records that the
--- banks and the skid buffer can hold.
+-- banks and the skid buffer can hold. A position is a bank address with one
+-- wrap bit above it, so a full bank and an empty one differ.
 const
   ADDRESSES: 2;
+  POSITIONS: 4;
   TAGS: 8;
   SKID_DEPTH: 2;
   QUEUE_DEPTH: 2;
@@ -13,19 +15,24 @@ const
 
 type
   address_t: 0..ADDRESSES - 1;
-  group_t: 0..3;
+  position_t: 0..POSITIONS - 1;
+  count_t: 0..ADDRESSES - 1;
   bank_t: 0..1;
   tag_t: 0..TAGS - 1;
 
+  -- the reader's whole state: its bank and the next position in each bank
   location_t: record
-    group: group_t;
-    address: address_t;
+    bank: bank_t;
+    position: array [bank_t] of position_t;
   end;
 
+  -- A held cell keeps the state of W before its write, which P must have
+  -- when it reads the record.
   cell_t: record
     held: boolean;
     tag: tag_t;
     last: boolean;
+    location: location_t;
   end;
 
   link_record_t: record
@@ -55,14 +62,15 @@ var
   skid: array [0..SKID_DEPTH - 1] of link_record_t;
   skid_count: 0..SKID_DEPTH;
 
-  -- banks and pointers
+  -- banks, group-end flags and pointers
   cells: array [bank_t] of array [address_t] of cell_t;
-  bank_end: array [bank_t] of address_t;
   write_pointer: location_t;
+  write_count: count_t;
   read_pointer: location_t;
   release_pointer: location_t;
 
-  -- read in flight and record queue
+  -- read in flight and record queue, and the latent whose record P must read next
+  read_next: tag_t;
   read_valid: boolean;
   read_record: record_t;
   queue: array [0..QUEUE_DEPTH - 1] of record_t;
@@ -86,46 +94,41 @@ var
   retires: array [0..RETIRE_DEPTH - 1] of retire_t;
   retire_count: 0..RETIRE_DEPTH;
 
-function bank_of(l: location_t): bank_t;
+function address_of(p: position_t): address_t;
 begin
-  return l.group % 2;
+  return p % ADDRESSES;
 end;
 
-function step(l: location_t; last: boolean): location_t;
-var
-  n: location_t;
+function here(l: location_t): address_t;
 begin
+  return address_of(l.position[l.bank]);
+end;
+
+-- Step past the record at l, to the other bank after a group's last record.
+procedure advance(var l: location_t; last: boolean);
+begin
+  l.position[l.bank] := (l.position[l.bank] + 1) % POSITIONS;
   if last then
-    n.group := (l.group + 1) % 4;
-    n.address := 0;
-  else
-    n.group := l.group;
-    n.address := l.address + 1;
+    l.bank := 1 - l.bank;
   endif;
-  return n;
+end;
+
+function occupancy(b: bank_t): position_t;
+begin
+  return (write_pointer.position[b] + POSITIONS - release_pointer.position[b]) % POSITIONS;
 end;
 
 function write_permitted(): boolean;
-var
-  distance: 0..3;
 begin
-  distance := (write_pointer.group + 4 - release_pointer.group) % 4;
-  if distance <= 1 then
-    return true;
-  endif;
-  if distance = 2 then
-    if write_pointer.address < release_pointer.address then
-      return true;
-    endif;
-    -- The writer reaches address ar of the new group only after the release
-    -- pointer has left the old one, so this clause is never the one that
-    -- permits a write.
-    if write_pointer.address > bank_end[bank_of(release_pointer)] then
-      error "end-address clause decided a write";
-      return true;
-    endif;
-  endif;
-  return false;
+  return occupancy(write_pointer.bank) < ADDRESSES;
+end;
+
+-- The reader is at the writer's record when both are in one bank at one
+-- position. In the other bank the reader's position is never the writer's.
+function stored(): boolean;
+begin
+  return read_pointer.bank != write_pointer.bank
+         | read_pointer.position[read_pointer.bank] != write_pointer.position[read_pointer.bank];
 end;
 
 function in_flight(): tag_t;
@@ -154,13 +157,17 @@ begin
       cells[b][a].held := false;
       undefine cells[b][a].tag;
       undefine cells[b][a].last;
+      undefine cells[b][a].location;
     endfor;
   endfor;
-  undefine bank_end;
-  write_pointer.group := 0;
-  write_pointer.address := 0;
+  write_pointer.bank := 0;
+  for b: bank_t do
+    write_pointer.position[b] := 0;
+  endfor;
+  write_count := 0;
   read_pointer := write_pointer;
   release_pointer := write_pointer;
+  read_next := 0;
 
   undefine queue;
   clear_queue();
@@ -199,7 +206,7 @@ endruleset;
 
 rule "buffer cycle"
   read_valid
-  | (queue_count < QUEUE_DEPTH & read_pointer != write_pointer)
+  | (queue_count < QUEUE_DEPTH & stored())
   | (skid_count > 0 & write_permitted())
 ==>
 var
@@ -217,52 +224,71 @@ begin
     undefine read_record;
   endif;
 
-  -- arbitrate, the read goes first
+  -- close a group on its flag or when it fills a bank
   writing := skid_count > 0 & write_permitted();
+  cover "a write waits for a full bank" skid_count > 0 & !writing;
   if writing then
-    last := skid[0].last | write_pointer.address = ADDRESSES - 1;
+    last := skid[0].last | write_count = ADDRESSES - 1;
+    cover "a group fills its bank" !skid[0].last & last;
   endif;
-  reading := queue_count < QUEUE_DEPTH & (read_pointer != write_pointer | writing);
-  forwarding := reading & read_pointer = write_pointer;
-  if reading & !forwarding & bank_of(read_pointer) = bank_of(write_pointer) then
+
+  -- arbitrate, the read goes first
+  reading := queue_count < QUEUE_DEPTH & (stored() | writing);
+  forwarding := reading & !stored();
+  if reading & !forwarding & read_pointer.bank = write_pointer.bank then
     cover "a write waits for a read on its bank" true;
-    cover "a write waits for a read of the older group in its bank"
-      read_pointer.group != write_pointer.group;
     writing := false;
   endif;
   cover "a read is forwarded from the write" forwarding;
+  cover "the reader finds its bank full and unread"
+    reading & !forwarding & read_pointer.bank = write_pointer.bank
+    & here(read_pointer) = here(write_pointer);
 
   -- read or forward
   if reading then
     read_valid := true;
     read_record.location := read_pointer;
     if forwarding then
+      if skid[0].tag != read_next | read_pointer != write_pointer then
+        error "read out of order";
+      endif;
       read_record.tag := skid[0].tag;
-      read_pointer := step(read_pointer, last);
+      advance(read_pointer, last);
     else
-      cell := cells[bank_of(read_pointer)][read_pointer.address];
+      cell := cells[read_pointer.bank][here(read_pointer)];
       if !cell.held then
         error "read of an unwritten record";
       endif;
+      if cell.tag != read_next | cell.location != read_pointer then
+        error "read out of order";
+      endif;
       read_record.tag := cell.tag;
-      read_pointer := step(read_pointer, cell.last);
+      advance(read_pointer, cell.last);
     endif;
+    read_next := (read_next + 1) % TAGS;
   endif;
 
-  -- write
+  -- write the record and its group-end flag
   if writing then
-    cover "a write lands in a bank whose previous group still drains"
-      (write_pointer.group + 4 - release_pointer.group) % 4 = 2;
-    if cells[bank_of(write_pointer)][write_pointer.address].held then
+    cover "a write lands behind a closed group in its bank"
+      exists a: address_t do
+        cells[write_pointer.bank][a].held & cells[write_pointer.bank][a].last
+      endexists;
+    cover "a write wraps round its bank"
+      write_pointer.position[write_pointer.bank] = ADDRESSES;
+    if cells[write_pointer.bank][here(write_pointer)].held then
       error "record overwritten before its latent retired";
     endif;
-    cells[bank_of(write_pointer)][write_pointer.address].held := true;
-    cells[bank_of(write_pointer)][write_pointer.address].tag := skid[0].tag;
-    cells[bank_of(write_pointer)][write_pointer.address].last := last;
+    cells[write_pointer.bank][here(write_pointer)].held := true;
+    cells[write_pointer.bank][here(write_pointer)].tag := skid[0].tag;
+    cells[write_pointer.bank][here(write_pointer)].last := last;
+    cells[write_pointer.bank][here(write_pointer)].location := write_pointer;
     if last then
-      bank_end[bank_of(write_pointer)] := write_pointer.address;
+      write_count := 0;
+    else
+      write_count := write_count + 1;
     endif;
-    write_pointer := step(write_pointer, last);
+    advance(write_pointer, last);
     for i: 0..SKID_DEPTH - 2 do
       skid[i] := skid[i + 1];
     endfor;
@@ -286,15 +312,16 @@ begin
   if retires[0].location != release_pointer then
     error "retire out of order";
   endif;
-  cell := cells[bank_of(release_pointer)][release_pointer.address];
+  cell := cells[release_pointer.bank][here(release_pointer)];
   if !cell.held | cell.tag != retires[0].tag then
     error "retire of another latent's record";
   endif;
 
-  cells[bank_of(release_pointer)][release_pointer.address].held := false;
-  undefine cells[bank_of(release_pointer)][release_pointer.address].tag;
-  undefine cells[bank_of(release_pointer)][release_pointer.address].last;
-  release_pointer := step(release_pointer, cell.last);
+  cells[release_pointer.bank][here(release_pointer)].held := false;
+  undefine cells[release_pointer.bank][here(release_pointer)].tag;
+  undefine cells[release_pointer.bank][here(release_pointer)].last;
+  undefine cells[release_pointer.bank][here(release_pointer)].location;
+  advance(release_pointer, cell.last);
 
   for i: 0..RETIRE_DEPTH - 2 do
     retires[i] := retires[i + 1];
@@ -338,15 +365,17 @@ rule "front end acts on a miss"
 var
   cell: cell_t;
 begin
-  cell := cells[bank_of(miss_location)][miss_location.address];
+  cell := cells[miss_location.bank][here(miss_location)];
   if !cell.held then
     error "rewind to a record that is not held";
   endif;
   cover "a rewind into the bank that the writer fills"
-    bank_of(miss_location) = bank_of(write_pointer)
-    & miss_location.group != write_pointer.group;
+    miss_location.bank = write_pointer.bank & read_pointer.bank != write_pointer.bank;
+  cover "a rewind moves the other bank's read position back"
+    miss_location.position[1 - miss_location.bank] != read_pointer.position[1 - miss_location.bank];
   read_pointer := miss_location;
   clear_queue();
+  read_next := expected;
   stage_valid := false;
   undefine stage;
   front_epoch := !front_epoch;
@@ -407,6 +436,16 @@ endruleset;
 
 invariant "records in flight fit the banks and the skid buffer"
   in_flight() <= 2 * ADDRESSES + SKID_DEPTH;
+
+invariant "no bank holds more records than it has addresses"
+  forall b: bank_t do
+    occupancy(b) <= ADDRESSES
+  endforall;
+
+-- The buffer reports empty from its pointers and the skid buffer alone.
+invariant "empty exactly when every record sent has retired"
+  (release_pointer = write_pointer & skid_count = 0)
+  = (in_flight() = 0 & retire_count = 0);
 
 liveness "every record written can retire"
   release_pointer = write_pointer & skid_count = 0;

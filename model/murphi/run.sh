@@ -113,15 +113,24 @@ check_failure short_groups pipeline \
   -e 's/^  CAPACITY: 10;$/  CAPACITY: 2;/'
 
 # edits that each protocol check must catch
-check_failure bank_write_ignores_release bank_handoff \
+check_failure bank_write_against_read bank_handoff \
   "record overwritten before its latent retired" \
-  -e 's/if write_pointer.address < release_pointer.address then/if true then/'
+  -e 's/return occupancy(write_pointer.bank) < ADDRESSES;/return (write_pointer.position[write_pointer.bank] + POSITIONS - read_pointer.position[write_pointer.bank]) % POSITIONS < ADDRESSES;/'
+check_failure bank_wrap_ignored bank_handoff \
+  "deadlock" \
+  -e 's/| read_pointer.position\[read_pointer.bank\] != write_pointer.position\[read_pointer.bank\];/| here(read_pointer) != address_of(write_pointer.position[read_pointer.bank]);/'
 check_failure bank_rewind_keeps_queue bank_handoff \
   "pass of the wrong latent" \
   -e '/read_pointer := miss_location;/{n;s/clear_queue();//}'
+check_failure bank_rewind_one_bank bank_handoff \
+  "read out of order" \
+  -e 's/^  read_pointer := miss_location;$/  read_pointer.bank := miss_location.bank;\n  read_pointer.position[miss_location.bank] := miss_location.position[miss_location.bank];/'
+check_failure bank_forward_stored_flag bank_handoff \
+  "read of undefined value in last" \
+  -e 's/^      advance(read_pointer, last);$/      advance(read_pointer, cells[read_pointer.bank][here(read_pointer)].last);/'
 check_failure bank_full_group_unflagged bank_handoff \
   "write of out-of-range value" \
-  -e 's/last := skid\[0\].last | write_pointer.address = ADDRESSES - 1;/last := skid[0].last;/'
+  -e 's/last := skid\[0\].last | write_count = ADDRESSES - 1;/last := skid[0].last;/'
 check_failure starved_tag_unaligned pipeline \
   "bubble at compare in a cycle that is neither held nor starved" \
   -e 's/starved := queue_count = 0 & landed_starved;/starved := queue_count = 0 \& !read_valid \& read_location = write_location \& skid_count = 0;/'
