@@ -398,8 +398,9 @@ worst-paths-fault:
 	@grep "WORST PATHS FAIL" $(WORST_FAULT_DIR)/check.log && echo "Fault caught: cut timing line"
 
 # Everything that CI runs
-ci: model-check bench mutants coverage place check-floorplan check-floorplan-fault early final layout-checks equiv equiv-fault \
-  scan-shift scan-shift-fault reset-sim reset-sim-fault reports reports-fault
+ci: model-check bench mutants mutant-proof coverage place check-floorplan check-floorplan-fault early final layout-checks \
+  equiv equiv-fault views views-check views-check-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
+  reports reports-fault
 
 clean:
 	rm -rf $(BUILD)

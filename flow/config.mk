@@ -30,7 +30,6 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 # below. The floorplan hook reports the utilization that the netlist gives in it.
 export DIE_AREA = 0 0 331.02 69.93
 export CORE_AREA = 1.728 2.16 329.292 67.77
-export FLOORPLAN_UTILIZATION = 62
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pins.tcl
