@@ -66,18 +66,22 @@ access that meets a core reset completes with ``apb_pslverr`` or, if the core
 had already taken it, without error, as :doc:`interface` (section Resets)
 states.
 
-Hold ``rst_n`` low for at least 4 ``clk`` cycles and at least 2 ``apb_pclk``
-cycles, whichever is longer, with both clocks running, and ``apb_presetn`` for
-at least 2 ``apb_pclk`` cycles. A shorter ``rst_n`` can be missed by the APB
-side and leave an access waiting forever.
+Hold ``rst_n`` low for at least 4 ``clk`` cycles and at least 4 ``apb_pclk``
+cycles, whichever is longer (40 ns in functional mode), with both clocks
+running, and ``apb_presetn`` for at least 2 ``apb_pclk`` cycles. A shorter
+``rst_n`` can end before the APB side has dropped its request, or be missed
+by it altogether.
 
 Bring-up sequence
 -----------------
 
 #. Hold both resets low for their minimum lengths, then release them.
 #. Write ``LATENT_COUNT`` with the number of latents per stream. One write
-   serves every following stream of that length. To change the length, wait
-   until ``STATUS.COUNT_PENDING`` reads 0 and write the new count.
+   serves every following stream of that length. To change the length, write
+   the new count before the stream that needs it offers its word 0. Where
+   streams of different lengths follow each other closely, set
+   ``CTRL.COUNT_EACH`` and write a count for every stream instead, each once
+   ``STATUS.COUNT_PENDING`` reads 0.
 #. Write ``CTRL`` with ``RUN`` set.
 #. Send records on the parameter link and the stream on the bitstream port,
    in any order and at any rate. Take output words from the latent port.

@@ -50,8 +50,9 @@ already holds 256 of them waits until the oldest one retires, and up to three
 records (the waiting one included) are held at the port while the link
 stalls. While ``CTRL.RUN`` is 0 and no stream is in progress, no latent
 retires. From an empty block the link then delivers 512 records in groups
-of 1 or of 256 records, and 300 in groups of 300 records (256 in one bank
-and 44 in the other), before the waiting records at the port.
+of 1 or of 256 records before the waiting records at the port. A run of 300
+records with ``param_last`` on the 300th forms a group of 256 records and one
+of 44, which the block stores whole, one in each bank.
 
 Record layout
 ~~~~~~~~~~~~~
@@ -157,7 +158,8 @@ Register map
 Offset Name             Type Reset  Description
 ====== ================ ==== ====== ========================================
 0x000  ``ID``           RO   fixed  0x4544_4543 (ASCII "EDEC")
-0x004  ``CTRL``         RW   0      Bit 0 ``RUN``, bit 1 ``CLEAR`` (below)
+0x004  ``CTRL``         RW   0      Bit 0 ``RUN``, bit 1 ``CLEAR``, bit 2
+                                    ``COUNT_EACH`` (below)
 0x008  ``LATENT_COUNT`` RW   0      Bits 19:0, latents per stream (below)
 0x00C  ``STATUS``       RO   0xE    Below
 0x010  ``CYCLES``       RO   0      Counter, below
@@ -179,7 +181,8 @@ decoder takes its word 0, which it does only while ``RUN`` is 1 and
 ``LATENT_COUNT`` is not zero. While ``RUN`` is 0 the decoder starts no new
 stream, and a stream in progress is finished. Records and bitstream words are
 still accepted while space lasts. Writing 1 to ``CTRL.CLEAR`` sets every
-counter to zero; the bit reads 0.
+counter to zero; the bit reads 0. ``CTRL.COUNT_EACH`` makes every stream wait
+for a count of its own (section Latent count).
 
 Latent count
 ~~~~~~~~~~~~
@@ -188,31 +191,42 @@ Latent count
 ``STATUS.COUNT_PENDING`` says whether that count has been written since the
 last stream took it (design review, case R18). The rules are:
 
-#. A write of a nonzero count while ``COUNT_PENDING`` is 0 loads the count
-   and sets ``COUNT_PENDING``. It completes without error.
+#. A write whose bits 19:0 are not all zero, while ``COUNT_PENDING`` is 0,
+   loads the count and sets ``COUNT_PENDING``. It completes without error.
+   Bits 31:20 are ignored.
 #. A write while ``COUNT_PENDING`` is 1 completes with ``apb_pslverr`` high
    and changes neither the count nor the flag. This holds for every value,
    zero included.
-#. A write of zero while ``COUNT_PENDING`` is 0 loads zero and leaves the flag
-   at 0. No stream starts until a nonzero count is written.
+#. A write whose bits 19:0 are zero, while ``COUNT_PENDING`` is 0, loads zero
+   and leaves the flag at 0. No stream starts until a count that is not zero
+   is written.
 #. A stream takes the count in the ``clk`` cycle in which the decoder takes
    its word 0, and that clears ``COUNT_PENDING``. A write that the core takes
    in the same cycle is judged by the flag as it was before that cycle: if the
-   flag was 0, the stream takes the old count and the written count is
-   pending for the next stream, and if it was 1, the write is refused.
-#. While no count is pending, each stream takes the count that the stream
-   before it took. One write therefore serves any number of streams of one
-   length, and you write again only to change the length.
+   flag was 0, the stream takes the old count and the written count, if it is
+   not zero, is pending for the next stream, and if it was 1, the write is
+   refused.
+#. With ``CTRL.COUNT_EACH`` at 0, a stream also starts while no count is
+   pending, and then takes the count that the stream before it took. One
+   write therefore serves any number of streams of one length, and you write
+   again only to change the length.
+#. With ``CTRL.COUNT_EACH`` at 1, a stream starts only while ``COUNT_PENDING``
+   is 1, so every stream takes a count written for it. Its word 0 waits at the
+   head of the bitstream buffer until the count is written.
 #. A read returns the count that the next stream will take. That is the
-   value of the last write that completed without error since the core reset,
-   or 0 if there was none.
-#. The core reset sets the count to 0 and ``COUNT_PENDING`` to 0. The APB
-   reset changes neither.
+   value of the last write that the core took without refusing it since the
+   core reset, or 0 if there was none.
+#. The core reset sets the count, ``COUNT_PENDING`` and ``CTRL.COUNT_EACH``
+   to 0. The APB reset changes none of them.
 
-To change the length between streams, wait until ``COUNT_PENDING`` reads 0,
-which means that the stream using the previous count has started, and then
-write the new count. It applies to the first stream whose word 0 the decoder
-takes after the write. A write of ``LATENT_COUNT`` that an APB reset drops may
+With ``COUNT_EACH`` at 0, a count applies to the first stream whose word 0 the
+decoder takes after the write, and nothing tells you if that stream started
+before the write arrived. A stream that is shorter than an APB write and its
+status poll (60 to 160 ``clk`` cycles) can then take the previous length, and
+every later stream is one count behind. So either write each new count before
+you let the stream that needs it offer its word 0 on the bitstream port, or
+set ``COUNT_EACH`` and write one count for every stream, each while
+``COUNT_PENDING`` reads 0, that is after the stream before it has started. A write of ``LATENT_COUNT`` that an APB reset drops may
 or may not have taken effect, so read ``STATUS`` and ``LATENT_COUNT`` after an
 APB reset instead of writing again at once.
 
@@ -324,8 +338,9 @@ with the same delay. The synchronizer has no reset of its own and follows
 
 Once the APB side has seen the core reset, and until it has seen the release,
 an APB access to any register but ``ID`` completes in its first access cycle
-with ``apb_pslverr`` high and zero read data. ``ID`` is not affected by
-either reset.
+with ``apb_pslverr`` high and zero read data. ``ID`` is read without error
+whenever the APB side is out of its own reset, the core reset
+notwithstanding.
 
 An access to a core register that is in progress when ``rst_n`` falls, or
 whose setup phase comes before the APB side has seen the fall, completes with
@@ -340,6 +355,17 @@ two ways:
   from before the reset, and a write took effect before the reset cleared the
   register.
 
+The APB side decides in each ``apb_pclk`` cycle, and when it sees the core
+reset and the acknowledge in the same cycle, the reset wins and the access
+completes with ``apb_pslverr``. When the APB side sees the core reset it also
+drops its request, and the core takes only a request that it sees rise after
+it has left its reset, so a request raised just before the APB side saw the
+reset is never performed after it. The core loads the read data and the
+error bit of an access in the ``clk`` cycle in which it raises the
+acknowledge, from registers that the reset does not change in that cycle, so
+a reset that meets that cycle may leave the acknowledge undecided but never
+the data. Both hold their values through the core reset.
+
 No other outcome is allowed: an access never completes without error unless
 the core took it, and the read data that comes with ``apb_pready`` is never
 unknown. This holds in each state of the handshake (idle, waiting for the
@@ -348,8 +374,10 @@ previous acknowledge to fall, waiting for the acknowledge) and for a fall of
 which the core takes the request. After either outcome the register holds its
 reset value, so a write must be repeated after the reset.
 
-The core leaves its reset two ``clk`` edges after ``rst_n`` rises, and always
-before the APB side sees the release. An access whose setup phase comes after
+The core leaves its reset two or three ``clk`` edges after ``rst_n`` rises.
+The APB side sees the release at least one ``apb_pclk`` cycle after it, so the
+core is out of reset first as long as ``clk`` runs at least three times as
+fast as ``apb_pclk``, as it does in functional mode. An access whose setup phase comes after
 the release, but before the APB side has seen it, completes with
 ``apb_pslverr``. The first access after that is taken by the core.
 
@@ -360,15 +388,19 @@ released, the next access waits until the core has seen the dropped request
 end.
 
 Minimum reset length: hold ``rst_n`` low for at least 4 ``clk`` cycles and
-at least 2 ``apb_pclk`` cycles, whichever is longer, with both clocks running
-(20 ns with the clocks of functional mode). Hold ``apb_presetn`` low for at
+at least 4 ``apb_pclk`` cycles, whichever is longer, with both clocks running
+(40 ns with the clocks of functional mode). Hold ``apb_presetn`` low for at
 least 2 ``apb_pclk`` cycles. Both resets may be asserted and released at any
 time relative to each other and to any transfer.
 
-The 2 ``apb_pclk`` cycles of ``rst_n`` make sure that the APB side samples
-the core reset at least once. A core reset that the APB side missed would leave
-an access waiting for an acknowledge that the core, having dropped the request
-in its reset, never gives.
+The 4 ``apb_pclk`` cycles of ``rst_n`` make sure that the APB side samples
+the core reset, answers the access in progress with ``apb_pslverr`` and drops
+its request, and that the core sees the request low, all before the core
+leaves its reset. With 2 cycles a request raised in the edge at which the APB
+side first sees the reset could reach the core just after its reset ends and
+be performed, while the access completes with ``apb_pslverr`` (design review,
+a later case of R16). A core reset that the APB side missed altogether would
+leave an access waiting for an acknowledge that never comes.
 
 While a domain is in reset, no port of that domain accepts or offers a
 transfer: ``param_ready``, ``bs_tready`` and ``latent_valid`` are low while
@@ -384,7 +416,8 @@ Requests that meet on one resource
 Requests                                         Outcome
 ================================================ ==========================
 A parameter write and a reissue read on one bank The read goes first, the
-                                                 write waits a cycle
+                                                 write waits while reads
+                                                 continue on its bank
 A parameter write and a new read of the record   The record is forwarded to
 being written                                    the front end and written
                                                  in the same cycle

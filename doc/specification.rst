@@ -434,8 +434,8 @@ held in the output buffer.
 Core to registers
 ~~~~~~~~~~~~~~~~~
 
-``edec_apb_regs`` gives the core ``run`` and ``latent_count[19:0]`` in the
-``clk`` domain. The core gives it one-cycle event pulses, which it counts
+``edec_apb_regs`` gives the core ``run``, ``latent_count[19:0]`` and
+``count_ready`` in the ``clk`` domain. The core gives it one-cycle event pulses, which it counts
 while ``run`` is 1: ``event_issued``, ``event_useful``, ``event_dropped``,
 ``event_held``, ``event_starved``, ``event_miss``, ``event_latent`` and
 ``event_stream_done``, and the status levels ``stream_active``,
@@ -459,7 +459,9 @@ as good. The copy now comes from ``edec_reset_state_sync``, a two-stage
 synchronizer of ``rst_n`` without a reset of its own, so every ``apb_pclk``
 register samples a synchronized level. The APB side now sees the assertion
 after two or three ``apb_pclk`` edges instead of at once, and ``rst_n`` must
-last at least 2 ``apb_pclk`` cycles so that it is sampled. The core side of the handshake is
+last at least 4 ``apb_pclk`` cycles, so that the APB side has dropped any
+request that it raised before it saw the reset, and the core has seen that,
+before the core leaves its reset. The core side of the handshake is
 unchanged: its acknowledge resets, and ``core_read_data`` holds its value
 through the reset, because no request is accepted in reset. The response
 from the core carries an error bit beside ``core_read_data`` for the refused
@@ -473,10 +475,14 @@ core takes while the flag is 0 loads the register and sets the flag (a zero
 write leaves it at 0), ``stream_start`` clears it, and a write while it is 1
 changes nothing and returns the error bit. Because the register keeps the
 count when a stream takes it, a stream with no count pending reuses the count
-of the stream before it. The reference model states the same rule in
+of the stream before it. With ``CTRL.COUNT_EACH`` set, a stream instead starts
+only while a count is pending (``count_ready`` to the decoder), so that a
+count written late for a short stream can never be taken by the stream
+before it. The reference model states the same rule in
 ``edec_latent_count_cycle``, which takes one ``clk`` cycle with a write, a
 stream start or both, and in ``edec_latent_count_write``,
-``edec_latent_count_take`` and ``edec_latent_count_reset``.
+``edec_latent_count_take``, ``edec_latent_count_each`` and
+``edec_latent_count_reset``.
 
 Floorplan and clocking
 ----------------------
@@ -583,8 +589,8 @@ Ordering by tap cut those hops from 1,089 to 50 and the hold buffers from
 8,541 to 3,887 (hold-001), at the cost of about 10 mm of wire, since the
 chains' ends no longer lie near the scan pins. A lockup latch (DLLx1) stands
 wherever a chain passes from ``apb_pclk`` to ``clk`` registers, and a
-synchronizer's second stage always follows its first. The chains hold 476 or
-477 flops. ``scan_en`` drives every clock gate's test
+synchronizer's second stage always follows its first. The chains hold 504 or
+505 flops. ``scan_en`` drives every clock gate's test
 enable and reaches the flops through a buffer tree.
 
 Protocol models

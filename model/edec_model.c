@@ -318,11 +318,18 @@ int edec_decode(edec_decoder *decoder, const edec_record *record, edec_search_re
 
 /* Latent count register */
 
-/* Core reset; the APB reset leaves both fields alone */
+/* Core reset; the APB reset leaves every field alone */
 void edec_latent_count_reset(edec_latent_count *reg)
 {
     reg->count = 0;
     reg->pending = 0;
+    reg->each = 0;
+}
+
+/* CTRL.COUNT_EACH: with it set, a stream starts only on a count of its own */
+void edec_latent_count_each(edec_latent_count *reg, int each)
+{
+    reg->each = each != 0;
 }
 
 /*
@@ -334,7 +341,7 @@ void edec_latent_count_reset(edec_latent_count *reg)
 int edec_latent_count_cycle(edec_latent_count *reg, int write, uint32_t value, int start, uint32_t *taken)
 {
     int refused = write && reg->pending;
-    int started = start && reg->count != 0;
+    int started = start && reg->count != 0 && (!reg->each || reg->pending);
 
     *taken = started ? reg->count : 0;
 

@@ -82,6 +82,7 @@ typedef struct {
 typedef struct {
     uint32_t count;
     int pending;
+    int each;
 } edec_latent_count;
 
 extern const uint16_t edec_cdf_table[EDEC_CDF_POINTS];
@@ -114,6 +115,7 @@ int edec_decode(edec_decoder *decoder, const edec_record *record, edec_search_re
 
 /* Latent count register */
 void edec_latent_count_reset(edec_latent_count *reg);
+void edec_latent_count_each(edec_latent_count *reg, int each);
 int edec_latent_count_cycle(edec_latent_count *reg, int write, uint32_t value, int start, uint32_t *taken);
 int edec_latent_count_write(edec_latent_count *reg, uint32_t value);
 uint32_t edec_latent_count_take(edec_latent_count *reg);

@@ -206,6 +206,7 @@ module edec
   // Decoder
   logic run;
   logic [LATENT_COUNT_BITS-1:0] latent_count;
+  logic count_ready;
   logic stream_start;
   logic word_valid;
   logic [63:0] word_data;
@@ -225,6 +226,7 @@ module edec
     .scan_en           (scan_en),
     .run               (run),
     .latent_count      (latent_count),
+    .count_ready       (count_ready),
     .stream_start      (stream_start),
     .word_valid        (word_valid),
     .word_data         (word_data),
@@ -315,6 +317,7 @@ module edec
     .apb_pslverr       (apb_pslverr),
     .run               (run),
     .latent_count      (latent_count),
+    .count_ready       (count_ready),
     .stream_start      (stream_start),
     .event_issued      (event_issued),
     .event_useful      (event_useful),

@@ -20,6 +20,7 @@ module edec_apb_regs (
 
   output logic        run,
   output logic [19:0] latent_count,
+  output logic        count_ready,
   input  logic        stream_start,
 
   input  logic        event_issued,
@@ -82,6 +83,7 @@ module edec_apb_regs (
   logic        count_write;
   logic        count_refused;
   logic        count_pending;
+  logic        count_each;
   logic [31:0] read_value;
   logic [31:0] core_read_data;
   logic        core_error;
@@ -280,10 +282,12 @@ module edec_apb_regs (
   always_ff @(posedge control_clock) begin
     if (!core_rst_n) begin
       run <= 1'b0;
+      count_each <= 1'b0;
       latent_count <= 20'd0;
     end else begin
       if (request_index == INDEX_CTRL) begin
         run <= request_data[0];
+        count_each <= request_data[2];
       end
       if (request_index == INDEX_LATENT_COUNT && !count_pending) begin
         latent_count <= request_data[19:0];
@@ -302,6 +306,10 @@ module edec_apb_regs (
       count_pending <= 1'b0;
     end
   end
+
+  // With COUNT_EACH set, a stream waits for a count of its own, so that a count written late never applies
+  // to the stream before the one it was meant for
+  assign count_ready = ~count_each | count_pending;
 
   // Count events while running
   assign counter_event = {event_latent, event_miss, event_starved, event_held, event_dropped, event_useful, event_issued, 1'b1};
@@ -352,7 +360,7 @@ module edec_apb_regs (
       read_value = counter[3'(request_index - INDEX_CYCLES)];
     end else begin
       case (request_index)
-        INDEX_CTRL: read_value = {31'd0, run};
+        INDEX_CTRL: read_value = {29'd0, count_each, 1'b0, run};
         INDEX_LATENT_COUNT: read_value = {12'd0, latent_count};
         INDEX_STATUS: read_value = {streams_done, 11'd0, count_pending, output_empty, bitstream_empty, param_empty,
                                     stream_active};

@@ -10,6 +10,7 @@ module edec_rans
   // Registers
   input  logic                          run,
   input  logic [LATENT_COUNT_BITS-1:0]  latent_count,
+  input  logic                          count_ready,
   output logic                          stream_start,
 
   // Bitstream buffer
@@ -66,7 +67,7 @@ module edec_rans
   assign decoding = (phase == DECODE);
 
   // Start a stream by taking its word 0
-  assign stream_start = (phase == STREAM_IDLE) & word_valid & run & (latent_count != '0);
+  assign stream_start = (phase == STREAM_IDLE) & word_valid & run & (latent_count != '0) & count_ready;
   assign stream_active = (phase != STREAM_IDLE);
 
   // Latent counter within the stream
