@@ -180,7 +180,7 @@ equiv-fault: $(RESULTS)/6_final_functional.v
 OPENROAD ?= openroad
 
 picture: $(RESULTS)/6_final.gds
-	PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DEF=$(RESULTS)/6_final.def PICTURE=runs/edec_routed.png PICTURE_WIDTH=1600 \
+	PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DEF=$(RESULTS)/6_final.def PICTURE=runs/edec_routed.png PICTURE_WIDTH=1000 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui scripts/layout_picture.tcl
 
 # Checks on the placed design
@@ -274,17 +274,27 @@ REPORT_DIR := build/reports
 BENCH_REPORT ?= build/signoff/bench/report.json
 FAULT_DIR := $(REPORT_DIR)/faults
 
-.PHONY: reports report-skew report-endpoints report-vt report-utilization check-latency
-.PHONY: reports-fault report-skew-fault report-endpoints-fault report-vt-fault report-utilization-fault check-latency-fault
-reports: report-skew report-endpoints report-vt report-utilization check-latency
-reports-fault: report-skew-fault report-endpoints-fault report-vt-fault report-utilization-fault check-latency-fault
+.PHONY: reports report-skew report-latency report-endpoints report-vt report-utilization check-latency
+.PHONY: reports-fault report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault
+.PHONY: check-latency-fault
+reports: report-skew report-latency report-endpoints report-vt report-utilization check-latency
+reports-fault: report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault \
+  check-latency-fault
 
-report-skew report-endpoints report-vt report-utilization: THREADS := 4
-report-skew-fault report-endpoints-fault report-vt-fault report-utilization-fault: THREADS := 4
+report-skew report-latency report-endpoints report-vt report-utilization: THREADS := 4
+report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault: THREADS := 4
 
 report-skew:
 	ODB=$(REPORT_ODB) SDC=$(REPORT_SDC) REPORT=$(REPORT_DIR)/skew.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_SCRIPT) scripts/report_skew.tcl
+
+# Clock insertion delay of clk and apb_pclk at each corner, one session a corner
+LATENCY = LATENCY_CORNER=$(1) LATENCY_LIBS="$(call view_libs,$(2))" ODB=$(3) SDC=$(FUNC_SDC) REPORT=$(4) \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) scripts/report_clock_latency.tcl
+
+report-latency:
+	$(call LATENCY,slow,SS,$(REPORT_ODB),$(REPORT_DIR)/clock_latency_slow.rpt)
+	$(call LATENCY,fast,FF,$(REPORT_ODB),$(REPORT_DIR)/clock_latency_fast.rpt)
 
 report-endpoints:
 	ODB=$(REPORT_ODB) SDC=$(REPORT_SDC) REPORT=$(REPORT_DIR)/endpoints.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -308,6 +318,14 @@ report-skew-fault:
 	  echo "FAULT NOT CAUGHT: the skew check passed a 1 ps limit"; exit 1; fi
 	@grep -E "^(PASS|FAIL|info) |SKEW CHECK" $(FAULT_DIR)/skew.log
 	@grep -q "^FAIL  registers " $(FAULT_DIR)/skew.log && echo "Fault caught: register spread over a 1 ps limit"
+
+# The latency report must fail on the placed database, which has no clock tree yet
+report-latency-fault:
+	@mkdir -p $(FAULT_DIR)
+	@if $(call LATENCY,slow,SS,$(RESULTS)/3_place.odb,$(FAULT_DIR)/clock_latency.rpt) > $(FAULT_DIR)/clock_latency.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the latency report passed a database without a clock tree"; exit 1; fi
+	@grep -E "^(PASS|FAIL) |CLOCK LATENCY CHECK" $(FAULT_DIR)/clock_latency.log
+	@grep -q "^FAIL  clk tree " $(FAULT_DIR)/clock_latency.log && echo "Fault caught: no clock tree"
 
 # The endpoint check must fail when the core clock is cut to 400 ps
 report-endpoints-fault:

@@ -3,49 +3,360 @@ Integration notes
 
 ``edec`` is a flat hard macro for one decode pipe. The accelerator places
 four of them, each as a 5:1 strip between its context-model engine (north)
-and its synthesis engine (south). This note tells you what the macro needs
-from the chip around it. Ports, registers and transfer rules are in
-:doc:`interface`.
+and its synthesis engine (south). This note goes with the block's hand-off
+views and tells you what the macro needs from the chip around it. Ports,
+registers and transfer rules are in :doc:`interface`.
+
+Every view and figure below comes from the routed design of run route-005,
+built from commit COMMIT, unless a row names another run. Figures of run
+signoff-005 are preliminary and are to be confirmed by that run. Figures that
+rest on the SRAM macros are estimates, because the kit's SRAM views are
+typical only (section Known limits).
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/views``. The abstract, the two
+timing models and the three constraint files are also committed in
+``views/``, each with a header that names its generator.
+
+=========================== ================================================= ================
+File                        Content                                           Corner
+=========================== ================================================= ================
+``views/edec.lef``          Abstract, macro ``edec`` of class BLOCK,          any
+                            331.02 x 69.93 um, with its pins and obstructions
+``views/edec_slow.lib``     Timing model, library ``edec_slow``, cell         SS, 0.63 V,
+                            ``edec``                                          100 C
+``views/edec_fast.lib``     Timing model, library ``edec_fast``, cell         FF, 0.77 V, 0 C
+                            ``edec``
+``views/edec_func.sdc``     Hand-off constraints of functional mode           SS and FF
+``views/edec_shift.sdc``    Hand-off constraints of scan shift                SS and FF
+``views/edec_capture.sdc``  Hand-off constraints of scan capture              SS and FF
+``build/views/edec.gds``    Layout of the routed design                       any
+``build/views/edec.v``      Routed netlist, scan chains included              any
+``build/views/edec.spef``   Parasitics extracted from the routed wires. The   SS and FF
+                            kit has one set of RC rules for both corners.
+=========================== ================================================= ================
+
+The timing models are written from ``constraints/edec_model.sdc``, which is
+the functional constraints without the outside driver, with each corner in a
+session of its own. Their cell area is 14,622.6 um2, the area of the cells
+and macros, not of the outline. The hand-off SDCs are written from each
+mode's own constraints on the routed design, with every budget resolved, so
+that they need nothing outside the file.
+
+``make views-check`` reads the views back as a chip would. On route-005 it
+passed all 47 of its checks: the abstract's pins against the GDS labels, the
+netlist's ports and both models' pins, every view read without a warning in
+the router's timer and in OpenSTA, each hand-off SDC giving all 400 ports the
+slack of the mode's own constraints on the routed database (largest
+difference 0.00 ps), and both models against the routed database.
 
 Placement and pins
 ------------------
 
-============================ ====== =============================================
-Interface                    Edge   Notes
-============================ ====== =============================================
-``clk``, ``rst_n``           north  At the middle of the edge
-Parameter link (``param_*``) north  Over the spine, beside ``clk``
-Latent output (``latent_*``) south  Under the spine
-Bitstream (``bs_*``)         west
-APB (``apb_*``)              west
-Scan and test                west   ``scan_en``, ``test_mode``, ``scan_in``,
-                                    ``scan_out``
-============================ ====== =============================================
+The block has 400 signal pins, 274 inputs and 126 outputs, and no pin on its
+east edge. Signal pins are on M4 (west edge) and M5 (north and south edges),
+and the block routes signals on M2 to M7. The abstract gives each pin's shape.
 
-Signal pins are on M4 and M5 (edge pins) and the block routes signals on M2
-to M7. M8 and M9 carry only the supply straps, which are the block's supply
-pins (``VDD`` and ``VSS``). Connect the chip grid to them from above, and do
-not route signals over the block on M8 or M9.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 46 36
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position along the edge (um)
+   * - north
+     - M5
+     - ``param_data[127:0]``
+     - x = 132.492 to 246.108
+   * - north
+     - M5
+     - ``clk``, ``rst_n``
+     - x = 165.516, 166.524
+   * - north
+     - M5
+     - ``param_valid``, ``param_last``, ``param_ready``
+     - x = 188.940, 189.324, 189.708
+   * - south
+     - M5
+     - ``latent_valid``, ``latent_ready``
+     - x = 182.988, 183.180
+   * - south
+     - M5
+     - ``latent_data[63:0]``, ``latent_last``
+     - x = 183.372 to 195.468, 195.660
+   * - west
+     - M4
+     - ``apb_prdata[31:0]``
+     - y = 2.652 to 6.732
+   * - west
+     - M4
+     - ``apb_pwdata[31:0]``
+     - y = 6.876 to 10.956
+   * - west
+     - M4
+     - ``apb_paddr[11:0]``
+     - y = 11.100 to 12.540
+   * - west
+     - M4
+     - ``apb_pslverr``, ``apb_pready``, ``apb_pwrite``, ``apb_penable``,
+       ``apb_psel``, ``apb_presetn``, ``apb_pclk``
+     - y = 12.684 to 13.452, in this order
+   * - west
+     - M4
+     - ``bs_tlast``, ``bs_tdata[63:0]``, ``bs_tready``, ``bs_tvalid``
+     - y = 14.460 to 24.780, in this order
+   * - west
+     - M4
+     - ``scan_out[23:0]``
+     - y = 26.796 to 45.564
+   * - west
+     - M4
+     - ``scan_in[23:0]``, ``scan_en``, ``test_mode``
+     - y = 46.380 to 66.780, in this order
+
+Supply pins
+~~~~~~~~~~~
+
+The supply pins are the straps of the block's grid on M8 and M9, which run
+over the whole block.
+
+====== ===== ========================== ======= ================================
+Pin    Layer Straps                     Width   Centres (um)
+====== ===== ========================== ======= ================================
+VDD    M9    15, vertical, y = 2.151    1.6 um  x = 6.328 to 308.728, pitch 21.6
+             to 67.779
+VSS    M9    16, vertical, y = 2.151    1.6 um  x = 3.728 to 327.728, pitch 21.6
+             to 67.779
+VDD    M8    6, horizontal, x = 1.728   1.6 um  y = 6.76 to 60.76, pitch 10.8
+             to 329.292
+VSS    M8    6, horizontal, x = 1.728   1.6 um  y = 4.16 to 58.16, pitch 10.8
+             to 329.292
+====== ===== ========================== ======= ================================
+
+Connect the chip's grid to every M9 strap. Either let your M9 straps over the
+block lie exactly on the block's, or bring the supplies down from the layer
+above onto each of them. The block's IR drop below was computed with an
+ideal supply on each of the 15 VDD and 16 VSS straps, so a strap left
+unconnected makes the drop larger than stated. The abstract obstructs M1 to
+M9 over the whole outline, so you can route no signal over the block, and
+your supply straps may land only on the pin shapes.
+
+Clocks
+------
+
+``clk`` and ``apb_pclk`` each have a built tree inside the block, so the chip
+sees each clock as one pin with an insertion delay. ``make report-latency``
+measures the rising arrival from the clock pin at every register and SRAM
+clock pin, with the outside driver that the constraints assume, in the
+functional constraints with the clocks propagated. The earliest figure is
+the least early arrival and the latest the largest late arrival over the
+pins. The mean is the average of each flip-flop's midpoint between its early
+and late arrival, with derates, which is the arrival that the port budgets
+count from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 8 10 10 9 10 10 9 9
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Earliest, no derates
+     - Latest, no derates
+     - Spread
+     - Earliest, derated
+     - Latest, derated
+     - Spread
+     - Mean
+   * - ``clk``
+     - SS
+     - 12,054
+     - 267.6
+     - 317.6
+     - 50.0
+     - 254.3
+     - 333.5
+     - 79.2
+     - 294.1
+   * - ``clk``
+     - FF
+     - 12,054
+     - 168.2
+     - 199.4
+     - 31.2
+     - 159.8
+     - 209.4
+     - 49.5
+     - 186.2
+   * - ``apb_pclk``
+     - SS
+     - 69
+     - 120.0
+     - 135.8
+     - 15.7
+     - 114.0
+     - 142.6
+     - 28.5
+     - 128.5
+   * - ``apb_pclk``
+     - FF
+     - 69
+     - 77.8
+     - 87.7
+     - 9.9
+     - 73.9
+     - 92.1
+     - 18.2
+     - 82.8
+
+All figures are in ps (route-005, ``make report-latency``). The sinks of
+``clk`` are 12,046 flip-flops and the 8 SRAM clock pins, and those of
+``apb_pclk`` are 68 flip-flops and the scan lockup latch. Early and late
+differ even without derates, by the pin capacitance ranges of the kit's
+libraries. The block's own skew measure, the spread of the latest arrival
+with the late derate at SS, is 37.7 ps over the registers and SRAM clock pins
+(limit 60 ps) and 11.2 ps over the 16 taps of the trunk (limit 25 ps)
+(route-005, ``make report-skew``).
+
+The timing models carry the same insertion delay as ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs of each clock pin, without the outside
+driver. At an input slew of 0 ps they give these rising delays
+(route-005, ``views/edec_slow.lib`` and ``views/edec_fast.lib``).
+
+============ ====== ============= =============
+Clock        Corner Minimum (ps)  Maximum (ps)
+============ ====== ============= =============
+``clk``      SS     256.6         304.1
+``clk``      FF     162.5         192.6
+``apb_pclk`` SS     114.2         128.8
+``apb_pclk`` FF     74.6          84.1
+============ ====== ============= =============
+
+Balance your tree so that each neighbour's registers on a port path are
+clocked near the block's mean arrival, that is about 294 ps (SS) and 186 ps
+(FF) after ``clk`` reaches the block's pin. The port budgets count from that
+mean, so any skew between it and a neighbour's clock comes out of the
+neighbour's share of the cycle.
 
 Timing budgets
 --------------
 
 Every ``clk`` input and output is registered beside its pin. The block is
-closed against the budgets below, measured from the mean clock arrival at its
-registers, with an outside driver of BUFx2_ASAP7_75t_L and a load of 5 fF.
+closed against the budgets below. Each counts from the mean clock arrival at
+the block's registers, which the hand-off SDCs express as a reference pin
+(``g_column[4].u_column.component[1].evaluator.high_partial[2]$_DFF_P_/CLK``
+for ``clk`` and ``u_apb_regs.request_data[4]$_DFF_P_/CLK`` for
+``apb_pclk``). Every input, the clock pins included, is driven by a
+BUFx2_ASAP7_75t_L, and every output drives 5 fF, in every mode. The minimum
+input and output delay is 0 everywhere, so a neighbour must not change an
+input before the block's mean arrival.
 
-=================== ================ ===============================
-Interface           Clock            Input and output delay
-=================== ================ ===============================
-Parameter link      ``clk``          296 ps
-Latent output       ``clk``          296 ps
-Bitstream           ``clk``          408 ps
-APB                 ``apb_pclk``     5 ns
-Scan (test modes)   tester, 10 ns    2.5 ns
-=================== ================ ===============================
+=================== ================ ================ ========================
+Interface           Clock            Functional mode  Shift and capture modes
+=================== ================ ================ ========================
+Parameter link      ``clk``          296 ps           2.5 ns
+Latent output       ``clk``          296 ps           2.5 ns
+Bitstream           ``clk``          408 ps           2.5 ns
+APB                 ``apb_pclk``     5 ns             5 ns
+``scan_in``         see below        296 ps           2.5 ns
+``scan_out``        ``clk``          296 ps           2.5 ns
+=================== ================ ================ ========================
 
-``apb_pclk`` is asynchronous to ``clk`` in functional mode. In the scan
-modes both clocks come from the tester at 10 ns, in phase.
+The figure is the input delay of each input and the output delay of each
+output of the interface. In functional mode ``scan_in`` is timed against
+``apb_pclk``, since the chain that holds the APB registers starts with them,
+and in the scan modes against ``clk``. ``apb_pclk`` is asynchronous to
+``clk`` in functional mode, and every path between the two clocks is
+bounded to one ``clk`` period without clock latency, with no hold check. In
+the scan modes both clocks come from the tester at 10 ns, in phase.
+
+``rst_n`` and ``apb_presetn`` have no input delay. Their paths are bounded by
+``set_max_delay -ignore_clock_latency`` to one period of their own clock
+(741 ps for ``rst_n`` in functional mode, 10 ns otherwise), with no hold
+check. The paths from ``rst_n`` to ``param_ready``, ``bs_tready`` and
+``latent_valid`` are bounded to one ``clk`` period, and that from
+``apb_presetn`` to ``apb_pready`` to 10 ns. Bound both resets at the chip in
+the same way, as the hand-off SDCs do.
+
+With these budgets the block meets setup with +20.8 ps at SS in functional
+mode and +4.408 ns in the scan modes, and hold with +8.6 ps at FF in every
+mode (signoff-005, to be confirmed).
+
+Timing models at the chip level
+-------------------------------
+
+Use ``edec_slow.lib`` for setup at SS and ``edec_fast.lib`` for hold at FF.
+Each was written with its own corner alone, so the fast model has the fast
+clock-to-output delays. The views check found the models equal to the routed
+database within 0.90 ps (SS) and 0.33 ps (FF) for clock to output, and within
+0.04 ps for setup and hold, over 126 output and 254 input arcs at each corner
+(route-005, ``make views-check``). The rules below follow from how they were
+written.
+
+- Propagate both clocks. With ideal clocks the timer takes the insertion
+  delay out of the model's arcs.
+- The clock-to-output arcs carry no on-chip variation. Apply your own 5%
+  early and late derates to them, which gives the block's own derated
+  delays.
+- The setup and hold arcs already contain the block's 5% derates and the
+  10% derate of its SRAMs. Do not derate them again.
+- The arcs contain no clock uncertainty. Add your own (the block was closed
+  with 20 ps for setup and 8 ps for hold).
+- The arcs of ``rst_n`` and ``apb_presetn`` come from the ``set_max_delay``
+  bounds and do not compare with the routed database. Bound both resets as
+  the previous section says.
+- Each model has a minimum-period check on each clock pin. For ``clk`` it is
+  727.2 ps at SS and 440.3 ps at FF, and for ``apb_pclk`` 515.3 ps and
+  263.9 ps (route-005).
+
+The SPEF is the router's own extraction. With the netlist, the SPEF and
+the functional hand-off SDC, the router's timer gives a worst setup slack of
++13.8 ps at SS and a worst hold slack of +8.8 ps at FF (route-005,
+``make views-check``). Sign-off, with its own extraction, gives +20.8 ps and
++8.6 ps (signoff-005, to be confirmed). Time the hand-off SDCs in the
+router's timer. OpenSTA reads them without a warning, but it reads the
+output setup slacks larger than the router does. With ``scan_en`` held at 1
+it passes no clock edge through the clock gates, so in shift mode it leaves
+the gated registers untimed and reads a worst setup slack of +9,280 ps at
+SS, where the router reads +4,397 ps (route-005, ``make views-check``).
+
+Power and IR drop
+-----------------
+
+The power comes from the testbench's workload run, on the typical corner
+(0.7 V). Each SRAM is counted at its Liberty power on the workload plus the
+specification's 1.5 mW per macro, so the SRAM power, the total and the IR
+drop are estimates. These figures were taken on the routed design that
+preceded route-005, with the same floorplan and flow, and are to be
+confirmed on route-005 (signoff-005).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value (signoff-005, estimate)
+   * - Power on the workload
+     - 88.1 mW (937 nJ over 10.63 us)
+   * - SRAMs
+     - 42.1 mW, 5.26 to 5.28 mW each (3.76 to 3.78 mW from Liberty and
+       1.5 mW added)
+   * - Clock tree, sequential cells, combinational cells
+     - 14.1 mW, 20.1 mW, 11.7 mW
+   * - Leakage, within the above
+     - 1.2 mW
+   * - Static IR drop, VDD
+     - 8.38 mV worst (1.20%), 2.38 mV average
+   * - Static IR drop, VSS
+     - 6.80 mV worst (0.97%), 1.87 mV average
+
+The limit is 2% per rail. The drop was computed with ideal supplies on the
+block's M9 straps, so the drop of your grid down to those straps comes on
+top of it. For the sum to stay within 2%, your grid may drop at most 0.80%
+(5.6 mV) on VDD and 1.03% (7.2 mV) on VSS at the block's pins.
 
 Resets
 ------
@@ -66,11 +377,30 @@ access that meets a core reset completes with ``apb_pslverr`` or, if the core
 had already taken it, without error, as :doc:`interface` (section Resets)
 states.
 
-Hold ``rst_n`` low for at least 4 ``clk`` cycles and at least 4 ``apb_pclk``
-cycles, whichever is longer (40 ns in functional mode), with both clocks
-running, and ``apb_presetn`` for at least 2 ``apb_pclk`` cycles. A shorter
-``rst_n`` can end before the APB side has dropped its request, or be missed
-by it altogether.
+=============== ========================================= ==================================
+Reset alone     Effect                                    Minimum length
+=============== ========================================= ==================================
+``rst_n``       Clears the whole core: both parameter     4 ``clk`` cycles and 4
+                banks, the bitstream buffer, the          ``apb_pclk`` cycles, whichever is
+                pipeline, the decoder's states, the       longer (40 ns in functional
+                output buffer, ``CTRL``, ``LATENT_COUNT`` mode), with both clocks running
+                with its pending flag, ``STATUS`` and the
+                counters. A stream in progress is
+                abandoned. APB accesses to core registers
+                complete with ``apb_pslverr`` until the
+                APB side has seen the release.
+``apb_presetn`` Clears the APB side: the access in        2 ``apb_pclk`` cycles
+                progress is dropped and the handshake
+                returns to idle. The core keeps decoding
+                and its registers keep their values.
+=============== ========================================= ==================================
+
+A shorter ``rst_n`` can end before the APB side has dropped its request, or
+be missed by it altogether. The SRAM contents survive ``rst_n``, but nothing
+reads them before they are written again. After a core reset you must start
+again with word 0 of a stream and the first record of its first latent. The
+core leaves its reset two or three ``clk`` edges after ``rst_n`` rises, and
+the first APB access after the APB side has seen the release is taken.
 
 Bring-up sequence
 -----------------
@@ -93,7 +423,103 @@ To stop, clear ``RUN``. The stream in progress is finished first.
 Test
 ----
 
-Tie ``test_mode`` and ``scan_en`` low in functional mode. In the scan
-modes, ``test_mode`` is high and both reset synchronizers are bypassed, so
-``rst_n`` and ``apb_presetn`` act directly. The 24 chains run from
-``scan_in`` to ``scan_out`` on the west edge.
+Tie ``test_mode`` and ``scan_en`` low in functional mode. The scan modes
+need these settings.
+
+======== ============= =========== ======================= =======================
+Mode     ``test_mode`` ``scan_en`` ``clk``                 ``apb_pclk``
+======== ============= =========== ======================= =======================
+func     0             0           741 ps                  10 ns, asynchronous
+shift    1             1           10 ns from the tester   10 ns, the same tester
+                                                           clock, in phase
+capture  1             0           10 ns from the tester   10 ns, the same tester
+                                                           clock, in phase
+======== ============= =========== ======================= =======================
+
+With ``test_mode`` high, both reset synchronizers and the APB side's
+synchronizer of ``rst_n`` are bypassed, so ``rst_n`` and ``apb_presetn`` act
+directly, and every SRAM returns its last registered write data in place of
+its read data. ``scan_en`` opens every clock gate through its test enable.
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, both on the west edge.
+The 24 chains hold 12,110 scan flops (route-005, ``scripts/check_floorplan.tcl``,
+item ``scan_chains``). The four flops of the two reset synchronizers are on
+no chain, since their asynchronous clear has no scan twin. Each scan flop
+inverts, so a chain with an odd number of flops returns its input inverted
+at ``scan_out``.
+
+================================================= ===== ============ =======================================
+Chains                                            Flops At scan_out  Content
+================================================= ===== ============ =======================================
+0                                                 504   not inverted The 66 scan flops of ``apb_pclk``
+                                                                     first, then the lockup latch
+                                                                     ``scan_lockup_0_0`` (DLLx1), then
+                                                                     ``clk`` flops
+2, 4, 7, 9, 12, 14, 16, 19, 21                    504   not inverted ``clk`` flops
+1, 3, 5, 6, 8, 10, 11, 13, 15, 17, 18, 20, 22, 23 505   inverted     ``clk`` flops
+================================================= ===== ============ =======================================
+
+The chains are stitched in the order of the clock tree, from the west end to
+the east, so their ends do not lie near the scan pins. ``make scan-shift``
+flushes the chains and shifts alternating, walking and random patterns
+through them in simulation of the routed netlist, and on route-005 it passed
+on every chain. In functional mode ``scan_out`` shows the chains' last flops,
+which no reset clears, so its value has no meaning there.
+
+Known limits
+------------
+
+- The SRAM views of the kit are typical only. Timing through them is
+  derated by 10% and is an estimate, in the models too. Their power is
+  their Liberty figure plus an assumed 1.5 mW each, so power and IR drop
+  are estimates.
+- The SRAMs have no layout. DRC and LVS take them as their LEF pins, and
+  the kit has no LVS deck, so no device was extracted.
+- The DRC deck runs on 48 of the die's 238 windows. The markers of the rules
+  that stock blocks break too are not judged.
+- The kit has no antenna rules, and the abstract carries no antenna data.
+  Nets that you route to the block's pins are not checked for antennas
+  against the block's gates.
+- The IR drop is static, with ideal supplies on the M9 straps. The activity
+  behind the power comes from a simulation without cell delays, so glitch
+  power is left out.
+- Equivalence is proved in functional mode only, without the scan outputs.
+  In sign-off's comparison with the RTL, 1,567 of 37,039 compare points rest
+  on random cycles rather than a proof (signoff-005, to be confirmed).
+- The clock-crossing check judges structure only. Pulse widths and the
+  stability of the crossing data are left to the testbench.
+- The hold margin inside the block is +8.6 ps at FF (signoff-005, to be
+  confirmed). Flat timing of the chip with the block's netlist and SPEF can
+  read a few ps less than the block alone.
+- The views check compares neither the models' power and leakage groups nor
+  their slew and capacitance limits, and it compares the GDS with the
+  abstract only by outline, pins and labels.
+
+Open items
+----------
+
+These items stand in ``signoff/pending``, with the figures that it gives.
+
+========================== =====================================================================
+Item                       State
+========================== =====================================================================
+short_group_pass_rate      Channel groups shorter than 12 records ran at a pass rate of 46.6% in
+                           the bench run short_groups on the frozen RTL (R13). The circular
+                           parameter banks of route-005 answer it (:doc:`specification`,
+                           section Parameter buffer).
+mutant_survivors           One of 50 mutants survives, a CDF slope constant that is always
+                           multiplied by zero. ``make mutant-proof`` proves it equivalent after a
+                           reset.
+core_reset_apb_response    An assertion of ``rst_n`` near an ``apb_pclk`` edge could end a failed
+                           access as good (R16). The APB side's two-stage synchronizer of
+                           ``rst_n`` in route-005 answers it (:doc:`specification`, section
+                           Changes after the freeze). Zero-delay simulation cannot show the
+                           original fault.
+latent_count_pending       ``LATENT_COUNT`` had no pending flag (R18). ``STATUS.COUNT_PENDING``
+                           and ``CTRL.COUNT_EACH`` in route-005 answer it (:doc:`interface`,
+                           section Latent count).
+new_tests_fault_check      The directed tests of the second review's cases pass, but have not yet
+                           been seen to fail on a design with the fault.
+starting_utilization       The netlist after the freeze fills the frozen outline to 64.48% at the
+                           start, against the 62% that sized it. The outline stays frozen.
+========================== =====================================================================
