@@ -285,7 +285,7 @@ proc chain_next {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB|DLL)} $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB|DLL)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]
