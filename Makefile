@@ -347,10 +347,11 @@ report-vt-fault:
 	@grep -E "^(PASS|FAIL) |VT CHECK" $(FAULT_DIR)/vt.log
 	@grep -q "^FAIL  SLVT" $(FAULT_DIR)/vt.log && echo "Fault caught: SLVT share over a 0% limit"
 
-# The utilization check must fail when it is given the routed database, with its tree and repair cells, as the floorplan
+# The utilization check must fail when it is given the routed database, with its tree and repair cells, as the floorplan,
+# and no listed miss
 report-utilization-fault:
 	@mkdir -p $(FAULT_DIR)
-	@if FLOORPLAN_ODB=$(REPORT_ODB) REPORT=$(FAULT_DIR)/utilization.rpt \
+	@if FLOORPLAN_ODB=$(REPORT_ODB) REPORT=$(FAULT_DIR)/utilization.rpt PENDING=/dev/null \
 	    $(PNR_SCRIPT) scripts/report_utilization.tcl > $(FAULT_DIR)/utilization.log 2>&1; then \
 	  echo "FAULT NOT CAUGHT: the utilization check passed the routed database"; exit 1; fi
 	@grep -E "^(PASS|FAIL) |UTILIZATION CHECK" $(FAULT_DIR)/utilization.log

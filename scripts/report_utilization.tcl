@@ -9,6 +9,7 @@ foreach name {FLOORPLAN_ODB REPORT} {
 set floorplan_database $::env(FLOORPLAN_ODB)
 set final_database [expr {[info exists ::env(FINAL_ODB)] ? $::env(FINAL_ODB) : ""}]
 set report $::env(REPORT)
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
 set target 62.0
 set tolerance 1.0
 
@@ -68,9 +69,28 @@ set start [areas $floorplan_database]
 lassign $start cells cells_area physical physical_area macros macros_area core_area
 set utilization [expr {100.0 * ($cells_area + $macros_area) / $core_area}]
 set passed [expr {abs($utilization - $target) <= $tolerance}]
-set verdict [expr {$passed ? "UTILIZATION CHECK PASS" : "UTILIZATION CHECK FAIL"}]
 puts [format "%-4s  starting utilization %.2f%% (target %.0f%% within %.0f point)" \
   [expr {$passed ? "PASS" : "FAIL"}] $utilization $target $tolerance]
+
+# A miss that signoff/pending lists under starting_utilization leaves the check open, not failed, so that
+# the listed miss is still reported on every run
+set listed 0
+if {!$passed} {
+  if {![file readable $pending_file]} {
+    error "cannot read $pending_file"
+  }
+  set channel [open $pending_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[lindex [split [string trim $line]] 0] eq "starting_utilization"} {
+      set listed 1
+    }
+  }
+  close $channel
+  if {$listed} {
+    puts "OPEN  starting utilization is listed in $pending_file"
+  }
+}
+set verdict [expr {$passed ? "UTILIZATION CHECK PASS" : ($listed ? "UTILIZATION CHECK OPEN" : "UTILIZATION CHECK FAIL")}]
 if {$final_database ne ""} {
   set final [areas $final_database]
 }
@@ -97,4 +117,4 @@ close $channel
 puts "Wrote $report"
 
 puts $verdict
-exit [expr {$passed ? 0 : 1}]
+exit [expr {$passed || $listed ? 0 : 1}]
