@@ -401,7 +401,7 @@ SIGNOFF_ARGS ?=
 signoff: views
 	@status=0; \
 	$(SIGNOFF) run signoff/edec.toml $(SIGNOFF_ARGS) --out build/signoff/edec || status=1; \
-	$(MAKE) --no-print-directory -k scan-shift reset-sim reports BENCH_REPORT=build/signoff/edec/report.json || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift reset-sim reset-phase reports BENCH_REPORT=build/signoff/edec/report.json || status=1; \
 	$(PYTHON) scripts/report_worst_paths.py build/signoff/edec $(REPORT_DIR)/worst_paths.rst || status=1; \
 	exit $$status
 
@@ -418,7 +418,7 @@ worst-paths-fault:
 
 # Everything that CI runs
 ci: model-check bench mutants mutant-proof coverage place check-floorplan check-floorplan-fault early final layout-checks \
-  equiv equiv-fault views views-check views-check-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
+  equiv equiv-fault views views-check views-check-fault scan-shift scan-shift-fault reset-sim reset-sim-fault reset-phase \
   reports reports-fault
 
 clean:

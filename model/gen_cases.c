@@ -13,6 +13,7 @@
 
 #define GROUP_MAX 256
 #define SUMMARY_FIELDS 8
+#define STREAMS_MAX 64
 #define LINE_MAX_LENGTH 256
 #define BIN 256
 
@@ -24,13 +25,36 @@ typedef struct {
     uint8_t *last;
 } case_data;
 
+/* A step of a LATENT_COUNT schedule: a write of a value, the start of the next stream, or a write of CTRL.COUNT_EACH */
+enum count_operation {
+    COUNT_WRITE = 1,
+    COUNT_START = 2,
+    COUNT_EACH = 3
+};
+
+typedef struct {
+    enum count_operation operation;
+    uint32_t value;
+} count_step;
+
 typedef struct {
     const char *name;
     uint64_t seed;
     unsigned streams;
     unsigned latent_count;
     void (*build)(case_data *data, uint64_t *random);
+    const count_step *schedule;
+    size_t schedule_steps;
 } case_spec;
+
+/* A step as the model judged it, one line of counts.hex */
+typedef struct {
+    enum count_operation operation;
+    uint32_t value;
+    int refused;
+    int pending;
+    uint32_t count;
+} count_result;
 
 typedef struct {
     size_t count;
@@ -405,18 +429,45 @@ static void build_dense(case_data *data, uint64_t *random)
     mark_groups(data, random, 64, GROUP_MAX);
 }
 
+/*
+ * Back-to-back streams of 1,000, 600, 1,024 and 300 latents, each count written while the stream ahead runs, and
+ * a fifth stream that reuses the last count. A write while a count is pending is refused, zero included. Then
+ * COUNT_EACH is set: a stream of 100 latents takes its own count, and the next one waits until 37 is written.
+ */
+static const count_step count_schedule[] = {
+    {COUNT_WRITE, 1000},
+    {COUNT_WRITE, 555},
+    {COUNT_START, 0},
+    {COUNT_WRITE, 600},
+    {COUNT_WRITE, 0},
+    {COUNT_START, 0},
+    {COUNT_WRITE, 1024},
+    {COUNT_WRITE, 0xFFFFF},
+    {COUNT_START, 0},
+    {COUNT_WRITE, 0x10012C},
+    {COUNT_START, 0},
+    {COUNT_START, 0},
+    {COUNT_EACH, 1},
+    {COUNT_WRITE, 100},
+    {COUNT_START, 0},
+    {COUNT_START, 0},
+    {COUNT_WRITE, 37},
+    {COUNT_START, 0},
+};
+
 static const case_spec cases[] = {
-    {"workload", 1, 4, 1024, build_workload},
-    {"stress", 2, 2, 1024, build_stress},
-    {"edges", 3, 1, 512, build_edges},
-    {"malformed", 4, 1, 512, build_malformed},
-    {"short_groups", 5, 1, 512, build_short_groups},
-    {"streams", 6, 8, 32, build_streams},
-    {"small", 7, 1, 64, build_small},
-    {"single", 8, 1, 1, build_single},
-    {"tails", 9, 24, 12, build_tails},
-    {"dense", 10, 6, 448, build_dense},
-    {"long", 11, 1, 2100, build_dense},
+    {"workload", 1, 4, 1024, build_workload, NULL, 0},
+    {"stress", 2, 2, 1024, build_stress, NULL, 0},
+    {"edges", 3, 1, 512, build_edges, NULL, 0},
+    {"malformed", 4, 1, 512, build_malformed, NULL, 0},
+    {"short_groups", 5, 1, 512, build_short_groups, NULL, 0},
+    {"streams", 6, 8, 32, build_streams, NULL, 0},
+    {"small", 7, 1, 64, build_small, NULL, 0},
+    {"single", 8, 1, 1, build_single, NULL, 0},
+    {"tails", 9, 24, 12, build_tails, NULL, 0},
+    {"dense", 10, 6, 448, build_dense, NULL, 0},
+    {"long", 11, 1, 2100, build_dense, NULL, 0},
+    {"counts", 12, 7, 0, build_workload, count_schedule, sizeof count_schedule / sizeof count_schedule[0]},
 };
 
 #define CASE_COUNT (sizeof cases / sizeof cases[0])
@@ -424,7 +475,7 @@ static const case_spec cases[] = {
 /* Decode streams against records, as the block does */
 
 static int decode_streams(const edec_record *record, size_t record_count, const word_list *stream,
-                          unsigned latent_count, decode_summary *summary, FILE *trace)
+                          const unsigned *stream_count, unsigned stream_total, decode_summary *summary, FILE *trace)
 {
     size_t position = 0;
     size_t next_record = 0;
@@ -439,8 +490,15 @@ static int decode_streams(const edec_record *record, size_t record_count, const 
         size_t start = position;
         size_t end = position + 1;
         edec_decoder decoder;
+        unsigned latent_count;
         unsigned n;
         int i;
+
+        if (summary->streams >= stream_total) {
+            fprintf(stderr, "gen_cases: more than %u streams\n", stream_total);
+            return errors + 1;
+        }
+        latent_count = stream_count[summary->streams];
 
         /* Split at tlast, which word 0 of a stream ignores */
         while (end < stream->count && !stream->flag[end])
@@ -512,8 +570,9 @@ static int decode_streams(const edec_record *record, size_t record_count, const 
         summary->streams++;
     }
 
-    if (next_record != record_count) {
-        fprintf(stderr, "gen_cases: %zu records but %zu latents decoded\n", record_count, next_record);
+    if (next_record != record_count || summary->streams != stream_total) {
+        fprintf(stderr, "gen_cases: %zu records and %u streams, but %zu latents in %u streams decoded\n", record_count,
+                stream_total, next_record, summary->streams);
         errors++;
     }
     return errors;
@@ -654,11 +713,88 @@ static int check_case(const case_spec *spec, const case_data *data, const decode
     return 0;
 }
 
+/* Judge a schedule's steps by the model's count rule; returns the number of streams that start */
+static unsigned run_schedule(const count_step *schedule, size_t steps, count_result *result, unsigned *stream_count)
+{
+    edec_latent_count reg;
+    unsigned streams = 0;
+    size_t i;
+
+    edec_latent_count_reset(&reg);
+    for (i = 0; i < steps; i++) {
+        result[i].operation = schedule[i].operation;
+        result[i].value = schedule[i].value;
+        result[i].refused = 0;
+        if (schedule[i].operation == COUNT_WRITE) {
+            result[i].refused = edec_latent_count_write(&reg, schedule[i].value);
+        } else if (schedule[i].operation == COUNT_EACH) {
+            edec_latent_count_each(&reg, (int)schedule[i].value);
+        } else {
+            uint32_t taken = edec_latent_count_take(&reg);
+
+            result[i].value = taken;
+            if (taken != 0 && streams < STREAMS_MAX)
+                stream_count[streams++] = taken;
+        }
+        result[i].pending = reg.pending;
+        result[i].count = reg.count;
+    }
+    return streams;
+}
+
+/* Check that a schedule gives the streams and outcomes that its case promises */
+static int check_schedule(const char *name, const count_result *result, size_t steps, const unsigned *stream_count,
+                          unsigned streams)
+{
+    static const unsigned expected[] = {1000, 600, 1024, 300, 300, 100, 37};
+    unsigned refused = 0;
+    unsigned written_while_running = 0;
+    unsigned waiting = 0;
+    size_t i;
+
+    for (i = 0; i < steps; i++) {
+        refused += (unsigned)result[i].refused;
+        if (result[i].operation == COUNT_START && result[i].value == 0)
+            waiting++;
+        if (result[i].operation == COUNT_WRITE && !result[i].refused && i > 0)
+            for (size_t j = 0; j < i; j++)
+                if (result[j].operation == COUNT_START) {
+                    written_while_running++;
+                    break;
+                }
+    }
+    if (streams != sizeof expected / sizeof expected[0]) {
+        fprintf(stderr, "gen_cases: %s: %u streams start, not %zu\n", name, streams,
+                sizeof expected / sizeof expected[0]);
+        return 1;
+    }
+    for (i = 0; i < streams; i++) {
+        if (stream_count[i] != expected[i]) {
+            fprintf(stderr, "gen_cases: %s: stream %zu takes %u latents, not %u\n", name, i, stream_count[i],
+                    expected[i]);
+            return 1;
+        }
+    }
+    if (refused < 3 || written_while_running < 3 || waiting != 1) {
+        fprintf(stderr, "gen_cases: %s: %u writes refused, %u written behind a stream start, %u streams waiting\n",
+                name, refused, written_while_running, waiting);
+        return 1;
+    }
+    printf("gen_cases: %s: streams of %u, %u, %u, %u, %u, %u and %u latents, %u writes refused, %u stream waiting\n",
+           name, stream_count[0], stream_count[1], stream_count[2], stream_count[3], stream_count[4], stream_count[5],
+           stream_count[6], refused, waiting);
+    return 0;
+}
+
 static int generate_case(const case_spec *spec, const char *root)
 {
     uint64_t random = edec_random_seed(spec->seed);
-    size_t latents = (size_t)spec->streams * spec->latent_count;
-    size_t capacity = spec->streams * EDEC_STREAM_WORDS_MAX(spec->latent_count);
+    unsigned stream_count[STREAMS_MAX];
+    count_result result[STREAMS_MAX];
+    unsigned streams = spec->streams;
+    size_t latents = 0;
+    size_t capacity = 0;
+    size_t first;
     case_data data;
     word_list stream;
     decode_summary summary;
@@ -668,8 +804,27 @@ static int generate_case(const case_spec *spec, const char *root)
     unsigned s;
     int errors;
 
-    printf("gen_cases: %s: building %u x %u latents from seed %" PRIu64 "\n",
-           spec->name, spec->streams, spec->latent_count, spec->seed);
+    /* Stream lengths: one count for every stream, or the counts that a LATENT_COUNT schedule gives */
+    if (spec->schedule != NULL) {
+        if (spec->schedule_steps > STREAMS_MAX) {
+            fprintf(stderr, "gen_cases: %s: schedule too long\n", spec->name);
+            return 1;
+        }
+        streams = run_schedule(spec->schedule, spec->schedule_steps, result, stream_count);
+        if (streams != spec->streams
+            || check_schedule(spec->name, result, spec->schedule_steps, stream_count, streams) != 0)
+            return 1;
+    } else {
+        for (s = 0; s < streams; s++)
+            stream_count[s] = spec->latent_count;
+    }
+    for (s = 0; s < streams; s++) {
+        latents += stream_count[s];
+        capacity += EDEC_STREAM_WORDS_MAX(stream_count[s]);
+    }
+
+    printf("gen_cases: %s: building %zu latents in %u streams from seed %" PRIu64 "\n",
+           spec->name, latents, streams, spec->seed);
     data.latents = latents;
     data.stream_latents = spec->latent_count;
     data.record = allocate(latents, sizeof *data.record);
@@ -681,9 +836,9 @@ static int generate_case(const case_spec *spec, const char *root)
     stream.count = 0;
     stream.word = allocate(capacity, sizeof(uint64_t));
     stream.flag = allocate(capacity, 1);
-    for (s = 0; s < spec->streams; s++) {
-        size_t first = (size_t)s * spec->latent_count;
-        size_t words = edec_encode(data.record + first, data.symbol + first, spec->latent_count,
+    first = 0;
+    for (s = 0; s < streams; s++) {
+        size_t words = edec_encode(data.record + first, data.symbol + first, stream_count[s],
                                    stream.word + stream.count, capacity - stream.count);
 
         if (words == 0) {
@@ -692,10 +847,11 @@ static int generate_case(const case_spec *spec, const char *root)
         }
         stream.count += words;
         stream.flag[stream.count - 1] = 1;
+        first += stream_count[s];
     }
 
     /* Decode the streams back and compare the symbols */
-    errors = decode_streams(data.record, latents, &stream, spec->latent_count, &summary, NULL);
+    errors = decode_streams(data.record, latents, &stream, stream_count, streams, &summary, NULL);
     for (n = 0; n < latents && errors == 0; n++) {
         if (summary.symbol[n] != data.symbol[n]) {
             fprintf(stderr, "gen_cases: %s: latent %zu decodes to symbol %d, not %d\n",
@@ -730,11 +886,25 @@ static int generate_case(const case_spec *spec, const char *root)
         fprintf(file, "%x%016" PRIx64 "\n", summary.output.flag[n], summary.output.word[n]);
     close_output(file);
 
+    /* A case of streams of different lengths gives 0 as its count and lists its schedule */
     file = open_output(root, spec->name, "summary.hex", spec->seed);
     fprintf(file, "%08zx\n%08zx\n%08zx\n%08" PRIx64 "\n%08" PRIx64 "\n%08" PRIx64 "\n%08x\n%08x\n",
             latents, stream.count, summary.output.count, summary.passes, summary.misses,
-            summary.latents, spec->latent_count, spec->streams);
+            summary.latents, spec->latent_count, streams);
     close_output(file);
+
+    /*
+     * Schedule lines: the operation (1 write, 2 stream start, 3 COUNT_EACH) in bits 63:60, the write refused in bit 56, the flag
+     * after the step in bit 52, the value written or the count taken in bits 51:20 and the count after the step
+     * in bits 19:0
+     */
+    if (spec->schedule != NULL) {
+        file = open_output(root, spec->name, "counts.hex", spec->seed);
+        for (n = 0; n < spec->schedule_steps; n++)
+            fprintf(file, "%x%x%x%08" PRIx32 "%05" PRIx32 "\n", (unsigned)result[n].operation,
+                    (unsigned)result[n].refused, (unsigned)result[n].pending, result[n].value, result[n].count);
+        close_output(file);
+    }
 
     printf("gen_cases: %s: wrote %zu records, %zu stream words, %zu output words\n",
            spec->name, latents, stream.count, summary.output.count);
@@ -841,6 +1011,45 @@ static void free_list(word_list *list)
     free(list->flag);
 }
 
+/* Read a committed schedule, judge its steps again and compare the outcomes */
+static int verify_schedule(const char *folder, unsigned *stream_count, unsigned *streams)
+{
+    word_list lines, high;
+    count_step step[STREAMS_MAX];
+    count_result result[STREAMS_MAX];
+    int errors = 0;
+    size_t n;
+
+    if (read_hex(folder, "counts.hex", 16, &lines, &high))
+        return 1;
+    if (lines.count == 0 || lines.count > STREAMS_MAX) {
+        fprintf(stderr, "gen_cases: %s: counts.hex has %zu steps\n", folder, lines.count);
+        return 1;
+    }
+    for (n = 0; n < lines.count; n++) {
+        step[n].operation = (enum count_operation)(lines.word[n] >> 60);
+        step[n].value = (uint32_t)(lines.word[n] >> 20);
+        if (step[n].operation != COUNT_WRITE && step[n].operation != COUNT_START && step[n].operation != COUNT_EACH) {
+            fprintf(stderr, "gen_cases: %s: counts.hex step %zu has operation %d\n", folder, n, step[n].operation);
+            return 1;
+        }
+    }
+    *streams = run_schedule(step, lines.count, result, stream_count);
+    for (n = 0; n < lines.count; n++) {
+        uint64_t line = ((uint64_t)result[n].operation << 60) | ((uint64_t)result[n].refused << 56)
+                      | ((uint64_t)result[n].pending << 52) | ((uint64_t)result[n].value << 20) | result[n].count;
+
+        if (line != lines.word[n]) {
+            fprintf(stderr, "gen_cases: %s: counts.hex step %zu is %016" PRIx64 ", the model gives %016" PRIx64 "\n",
+                    folder, n, lines.word[n], line);
+            errors++;
+        }
+    }
+    free_list(&lines);
+    free(high.word);
+    return errors;
+}
+
 /* Decode a committed case folder and compare it with its own expected files */
 static int verify_folder(const char *folder, FILE *trace)
 {
@@ -849,6 +1058,9 @@ static int verify_folder(const char *folder, FILE *trace)
     decode_summary decoded;
     uint64_t expected[SUMMARY_FIELDS];
     uint64_t found[SUMMARY_FIELDS];
+    unsigned stream_count[STREAMS_MAX];
+    unsigned streams;
+    size_t total;
     size_t n;
     int errors = 0;
 
@@ -864,9 +1076,25 @@ static int verify_folder(const char *folder, FILE *trace)
     }
     for (n = 0; n < SUMMARY_FIELDS; n++)
         expected[n] = summary.word[n];
-    if (expected[6] == 0 || records.count != expected[6] * expected[7]) {
-        fprintf(stderr, "gen_cases: %s: %zu records for %" PRIu64 " streams of %" PRIu64 " latents\n",
-                folder, records.count, expected[7], expected[6]);
+    if (expected[7] == 0 || expected[7] > STREAMS_MAX) {
+        fprintf(stderr, "gen_cases: %s: %" PRIu64 " streams\n", folder, expected[7]);
+        return 1;
+    }
+
+    /* Stream lengths: one count, or a schedule judged again by the model's count rule */
+    streams = (unsigned)expected[7];
+    if (expected[6] != 0) {
+        for (n = 0; n < streams; n++)
+            stream_count[n] = (unsigned)expected[6];
+    } else if (verify_schedule(folder, stream_count, &streams) != 0) {
+        return 1;
+    }
+    total = 0;
+    for (n = 0; n < streams; n++)
+        total += stream_count[n];
+    if (streams != expected[7] || records.count != total) {
+        fprintf(stderr, "gen_cases: %s: %zu records for %u streams of %zu latents in all\n", folder, records.count,
+                streams, total);
         return 1;
     }
 
@@ -891,7 +1119,7 @@ static int verify_folder(const char *folder, FILE *trace)
         edec_record_unpack(bits, &record[n]);
     }
 
-    errors += decode_streams(record, records.count, &stream, (unsigned)expected[6], &decoded, trace);
+    errors += decode_streams(record, records.count, &stream, stream_count, streams, &decoded, trace);
     if (errors != 0)
         return errors;
 

@@ -17,9 +17,18 @@ module edec_tb;
   localparam int MAX_OUTPUTS = 4096;
   localparam int MAX_STREAMS = 1024;
   localparam int MAX_CASE_STREAMS = 64;
+  localparam int MAX_COUNT_STEPS = 64;
   localparam int MAX_PRINTED_ERRORS = 30;
   localparam real APB_PERIOD_NS = 10.0;
   localparam real APB_SKEW_NS = 1.0;
+
+  // Core reset: at least 4 clk and 4 apb_pclk cycles long. The APB side has seen a fall or a release after the
+  // third apb_pclk edge that follows it, and an access that meets the fall has apb_pready high from the fourth
+  // edge at the latest, so the master sees it end by the fifth.
+  localparam int CORE_RESET_CLK_CYCLES = 4;
+  localparam int CORE_RESET_APB_CYCLES = 4;
+  localparam int RESET_SEEN_EDGES = 3;
+  localparam int RESET_END_EDGES = 5;
 
   // Cycle budgets, scaled by the passes and misses of each case
   localparam int MISS_CYCLES = 20;
@@ -55,11 +64,13 @@ module edec_tb;
   localparam logic [31:0] ID_VALUE = 32'h4544_4543;
   localparam logic [31:0] RUN = 32'h1;
   localparam logic [31:0] CLEAR = 32'h2;
+  localparam logic [31:0] COUNT_EACH = 32'h4;
   localparam logic [31:0] STATUS_IDLE = 32'hE;
   localparam logic [31:0] STREAM_ACTIVE = 32'h1;
   localparam logic [31:0] PARAM_EMPTY = 32'h2;
   localparam logic [31:0] BITSTREAM_EMPTY = 32'h4;
   localparam logic [31:0] OUTPUT_EMPTY = 32'h8;
+  localparam logic [31:0] COUNT_PENDING = 32'h10;
 
   // Counter order in the register map, from CYCLES at 0x010
   localparam int CYCLES = 0;
@@ -139,6 +150,7 @@ module edec_tb;
   int seed;
   real clk_period_ns;
   real clk_skew_ns;
+  real core_reset_ns;
   int errors = 0;
   bit finished = 1'b0;
   bit judge_outputs = 1'b0;
@@ -151,13 +163,17 @@ module edec_tb;
   logic [64:0] case_expected [MAX_OUTPUTS];
   int case_misses [MAX_RECORDS];
   int case_stream_word [MAX_CASE_STREAMS + 1];
+  int case_stream_latents [MAX_CASE_STREAMS];
+  int case_stream_record [MAX_CASE_STREAMS + 1];
+  int case_stream_output [MAX_CASE_STREAMS + 1];
+  logic [63:0] case_counts [MAX_COUNT_STEPS];
+  int case_count_steps;
   logic [31:0] summary [8];
   int case_record_total;
   int case_word_total;
   int case_output_total;
   int case_latent_count;
   int case_stream_total;
-  int case_words_per_stream;
   int window_missed_latents;
 
   // Traffic plan: streams taken from the loaded cases, in the order they are sent
@@ -225,12 +241,14 @@ module edec_tb;
   logic [31:0] apb_completed_data;
   bit apb_completed_error;
   realtime apb_completed_time;
+  realtime apb_first_edge = -1.0;
 
   // APB results of the last access
   logic [31:0] apb_data;
   bit apb_error;
   bit apb_dropped;
   int apb_cycles;
+  realtime apb_setup_edge;
   int access_clk_cycles;
 
   // Records reach the block before RUN is set, so passes issued then are not counted
@@ -359,6 +377,8 @@ module edec_tb;
   end
 
   always @(posedge apb_pclk) begin : apb_monitor
+    if (apb_first_edge < 0.0)
+      apb_first_edge = $realtime;
     if (apb_presetn && apb_psel && apb_penable && apb_pready) begin
       apb_completions = apb_completions + 1;
       apb_completed_data = apb_prdata;
@@ -412,6 +432,7 @@ module edec_tb;
     apb_paddr = address;
     apb_pwdata = write ? value : $urandom;
     apb_align();
+    apb_setup_edge = $realtime - APB_SKEW_NS;
     if (!apb_presetn) begin
       apb_dropped = 1'b1;
     end else begin
@@ -652,10 +673,41 @@ module edec_tb;
     end
     if (case_record_total < 1 || case_record_total > MAX_RECORDS - 1 || case_word_total < 2 ||
         case_word_total > MAX_WORDS - 1 || case_output_total < 1 || case_output_total > MAX_OUTPUTS - 1 ||
-        case_stream_total < 1 || case_stream_total > MAX_CASE_STREAMS || case_latent_count < 1 ||
+        case_stream_total < 1 || case_stream_total > MAX_CASE_STREAMS || case_latent_count < 0 ||
         case_latent_count >= (1 << LATENT_COUNT_BITS)) begin
       fail($sformatf("case %s: counts out of range", name));
       finish_run();
+    end
+
+    // Stream lengths: one count for all, or the counts that the streams take in the case's schedule
+    case_count_steps = 0;
+    if (case_latent_count == 0) begin
+      int streams_taken;
+      for (int i = 0; i < MAX_COUNT_STEPS; i++)
+        case_counts[i] = '1;
+      $readmemh({folder, "counts.hex"}, case_counts);
+      streams_taken = 0;
+      while (case_count_steps < MAX_COUNT_STEPS && case_counts[case_count_steps] !== '1) begin
+        if (case_counts[case_count_steps][63:60] == 4'd2 && case_counts[case_count_steps][51:20] != '0 &&
+            streams_taken < case_stream_total)
+          case_stream_latents[streams_taken++] = int'(case_counts[case_count_steps][39:20]);
+        case_count_steps++;
+      end
+      if (streams_taken != case_stream_total)
+        fail($sformatf("case %s: counts.hex starts %0d streams, summary %0d", name, streams_taken, case_stream_total));
+    end else begin
+      for (int s = 0; s < case_stream_total; s++)
+        case_stream_latents[s] = case_latent_count;
+    end
+    case_stream_record[0] = 0;
+    case_stream_output[0] = 0;
+    for (int s = 0; s < case_stream_total; s++) begin
+      if (case_stream_latents[s] < 1) begin
+        fail($sformatf("case %s: stream %0d has no latents", name, s));
+        finish_run();
+      end
+      case_stream_record[s + 1] = case_stream_record[s] + case_stream_latents[s];
+      case_stream_output[s + 1] = case_stream_output[s] + (case_stream_latents[s] + 7) / 8;
     end
     if (case_records[case_record_total - 1] === '1 || case_records[case_record_total] !== '1)
       fail($sformatf("case %s: records.hex does not hold %0d records", name, case_record_total));
@@ -663,20 +715,19 @@ module edec_tb;
       fail($sformatf("case %s: stream.hex does not hold %0d words", name, case_word_total));
     if (case_expected[case_output_total - 1] === '1 || case_expected[case_output_total] !== '1)
       fail($sformatf("case %s: latents.hex does not hold %0d words", name, case_output_total));
-    case_words_per_stream = (case_latent_count + 7) / 8;
-    if (int'(summary[5]) != case_record_total || case_record_total != case_latent_count * case_stream_total ||
-        case_output_total != case_words_per_stream * case_stream_total || summary[3] != summary[4] + summary[5])
+    if (int'(summary[5]) != case_record_total || case_record_total != case_stream_record[case_stream_total] ||
+        case_output_total != case_stream_output[case_stream_total] || summary[3] != summary[4] + summary[5])
       fail($sformatf("case %s: summary counts disagree", name));
     if (!case_words[case_word_total - 1][64])
       fail($sformatf("case %s: the last stream word has no tlast", name));
-    for (int i = 0; i < case_output_total; i++) begin
-      if (case_expected[i][64] != ((i % case_words_per_stream) == case_words_per_stream - 1))
-        fail($sformatf("case %s: latent_last of expected word %0d", name, i));
+    for (int s = 0; s < case_stream_total; s++) begin
+      for (int i = case_stream_output[s]; i < case_stream_output[s + 1]; i++)
+        if (case_expected[i][64] != (i == case_stream_output[s + 1] - 1))
+          fail($sformatf("case %s: latent_last of expected word %0d", name, i));
+      if (case_stream_latents[s] % 8 != 0 &&
+          (case_expected[case_stream_output[s + 1] - 1][63:0] >> (8 * (case_stream_latents[s] % 8))) != '0)
+        fail($sformatf("case %s: stream %0d last word is not padded with zero bytes", name, s));
     end
-    if (case_latent_count % 8 != 0)
-      for (int s = 0; s < case_stream_total; s++)
-        if ((case_expected[(s + 1) * case_words_per_stream - 1][63:0] >> (8 * (case_latent_count % 8))) != '0)
-          fail($sformatf("case %s: stream %0d last word is not padded with zero bytes", name, s));
 
     // Split the bitstream at tlast, which word 0 of a stream ignores
     streams = 0;
@@ -692,17 +743,19 @@ module edec_tb;
     // Recount the misses from the window rule and the expected symbols
     misses = 0;
     missed = 0;
-    for (int n = 0; n < case_record_total; n++) begin
-      int word;
-      int position;
-      logic [7:0] symbol;
-      word = (n / case_latent_count) * case_words_per_stream + (n % case_latent_count) / 8;
-      position = (n % case_latent_count) % 8;
-      symbol = case_expected[word][8 * position +: 8] ^ 8'h80;
-      case_misses[n] = window_misses(case_records[n][127:0], int'(symbol));
-      misses += case_misses[n];
-      if (case_misses[n] > 0)
-        missed++;
+    for (int s = 0; s < case_stream_total; s++) begin
+      for (int n = case_stream_record[s]; n < case_stream_record[s + 1]; n++) begin
+        int word;
+        int position;
+        logic [7:0] symbol;
+        word = case_stream_output[s] + (n - case_stream_record[s]) / 8;
+        position = (n - case_stream_record[s]) % 8;
+        symbol = case_expected[word][8 * position +: 8] ^ 8'h80;
+        case_misses[n] = window_misses(case_records[n][127:0], int'(symbol));
+        misses += case_misses[n];
+        if (case_misses[n] > 0)
+          missed++;
+      end
     end
     window_missed_latents = missed;
     if (!quiet)
@@ -747,7 +800,7 @@ module edec_tb;
     int outputs;
     longint stream_cost;
     longint stream_misses;
-    if (s >= case_stream_total || latents < 1 || latents > case_latent_count) begin
+    if (s >= case_stream_total || latents < 1 || latents > case_stream_latents[s]) begin
       fail($sformatf("plan: stream %0d of %s with %0d latents does not exist", s, case_name, latents));
       return;
     end
@@ -759,7 +812,7 @@ module edec_tb;
     end
 
     // Records
-    record_first = s * case_latent_count;
+    record_first = case_stream_record[s];
     stream_misses = 0;
     stream_cost = longint'(STREAM_START_CYCLES);
     for (int j = 0; j < latents; j++) begin
@@ -797,7 +850,7 @@ module edec_tb;
       logic [63:0] value;
       int used;
       int cost;
-      value = case_expected[s * case_words_per_stream + i][63:0];
+      value = case_expected[case_stream_output[s] + i][63:0];
       used = latents - 8 * i;
       if (used > 8)
         used = 8;
@@ -877,7 +930,7 @@ module edec_tb;
   function automatic void plan_full_case();
     plan_clear();
     for (int s = 0; s < case_stream_total; s++)
-      plan_add_stream(s, case_latent_count);
+      plan_add_stream(s, case_stream_latents[s]);
   endfunction
 
   // Close groups at the pattern's lengths in turn, where a group of 256 without a mark ends on its count
@@ -1341,7 +1394,14 @@ module edec_tb;
         if (apb_dropped || (apb_error && apb_cycles != 1))
           fail($sformatf("first APB access after the reset: dropped %b error %b in %0d cycles", apb_dropped,
                          apb_error, apb_cycles));
-        reg_write_settled(ADDRESS_LATENT_COUNT, 32'(latent_count));
+        if (apb_error && apb_setup_edge > apb_edge_after(core_release_time, RESET_SEEN_EDGES) + 0.001)
+          fail($sformatf("first APB access after the reset, its setup phase %0.3f ns after the release, ends with pslverr",
+                         apb_setup_edge - core_release_time));
+
+        // Write the count again only if the first write was refused, since a second write while it is pending
+        // would be refused too
+        if (apb_error)
+          reg_write_settled(ADDRESS_LATENT_COUNT, 32'(latent_count));
         reg_write_settled(ADDRESS_CTRL, RUN | CLEAR);
       end
     join
@@ -1387,6 +1447,7 @@ module edec_tb;
           begin
             #(core_ns - 0.001);
             rst_n = 1'b1;
+            core_release_time = $realtime;
             param_valid = 1'b0;
             bs_tvalid = 1'b0;
             latent_ready = 1'b1;
@@ -1430,7 +1491,7 @@ module edec_tb;
     @(posedge clk);
     #(random_offset(clk_period_ns));
     assert_core_reset();
-    #(4.0 * clk_period_ns - 0.001);
+    #(core_reset_ns - 0.001);
     clk_align();
     rst_n = 1'b1;
     release_cycle = cycle;
@@ -1544,13 +1605,18 @@ module edec_tb;
     int release_cycle;
     extend_watchdog(40000);
 
-    // Access every kind of register while the core is held in reset
+    // Access every kind of register while the core is held in reset, once the APB side has seen it
     note("APB accesses during a core reset");
     reg_write(ADDRESS_LATENT_COUNT, 32'h55);
     reg_write(ADDRESS_CTRL, RUN);
+    reg_expect(ADDRESS_STATUS, idle_status() | COUNT_PENDING, "STATUS with a count pending before the core reset");
     @(posedge clk);
     #(random_offset(clk_period_ns));
     assert_core_reset();
+    apb_access(1'b0, ADDRESS_ID, '0);
+    if (apb_error || apb_data !== ID_VALUE || apb_cycles != 1)
+      fail($sformatf("ID as the core reset falls: error %b data %h in %0d cycles", apb_error, apb_data, apb_cycles));
+    repeat (RESET_SEEN_EDGES) @(posedge apb_pclk);
     apb_access(1'b0, ADDRESS_ID, '0);
     if (apb_error || apb_data !== ID_VALUE || apb_cycles != 1)
       fail($sformatf("ID during core reset: error %b data %h in %0d cycles", apb_error, apb_data, apb_cycles));
@@ -1572,20 +1638,17 @@ module edec_tb;
     check_core_ports_closed("during core reset");
     clk_align();
     rst_n = 1'b1;
-    reg_read_settled(ADDRESS_LATENT_COUNT, value);
-    if (value !== '0)
-      fail($sformatf("LATENT_COUNT reads %h after the core reset", value));
+    core_release_time = $realtime;
+    settle_core_reset(core_release_time, '0, 1'b0, "count and flag after the core reset");
     reg_expect(ADDRESS_CTRL, '0, "CTRL after the core reset");
 
     // Reset at the minimum length in mid-traffic, three times
     for (int round = 0; round < 3; round++) begin
       note($sformatf("core reset in mid-traffic, round %0d", round));
-      interrupt_small_case(1'b0, 4.0 * clk_period_ns, 0.0, release_cycle);
+      interrupt_small_case(1'b0, core_reset_ns, 0.0, release_cycle);
       if (round < 2) begin
         repeat ($urandom_range(30)) @(posedge clk);
-        reg_read_settled(ADDRESS_LATENT_COUNT, value);
-        if (value !== '0)
-          fail($sformatf("LATENT_COUNT reads %h after the core reset", value));
+        settle_core_reset(core_release_time, '0, 1'b0, "count and flag after a core reset in mid-traffic");
       end
     end
 
@@ -1625,6 +1688,12 @@ module edec_tb;
     plan_watchdog(50);
     start_case();
     reg_write(ADDRESS_LATENT_COUNT, 32'(latent_count));
+
+    // The APB reset leaves the count and its flag alone
+    note("APB reset with a count pending");
+    pulse_apb_reset(2.0 * APB_PERIOD_NS);
+    reg_expect(ADDRESS_STATUS, idle_status() | COUNT_PENDING, "STATUS with a count pending after an APB reset");
+    reg_expect(ADDRESS_LATENT_COUNT, 32'(latent_count), "LATENT_COUNT pending after an APB reset");
     reg_write(ADDRESS_CTRL, RUN | CLEAR);
     reg_read(ADDRESS_LATENT_COUNT, value);
     length = apb_cycles;
@@ -1641,12 +1710,15 @@ module edec_tb;
         apb_access(1'b0, ADDRESS_LATENT_COUNT, '0, 1'b1);
         if (apb_dropped || apb_error || apb_data !== 32'(latent_count))
           fail($sformatf("first access after an APB reset: error %b data %h", apb_error, apb_data));
+        reg_read(ADDRESS_STATUS, value);
+        if ((value & COUNT_PENDING) != '0)
+          fail($sformatf("STATUS %h after an APB reset, with the count taken by the first stream", value));
 
         // Reset in each cycle of an access, with accesses that change nothing
         for (int position = 0; position <= length + 2; position++) begin
           case (position % 4)
             0: interrupt_access(1'b0, ADDRESS_LATENT_COUNT, '0, position);
-            1: interrupt_access(1'b1, ADDRESS_LATENT_COUNT, 32'(latent_count), position);
+            1: interrupt_access(1'b1, ADDRESS_STATUS, 32'hFFFF_FFFF, position);
             2: interrupt_access(1'b0, ADDRESS_STATUS, '0, position);
             default: interrupt_access(1'b1, ADDRESS_CTRL, RUN, position);
           endcase
@@ -1670,191 +1742,261 @@ module edec_tb;
     extend_watchdog(40000);
 
     // Interrupt writes of new values on the idle block and look for a replayed write
-    note("APB reset sweep with writes of new values");
-    previous = 32'(latent_count);
+    note("APB reset sweep with writes of new values to CTRL");
     for (int position = 0; position <= length + 2; position++) begin
       logic [31:0] interrupted;
-      logic [31:0] written;
-      interrupted = 32'h10000 + 32'(position * 16 + 1);
-      written = 32'h20000 + 32'(position * 16 + 2);
-      interrupt_access(1'b1, ADDRESS_LATENT_COUNT, interrupted, position);
-      apb_access(1'b0, ADDRESS_LATENT_COUNT, '0, 1'b1);
+      previous = (position % 2 == 1) ? RUN : '0;
+      interrupted = previous ^ RUN;
+      reg_write(ADDRESS_CTRL, previous);
+      interrupt_access(1'b1, ADDRESS_CTRL, interrupted, position);
+      apb_access(1'b0, ADDRESS_CTRL, '0, 1'b1);
       value = apb_data;
       if (apb_dropped || apb_error)
         fail($sformatf("first access after an APB reset in cycle %0d: error %b", position, apb_error));
       else if (value !== previous && value !== interrupted)
-        fail($sformatf("LATENT_COUNT %h after a write of %h was interrupted in cycle %0d", value, interrupted,
-                       position));
-      reg_write(ADDRESS_LATENT_COUNT, written);
+        fail($sformatf("CTRL %h after a write of %h was interrupted in cycle %0d", value, interrupted, position));
+      reg_write(ADDRESS_CTRL, previous);
       repeat (10) @(posedge apb_pclk);
-      reg_expect(ADDRESS_LATENT_COUNT, written, "LATENT_COUNT after an interrupted write and a new one");
-      previous = written;
+      reg_expect(ADDRESS_CTRL, previous, "CTRL after an interrupted write and a new one");
+    end
+
+    // A write while a count is pending changes nothing, also when an APB reset cuts it short
+    note("APB reset sweep with LATENT_COUNT writes while a count is pending");
+    reg_write(ADDRESS_CTRL, '0);
+    reg_write(ADDRESS_LATENT_COUNT, 32'h0002_0001);
+    for (int position = 0; position <= length + 2; position++) begin
+      interrupt_access(1'b1, ADDRESS_LATENT_COUNT, 32'h0003_0000 + 32'(position), position);
+      if (!apb_dropped && !apb_error)
+        fail($sformatf("LATENT_COUNT write with a count pending, APB reset in cycle %0d, ends without pslverr",
+                       position));
+      reg_expect(ADDRESS_LATENT_COUNT, 32'h0002_0001, "LATENT_COUNT after a refused write cut by an APB reset");
+      reg_expect(ADDRESS_STATUS, idle_status() | COUNT_PENDING, "STATUS after a refused write cut by an APB reset");
     end
   endtask
 
-  // Assert rst_n in a given core cycle of an APB access and check how the access ends
-  task automatic reset_during_access(bit write, int reset_cycle, logic [31:0] loaded);
-    real offset;
-    realtime started;
-    realtime asserted;
+  // Rising apb_pclk edges after a time, the first one strictly after it
+  function automatic realtime apb_edge_after(realtime at, int count);
+    realtime first;
+    first = apb_first_edge;
+    if (at >= first)
+      first = first + APB_PERIOD_NS * real'($rtoi((at - first) / APB_PERIOD_NS + 1.0e-6) + 1);
+    return first + APB_PERIOD_NS * real'(count - 1);
+  endfunction
+
+  // Judge how a core-register access ended against a core reset that fell and rose at the given times
+  // A read returns earlier if the core took it ahead of the reset, and later if it took it after the release.
+  function automatic void judge_access(string name, bit write, logic [31:0] earlier, logic [31:0] later,
+                                       realtime setup_edge,
+                                       realtime completed, bit error, logic [31:0] data, int cycles,
+                                       realtime fallen, realtime released);
+    realtime limit;
+    if (completed < fallen) begin
+      if (error || (!write && data !== earlier))
+        fail($sformatf("%s done before the core reset: pslverr %b data %h, expected %h", name, error, data, earlier));
+    end else if (setup_edge > released) begin
+      if (error && setup_edge > apb_edge_after(released, RESET_SEEN_EDGES) + 0.001)
+        fail($sformatf("%s with its setup phase %0.3f ns after the release ends with pslverr", name,
+                       setup_edge - released));
+      else if (error && (cycles != 1 || data !== '0))
+        fail($sformatf("%s after the release: error response in access cycle %0d with data %h", name, cycles, data));
+      else if (!error && !write && data !== later)
+        fail($sformatf("%s after the release reads %h, expected %h", name, data, later));
+    end else if (setup_edge > apb_edge_after(fallen, RESET_SEEN_EDGES) + 0.001) begin
+      if (!error || cycles != 1 || data !== '0)
+        fail($sformatf("%s while the APB side sees the core reset: pslverr %b data %h in %0d access cycles", name,
+                       error, data, cycles));
+    end else begin
+      limit = apb_edge_after(fallen, RESET_END_EDGES);
+      if (limit < setup_edge + APB_PERIOD_NS)
+        limit = setup_edge + APB_PERIOD_NS;
+      if (completed > limit + 0.001)
+        fail($sformatf("%s pending at the core reset ends %0.3f ns after it, %0.3f ns late", name,
+                       completed - fallen, completed - limit));
+      if (error && data !== '0)
+        fail($sformatf("%s ends with pslverr and read data %h", name, data));
+      if (!error && setup_edge > fallen)
+        fail($sformatf("%s whose setup phase comes after the core reset ends without error", name));
+      if (!error && !write && data !== earlier)
+        fail($sformatf("%s ends without error at a core reset with data %h, expected %h", name, data, earlier));
+    end
+  endfunction
+
+  // After a core reset, the accesses whose setup phase comes before the APB side has seen the release may end
+  // with pslverr, and the first one after them is taken. Check LATENT_COUNT and its flag against what they hold.
+  task automatic settle_core_reset(realtime released, logic [31:0] count, bit pending, string what);
+    realtime limit;
+    int attempt;
+    limit = apb_edge_after(released, RESET_SEEN_EDGES) + 0.001;
+    for (attempt = 0; attempt < 4; attempt++) begin
+      apb_access(1'b0, ADDRESS_LATENT_COUNT, '0);
+      if (!apb_error)
+        break;
+      if (apb_setup_edge > limit)
+        fail($sformatf("%s: access with its setup phase %0.3f ns after the release ends with pslverr", what,
+                       apb_setup_edge - released));
+      if (apb_cycles != 1 || apb_data !== '0)
+        fail($sformatf("%s: error response in access cycle %0d with data %h", what, apb_cycles, apb_data));
+    end
+    if (apb_error)
+      fail($sformatf("%s: accesses still end with pslverr", what));
+    else if (apb_data !== count)
+      fail($sformatf("%s: LATENT_COUNT reads %h, expected %h", what, apb_data, count));
+    reg_expect(ADDRESS_STATUS, idle_status() | (pending ? COUNT_PENDING : '0), what);
+  endtask
+
+  // Keep a reset's edge 3 ps away from a clk edge, where the port monitor would race the reset gating
+  function automatic bit near_clk_edge();
+    int period_ps;
+    longint phase_ps;
+    period_ps = $rtoi(clk_period_ns * 1000.0 + 0.5);
+    phase_ps = longint'($realtime * 1000.0 + 0.5) % longint'(period_ps);
+    return phase_ps < 3 || phase_ps > longint'(period_ps - 3) || (phase_ps > longint'(period_ps - period_ps / 2 - 3) &&
+           phase_ps < longint'(period_ps - period_ps / 2 + 3));
+  endfunction
+
+  // Pulse rst_n for the minimum length, starting a given time from now
+  realtime core_fall_time;
+  realtime core_release_time;
+
+  task automatic pulse_core_reset(realtime delay);
+    #(delay);
+    if (near_clk_edge())
+      #(0.003);
+    core_fall_time = $realtime;
+    assert_core_reset();
+    #(core_reset_ns - 0.001);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+  endtask
+
+  // Assert rst_n in a given core cycle of a core-register access from an idle bus
+  task automatic reset_during_access(bit write, int reset_cycle);
+    realtime setup;
     realtime completed;
-    realtime deadline;
     logic [31:0] value;
-    bit ready_at_assertion;
-    offset = random_offset(clk_period_ns);
-    ready_at_assertion = 1'b0;
+    value = 32'h0340 + 32'(reset_cycle);
+    if (!write)
+      reg_write(ADDRESS_LATENT_COUNT, value);
     apb_align();
-    started = $realtime - APB_SKEW_NS;
-    asserted = started;
     fork
-      apb_access(write, ADDRESS_LATENT_COUNT, 32'h0ABCD, 1'b1);
+      apb_access(write, ADDRESS_LATENT_COUNT, value, 1'b1);
       begin
         repeat (reset_cycle) @(posedge clk);
-        #(offset);
-        asserted = $realtime;
-        ready_at_assertion = apb_pready;
-        assert_core_reset();
-        #(4.0 * clk_period_ns - 0.001);
-        rst_n = 1'b1;
+        pulse_core_reset(random_offset(clk_period_ns));
       end
     join
-    completed = apb_completed_time;
-
-    // A pending access ends with an error by the second APB edge after the assertion, which allows a registered pready
-    deadline = asserted + 2.0 * APB_PERIOD_NS;
-    if (deadline < started + 2.0 * APB_PERIOD_NS)
-      deadline = started + 2.0 * APB_PERIOD_NS;
-    if (apb_dropped) begin
-      fail("access dropped by a core reset");
-    end else if (completed > asserted && !ready_at_assertion) begin
-      if (!apb_error || (!write && apb_data !== '0))
-        fail($sformatf("access pending at a core reset in cycle %0d ends with error %b data %h", reset_cycle,
-                       apb_error, apb_data));
-      if (completed > deadline + 0.01)
-        fail($sformatf("access pending at a core reset in cycle %0d ends %0.3f ns after it", reset_cycle,
-                       completed - asserted));
-    end else if (completed > asserted && apb_error) begin
-      if (!write && apb_data !== '0)
-        fail($sformatf("error response with data %h to an access ending at a core reset", apb_data));
-    end else if (apb_error || (!write && apb_data !== loaded)) begin
-      fail($sformatf("access done before a core reset in cycle %0d: error %b data %h", reset_cycle, apb_error,
-                     apb_data));
-    end
-
-    // A replayed write would show up here
-    reg_read_settled(ADDRESS_LATENT_COUNT, value);
-    if (value !== '0)
-      fail($sformatf("LATENT_COUNT %h after a core reset in cycle %0d of an access", value, reset_cycle));
+    judge_access($sformatf("%s in core cycle %0d", access_kind(write), reset_cycle), write, value, '0, apb_setup_edge,
+                 apb_completed_time, apb_error, apb_data, apb_cycles, core_fall_time, core_release_time);
+    settle_core_reset(core_release_time, '0, 1'b0, $sformatf("after a core reset in core cycle %0d", reset_cycle));
   endtask
 
-  // Assert rst_n in the first access cycle of an access that follows another one back to back
-  task automatic reset_in_chained_access(bit write);
-    realtime asserted;
-    realtime completed;
-    logic [31:0] value;
-    reg_write_settled(ADDRESS_LATENT_COUNT, 32'h345);
-    chained_access(1'b0, ADDRESS_LATENT_COUNT, 32'h345, 1'b0, 1'b1);
-    fork
-      apb_access(write, ADDRESS_LATENT_COUNT, 32'h0ABCD, 1'b1);
-      begin
-        @(posedge apb_pclk);
-        #(APB_SKEW_NS + random_offset(APB_PERIOD_NS - 2.0 * APB_SKEW_NS));
-        asserted = $realtime;
-        assert_core_reset();
-        #(4.0 * clk_period_ns - 0.001);
-        rst_n = 1'b1;
-      end
-    join
-    completed = apb_completed_time;
-    if (apb_dropped || !apb_error || (!write && apb_data !== '0))
-      fail($sformatf("back-to-back %s at a core reset: dropped %b error %b data %h", access_kind(write),
-                     apb_dropped, apb_error, apb_data));
-    if (completed < asserted || completed > asserted + 2.0 * APB_PERIOD_NS + 0.01)
-      fail($sformatf("back-to-back access at a core reset ends %0.3f ns after the reset", completed - asserted));
-    reg_read_settled(ADDRESS_LATENT_COUNT, value);
-    if (value !== '0)
-      fail($sformatf("LATENT_COUNT %h after a core reset in a back-to-back access", value));
-  endtask
-
-  // Assert rst_n a given time ahead of an apb_pclk edge while a core-register access waits for the core
-  // In a zero-delay simulation the error response is registered at that edge and ends the access at the next.
-  // The hazard of a real assertion close to the edge is a timing one, which this run cannot show.
-  task automatic reset_before_apb_edge(bit write, real lead_ns);
-    realtime asserted;
-    realtime completed;
-    logic [31:0] value;
-    reg_write_settled(ADDRESS_LATENT_COUNT, 32'h345);
+  // Assert rst_n at one phase of one apb_pclk cycle against two back-to-back accesses: a read of STATUS from an
+  // idle bus, and a read or write of LATENT_COUNT whose setup phase follows its end at once, while the
+  // acknowledge of the first may still be high. Cycle 0 is the STATUS read's setup phase.
+  task automatic reset_against_pair(bit write, int reset_cycle, real offset, logic [31:0] value);
+    logic [31:0] status;
+    logic [31:0] count;
+    realtime base;
+    realtime first_setup;
+    realtime first_completed;
+    bit first_error;
+    logic [31:0] first_data;
+    int first_cycles;
+    bit pending;
+    if (!write)
+      reg_write(ADDRESS_LATENT_COUNT, value);
+    status = idle_status() | (write ? '0 : COUNT_PENDING);
+    count = write ? '0 : value;
     apb_align();
+    base = $realtime - APB_SKEW_NS;
     fork
-      apb_access(write, ADDRESS_LATENT_COUNT, 32'h0ABCD, 1'b1);
       begin
-        @(posedge apb_pclk);
-        @(posedge apb_pclk);
-        #(APB_PERIOD_NS - lead_ns);
-        asserted = $realtime;
-        assert_core_reset();
-        #(4.0 * clk_period_ns - 0.001);
-        rst_n = 1'b1;
+        apb_align();
+        apb_align();
+        apb_access(1'b0, ADDRESS_STATUS, '0, 1'b1);
+        first_setup = apb_setup_edge;
+        first_completed = apb_completed_time;
+        first_error = apb_error;
+        first_data = apb_data;
+        first_cycles = apb_cycles;
+        apb_access(write, ADDRESS_LATENT_COUNT, value, 1'b1);
       end
+      pulse_core_reset(base + APB_PERIOD_NS * real'(2 + reset_cycle) + offset - $realtime);
     join
-    completed = apb_completed_time;
-    if (apb_dropped || !apb_error || (!write && apb_data !== '0))
-      fail($sformatf("%s with rst_n asserted %0.3f ns ahead of an apb_pclk edge: dropped %b error %b data %h",
-                     access_kind(write), lead_ns, apb_dropped, apb_error, apb_data));
-    if (completed < asserted + lead_ns + APB_PERIOD_NS - 0.001 || completed > asserted + lead_ns + APB_PERIOD_NS + 0.001)
-      fail($sformatf("access with rst_n asserted %0.3f ns ahead of an apb_pclk edge ends %0.3f ns after the reset, not at the second edge",
-                     lead_ns, completed - asserted));
-    reg_read_settled(ADDRESS_LATENT_COUNT, value);
-    if (value !== '0)
-      fail($sformatf("LATENT_COUNT %h after a core reset %0.3f ns ahead of an apb_pclk edge", value, lead_ns));
+    judge_access("STATUS read", 1'b0, status, STATUS_IDLE, first_setup, first_completed, first_error, first_data, first_cycles,
+                 core_fall_time, core_release_time);
+    judge_access($sformatf("back-to-back %s", access_kind(write)), write, count, '0, apb_setup_edge, apb_completed_time,
+                 apb_error, apb_data, apb_cycles, core_fall_time, core_release_time);
+
+    // A write taken after the release leaves its count pending, which another core reset clears
+    pending = write && !apb_error && apb_setup_edge > core_release_time;
+    settle_core_reset(core_release_time, pending ? value : '0, pending,
+                      $sformatf("after a core reset in cycle %0d at %0.3f ns", reset_cycle, offset));
+    if (pending) begin
+      apb_align();
+      pulse_core_reset(random_offset(APB_PERIOD_NS - APB_SKEW_NS));
+      settle_core_reset(core_release_time, '0, 1'b0, "after a core reset that clears a pending count");
+    end
+  endtask
+
+  // Sweep the fall of rst_n across every apb_pclk cycle of the two accesses, at phases across each period and
+  // just ahead of each edge
+  task automatic reset_phase_sweep();
+    real offsets [10];
+    int errors_before;
+    int first;
+    foreach (offsets[i])
+      offsets[i] = i < 7 ? APB_PERIOD_NS * (real'(i) + 0.5) / 7.0 : APB_PERIOD_NS - 0.001 * real'(1 + 49 * (i - 7));
+    first = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int reset_cycle = -1; reset_cycle <= 10; reset_cycle++) begin
+        errors_before = errors;
+        foreach (offsets[i]) begin
+          reset_against_pair(kind == 1, reset_cycle, offsets[i], 32'h0500 + 32'(first));
+          first++;
+        end
+        note($sformatf("core reset in cycle %0d of a STATUS read and a back-to-back %s, at %0d phases: %0d errors",
+                       reset_cycle, access_kind(kind == 1), $size(offsets), errors - errors_before));
+      end
+    end
   endtask
 
   task automatic test_reset_both();
     int release_cycle;
     int length;
     logic [31:0] value;
-    real edge_leads [4] = '{0.001, 0.005, 0.020, 0.100};
-    extend_watchdog(150000);
+    extend_watchdog(300000);
 
     // Both resets together in mid-traffic, with three release orders
     note("both resets together in mid-traffic, released together");
-    interrupt_small_case(1'b1, 2.0 * APB_PERIOD_NS, 2.0 * APB_PERIOD_NS, release_cycle);
+    interrupt_small_case(1'b1, core_reset_ns, core_reset_ns, release_cycle);
     reg_read_settled(ADDRESS_LATENT_COUNT, value);
     if (value !== '0)
       fail($sformatf("LATENT_COUNT reads %h after both resets", value));
     note("both resets together, rst_n released first");
-    interrupt_small_case(1'b1, 4.0 * clk_period_ns, 2.0 * APB_PERIOD_NS, release_cycle);
+    interrupt_small_case(1'b1, core_reset_ns, core_reset_ns + APB_PERIOD_NS, release_cycle);
     reg_read_settled(ADDRESS_LATENT_COUNT, value);
     if (value !== '0)
       fail($sformatf("LATENT_COUNT reads %h after both resets", value));
     note("both resets together, apb_presetn released first");
-    interrupt_small_case(1'b1, 3.0 * APB_PERIOD_NS, 2.0 * APB_PERIOD_NS, release_cycle);
+    interrupt_small_case(1'b1, core_reset_ns + APB_PERIOD_NS, 2.0 * APB_PERIOD_NS, release_cycle);
     decode_after_reset(release_cycle);
     check_quiet(50);
 
     // Assert rst_n in each core cycle of a core register access
-    reg_write(ADDRESS_LATENT_COUNT, 32'h345);
-    reg_read(ADDRESS_LATENT_COUNT, value);
+    reg_read(ADDRESS_STATUS, value);
     length = access_clk_cycles + 2 * $rtoi(APB_PERIOD_NS / clk_period_ns);
     note($sformatf("core reset in each of %0d core cycles of an APB access", length));
-    for (int position = 0; position < length; position++) begin
-      if (position % 2 == 1)
-        reg_write(ADDRESS_LATENT_COUNT, 32'h345);
-      reset_during_access(position % 2 == 0, position, 32'h345);
-    end
+    for (int position = 0; position < length; position++)
+      reset_during_access(position % 2 == 0, position);
     repeat (10) @(posedge apb_pclk);
     reg_expect(ADDRESS_LATENT_COUNT, '0, "LATENT_COUNT after the sweep");
 
-    note("core reset in the first access cycle of a back-to-back access");
-    for (int round = 0; round < 4; round++)
-      reset_in_chained_access(round % 2 == 1);
-
-    // Assertion close to the sampling edge of each clock
-    note("rst_n asserted 1 to 100 ps ahead of an apb_pclk edge while a core-register access waits for the core");
-    foreach (edge_leads[i])
-      reset_before_apb_edge(i % 2 == 0, edge_leads[i]);
+    // Assertion at phases across each apb_pclk cycle, and close to its sampling edge
+    note("core reset at 10 phases of each apb_pclk cycle of back-to-back accesses, 1 to 99 ps ahead of an edge among them");
+    reset_phase_sweep();
     note("rst_n asserted 1 ps ahead of a clk edge in mid-traffic, with the port inputs left as they were");
-    interrupt_small_case(1'b0, 4.0 * clk_period_ns, 0.0, release_cycle, 0.001);
+    interrupt_small_case(1'b0, core_reset_ns, 0.0, release_cycle, 0.001);
     reg_read_settled(ADDRESS_LATENT_COUNT, value);
     if (value !== '0)
       fail($sformatf("LATENT_COUNT reads %h after a core reset ahead of a clk edge", value));
@@ -1867,6 +2009,26 @@ module edec_tb;
     streams_done = 0;
     decode_plan(0, 0, 100, 0, 1'b0, 1'b0);
     check_quiet(50);
+  endtask
+
+  // A LATENT_COUNT write while a count is pending ends with pslverr and changes neither the count nor the flag
+  task automatic expect_refused_count(logic [31:0] value, logic [31:0] count);
+    logic [31:0] status;
+    apb_access(1'b1, ADDRESS_LATENT_COUNT, value);
+    if (apb_dropped || !apb_error || apb_cycles > ACCESS_LIMIT)
+      fail($sformatf("LATENT_COUNT write of %h with a count pending: dropped %b pslverr %b in %0d access cycles", value,
+                     apb_dropped, apb_error, apb_cycles));
+    reg_expect(ADDRESS_LATENT_COUNT, count, "LATENT_COUNT after a refused write");
+    reg_read(ADDRESS_STATUS, status);
+    if ((status & COUNT_PENDING) == '0)
+      fail($sformatf("STATUS %h after a refused LATENT_COUNT write", status));
+  endtask
+
+  // Pulse the core reset for its minimum length on an idle block and settle after it
+  task automatic core_reset_idle(string what);
+    apb_align();
+    pulse_core_reset(random_offset(APB_PERIOD_NS - APB_SKEW_NS));
+    settle_core_reset(core_release_time, '0, 1'b0, what);
   endtask
 
   task automatic test_apb();
@@ -1891,19 +2053,48 @@ module edec_tb;
     reg_write(12'h00A, 32'h0001_2345);
     reg_expect(ADDRESS_LATENT_COUNT, 32'h0001_2345, "LATENT_COUNT written at offset 0x00A");
 
-    // RW bits and widths
+    // The count and its flag in each state: pending, refused writes, both resets, a zero count
+    note("LATENT_COUNT and COUNT_PENDING");
+    reg_expect(ADDRESS_STATUS, STATUS_IDLE | COUNT_PENDING, "STATUS with a count written");
+    expect_refused_count(32'hFFFF_FFFF, 32'h0001_2345);
+    expect_refused_count('0, 32'h0001_2345);
+    pulse_apb_reset(2.0 * APB_PERIOD_NS);
+    reg_expect(ADDRESS_LATENT_COUNT, 32'h0001_2345, "LATENT_COUNT pending after an APB reset");
+    reg_expect(ADDRESS_STATUS, STATUS_IDLE | COUNT_PENDING, "STATUS with a count pending after an APB reset");
+    core_reset_idle("count and flag after a core reset with a count pending");
+    reg_write(ADDRESS_LATENT_COUNT, '0);
+    reg_expect(ADDRESS_LATENT_COUNT, '0, "LATENT_COUNT after a zero write");
+    reg_expect(ADDRESS_STATUS, STATUS_IDLE, "STATUS after a zero write");
+
+    // A count is judged on bits 19:0, so a write with only bits 31:20 set is a zero count
+    reg_write(ADDRESS_LATENT_COUNT, 32'hFFF0_0000);
+    reg_expect(ADDRESS_LATENT_COUNT, '0, "LATENT_COUNT after a write with only bits 31:20 set");
+    reg_expect(ADDRESS_STATUS, STATUS_IDLE, "STATUS after a write with only bits 31:20 set");
+    pulse_apb_reset(2.0 * APB_PERIOD_NS);
+    reg_expect(ADDRESS_STATUS, STATUS_IDLE, "STATUS with no count pending after an APB reset");
+
+    // Widths of the count, with a core reset to clear the flag between writes
     note("read-write bits");
     reg_write(ADDRESS_LATENT_COUNT, 32'hFFFF_FFFF);
     reg_expect(ADDRESS_LATENT_COUNT, 32'h000F_FFFF, "LATENT_COUNT width");
+    core_reset_idle("count and flag after a core reset");
     reg_write(ADDRESS_LATENT_COUNT, 32'hFFFA_5A5A);
     reg_expect(ADDRESS_LATENT_COUNT, 32'h000A_5A5A, "LATENT_COUNT pattern");
+    core_reset_idle("count and flag after a core reset");
     reg_write(ADDRESS_LATENT_COUNT, 32'h0005_A5A5);
     reg_expect(ADDRESS_LATENT_COUNT, 32'h0005_A5A5, "LATENT_COUNT pattern");
-    reg_write(ADDRESS_CTRL, 32'hFFFF_FFFC);
+    core_reset_idle("count and flag after a core reset");
+    reg_write(ADDRESS_CTRL, 32'hFFFF_FFF8);
     reg_expect(ADDRESS_CTRL, '0, "CTRL unused bits");
-    reg_write(ADDRESS_LATENT_COUNT, '0);
+    reg_write(ADDRESS_CTRL, 32'hFFFF_FFFC);
+    reg_expect(ADDRESS_CTRL, COUNT_EACH, "CTRL with COUNT_EACH written");
     reg_write(ADDRESS_CTRL, 32'hFFFF_FFFF);
-    reg_expect(ADDRESS_CTRL, RUN, "CTRL with RUN and CLEAR written");
+    reg_expect(ADDRESS_CTRL, RUN | COUNT_EACH, "CTRL with RUN, CLEAR and COUNT_EACH written");
+    core_reset_idle("CTRL after a core reset");
+    reg_expect(ADDRESS_CTRL, '0, "CTRL after a core reset");
+    reg_write(ADDRESS_CTRL, 32'hFFFF_FFFF);
+    pulse_apb_reset(2.0 * APB_PERIOD_NS);
+    reg_expect(ADDRESS_CTRL, RUN | COUNT_EACH, "CTRL after an APB reset");
 
     // Counters move while RUN is 1 and stop when it is 0
     note("counters");
@@ -1956,22 +2147,24 @@ module edec_tb;
     for (int i = 0; i < 8; i++)
       reg_expect(ADDRESS_CYCLES + 12'(4 * i), '0, "counter after unmapped writes");
 
-    // Back-to-back accesses, each setup phase right after the access phase that completes the previous one
+    // Back-to-back accesses, each setup phase right after the access phase that completes the previous one, with
+    // LATENT_COUNT writes refused while the count written above is pending
     note("back-to-back accesses");
     chained_access(1'b0, ADDRESS_LATENT_COUNT, 32'h0000_0123, 1'b0, 1'b1);
-    chained_access(1'b1, ADDRESS_LATENT_COUNT, 32'h0005_0F0F, 1'b0, 1'b0);
-    chained_access(1'b0, ADDRESS_LATENT_COUNT, 32'h0005_0F0F, 1'b0, 1'b0);
+    chained_access(1'b1, ADDRESS_LATENT_COUNT, 32'h0005_0F0F, 1'b1, 1'b0);
+    chained_access(1'b0, ADDRESS_LATENT_COUNT, 32'h0000_0123, 1'b0, 1'b0);
     chained_access(1'b0, ADDRESS_ID, ID_VALUE, 1'b0, 1'b0);
-    chained_access(1'b1, ADDRESS_LATENT_COUNT, 32'h000A_BCDE, 1'b0, 1'b0);
+    chained_access(1'b1, ADDRESS_LATENT_COUNT, 32'h000A_BCDE, 1'b1, 1'b0);
     chained_access(1'b0, 12'h030, '0, 1'b1, 1'b0);
-    chained_access(1'b0, ADDRESS_LATENT_COUNT, 32'h000A_BCDE, 1'b0, 1'b0);
+    chained_access(1'b0, ADDRESS_LATENT_COUNT, 32'h0000_0123, 1'b0, 1'b0);
     chained_access(1'b1, ADDRESS_STATUS, 32'hFFFF_FFFF, 1'b0, 1'b0);
-    chained_access(1'b0, ADDRESS_STATUS, STATUS_IDLE, 1'b0, 1'b0);
+    chained_access(1'b0, ADDRESS_STATUS, STATUS_IDLE | COUNT_PENDING, 1'b0, 1'b0);
     chained_access(1'b1, 12'h104, 32'hFFFF_FFFF, 1'b1, 1'b0);
     chained_access(1'b0, ADDRESS_CTRL, '0, 1'b0, 1'b0);
-    chained_access(1'b1, ADDRESS_LATENT_COUNT, 32'h0000_0123, 1'b0, 1'b0);
+    chained_access(1'b1, ADDRESS_LATENT_COUNT, 32'h0000_0123, 1'b1, 1'b0);
     chained_access(1'b0, ADDRESS_LATENT_COUNT, 32'h0000_0123, 1'b0, 1'b0);
     chained_access(1'b0, ADDRESS_CYCLES, '0, 1'b0, 1'b0);
+    core_reset_idle("count and flag after a core reset with a count pending");
 
     // Traffic with RUN at 0 starts no stream
     load_case("small");
@@ -1989,7 +2182,7 @@ module edec_tb;
     repeat (300) @(posedge clk);
     if (first_valid_cycle >= 0)
       fail("an output word appeared while RUN is 0");
-    reg_expect(ADDRESS_STATUS, 32'h0000_0008, "STATUS with records and words held and RUN at 0");
+    reg_expect(ADDRESS_STATUS, OUTPUT_EMPTY | COUNT_PENDING, "STATUS with records and words held and RUN at 0");
     for (int i = 0; i < 8; i++)
       reg_expect(ADDRESS_CYCLES + 12'(4 * i), '0, "counter while RUN is 0");
 
@@ -2030,60 +2223,146 @@ module edec_tb;
       fail($sformatf("STATUS %h after CLEAR", value));
     check_quiet(50);
 
-    test_latent_count_changes();
+    test_count_schedule();
   endtask
 
 
-  // LATENT_COUNT is sampled when a stream's word 0 is taken, so a write applies to the next stream to start
-  // Streams of 1,000, 600, 1,024 and 300 latents follow each other with every word and record sent at once.
-  // The count of the second stream is written while the first is near its latent 700. The other two counts
-  // are written right after the stream ahead of the next one ends, when the next one has already started.
-  task automatic test_latent_count_changes();
+  // Follow the LATENT_COUNT schedule of the counts case against its back-to-back streams of 1,000, 600, 1,024,
+  // 300 and 300 latents, and then with COUNT_EACH set, 100 and 37. The records and the words of the first five
+  // streams are sent at once, so each stream's word 0 waits at the head of the bitstream buffer while the stream
+  // ahead runs, and each count written for the next stream must be read back before the stream ahead ends. The
+  // words of the last two streams follow once COUNT_EACH is set, since with it at 0 they would reuse the count.
+  task automatic test_count_schedule();
     int base;
+    int started;
+    int each_streams;
     logic [31:0] status;
-    note("LATENT_COUNT written while back-to-back streams of 1000, 600, 1024 and 300 latents run");
-    load_case("workload", 1'b1);
-    plan_clear();
-    plan_add_stream(0, 1000);
-    plan_add_stream(1, 600);
-    plan_add_stream(2, 1024);
-    plan_add_stream(3, 300);
+    logic [63:0] step;
+    bit refused;
+    bit pending;
+    bit each;
+    bit waiting;
+    logic [31:0] value;
+    logic [31:0] count;
+    note("LATENT_COUNT schedule of back-to-back streams of 1000, 600, 1024, 300 and 300 latents, then 100 and 37");
+    load_case("counts");
+    plan_full_case();
     plan_finish();
     plan_watchdog(100);
     start_case();
     base = streams_done;
-    reg_write(ADDRESS_LATENT_COUNT, 32'(stream_latents[0]));
-    reg_write(ADDRESS_CTRL, RUN | CLEAR);
+    each_streams = 0;
+    for (int i = 0; i < case_count_steps && case_counts[i][63:60] != 4'd3; i++)
+      if (case_counts[i][63:60] == 4'd2 && case_counts[i][51:20] != '0)
+        each_streams++;
+    word_limit = stream_word_end[each_streams - 1];
+    reg_read(ADDRESS_STATUS, status);
+    if ((status & COUNT_PENDING) != '0)
+      fail($sformatf("STATUS %h ahead of the schedule", status));
+
+    // RUN stays 0 until the first count is pending, so passes are issued before the counters run
+    reg_write(ADDRESS_CTRL, CLEAR);
+    issued_before_run = 1'b1;
+    started = 0;
+    each = 1'b0;
+    waiting = 1'b0;
     fork
       run_traffic(0, 0, 100, 0);
-      begin
-        wait (output_index >= 85 || abort_traffic);
-        reg_read(ADDRESS_STATUS, status);
-        if (status[31:16] != 16'(base) || status[0] !== 1'b1)
-          fail($sformatf("STATUS %h near latent 700 of the first stream", status));
-        reg_write(ADDRESS_LATENT_COUNT, 32'(stream_latents[1]));
-        reg_read(ADDRESS_STATUS, status);
-        note($sformatf("LATENT_COUNT %0d written with %0d output words out, STATUS %h", stream_latents[1], output_index,
-                       status));
-        if (status[31:16] != 16'(base))
-          fail("the first stream ended before the write of the second count was read back");
+      for (int i = 0; i < case_count_steps && !abort_traffic; i++) begin
+        step = case_counts[i];
+        refused = step[56];
+        pending = step[52];
+        value = step[51:20];
+        count = 32'(step[19:0]);
+        case (step[63:60])
+          4'd2: begin
+            if (started == 0) begin
+              reg_write(ADDRESS_CTRL, RUN | CLEAR);
+              note($sformatf("RUN set, stream 0 takes %0d latents", value));
+            end
+            if (value != '0) begin
+              wait_stream_started(base + started);
+              started++;
+            end else begin
 
-        for (int s = 1; s < 3; s++) begin
-          wait_streams(base + s, 1'b1, "stream ended and the next one started");
-          reg_write(ADDRESS_LATENT_COUNT, 32'(stream_latents[s + 1]));
-          reg_read(ADDRESS_STATUS, status);
-          note($sformatf("LATENT_COUNT %0d written after stream %0d ended, STATUS %h", stream_latents[s + 1], s - 1,
-                         status));
-          if (status[31:16] != 16'(base + s))
-            fail($sformatf("stream %0d ended before the write of the next count was read back", s));
-        end
+              // With COUNT_EACH set and no count pending, the next stream waits for its count
+              wait_streams(base + started, 1'b0, "streams ahead of a stream without a count");
+              repeat (200) @(posedge clk);
+              reg_expect(ADDRESS_STATUS, OUTPUT_EMPTY | (32'(base + started) << 16),
+                         "STATUS with a stream waiting for its count");
+              if (output_index != stream_output_end[started - 1])
+                fail($sformatf("%0d output words with stream %0d waiting for its count", output_index, started));
+              note($sformatf("stream %0d waits for a count of its own", started));
+              waiting = 1'b1;
+            end
+          end
+          4'd3: begin
+            each = value[0];
+            reg_write(ADDRESS_CTRL, RUN | (each ? COUNT_EACH : '0));
+            reg_expect(ADDRESS_CTRL, RUN | (each ? COUNT_EACH : '0), "CTRL with COUNT_EACH written");
+            word_limit = word_total;
+            note($sformatf("COUNT_EACH %b with %0d streams started", each, started));
+          end
+          default: begin
+
+            // A write that the model takes waits until the stream ahead has taken its count
+            if (!refused && started > 0)
+              wait_count_taken(started - 1);
+            apb_access(1'b1, ADDRESS_LATENT_COUNT, value);
+            if (apb_dropped || apb_error != refused || apb_cycles > ACCESS_LIMIT)
+              fail($sformatf("LATENT_COUNT write of %h, step %0d: pslverr %b, expected %b", value, i, apb_error,
+                             refused));
+            reg_expect(ADDRESS_LATENT_COUNT, count, $sformatf("LATENT_COUNT after step %0d", i));
+            // The model takes steps one by one, but a stream that waits for its count takes a new one at once, so
+            // the flag has fallen by the time STATUS is read
+            if (waiting && !refused) begin
+              pending = 1'b0;
+              waiting = 1'b0;
+            end
+            reg_read(ADDRESS_STATUS, status);
+            if (status[4] !== pending)
+              fail($sformatf("STATUS %h after step %0d, COUNT_PENDING expected %b", status, i, pending));
+            if (!each && started > 0 && (status[31:16] != 16'(base + started - 1) || status[0] !== 1'b1))
+              fail($sformatf("STATUS %h after step %0d: stream %0d ended before the write was read back", status, i,
+                             started - 1));
+            note($sformatf("LATENT_COUNT write of %h %s with %0d streams started, count %0d, COUNT_PENDING %b", value,
+                           refused ? "refused" : "taken", started, count, pending));
+          end
+        endcase
       end
     join
     streams_done += stream_total;
     wait_idle();
-    check_counters(1'b0, 1'b0, !plan_short_groups);
-    reg_expect(ADDRESS_LATENT_COUNT, 32'(stream_latents[3]), "LATENT_COUNT after the streams");
+    check_counters(1'b0, 1'b0, 1'b0);
+    issued_before_run = 1'b0;
+    reg_expect(ADDRESS_LATENT_COUNT, 32'(stream_latents[stream_total - 1]), "LATENT_COUNT after the streams");
     check_quiet(20);
+  endtask
+
+  // Poll STATUS until the given stream has started, or has already finished
+  task automatic wait_stream_started(int stream);
+    logic [31:0] status;
+    int poll;
+    for (poll = 0; poll < POLL_LIMIT; poll++) begin
+      reg_read(ADDRESS_STATUS, status);
+      if (status[31:16] > 16'(stream) || (status[31:16] == 16'(stream) && status[0] === 1'b1))
+        break;
+    end
+    if (poll == POLL_LIMIT)
+      fail($sformatf("stream %0d does not start: STATUS %h", stream, status));
+  endtask
+
+  // Poll STATUS until COUNT_PENDING is 0 while the given stream runs
+  task automatic wait_count_taken(int running);
+    logic [31:0] status;
+    int poll;
+    for (poll = 0; poll < POLL_LIMIT; poll++) begin
+      reg_read(ADDRESS_STATUS, status);
+      if ((status & COUNT_PENDING) == '0)
+        break;
+    end
+    if (poll == POLL_LIMIT)
+      fail($sformatf("COUNT_PENDING still 1 while stream %0d should run: STATUS %h", running, status));
   endtask
 
   task automatic test_workload();
@@ -2187,6 +2466,48 @@ module edec_tb;
     plan_finish();
     decode_plan(20, 10, 60, 0, 1'b0, 1'b0);
     check_quiet(50);
+
+    // With RUN at 0 nothing is released, so the records taken show where the groups end. A group of 600
+    // records ends on its 256th record and again on its 512th, so both banks fill before the block waits.
+    note("a group of 600 records fills both banks while RUN is 0");
+    test_group_split();
+  endtask
+
+  task automatic test_group_split();
+    int seen;
+    int polls;
+    load_case("workload", 1'b1);
+    plan_clear();
+    plan_add_stream(0, case_latent_count);
+    pattern_length = '{600, 424, 0, 0, 0, 0, 0, 0};
+    pattern_marked = '{1, 1, 0, 0, 0, 0, 0, 0};
+    regroup_pattern(2);
+    plan_finish();
+    plan_watchdog(100);
+    start_case();
+    reg_write(ADDRESS_LATENT_COUNT, 32'(latent_count));
+    reg_write(ADDRESS_CTRL, CLEAR);
+    issued_before_run = 1'b1;
+    fork
+      run_traffic(0, 0, 100, 0);
+      begin
+        seen = -1;
+        for (polls = 0; polls < 20 && record_transfers != seen; polls++) begin
+          seen = record_transfers;
+          repeat (100) @(posedge clk);
+        end
+        note($sformatf("%0d records taken with RUN at 0", record_transfers));
+        if (record_transfers < 2 * GROUP_LIMIT || record_transfers > 2 * GROUP_LIMIT + 4)
+          fail($sformatf("%0d records taken with RUN at 0 from a group of 600, expected 512 to 516 in two banks",
+                         record_transfers));
+        reg_write(ADDRESS_CTRL, RUN);
+      end
+    join
+    streams_done += stream_total;
+    wait_idle();
+    check_counters(1'b0, 1'b0, 1'b0);
+    issued_before_run = 1'b0;
+    check_quiet(50);
   endtask
 
   task automatic test_malformed();
@@ -2202,20 +2523,20 @@ module edec_tb;
     load_case("short_groups");
     plan_full_case();
     plan_finish();
-    decode_plan(0, 0, 100, 0, 1'b1, 1'b0);
+    decode_plan(0, 0, 100, 0, 1'b1, 1'b1);
     check_quiet(50);
 
     // Model scenario: groups of 1 to 16 records
-    // The bank hand-over costs a group shorter than 12 records about 12 - length cycles.
+    // Each bank is a circular buffer, so a group starts where its bank's previous group ended and every length
+    // runs at the full rate.
     lengths = '{1, 2, 4, 8, 9, 10, 12, 16};
     foreach (lengths[i]) begin
       note($sformatf("groups of %0d records", lengths[i]));
       plan_full_case();
       regroup_uniform(lengths[i]);
       plan_finish();
-      decode_plan(0, 0, 100, 0, 1'b0, lengths[i] >= FULL_RATE_GROUP);
-      $display("[%0d] groups of %0d records: pass rate %0.2f%%, estimate %0d%%", cycle, lengths[i],
-               pass_rate, lengths[i] >= FULL_RATE_GROUP ? 100 : 100 * lengths[i] / FULL_RATE_GROUP);
+      decode_plan(0, 0, 100, 0, 1'b0, 1'b1);
+      $display("[%0d] groups of %0d records: pass rate %0.2f%%", cycle, lengths[i], pass_rate);
     end
     check_quiet(50);
 
@@ -2307,7 +2628,8 @@ module edec_tb;
         record_limit = record_total;
         word_limit = word_total;
         repeat (300) @(posedge clk);
-        reg_expect(ADDRESS_STATUS, OUTPUT_EMPTY | (32'(base + 1) << 16), "STATUS with the next stream sent and RUN at 0");
+        reg_expect(ADDRESS_STATUS, OUTPUT_EMPTY | COUNT_PENDING | (32'(base + 1) << 16),
+                   "STATUS with the next stream sent and RUN at 0");
         if (output_index != stream_output_end[0])
           fail($sformatf("%0d output words while RUN is 0, expected %0d", output_index, stream_output_end[0]));
         reg_write(ADDRESS_CTRL, RUN);
@@ -2374,7 +2696,8 @@ module edec_tb;
                        word_total, count_stream_ends(word_transfers)));
         record_limit = record_total;
         repeat (200) @(posedge clk);
-        reg_expect(ADDRESS_STATUS, OUTPUT_EMPTY | (32'(base) << 16), "STATUS with words and records waiting for RUN");
+        reg_expect(ADDRESS_STATUS, OUTPUT_EMPTY | COUNT_PENDING | (32'(base) << 16),
+                   "STATUS with words and records waiting for RUN");
         reg_write(ADDRESS_CTRL, RUN);
       end
     join
@@ -2518,13 +2841,13 @@ module edec_tb;
     @(posedge clk);
     #(random_offset(clk_period_ns));
     assert_core_reset();
-    #(4.0 * clk_period_ns - 0.001);
+    #(core_reset_ns - 0.001);
     rst_n = 1'b1;
     start_case();
     reg_write_settled(ADDRESS_LATENT_COUNT, 32'(latent_count));
     drive_words(word_total, 0);
     repeat (100) @(posedge clk);
-    reg_expect(ADDRESS_STATUS, PARAM_EMPTY | OUTPUT_EMPTY | (32'(streams_done) << 16),
+    reg_expect(ADDRESS_STATUS, PARAM_EMPTY | OUTPUT_EMPTY | COUNT_PENDING | (32'(streams_done) << 16),
                "STATUS with words waiting and RUN at 0");
     reg_write(ADDRESS_CTRL, RUN);
     fork
@@ -2665,6 +2988,9 @@ module edec_tb;
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
       clk_period_ns = 0.741;
     clk_skew_ns = clk_period_ns / 4.0;
+    core_reset_ns = real'(CORE_RESET_CLK_CYCLES) * clk_period_ns;
+    if (core_reset_ns < real'(CORE_RESET_APB_CYCLES) * APB_PERIOD_NS)
+      core_reset_ns = real'(CORE_RESET_APB_CYCLES) * APB_PERIOD_NS;
     if (!$value$plusargs("cases=%s", case_root))
       case_root = "tests/cases";
     void'($urandom(seed));
