@@ -128,3 +128,38 @@ built = "build/views/edec_shift.sdc"
 [[rebuilt]]
 committed = "views/edec_capture.sdc"
 built = "build/views/edec_capture.sdc"
+
+# Faults of the review cases, each planted in a copy of the project: the covering run must fail
+[[fault]]
+patch = "tests/faults/short_groups_start_at_zero.patch"
+fails = "bench:run/test=short_groups"
+
+[[fault]]
+patch = "tests/faults/tail_waits_for_next_stream.patch"
+fails = "bench:run/test=streams,seed=7"
+
+[[fault]]
+patch = "tests/faults/halfword_waiver_early.patch"
+fails = "bench:run/test=streams,seed=7"
+
+[[fault]]
+name = "core_reset_unsynchronized"
+patch = "tests/faults/core_reset_unsynchronized.patch"
+command = "make reset-phase"
+says = "RESET PHASE FAIL"
+
+[[fault]]
+patch = "tests/faults/group_without_count_limit.patch"
+fails = "bench:run/test=edges,seed=8"
+
+[[fault]]
+patch = "tests/faults/count_write_while_pending.patch"
+fails = "bench:run/test=apb,seed=6"
+
+[[fault]]
+patch = "tests/faults/request_taken_after_reset.patch"
+fails = "bench:run/test=reset_both,seed=5"
+
+[[fault]]
+patch = "tests/faults/count_each_ignored.patch"
+fails = "bench:run/test=apb,seed=6"
