@@ -93,13 +93,13 @@ way.
    * - R12
      - high
      - One length register per bank was overwritten when a short group closed while the previous group in that bank still had records to release.
-     - Pointers carry two bits of the group number, and each of the four group numbers keeps its own end address.
+     - Pointers carry two bits of the group number, and each of the four group numbers keeps its own end address. Superseded by the circular banks of R13, which keep a group-end flag per address.
      - Bank model (a group written behind the previous group in the same bank)
    * - R13
      - medium
      - Groups shorter than 12 records still stall the front end at a bank switch, since a bank address is released only when its latent retires (about 20 cycles after its read).
-     - None. Two banks are part of the plan, and the specification states the limit.
-     - Bench run ``short_groups`` prints its pass rate, which is below 100
+     - After the freeze: each bank is a circular buffer, a group starts where its bank's previous group ended, a flag per address marks group ends, and a record's location carries the whole read state (19 bits), so the writer waits only for a full bank.
+     - Bench run ``short_groups`` (groups of 1 to 8 records, pass rate 100 required; 46.6% before); bank model (circular banks, rewinds across banks); fault ``short_groups_start_at_zero``
 
 Findings of a second review
 ---------------------------
@@ -129,8 +129,8 @@ design as it stood.
    * - R16
      - high
      - The port handshakes fall at the assertion of a reset at any phase of their clock. On the APB side, the core reset's ``apb_pclk`` copy feeds the response registers as data, so an assertion near an edge can end a failed access as good.
-     - Open. The interface now says that neighbours must share the reset. Synchronizing the assertion in each receiving domain is the fix that remains.
-     - Run ``reset_both`` asserts ``rst_n`` 1 to 100 ps before an ``apb_pclk`` edge, which zero-delay simulation passes but cannot judge; ``signoff/pending``
+     - After the freeze: the APB side sees ``rst_n`` through a two-stage synchronizer of its level (``edec_reset_state_sync``), so no ``apb_pclk`` register samples it while it changes; an access that meets a core reset ends with ``apb_pslverr`` or, if the core took it, with its data. The port handshakes stay as the interface states them, and the integration notes require core-domain neighbours to share ``rst_n``.
+     - Run ``reset_both``: ``rst_n`` falls in each core cycle of a ``LATENT_COUNT`` read and write, and at 10 phases of each ``apb_pclk`` cycle of a ``STATUS`` read and a back-to-back ``LATENT_COUNT`` access (1 to 99 ps ahead of an edge among them), each access judged by the interface's rules; four-state run ``make reset-phase``: the APB block as a gate netlist, a first synchronizer stage unknown after an input change in its last 100 ps, ``rst_n`` at 50 phases in each of cycles -2 to 5 of a read and a write (800 resets); fault ``core_reset_unsynchronized`` (the old synchronizer) fails it
    * - R17
      - medium
      - A channel group of more than 256 records would wait for a ``param_last`` that can never be accepted.
@@ -139,5 +139,67 @@ design as it stood.
    * - R18
      - medium
      - One ``LATENT_COUNT`` register does not say which stream a new count applies to when streams run back to back.
-     - The rule stands in the interface: a stream takes the count in the cycle it takes its word 0. A pending flag is not built, so software holds back a short stream's word 0 to change the length.
-     - Run ``apb``: streams of 1,000, 600, 1,024 and 300 latents, the count written while a stream runs and between streams; ``signoff/pending``
+     - After the freeze: a pending flag (``STATUS.COUNT_PENDING``). A write fills the count and sets the flag, a stream takes the count at its word 0 and clears the flag, a write while the flag is set ends with ``apb_pslverr`` and changes nothing, and a stream with no count pending reuses the last count.
+     - Run ``apb``: case ``counts``, streams of 1,000, 600, 1,024, 300 and 300 latents back to back, each count written while the stream ahead runs, three writes refused while the flag is set (zero among them), ``LATENT_COUNT`` and ``COUNT_PENDING`` read after every step; the flag read with a count pending, after refused writes, after an APB reset alone, after a core reset alone and after a zero write; fault ``count_write_while_pending``
+
+Findings on the changes after the freeze
+----------------------------------------
+
+The changes for R13, R16 and R18 were reviewed in the same way, from the
+requirements and the changed sections of the specification and interface
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R19
+     - high
+     - With ``rst_n`` low for the then minimum of 2 ``apb_pclk`` cycles, an APB write whose setup phase ends at the edge at which the APB side first sees the reset raises its request, and the request can reach the core just after the core leaves its reset. The access ends with ``apb_pslverr``, but the write is performed after the reset.
+     - The minimum of ``rst_n`` is 4 ``apb_pclk`` cycles (40 ns), so the APB side drops the request and the core sees it low before the core leaves its reset. The interface states both rules: the APB side drops its request when it sees the core reset, and the core takes only a request that it sees rise after its reset.
+     - Run ``reset_both``: ``LATENT_COUNT`` reads and writes with ``rst_n`` low for the minimum, falling in every core cycle and at 10 phases of each ``apb_pclk`` cycle; after each, ``LATENT_COUNT`` and ``COUNT_PENDING`` are read back, so a write performed after the reset fails; fault ``request_taken_after_reset`` (the core takes a request still high from before its reset)
+   * - R20
+     - high
+     - Streams shorter than an APB write and its status poll run back to back: the count for the next stream arrives after that stream has started with the previous count, and every later stream is one count behind, without notice.
+     - ``CTRL.COUNT_EACH`` makes every stream wait for a count of its own (``count_ready`` into the decoder). The interface states the host rule for the default, which reuses the last count.
+     - Run ``apb``: with ``COUNT_EACH`` set, streams of 100 and 37 latents, the second waiting with no count pending (``STATUS`` and the output words checked after 200 cycles) until its count is written; fault ``count_each_ignored``
+   * - R21
+     - medium
+     - An assertion of ``rst_n`` that meets the ``clk`` edge at which the core raises the acknowledge and loads the read data could leave the data partly loaded while the acknowledge resolves to 1.
+     - None needed. The read data and its error bit load under an enable made of registers only, which the reset does not change in that cycle, so only the acknowledge can be undecided. The interface now says so.
+     - Run ``reset_both`` (``rst_n`` in every core cycle of an access, at random phases) and four-state run ``make reset-phase``: no access ends with unknown or stale data
+   * - R22
+     - low
+     - The release order of the two sides (core first) holds only while ``clk`` is fast enough against ``apb_pclk``.
+     - The interface states the condition: ``clk`` at least three times as fast as ``apb_pclk``, as in functional mode.
+     - Text only
+   * - R23
+     - low
+     - The reset behaviour of the refused write's error bit was not stated.
+     - It holds through the core reset like the read data (interface).
+     - Run ``apb``: after refused writes, an APB reset and a core reset, the first access that the core takes ends without error
+   * - R24
+     - low
+     - Whether a zero count is judged on bits 19:0 or the whole word was not stated; one reading locks the flag.
+     - The interface says bits 19:0, and bits 31:20 are ignored.
+     - Run ``apb``: a write of ``0xFFF00000`` reads back 0 and leaves ``COUNT_PENDING`` at 0; in case ``counts`` a write of ``0x0010012C`` is a count of 300
+   * - R25
+     - low
+     - The rule for a read of ``LATENT_COUNT`` contradicted the note on writes that an APB reset drops, and a written zero was called pending.
+     - Reworded: the count of the last write that the core took without refusing it; a zero is never pending.
+     - Text only
+   * - R26
+     - low
+     - A parameter write that meets a reissue read was said to wait one cycle, where it waits while reads continue on its bank.
+     - Reworded in the interface's table of requests that meet.
+     - Text only
+   * - R27
+     - low
+     - Which wins when the APB side sees the reset and the acknowledge in one cycle, ``ID`` during the APB reset, and a 300-record run were worded loosely.
+     - The reset wins; ``ID`` reads whenever the APB side is out of its own reset; a 300-record run forms groups of 256 and 44 records.
+     - Wording. Run ``reset_both`` and ``make reset-phase`` judge accesses that meet the reset and the acknowledge together; run ``reset_core`` reads ``ID`` in the first access cycle after an APB reset; run ``edges`` forms groups of 256 and 44 records from a 300-record run
