@@ -120,12 +120,12 @@ design as it stood.
      - high
      - A miss on a stream's last latent, with the next stream's passes behind it, could deadlock if the third hold case waited for the next stream's states.
      - None needed. The third hold case follows the decoder's own latent count, which a miss does not advance, so stale passes drain while hold waits for the reissued pass.
-     - Case ``tails`` (every stream's last latent misses) in run ``streams``, with the link never idle, late ``bs_tlast`` words, and gaps with back-pressure; ``model/murphi/pipeline.m`` (streams of 1 and 5 latents)
+     - Case ``tails`` (every stream's last latent misses) in run ``streams``, with the link never idle, late ``bs_tlast`` words, and gaps with back-pressure; ``model/murphi/pipeline.m`` (streams of 1 and 5 latents); fault ``tail_waits_for_next_stream``
    * - R15
      - high
      - The halfword-queue hold case is waived once ``bs_tlast`` has arrived. Counted at the port or in the SRAM, a long stream would renormalize from halfwords not yet read.
      - None needed. The waiver counts ``bs_tlast`` only at the head of the bitstream buffer's read queue, and a read wins its SRAM over a write. The specification now says where.
-     - Cases ``dense`` and ``long`` (every latent renormalizes, the buffer filled before ``RUN``) in run ``streams``
+     - Cases ``dense`` and ``long`` (every latent renormalizes, the buffer filled before ``RUN``) in run ``streams``; fault ``halfword_waiver_early``
    * - R16
      - high
      - The port handshakes fall at the assertion of a reset at any phase of their clock. On the APB side, the core reset's ``apb_pclk`` copy feeds the response registers as data, so an assertion near an edge can end a failed access as good.
@@ -135,7 +135,7 @@ design as it stood.
      - medium
      - A channel group of more than 256 records would wait for a ``param_last`` that can never be accepted.
      - None needed. A group ends at ``param_last`` or its 256th record, whichever comes first, and the next record starts a new group.
-     - Run ``edges``: groups of 257, 256, 300, 600 and 520 records, with and without gaps
+     - Run ``edges``: groups of 257, 256, 300, 600 and 520 records, with and without gaps; with ``RUN`` at 0 a group of 600 records fills both banks (512 to 516 records taken, 514 seen); fault ``group_without_count_limit``
    * - R18
      - medium
      - One ``LATENT_COUNT`` register does not say which stream a new count applies to when streams run back to back.
