@@ -203,3 +203,8 @@ alone.
      - Which wins when the APB side sees the reset and the acknowledge in one cycle, ``ID`` during the APB reset, and a 300-record run were worded loosely.
      - The reset wins; ``ID`` reads whenever the APB side is out of its own reset; a 300-record run forms groups of 256 and 44 records.
      - Wording. Run ``reset_both`` and ``make reset-phase`` judge accesses that meet the reset and the acknowledge together; run ``reset_core`` reads ``ID`` in the first access cycle after an APB reset; run ``edges`` forms groups of 256 and 44 records from a 300-record run
+   * - R28
+     - medium
+     - Found by the four-state reset simulation of the routed netlist, whose ``rst_n`` still lasted the old 4 ``clk`` cycles: the core left its reset before any ``apb_pclk`` edge had reset the APB side, took the unknown request and read ``COUNT_PENDING`` as unknown. At power-up, an APB side not yet reset could raise a request with unknown data that a core out of reset performs.
+     - None in the design. The interface requires both resets at power-up, with ``rst_n`` released no earlier than ``apb_presetn`` has been low for its minimum; the minimum of ``rst_n`` (4 ``apb_pclk`` cycles) covers it when both are asserted together.
+     - ``make reset-sim`` on the RTL and the routed netlist, both resets from an unknown state, ``rst_n`` for its 40 ns minimum, then ``ID``, ``STATUS``, ``CTRL`` and ``LATENT_COUNT`` read back (fails with ``rst_n`` at 4 ``clk`` cycles, as before)

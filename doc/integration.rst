@@ -405,7 +405,10 @@ the first APB access after the APB side has seen the release is taken.
 Bring-up sequence
 -----------------
 
-#. Hold both resets low for their minimum lengths, then release them.
+#. Hold both resets low for their minimum lengths, then release them. At
+   power-up, release ``rst_n`` no earlier than ``apb_presetn`` has been low
+   for its minimum length, so that no unknown APB request reaches the core
+   after its reset (:doc:`interface`, section Resets).
 #. Write ``LATENT_COUNT`` with the number of latents per stream. One write
    serves every following stream of that length. To change the length, write
    the new count before the stream that needs it offers its word 0. Where

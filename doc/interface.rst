@@ -391,7 +391,16 @@ Minimum reset length: hold ``rst_n`` low for at least 4 ``clk`` cycles and
 at least 4 ``apb_pclk`` cycles, whichever is longer, with both clocks running
 (40 ns with the clocks of functional mode). Hold ``apb_presetn`` low for at
 least 2 ``apb_pclk`` cycles. Both resets may be asserted and released at any
-time relative to each other and to any transfer.
+time relative to each other and to any transfer, once each domain has been
+reset after power-up.
+
+At power-up the APB side's registers hold unknown values until an
+``apb_pclk`` edge has come with ``apb_presetn`` low, and an unknown request
+could reach a core that is already out of its reset. Assert both resets at
+power-up, and release ``rst_n`` no earlier than ``apb_presetn`` has been low
+for its minimum length. Asserting both together and holding each for its
+minimum does it, since the minimum of ``rst_n`` is the longer one (design
+review, R28).
 
 The 4 ``apb_pclk`` cycles of ``rst_n`` make sure that the APB side samples
 the core reset, answers the access in progress with ``apb_pslverr`` and drops

@@ -10,11 +10,14 @@ module edec_reset_tb;
   localparam real DRIVE_DELAY_NS = 0.05;
   localparam real SETTLE_NS = 0.1;
   localparam int CORE_RESET_CYCLES = 4;
+  localparam int CORE_RESET_APB_CYCLES = 4;
   localparam int APB_RESET_CYCLES = 2;
   localparam int START_CYCLES = 4;
   localparam int IDLE_APB_CYCLES = 32;
   localparam int ACCESS_TIMEOUT = 40;
   localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CTRL = 12'h004;
+  localparam logic [11:0] ADDRESS_LATENT_COUNT = 12'h008;
   localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
   localparam logic [31:0] ID_VALUE = 32'h4544_4543;
   localparam logic [31:0] STATUS_IDLE = 32'h0000_000E;
@@ -97,6 +100,7 @@ module edec_reset_tb;
   bit apb_checking;
   int faults [OUTPUTS];
   int failed;
+  real core_reset_ns;
   bit data_unknown_while_idle [OUTPUTS];
   string output_name [OUTPUTS] = '{"param_ready", "bs_tready", "latent_valid", "latent_last", "latent_data",
     "apb_pready", "apb_pslverr", "apb_prdata"};
@@ -238,14 +242,19 @@ module edec_reset_tb;
       check_apb(1'b1);
     end
 
-    // Release each reset after its minimum length, then check its domain's outputs at every cycle
+    // Release each reset after its minimum length, then check its domain's outputs at every cycle. rst_n lasts
+    // 4 clk cycles and 4 apb_pclk cycles, whichever is longer.
+    core_reset_ns = real'(CORE_RESET_CYCLES) * CLK_PERIOD_NS;
+    if (core_reset_ns < real'(CORE_RESET_APB_CYCLES) * APB_PERIOD_NS)
+      core_reset_ns = real'(CORE_RESET_APB_CYCLES) * APB_PERIOD_NS;
     fork
       begin
         if (assert_core_reset) begin
-          #(CORE_RESET_CYCLES * CLK_PERIOD_NS - SETTLE_NS);
+          #(core_reset_ns - SETTLE_NS);
           rst_n = 1'b1;
           core_in_reset = 1'b0;
-          $display("Released rst_n at %0.3f ns after %0d clk cycles", $realtime, CORE_RESET_CYCLES);
+          $display("Released rst_n at %0.3f ns after %0.1f ns, at least %0d clk and %0d apb_pclk cycles", $realtime,
+                   core_reset_ns, CORE_RESET_CYCLES, CORE_RESET_APB_CYCLES);
         end
         core_checking = 1'b1;
       end
@@ -265,6 +274,8 @@ module edec_reset_tb;
     $display("Idle for %0d apb_pclk cycles after the resets", IDLE_APB_CYCLES);
     apb_read(ADDRESS_ID, ID_VALUE, "ID");
     apb_read(ADDRESS_STATUS, STATUS_IDLE, "STATUS");
+    apb_read(ADDRESS_CTRL, '0, "CTRL");
+    apb_read(ADDRESS_LATENT_COUNT, '0, "LATENT_COUNT");
     repeat (4) @(posedge apb_pclk);
 
     // Report each output
