@@ -25,3 +25,7 @@ hold-6,route,9.3,0.0,14.2,,0,9508.8,runs/hold-001.rst
 hold-7,signoff slack,15.6,0.0,6.9,,0,9309.2,runs/hold-001.rst
 hold-8,route,15.5,0.0,6.7,,0,9312.1,runs/hold-001.rst
 hold-9,signoff slack,-47.0,-47.0,8.2,,0,9201.7,runs/hold-001.rst
+route-005,route,13.9,0.0,8.8,0,0,9806.7,runs/route-005.rst
+faults-1,signoff faults,,,,,,,runs/signoff-005.rst
+signoff-005,signoff,20.8,0.0,8.6,0,0,9806.7,runs/signoff-005.rst
+reset-sim-1,reset simulation,,,,,,,runs/signoff-005.rst
