@@ -7,11 +7,10 @@ and its synthesis engine (south). This note goes with the block's hand-off
 views and tells you what the macro needs from the chip around it. Ports,
 registers and transfer rules are in :doc:`interface`.
 
-Every view and figure below comes from the routed design of run route-005,
-built from commit COMMIT, unless a row names another run. Figures of run
-signoff-005 are preliminary and are to be confirmed by that run. Figures that
-rest on the SRAM macros are estimates, because the kit's SRAM views are
-typical only (section Known limits).
+Every view and figure below comes from the routed design of run route-005
+and its sign-off signoff-005 (``SIGNOFF PASS``), at commit 9d20d60, unless a
+row names another run. Figures that rest on the SRAM macros are estimates,
+because the kit's SRAM views are typical only (section Known limits).
 
 Hand-off views
 --------------
@@ -283,7 +282,7 @@ the same way, as the hand-off SDCs do.
 
 With these budgets the block meets setup with +20.8 ps at SS in functional
 mode and +4.408 ns in the scan modes, and hold with +8.6 ps at FF in every
-mode (signoff-005, to be confirmed).
+mode (signoff-005).
 
 Timing models at the chip level
 -------------------------------
@@ -316,7 +315,7 @@ The SPEF is the router's own extraction. With the netlist, the SPEF and
 the functional hand-off SDC, the router's timer gives a worst setup slack of
 +13.8 ps at SS and a worst hold slack of +8.8 ps at FF (route-005,
 ``make views-check``). Sign-off, with its own extraction, gives +20.8 ps and
-+8.6 ps (signoff-005, to be confirmed). Time the hand-off SDCs in the
++8.6 ps (signoff-005). Time the hand-off SDCs in the
 router's timer. OpenSTA reads them without a warning, but it reads the
 output setup slacks larger than the router does. With ``scan_en`` held at 1
 it passes no clock edge through the clock gates, so in shift mode it leaves
@@ -329,9 +328,7 @@ Power and IR drop
 The power comes from the testbench's workload run, on the typical corner
 (0.7 V). Each SRAM is counted at its Liberty power on the workload plus the
 specification's 1.5 mW per macro, so the SRAM power, the total and the IR
-drop are estimates. These figures were taken on the routed design that
-preceded route-005, with the same floorplan and flow, and are to be
-confirmed on route-005 (signoff-005).
+drop are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -340,23 +337,23 @@ confirmed on route-005 (signoff-005).
    * - Figure
      - Value (signoff-005, estimate)
    * - Power on the workload
-     - 88.1 mW (937 nJ over 10.63 us)
+     - 88.7 mW (943 nJ over 10.63 us)
    * - SRAMs
      - 42.1 mW, 5.26 to 5.28 mW each (3.76 to 3.78 mW from Liberty and
        1.5 mW added)
    * - Clock tree, sequential cells, combinational cells
-     - 14.1 mW, 20.1 mW, 11.7 mW
+     - 14.1 mW, 20.0 mW, 12.4 mW
    * - Leakage, within the above
      - 1.2 mW
    * - Static IR drop, VDD
-     - 8.38 mV worst (1.20%), 2.38 mV average
+     - 10.73 mV worst (1.53%), 2.41 mV average
    * - Static IR drop, VSS
-     - 6.80 mV worst (0.97%), 1.87 mV average
+     - 8.98 mV worst (1.28%), 1.90 mV average
 
 The limit is 2% per rail. The drop was computed with ideal supplies on the
 block's M9 straps, so the drop of your grid down to those straps comes on
-top of it. For the sum to stay within 2%, your grid may drop at most 0.80%
-(5.6 mV) on VDD and 1.03% (7.2 mV) on VSS at the block's pins.
+top of it. For the sum to stay within 2%, your grid may drop at most 0.47%
+(3.3 mV) on VDD and 0.72% (5.0 mV) on VSS at the block's pins.
 
 Resets
 ------
@@ -371,7 +368,9 @@ may come at any time, because the block releases each reset through its own
 synchronizers.
 
 ``apb_presetn`` belongs to the APB bridge, and the same rule holds for
-``apb_pready``. The two resets need not be related. The block sees ``rst_n``
+``apb_pready``. The two resets need not be related, except at power-up,
+where ``rst_n`` must not rise before ``apb_presetn`` has been low for its
+minimum length (section Bring-up sequence). The block sees ``rst_n``
 on the APB side through a synchronizer that samples both edges, so an APB
 access that meets a core reset completes with ``apb_pslverr`` or, if the core
 had already taken it, without error, as :doc:`interface` (section Resets)
@@ -487,12 +486,11 @@ Known limits
   behind the power comes from a simulation without cell delays, so glitch
   power is left out.
 - Equivalence is proved in functional mode only, without the scan outputs.
-  In sign-off's comparison with the RTL, 1,567 of 37,039 compare points rest
-  on random cycles rather than a proof (signoff-005, to be confirmed).
+  In sign-off's comparison with the RTL, 1,557 of 37,043 compare points rest
+  on random cycles rather than a proof (signoff-005).
 - The clock-crossing check judges structure only. Pulse widths and the
   stability of the crossing data are left to the testbench.
-- The hold margin inside the block is +8.6 ps at FF (signoff-005, to be
-  confirmed). Flat timing of the chip with the block's netlist and SPEF can
+- The hold margin inside the block is +8.6 ps at FF (signoff-005). Flat timing of the chip with the block's netlist and SPEF can
   read a few ps less than the block alone.
 - The views check compares neither the models' power and leakage groups nor
   their slew and capacitance limits, and it compares the GDS with the
@@ -502,27 +500,24 @@ Open items
 ----------
 
 These items stand in ``signoff/pending``, with the figures that it gives.
+Neither is judged by a sign-off check.
 
 ========================== =====================================================================
 Item                       State
 ========================== =====================================================================
-short_group_pass_rate      Channel groups shorter than 12 records ran at a pass rate of 46.6% in
-                           the bench run short_groups on the frozen RTL (R13). The circular
-                           parameter banks of route-005 answer it (:doc:`specification`,
-                           section Parameter buffer).
-mutant_survivors           One of 50 mutants survives, a CDF slope constant that is always
-                           multiplied by zero. ``make mutant-proof`` proves it equivalent after a
-                           reset.
-core_reset_apb_response    An assertion of ``rst_n`` near an ``apb_pclk`` edge could end a failed
-                           access as good (R16). The APB side's two-stage synchronizer of
-                           ``rst_n`` in route-005 answers it (:doc:`specification`, section
-                           Changes after the freeze). Zero-delay simulation cannot show the
-                           original fault.
-latent_count_pending       ``LATENT_COUNT`` had no pending flag (R18). ``STATUS.COUNT_PENDING``
-                           and ``CTRL.COUNT_EACH`` in route-005 answer it (:doc:`interface`,
-                           section Latent count).
-new_tests_fault_check      The directed tests of the second review's cases pass, but have not yet
-                           been seen to fail on a design with the fault.
-starting_utilization       The netlist after the freeze fills the frozen outline to 64.48% at the
-                           start, against the 62% that sized it. The outline stays frozen.
+mutant_survivors           One of 50 mutants survives sign-off's mutants check (29 of 30, bar
+                           26), a CDF slope constant that is always multiplied by zero.
+                           ``make mutant-proof`` proves it equivalent after a reset
+                           (mutant-proof-001).
+starting_utilization       The netlist after the freeze fills the frozen outline to 64.56% at the
+                           start (55,578 cells and macros), against the 62% that sized it. The
+                           outline stays frozen, and route-005 routed and closed in it.
 ========================== =====================================================================
+
+The items of the frozen RTL that earlier hand-offs listed are closed in
+route-005: short channel groups run at the full rate (R13, bench run
+``short_groups`` at 100), the APB side synchronizes the core reset's
+assertion (R16, ``make reset-phase``), ``LATENT_COUNT`` has a pending flag
+and ``CTRL.COUNT_EACH`` (R18, R20, bench run ``apb``), and the directed tests
+of the review cases are each seen to fail on a design with the fault
+(signoff-005, check ``faults``). See :doc:`design_review`.
