@@ -465,7 +465,10 @@ before the core leaves its reset. The core side of the handshake is
 unchanged: its acknowledge resets, and ``core_read_data`` holds its value
 through the reset, because no request is accepted in reset. The response
 from the core carries an error bit beside ``core_read_data`` for the refused
-write below.
+write below. The core takes only a request that it sees low after its reset
+and then high, so at power-up ``rst_n`` must not rise before ``apb_presetn``
+has reset the APB side (case R28, found by the four-state reset simulation
+of the routed netlist).
 
 *Pending latent count (case R18).* One ``LATENT_COUNT`` register did not
 say which stream a new count applies to when streams run back to back.
