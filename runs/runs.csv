@@ -29,3 +29,4 @@ route-005,route,13.9,0.0,8.8,0,0,9806.7,runs/route-005.rst
 faults-1,signoff faults,,,,,,,runs/signoff-005.rst
 signoff-005,signoff,20.8,0.0,8.6,0,0,9806.7,runs/signoff-005.rst
 reset-sim-1,reset simulation,,,,,,,runs/signoff-005.rst
+release-1.0,signoff release,20.8,0.0,8.6,0,0,9806.7,runs/release-1.0.rst
