@@ -619,9 +619,13 @@ buffer is one cycle with at most one read and one write. The read goes
 first on a shared bank, and a read at the write location in the cycle of
 its write is forwarded. A miss and its rewind are one step.
 
-The pointers with their banks and wrapping positions, the group-end flags,
-the group count, the write permission and the test of P against W are those
-of the RTL, and a record's location is the whole state of P. Each address
+The pointers with their banks and wrapping positions, the end queues, the
+group count, the write permission and the test of P against W are those
+of the RTL, and a record's location is the whole state of P. Each held
+address also keeps whether its record ends a group, and the end that P or R
+finds in the end queue must equal it (errors: group end misread, release
+end misread). Each valid slot must hold the address of a held group end of
+its bank, and each held group end must be in a valid slot of its bank. Each address
 is free or held by one latent, and a held address also keeps the state of W
 before its write, which P must have when it reads the record. A write to a
 held address, a read of a free address, a read out of order (another
@@ -635,15 +639,20 @@ written records can retire, and a state with no step left is a deadlock.
 The state of W that a held address keeps follows from the rest of the
 state, so it adds no states.
 
-The banks have two addresses, a group closes at one or two records (two
-stand for 256), and a latent misses up to twice. That is the smallest size
-at which a reissue read meets a write on its bank and a bank wraps while
-older groups still hold it. The run covers a write waiting for a full bank,
-a write behind a closed group in its bank, a write that wraps, a group that
-fills its bank, a read from a full bank that P has not yet read, a write
-waiting for a read on its bank, forwarding, a rewind into the bank being
-filled, a rewind that moves P back in the other bank, and a second miss of
-one latent.
+The banks have two addresses and end queues of one slot, a group closes at
+one or two records (two stand for 256), and a latent misses up to twice.
+That is the smallest size at which a reissue read meets a write on its bank,
+a bank wraps while older groups still hold it, and a group's last record
+waits for the end queue while its bank has room. The run covers a write
+waiting for a full bank, a write waiting for a full end queue, a write
+behind a closed group in its bank, a write that wraps, a group that fills
+its bank, a read from a full bank that P has not yet read, a write waiting
+for a read on its bank, forwarding, a rewind into the bank being filled, a
+rewind that moves P back in the other bank, and a second miss of one
+latent. A second run, ``bank_two_end_slots``, gives each end queue two
+slots, so that the queues wrap past their last slot; two slots hold as many
+ends as two addresses, so a full end queue there always comes with a full
+bank, and that cover is left out of it.
 
 Each edited copy of the bank model must fail as the table says.
 
@@ -656,8 +665,12 @@ Copy                          Edit                                      Error
 ``bank_rewind_keeps_queue``   A rewind keeps the record queue           Pass of the wrong latent
 ``bank_rewind_one_bank``      A rewind restores P's bank and its        Read out of order
                               position there, not the other bank's
-``bank_forward_stored_flag``  A forwarded read takes its group end from Read of an undefined value (the
-                              the flag beside its address               flag of a free address)
+``bank_forward_queued_end``   A forwarded read takes its group end from Group end misread (the end is
+                              the end queue                             queued only with the write)
+``bank_end_queue_overrun``    A group's last record is written while    Every written group end is queued
+                              its bank's end queue is full              (invariant)
+``bank_end_match_stale``      P's end lookup ignores the valid bits     Read of an undefined value (a slot
+                                                                        never written)
 ``bank_full_group_unflagged`` No group end at the bank's size           Write of an out-of-range value
                                                                         (the group count)
 ============================= ========================================= ===================================
@@ -699,14 +712,18 @@ arrive only after its states are loaded. APB, resets, ``RUN`` and
 ======================= =========== ============ ======= ==========
 Model                   States      Rules fired  Time    Result
 ======================= =========== ============ ======= ==========
-``bank_handoff.m``      3,700,480   13,159,424   33 s    no error
-``pipeline.m``          1,879,350   27,167,846   171 s   no error
+``bank_handoff.m``      2,077,208   7,220,138    26 s    no error
+``bank_two_end_slots``  10,781,624  37,932,375   160 s   no error
+``pipeline.m``          1,879,350   27,167,846   252 s   no error
 Banks of 3 addresses    241,430,000 236,090,178  600 s   stopped
 ======================= =========== ============ ======= ==========
 
-The run with banks of three addresses (and ten latent numbers) is not part
-of ``make model``. It was stopped after 600 s with no error in the states
-it had reached, so it proves nothing at that size.
+Times are of one ``make model`` run on three threads (``MODEL_THREADS=3``)
+beside other jobs; all 18 runs and edited copies gave the stated result.
+The run with banks of three addresses (and ten latent numbers) was made
+with the group-end flags that the end queues replaced, and is not part of
+``make model``. It was stopped after 600 s with no error in the states it
+had reached, so it proves nothing at that size.
 
 Rules fixed by the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~

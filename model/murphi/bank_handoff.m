@@ -6,6 +6,7 @@
 const
   ADDRESSES: 2;
   POSITIONS: 4;
+  ENDS: 1;
   TAGS: 8;
   SKID_DEPTH: 2;
   QUEUE_DEPTH: 2;
@@ -19,6 +20,7 @@ type
   count_t: 0..ADDRESSES - 1;
   bank_t: 0..1;
   tag_t: 0..TAGS - 1;
+  slot_t: 0..ENDS - 1;
 
   -- the reader's whole state: its bank and the next position in each bank
   location_t: record
@@ -27,7 +29,9 @@ type
   end;
 
   -- A held cell keeps the state of W before its write, which P must have
-  -- when it reads the record.
+  -- when it reads the record, and whether it ends its group. The buffer
+  -- itself keeps no flag beside the address: that is the end queues' work,
+  -- and the cell's flag only checks them.
   cell_t: record
     held: boolean;
     tag: tag_t;
@@ -62,8 +66,15 @@ var
   skid: array [0..SKID_DEPTH - 1] of link_record_t;
   skid_count: 0..SKID_DEPTH;
 
-  -- banks, group-end flags and pointers
+  -- banks and pointers
   cells: array [bank_t] of array [address_t] of cell_t;
+
+  -- Each bank's end queue: the addresses of the last records of its groups
+  -- that are written and not released, oldest at the head
+  ends: array [bank_t] of array [slot_t] of address_t;
+  end_valid: array [bank_t] of array [slot_t] of boolean;
+  end_head: array [bank_t] of slot_t;
+  end_tail: array [bank_t] of slot_t;
   write_pointer: location_t;
   write_count: count_t;
   read_pointer: location_t;
@@ -118,9 +129,33 @@ begin
   return (write_pointer.position[b] + POSITIONS - release_pointer.position[b]) % POSITIONS;
 end;
 
-function write_permitted(): boolean;
+-- The writer waits while its bank holds as many records as it has addresses,
+-- and with a group's last record while every slot of its bank's end queue is
+-- valid.
+function write_permitted(last: boolean): boolean;
 begin
-  return occupancy(write_pointer.bank) < ADDRESSES;
+  return occupancy(write_pointer.bank) < ADDRESSES
+         & !(last & end_valid[write_pointer.bank][end_tail[write_pointer.bank]]);
+end;
+
+-- The next record to write closes its group on its flag or when it fills a
+-- bank.
+function write_last(): boolean;
+begin
+  return skid[0].last | write_count = ADDRESSES - 1;
+end;
+
+-- P's group end: any valid slot of the bank holds P's address. The written
+-- records of a bank have distinct addresses, so only P's own can match.
+function end_at_read(b: bank_t; a: address_t): boolean;
+begin
+  return exists s: slot_t do end_valid[b][s] & ends[b][s] = a endexists;
+end;
+
+-- R's group end: the head slot holds R's address.
+function end_at_release(b: bank_t; a: address_t): boolean;
+begin
+  return end_valid[b][end_head[b]] & ends[b][end_head[b]] = a;
 end;
 
 -- The reader is at the writer's record when both are in one bank at one
@@ -163,6 +198,12 @@ begin
   write_pointer.bank := 0;
   for b: bank_t do
     write_pointer.position[b] := 0;
+    undefine ends[b];
+    for s: slot_t do
+      end_valid[b][s] := false;
+    endfor;
+    end_head[b] := 0;
+    end_tail[b] := 0;
   endfor;
   write_count := 0;
   read_pointer := write_pointer;
@@ -207,13 +248,14 @@ endruleset;
 rule "buffer cycle"
   read_valid
   | (queue_count < QUEUE_DEPTH & stored())
-  | (skid_count > 0 & write_permitted())
+  | (skid_count > 0 & write_permitted(write_last()))
 ==>
 var
   writing: boolean;
   reading: boolean;
   forwarding: boolean;
   last: boolean;
+  flag: boolean;
   cell: cell_t;
 begin
   -- land the read of the previous cycle
@@ -225,11 +267,14 @@ begin
   endif;
 
   -- close a group on its flag or when it fills a bank
-  writing := skid_count > 0 & write_permitted();
-  cover "a write waits for a full bank" skid_count > 0 & !writing;
-  if writing then
-    last := skid[0].last | write_count = ADDRESSES - 1;
-    cover "a group fills its bank" !skid[0].last & last;
+  writing := false;
+  if skid_count > 0 then
+    last := write_last();
+    writing := write_permitted(last);
+    cover "a write waits for a full bank" occupancy(write_pointer.bank) = ADDRESSES;
+    cover "a write waits for a full end queue"
+      occupancy(write_pointer.bank) < ADDRESSES & !writing;
+    cover "a group fills its bank" writing & !skid[0].last & last;
   endif;
 
   -- arbitrate, the read goes first
@@ -253,7 +298,11 @@ begin
         error "read out of order";
       endif;
       read_record.tag := skid[0].tag;
-      advance(read_pointer, last);
+      flag := last;
+      if flag != last then
+        error "group end misread";
+      endif;
+      advance(read_pointer, flag);
     else
       cell := cells[read_pointer.bank][here(read_pointer)];
       if !cell.held then
@@ -263,12 +312,16 @@ begin
         error "read out of order";
       endif;
       read_record.tag := cell.tag;
-      advance(read_pointer, cell.last);
+      flag := end_at_read(read_pointer.bank, here(read_pointer));
+      if flag != cell.last then
+        error "group end misread";
+      endif;
+      advance(read_pointer, flag);
     endif;
     read_next := (read_next + 1) % TAGS;
   endif;
 
-  -- write the record and its group-end flag
+  -- write the record, and queue its address in its bank if it ends a group
   if writing then
     cover "a write lands behind a closed group in its bank"
       exists a: address_t do
@@ -284,6 +337,10 @@ begin
     cells[write_pointer.bank][here(write_pointer)].last := last;
     cells[write_pointer.bank][here(write_pointer)].location := write_pointer;
     if last then
+      cover "an end queue wraps" end_tail[write_pointer.bank] = ENDS - 1;
+      ends[write_pointer.bank][end_tail[write_pointer.bank]] := here(write_pointer);
+      end_valid[write_pointer.bank][end_tail[write_pointer.bank]] := true;
+      end_tail[write_pointer.bank] := (end_tail[write_pointer.bank] + 1) % ENDS;
       write_count := 0;
     else
       write_count := write_count + 1;
@@ -302,6 +359,8 @@ rule "buffer releases a record"
 ==>
 var
   cell: cell_t;
+  flag: boolean;
+  b: bank_t;
 begin
   if release_pointer = write_pointer then
     error "retire with no record held";
@@ -317,11 +376,21 @@ begin
     error "retire of another latent's record";
   endif;
 
+  b := release_pointer.bank;
+  flag := end_at_release(b, here(release_pointer));
+  if flag != cell.last then
+    error "release end misread";
+  endif;
+  if flag then
+    end_valid[b][end_head[b]] := false;
+    end_head[b] := (end_head[b] + 1) % ENDS;
+  endif;
+
   cells[release_pointer.bank][here(release_pointer)].held := false;
   undefine cells[release_pointer.bank][here(release_pointer)].tag;
   undefine cells[release_pointer.bank][here(release_pointer)].last;
   undefine cells[release_pointer.bank][here(release_pointer)].location;
-  advance(release_pointer, cell.last);
+  advance(release_pointer, flag);
 
   for i: 0..RETIRE_DEPTH - 2 do
     retires[i] := retires[i + 1];
@@ -440,6 +509,24 @@ invariant "records in flight fit the banks and the skid buffer"
 invariant "no bank holds more records than it has addresses"
   forall b: bank_t do
     occupancy(b) <= ADDRESSES
+  endforall;
+
+-- The valid slots of a bank are those from its head to its tail, and each
+-- holds the address of a written group end of that bank.
+invariant "end queues hold the written group ends in order"
+  forall b: bank_t do
+    forall s: slot_t do
+      end_valid[b][s]
+      -> (cells[b][ends[b][s]].held & cells[b][ends[b][s]].last)
+    endforall
+  endforall;
+
+invariant "every written group end is queued"
+  forall b: bank_t do
+    forall a: address_t do
+      (cells[b][a].held & cells[b][a].last)
+      -> exists s: slot_t do end_valid[b][s] & ends[b][s] = a endexists
+    endforall
   endforall;
 
 -- The buffer reports empty from its pointers and the skid buffer alone.

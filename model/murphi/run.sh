@@ -79,6 +79,30 @@ check_model() {
   fi
 }
 
+# Run an edited copy that must pass. A copy that the edit leaves unchanged
+# counts as a failure.
+check_variant() {
+  local name=$1 model=$2
+  shift 2
+  local copy="$build/$name.m"
+  sed "$@" "$models/$model.m" > "$copy"
+  if cmp -s "$copy" "$models/$model.m"; then
+    echo "model $name: FAILED (edit did not apply to $model.m)"
+    failed=$((failed + 1))
+    return
+  fi
+  echo "model $name: running"
+  verify "$name" "$copy"
+  if [ "$outcome" = pass ]; then
+    echo "model $name: no error, $summary"
+    passed=$((passed + 1))
+  else
+    echo "model $name: FAILED ($summary)"
+    [ "$outcome" = error ] && echo "  $(first_error "$build/$name.log")"
+    failed=$((failed + 1))
+  fi
+}
+
 # Run an edited copy that must fail with the given message. The edit is a
 # sed script, and a copy that the edit leaves unchanged counts as a failure.
 check_failure() {
@@ -106,6 +130,12 @@ check_failure() {
 check_model bank_handoff
 check_model pipeline
 
+# The bank model again with two end slots a bank, so that the end queues wrap.
+# Two slots hold as many group ends as two addresses, so the end queue is never
+# full before its bank, and that cover is left out.
+check_variant bank_two_end_slots bank_handoff -e 's/^  ENDS: 1;$/  ENDS: 2;/' \
+  -e '/cover "a write waits for a full end queue"/,+1d'
+
 # Groups of one record leave the banks two records, fewer than the pipeline
 # holds between read and retire, so passes are lost.
 check_failure short_groups pipeline \
@@ -115,7 +145,7 @@ check_failure short_groups pipeline \
 # edits that each protocol check must catch
 check_failure bank_write_against_read bank_handoff \
   "record overwritten before its latent retired" \
-  -e 's/return occupancy(write_pointer.bank) < ADDRESSES;/return (write_pointer.position[write_pointer.bank] + POSITIONS - read_pointer.position[write_pointer.bank]) % POSITIONS < ADDRESSES;/'
+  -e 's/return occupancy(write_pointer.bank) < ADDRESSES$/return (write_pointer.position[write_pointer.bank] + POSITIONS - read_pointer.position[write_pointer.bank]) % POSITIONS < ADDRESSES/'
 check_failure bank_wrap_ignored bank_handoff \
   "deadlock" \
   -e 's/| read_pointer.position\[read_pointer.bank\] != write_pointer.position\[read_pointer.bank\];/| here(read_pointer) != address_of(write_pointer.position[read_pointer.bank]);/'
@@ -125,12 +155,18 @@ check_failure bank_rewind_keeps_queue bank_handoff \
 check_failure bank_rewind_one_bank bank_handoff \
   "read out of order" \
   -e 's/^  read_pointer := miss_location;$/  read_pointer.bank := miss_location.bank;\n  read_pointer.position[miss_location.bank] := miss_location.position[miss_location.bank];/'
-check_failure bank_forward_stored_flag bank_handoff \
-  "read of undefined value in last" \
-  -e 's/^      advance(read_pointer, last);$/      advance(read_pointer, cells[read_pointer.bank][here(read_pointer)].last);/'
+check_failure bank_forward_queued_end bank_handoff \
+  "group end misread" \
+  -e 's/^      flag := last;$/      flag := end_at_read(read_pointer.bank, here(read_pointer));/'
+check_failure bank_end_queue_overrun bank_handoff \
+  "every written group end is queued" \
+  -e 's/^         \& !(last \& end_valid\[write_pointer.bank\]\[end_tail\[write_pointer.bank\]\]);$/;/'
+check_failure bank_end_match_stale bank_handoff \
+  "read of undefined value in ends" \
+  -e 's/^  return exists s: slot_t do end_valid\[b\]\[s\] \& ends\[b\]\[s\] = a endexists;$/  return exists s: slot_t do ends[b][s] = a endexists;/'
 check_failure bank_full_group_unflagged bank_handoff \
   "write of out-of-range value" \
-  -e 's/last := skid\[0\].last | write_count = ADDRESSES - 1;/last := skid[0].last;/'
+  -e 's/return skid\[0\].last | write_count = ADDRESSES - 1;/return skid[0].last;/'
 check_failure starved_tag_unaligned pipeline \
   "bubble at compare in a cycle that is neither held nor starved" \
   -e 's/starved := queue_count = 0 & landed_starved;/starved := queue_count = 0 \& !read_valid \& read_location = write_location \& skid_count = 0;/'
