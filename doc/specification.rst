@@ -287,18 +287,26 @@ record of a group. Its position in the other bank then waits at the start of
 that bank's next group. Each retire from the decoder steps R. A rewind from
 the front end sets P back to a missed latent's location.
 
-Every address has a group-end flag beside the SRAMs, written with its
-record, which tells P and R where to change banks. A group ends with the
-record that has ``param_last``, or with its 256th record, which a count of
-the group's records marks. A circular bank could take a longer group, but
-the group still ends at 256 records so that a long group fills both banks
-while no latent retires, as the section Parameter link of :doc:`interface`
-states. The flags have no reset, since no flag is used before its record
-is written.
+Each bank has an end queue of 16 slots, which tells P and R where to change
+banks. A slot holds the 8-bit address of the last record of one of the
+bank's groups, with a valid bit, from the cycle in which that record is
+written until R passes it. The writer puts the address into the slot at
+the queue's tail, and R takes the head slot when it releases that record.
+The written records of a bank that are not released have distinct
+addresses, so P is at a group end when any valid slot of its bank holds
+P's address, and R is at one when the head slot holds R's address. A group
+ends with the record that has ``param_last``, or with its 256th record,
+which a count of the group's records marks. A circular bank could take a
+longer group, but the group still ends at 256 records so that a long group
+fills both banks while no latent retires, as the section Parameter link of
+:doc:`interface` states. The valid bits and the head and tail reset to 0;
+the addresses have no reset, since no slot is read before it is valid.
 
 The writer may write while its bank holds fewer than 256 records that are not
 released, that is unless the positions of W and R in that bank have equal
-addresses and different wrap bits. A group can therefore be written into a
+addresses and different wrap bits. A group's last record also waits while
+every slot of its bank's end queue is valid, that is while the bank holds
+16 groups that are not released. A group can therefore be written into a
 bank while the previous groups of that bank still drain, address by address
 behind R. A record can be read when P differs from W. P can only reach W in
 W's own bank, so P equals W when both are in one bank at one position, wrap
@@ -324,10 +332,12 @@ later groups of that bank since it read the missed record.
 
 A bank address is released about 20 cycles after its record is read, when
 its latent retires. The writer waits for a release only when its bank holds
-256 records that are not released. That happens only after the decoder has
-held long enough for the link to fill the bank, and P is then far behind W,
-so the front end reads one record per cycle at every group length from 1 to
-256. In the bench's short_groups run, groups of 1 to 8 records, and groups
+256 records or 16 groups that are not released. That happens only after the
+decoder has held long enough for the link to fill the bank or its end
+queue, and P is then at least 31 records behind W, more than lie between
+read and retire, so the front end reads one record per cycle at every group
+length from 1 to 256. With 8 slots a bank (P at least 15 records behind W),
+short_groups gives a pass rate of 87.38%. In the bench's short_groups run, groups of 1 to 8 records, and groups
 of 1, 2, 4, 8, 9, 10, 12 and 16 records each, run at a pass rate of 100.
 
 This layout replaces the one of the frozen RTL (commit 266b2aa), in which
@@ -336,8 +346,10 @@ kept one end address. A group there waited at the bank switch for the
 release of its bank's first address, so groups under 12 records stalled the
 front end and the short_groups run gave a pass rate of 46.6% (review case
 R13 in :doc:`design_review`). The circular banks are the fix of that case. They
-cost a flag per address and 9 more bits of location in every stage that
-carries it.
+first kept a group-end flag beside every address, 512 flip-flops with a
+256-way multiplexer at P and at R in each bank; the end queues, which hold
+only the ends of the groups that are not released, replace them for 208
+fewer flip-flops and 32 more clock gates (section Changes after the freeze).
 
 The buffer prefetches records at P into a two-entry record queue, whose head
 is the record register of cycle 1. The front end sees the head as
@@ -486,6 +498,19 @@ before it. The reference model states the same rule in
 stream start or both, and in ``edec_latent_count_write``,
 ``edec_latent_count_take``, ``edec_latent_count_each`` and
 ``edec_latent_count_reset``.
+
+*End queues in the parameter banks (area).* The utilization report of
+route-005 gave a starting utilization of 64.56% in the outline frozen at
+62%, and the synthesized area by unit (run area-001) put 412 um2 of the
+growth after the freeze in the parameter buffer, most of it the group-end
+flags of the circular banks (R13): 512 flip-flops, written by address, with
+a 256-way multiplexer at P and at R in each bank. Only the ends of the groups
+that are written and not released are needed, so each bank now keeps them
+in an end queue of 16 slots (section Parameter buffer). A group's last
+record waits while its bank's queue is full, which 16 slots leave without a
+throughput loss at any group length; with 8 slots short_groups ran at
+87.38%. The change saves 208 flip-flops and 233.5 um2 of starting area
+(64.56% to 63.48%), and changes no port, latency or pass rate.
 
 Floorplan and clocking
 ----------------------

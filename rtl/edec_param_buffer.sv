@@ -63,8 +63,20 @@ module edec_param_buffer
   logic [1:0]                    read_flag;
   logic [1:0]                    release_flag;
 
-  // Group-end flag of every address
-  logic [1:0][255:0]             group_end;
+  // End queue of each bank: the addresses of the last records of the bank's groups that are written and not
+  // released, oldest at the head
+  localparam int END_SLOTS = 16;
+  localparam int SLOT_BITS = $clog2(END_SLOTS);
+
+  logic [1:0][END_SLOTS-1:0][7:0] end_address;
+  logic [1:0][END_SLOTS-1:0]      end_valid;
+  logic [1:0][SLOT_BITS-1:0]      end_head;
+  logic [1:0][SLOT_BITS-1:0]      end_tail;
+  logic [1:0]                     end_full;
+  logic [1:0]                     end_push;
+  logic [1:0]                     end_pop;
+  logic [1:0][END_SLOTS-1:0]      end_load;
+  logic [1:0][END_SLOTS-1:0]      end_clock;
 
   // Write side
   logic         source_valid;
@@ -152,16 +164,27 @@ module edec_param_buffer
   // Close a group at 256 records
   assign write_last = source_last | (write_count == 8'd255);
 
-  // Compare positions and look up group ends in each bank, so that the pointer's bank selects only the results
+  // Compare positions and look up group ends in each bank, so that the pointer's bank selects only the results.
+  // The written records of a bank have distinct addresses, so P is at a group end when any valid slot holds its
+  // address. R's group ends in order, so R is at one when the head slot holds its address.
   for (genvar b = 0; b < 2; b++) begin : g_compare
     assign bank_full[b] = (write_position[b][7:0] == release_position[b][7:0]) & (write_position[b][8] != release_position[b][8]);
     assign read_at_write[b] = read_position[b] == write_position[b];
-    assign read_flag[b] = group_end[b][read_position[b][7:0]];
-    assign release_flag[b] = group_end[b][release_position[b][7:0]];
+    assign end_full[b] = end_valid[b][end_tail[b]];
+
+    always_comb begin
+      read_flag[b] = 1'b0;
+      for (int s = 0; s < END_SLOTS; s++) begin
+        read_flag[b] = read_flag[b] | (end_valid[b][s] & (end_address[b][s] == read_position[b][7:0]));
+      end
+    end
+
+    assign release_flag[b] = end_valid[b][end_head[b]] & (end_address[b][end_head[b]] == release_position[b][7:0]);
   end
 
-  // Check write permission against the write bank's release pointer
-  assign write_allowed = ~bank_full[write_bank];
+  // Check write permission against the write bank's release pointer, and a group's last record against the
+  // write bank's end queue
+  assign write_allowed = ~bank_full[write_bank] & ~(write_last & end_full[write_bank]);
 
   // The read pointer reaches the write pointer only in the write bank, so only that bank's positions decide.
   assign read_stored = (read_bank != write_bank) | ~read_at_write[read_bank];
@@ -242,10 +265,44 @@ module edec_param_buffer
     end
   end
 
-  // Flag the group end beside each record
-  always_ff @(posedge clk) begin
-    if (write_go) begin
-      group_end[write_bank][write_address] <= write_last;
+  // Queue the address of a group's last record in its bank, and take it off the head when R passes it
+  for (genvar b = 0; b < 2; b++) begin : g_ends
+    assign end_push[b] = write_go & write_last & (write_bank == 1'(b));
+    assign end_pop[b] = retire & release_last & (release_bank == 1'(b));
+
+    for (genvar s = 0; s < END_SLOTS; s++) begin : g_slot
+      logic [7:0] slot_address;
+
+      assign end_load[b][s] = end_push[b] & (end_tail[b] == SLOT_BITS'(s));
+
+      edec_clock_gate u_end_gate (
+        .clk         (clk),
+        .enable      (end_load[b][s]),
+        .test_enable (scan_en),
+        .gated_clock (end_clock[b][s])
+      );
+
+      always_ff @(posedge end_clock[b][s]) begin
+        slot_address <= write_address;
+      end
+
+      assign end_address[b][s] = slot_address;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        end_valid[b] <= '0;
+        end_head[b] <= '0;
+        end_tail[b] <= '0;
+      end else begin
+        end_valid[b] <= (end_valid[b] | end_load[b]) & ~(END_SLOTS'(end_pop[b]) << end_head[b]);
+        if (end_push[b]) begin
+          end_tail[b] <= end_tail[b] + 1'b1;
+        end
+        if (end_pop[b]) begin
+          end_head[b] <= end_head[b] + 1'b1;
+        end
+      end
     end
   end
 
