@@ -163,3 +163,11 @@ fails = "bench:run/test=reset_both,seed=5"
 [[fault]]
 patch = "tests/faults/count_each_ignored.patch"
 fails = "bench:run/test=apb,seed=6"
+
+[[fault]]
+patch = "tests/faults/end_queue_overrun.patch"
+fails = "bench:run/test=short_groups"
+
+[[fault]]
+patch = "tests/faults/end_queue_eight_slots.patch"
+fails = "bench:run/test=short_groups"
