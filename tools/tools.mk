@@ -50,3 +50,23 @@ MUTANT_PROOF_COMMAND = MUTANT_DIR=$(MUTANT_FOLDER) MUTANT_TOP=edec_cdf_pwl MUTAN
   MUTANT_LIBS="$(SYNTH_LIBS)" MUTANT_DONT_USE="$(SYNTH_DONT_USE)" MUTANT_PERIOD_PS=741 \
   MUTANT_RESET_TICKS=$(MUTANT_RESET_TICKS) MUTANT_THREADS=$(THREADS) MUTANT_BUDGET_S=$(MUTANT_BUDGET_S) \
   MUTANT_JOB=tools/mutant_proof.yaml tools/mutant_proof.sh
+
+# Synthesized area by unit: gatesyn with every module kept as a group of cells (tools/area_units.tcl), and
+# the table of tools/area_units.py. UNITS_ROOT names another checkout (a worktree of an older commit) whose
+# RTL, file list and functional constraints are read instead; the script and the settings stay these.
+UNITS_ROOT ?= .
+UNITS_DIR ?= build/area-units
+UNITS_FILES = $(shell cd $(UNITS_ROOT) && $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+UNITS_INCLUDES = $(shell cd $(UNITS_ROOT) && $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
+SCAN_UPLIFT_UM2 := 0.0729
+
+.PHONY: area-units
+area-units:
+	@rm -rf $(UNITS_DIR) && mkdir -p $(UNITS_DIR)
+	cd $(UNITS_ROOT) && UNITS_RESULTS=$(abspath $(UNITS_DIR)) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(UNITS_FILES)" \
+	  SYNTH_INCLUDES="$(UNITS_INCLUDES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  $(SYNTH_EXE) $(abspath tools/area_units.tcl) > $(abspath $(UNITS_DIR))/units.log 2>&1
+	$(PYTHON) tools/area_units.py $(UNITS_DIR)/units_cells.txt --scan-uplift $(SCAN_UPLIFT_UM2) \
+	  --csv $(UNITS_DIR)/units.csv --title "Synthesized area by unit, RTL of $$(git -C $(UNITS_ROOT) rev-parse --short HEAD)$$(git -C $(UNITS_ROOT) diff --quiet HEAD -- rtl || echo ' with changes')" \
+	  | tee $(UNITS_DIR)/units.txt
