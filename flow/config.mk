@@ -21,8 +21,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform bars the scan flops (SDF*) and clock gates (ICG*), which this design uses, so its list
-# is replaced. The flops with Q alone have no scan twin and stay barred.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+# is replaced. The flops with Q alone have no scan twin and stay barred. The platform also bars the cells
+# of reduced drive (*xp*, *x1p*) to ease congestion; synthesis maps them here (run area-003), and repair
+# may size them: with them the design routed with no violation and met setup by 1.7 ps more.
+override export DONT_USE_CELLS = DFFHQx4* DFFLQx4*
 
 # Floorplan
 # The outline was frozen with the RTL: die 331.02 x 69.93 um, core 327.56 x 65.61 um (5:1), sized from the
