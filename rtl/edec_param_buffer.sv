@@ -64,9 +64,9 @@ module edec_param_buffer
   logic [1:0]                    release_flag;
 
   // End queue of each bank: the addresses of the last records of the bank's groups that are written and not
-  // released, oldest at the head
-  localparam int END_SLOTS = 16;
-  localparam int SLOT_BITS = $clog2(END_SLOTS);
+  // released, oldest at the head. Head and tail wrap at the slot count, so it is a power of two.
+  localparam int SLOT_BITS = 4;
+  localparam int END_SLOTS = 1 << SLOT_BITS;
 
   logic [1:0][END_SLOTS-1:0][7:0] end_address;
   logic [1:0][END_SLOTS-1:0]      end_valid;
