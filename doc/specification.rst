@@ -334,10 +334,13 @@ A bank address is released about 20 cycles after its record is read, when
 its latent retires. The writer waits for a release only when its bank holds
 256 records or 16 groups that are not released. That happens only after the
 decoder has held long enough for the link to fill the bank or its end
-queue, and P is then at least 31 records behind W, more than lie between
-read and retire, so the front end reads one record per cycle at every group
-length from 1 to 256. With 8 slots a bank (P at least 15 records behind W),
-short_groups gives a pass rate of 87.38%. In the bench's short_groups run, groups of 1 to 8 records, and groups
+queue. W is then at least 32 records ahead of R (16 groups in each bank),
+while at most 20 records lie between read and retire (2 in the read and the
+record queue, 4 in stages 2 to 5, 11 in stages 6 to 16 and 3 in stages 17
+to 19). P is therefore at least 12 records behind W, and the front end reads
+one record per cycle at every group length from 1 to 256. With 8 slots a bank
+W can be only 16 records ahead of R, P reaches W, and short_groups gives a
+pass rate of 87.38%. In the bench's short_groups run, groups of 1 to 8 records, and groups
 of 1, 2, 4, 8, 9, 10, 12 and 16 records each, run at a pass rate of 100.
 
 This layout replaces the one of the frozen RTL (commit 266b2aa), in which
@@ -356,7 +359,8 @@ is the record register of cycle 1. The front end sees the head as
 ``record_valid``, ``record_data[127:0]`` and ``record_location[18:0]``, and
 takes it with ``record_take``. In each cycle in which the buffer issues no
 read, it tags the read slot as starved when P equals W and no record is held
-back from its write by the write permission, which only a full bank does.
+back from its write by the write permission, which only a full bank or a
+full end queue does.
 The tag moves with the slot through the SRAM and record stages, and
 ``record_starved`` is high when the queue is empty and the slot two cycles
 earlier was tagged. A ``rewind`` with
@@ -510,7 +514,11 @@ in an end queue of 16 slots (section Parameter buffer). A group's last
 record waits while its bank's queue is full, which 16 slots leave without a
 throughput loss at any group length; with 8 slots short_groups ran at
 87.38%. The change saves 208 flip-flops and 233.5 um2 of starting area
-(64.56% to 63.48%), and changes no port, latency or pass rate.
+(64.56% to 63.48%). It changes no port, latency or pass rate, but it
+limits what the buffer stores in short groups: a bank holds at most 16
+groups whose latents have not retired, so that with no retire the block
+stores 512 records only in groups of 16 records or more (section Parameter
+link of :doc:`interface`, review case R29).
 
 Floorplan and clocking
 ----------------------
@@ -650,7 +658,9 @@ of the RTL, and a record's location is the whole state of P. Each held
 address also keeps whether its record ends a group, and the end that P or R
 finds in the end queue must equal it (errors: group end misread, release
 end misread). Each valid slot must hold the address of a held group end of
-its bank, and each held group end must be in a valid slot of its bank. Each address
+its bank, and each held group end must be in a valid slot of its bank. The slots'
+addresses start at 0, where the RTL's have no reset, so a lookup that
+passes over the valid bits meets stale addresses as the RTL's would. Each address
 is free or held by one latent, and a held address also keeps the state of W
 before its write, which P must have when it reads the record. A write to a
 held address, a read of a free address, a read out of order (another
@@ -694,8 +704,10 @@ Copy                          Edit                                      Error
                               the end queue                             queued only with the write)
 ``bank_end_queue_overrun``    A group's last record is written while    Every written group end is queued
                               its bank's end queue is full              (invariant)
-``bank_end_match_stale``      P's end lookup ignores the valid bits     Read of an undefined value (a slot
-                                                                        never written)
+``bank_end_match_stale``      P's end lookup ignores the valid bits     Group end misread (a released slot
+                                                                        that holds P's address)
+``bank_read_end_head_only``   P looks up only the head slot (two slots  Group end misread
+                              a bank)
 ``bank_full_group_unflagged`` No group end at the bank's size           Write of an out-of-range value
                                                                         (the group count)
 ============================= ========================================= ===================================
@@ -737,14 +749,14 @@ arrive only after its states are loaded. APB, resets, ``RUN`` and
 ======================= =========== ============ ======= ==========
 Model                   States      Rules fired  Time    Result
 ======================= =========== ============ ======= ==========
-``bank_handoff.m``      2,077,208   7,220,138    26 s    no error
-``bank_two_end_slots``  10,781,624  37,932,375   160 s   no error
-``pipeline.m``          1,879,350   27,167,846   252 s   no error
+``bank_handoff.m``      2,077,208   7,220,138    31 s    no error
+``bank_two_end_slots``  10,682,560  37,592,263   156 s   no error
+``pipeline.m``          1,879,350   27,167,846   237 s   no error
 Banks of 3 addresses    241,430,000 236,090,178  600 s   stopped
 ======================= =========== ============ ======= ==========
 
 Times are of one ``make model`` run on three threads (``MODEL_THREADS=3``)
-beside other jobs; all 18 runs and edited copies gave the stated result.
+beside other jobs; all 19 runs and edited copies gave the stated result.
 The run with banks of three addresses (and ten latent numbers) was made
 with the group-end flags that the end queues replaced, and is not part of
 ``make model``. It was stopped after 600 s with no error in the states it

@@ -198,8 +198,10 @@ begin
   write_pointer.bank := 0;
   for b: bank_t do
     write_pointer.position[b] := 0;
-    undefine ends[b];
+    -- The RTL's slot addresses have no reset: any value, here 0, must be
+    -- passed over while its slot is not valid.
     for s: slot_t do
+      ends[b][s] := 0;
       end_valid[b][s] := false;
     endfor;
     end_head[b] := 0;
@@ -298,6 +300,8 @@ begin
         error "read out of order";
       endif;
       read_record.tag := skid[0].tag;
+      -- The check below can fail only in an edited copy that takes the end of a
+      -- forwarded read from elsewhere.
       flag := last;
       if flag != last then
         error "group end misread";

@@ -162,8 +162,15 @@ check_failure bank_end_queue_overrun bank_handoff \
   "every written group end is queued" \
   -e 's/^         \& !(last \& end_valid\[write_pointer.bank\]\[end_tail\[write_pointer.bank\]\]);$/;/'
 check_failure bank_end_match_stale bank_handoff \
-  "read of undefined value in ends" \
+  "group end misread" \
   -e 's/^  return exists s: slot_t do end_valid\[b\]\[s\] \& ends\[b\]\[s\] = a endexists;$/  return exists s: slot_t do ends[b][s] = a endexists;/'
+# P's lookup of the head slot alone passes with one slot a bank, so this copy
+# has two
+check_failure bank_read_end_head_only bank_handoff \
+  "group end misread" \
+  -e 's/^  ENDS: 1;$/  ENDS: 2;/' \
+  -e '/cover "a write waits for a full end queue"/,+1d' \
+  -e 's/^  return exists s: slot_t do end_valid\[b\]\[s\] \& ends\[b\]\[s\] = a endexists;$/  return end_valid[b][end_head[b]] \& ends[b][end_head[b]] = a;/'
 check_failure bank_full_group_unflagged bank_handoff \
   "write of out-of-range value" \
   -e 's/return skid\[0\].last | write_count = ADDRESSES - 1;/return skid[0].last;/'
