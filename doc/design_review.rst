@@ -208,3 +208,68 @@ alone.
      - Found by the four-state reset simulation of the routed netlist, whose ``rst_n`` still lasted the old 4 ``clk`` cycles: the core left its reset before any ``apb_pclk`` edge had reset the APB side, took the unknown request and read ``COUNT_PENDING`` as unknown. At power-up, an APB side not yet reset could raise a request with unknown data that a core out of reset performs.
      - None in the design. The interface requires both resets at power-up, with ``rst_n`` released no earlier than ``apb_presetn`` has been low for its minimum; the minimum of ``rst_n`` (4 ``apb_pclk`` cycles) covers it when both are asserted together.
      - ``make reset-sim`` on the RTL and the routed netlist, both resets from an unknown state, ``rst_n`` for its 40 ns minimum, then ``ID``, ``STATUS``, ``CTRL`` and ``LATENT_COUNT`` read back (fails with ``rst_n`` at 4 ``clk`` cycles, as before)
+
+Findings on the end queues
+--------------------------
+
+The end queues that replaced the group-end flags of the circular banks
+(run area-001) were reviewed from the requirements, the specification and
+the changed RTL and model, by working these cases through the RTL cycle by
+cycle: a bank full of one-record groups, the queues at wrap, a reissue into
+a group that has ended, and each reset alone in mid-group. Simulations of
+the buffer alone against a reference of its specification (about 3.9 million
+cycles in two states and 2 million in four, with rewinds, 256-record groups,
+full and wrapped queues and resets of 1 to 4 cycles) and of the whole bench
+with a probe of the pointers, and the Murphi model, confirmed the cases. The
+logic of the queues was found right in every case; the findings are on what
+the change does to the interface, on the text and on the tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R29
+     - high
+     - The interface promised that, from an empty block with ``RUN`` at 0, the link delivers 512 records in groups of 1 or of 256 records. With 16 slots a bank the block stores 32 groups: from empty it takes 34 records in groups of 1, 67 in groups of 2 and 265 in groups of 8 (514 before). A neighbour built to the old text, which preloads a tile of short groups before it sets ``RUN``, would wait for ``param_ready`` forever.
+     - The interface states the limit: up to 16 groups whose latents have not retired in each bank, a group's last record waiting while its bank holds 16, and the records that the link delivers from empty in groups shorter than 16 records. The specification's note on the change says that it limits what the buffer stores in short groups. The capacity is not restored: decoding at the full rate needs only the 16 slots (R30), and a flag per address is the area that the change removes.
+     - ``make param-buffer``, capacity part: from reset, with no retire, groups of 1, 2, 8, 16 and 256 records, each count against the interface's rule; fault ``end_queue_capacity`` (8 slots a bank) fails it. Bench run ``edges``: 512 to 516 records with ``RUN`` at 0 in groups of 256
+   * - R30
+     - medium
+     - The specification's argument for 16 slots gave the wrong quantities (P at least 31 records behind W). At a wait for the end queue with one-record groups W is at least 32 records ahead of R, and at most 20 records lie between read and retire (2 in the read and the record queue, 4 in stages 2 to 5, 11 in stages 6 to 16, 3 in stages 17 to 19), so P is at least 12 records behind W. The margin is 12 records: 10 slots or fewer, or a pipeline 12 records deeper, would lose throughput.
+     - The specification gives the right figures.
+     - Bench run ``short_groups`` at 100.00% (signoff-006), in which a probe counted 8,278 cycles of a waiting writer and no bubble; faults ``end_queue_eight_slots`` (87.38%) and ``end_queue_overrun`` (a full queue overwritten: wrong output word)
+   * - R31
+     - low
+     - Two sentences still named only a full bank as what holds a record back from its write: the starved tag in the specification and the ``STARVED`` counter in the interface.
+     - Both name the end queue too.
+     - Text only
+   * - R32
+     - low
+     - Head and tail wrap at a power of two, so a slot count that is not one breaks the queues: with 12 slots ``param_ready`` became unknown at cycle 590 of ``short_groups``.
+     - The slot count is ``1 << SLOT_BITS``, a power of two by construction.
+     - ``make param-buffer-fault`` (``SLOT_BITS`` 3 must fail the capacity part); fault ``end_queue_eight_slots``
+   * - R33
+     - low
+     - A slot's valid bit is set by its push before the pop mask clears it, which is safe only while the write permission reads the registered valid bit: a push and a pop of one slot in one cycle would lose the new group end.
+     - None needed: a push needs the slot at the tail to be free at the start of the cycle, and a pop needs the head slot valid, so the two never meet on one slot. A slot popped in one cycle is pushed in the next at the earliest.
+     - Murphi model (a write waits while the tail slot is valid; every written group end must stay queued); ``make param-buffer``, random part (full and wrapped queues, releases and writes in successive cycles)
+   * - R34
+     - low
+     - The Murphi model with one slot a bank cannot tell P's lookup of any valid slot from a lookup of the head slot, and its copy without the valid bits failed on an undefined slot at reset rather than on a stale address.
+     - The slots are defined at reset, so that copy fails on a stale match (group end misread), and a new copy with two slots looks up only the head slot and must fail.
+     - ``make model``: copies ``bank_end_match_stale`` and ``bank_read_end_head_only``
+   * - R35
+     - low
+     - ``write_last`` and the end queue's full flag now gate the write, which drives the parameter SRAMs' chip and write enables and ``param_ready``; these paths were not yet timed after routing.
+     - None needed: on the routed design of route-006, with sign-off's SS parasitics in functional mode, the SRAMs' chip enables keep +164.2 ps, their write enables +145.5 ps and ``param_ready`` +54.0 ps.
+     - Sign-off's ``slack`` check (signoff-006); the query above
+   * - R36
+     - low
+     - Only ``short_groups`` reaches a wait for the end queue; no bench run resets the core while the queues are full.
+     - A unit run of the buffer resets it while both queues are full and wrapped, then checks the first records after the reset.
+     - ``make param-buffer``, random part

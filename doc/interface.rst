@@ -44,13 +44,21 @@ are independent of streams: they only decide which parameter bank a record
 is stored in.
 
 The block stores up to 512 records whose latents have not retired, 256 in
-each of two banks. Channel groups alternate between the banks, and each group
-is stored behind the records that its bank still holds. A record whose bank
-already holds 256 of them waits until the oldest one retires, and up to three
-records (the waiting one included) are held at the port while the link
-stalls. While ``CTRL.RUN`` is 0 and no stream is in progress, no latent
-retires. From an empty block the link then delivers 512 records in groups
-of 1 or of 256 records before the waiting records at the port. A run of 300
+each of two banks, and up to 16 channel groups in each bank. Channel groups
+alternate between the banks, and each group is stored behind the records
+that its bank still holds. A record whose bank already holds 256 of them
+waits until the oldest one retires. The last record of a group also waits
+while its bank holds 16 groups whose latents have not all retired, until the
+oldest of them has. Up to three records (the waiting one included) are held
+at the port while the link stalls, two when the link offers a record in
+every cycle. While ``CTRL.RUN`` is 0 and no stream is
+in progress, no latent retires. From an empty block the link then delivers
+512 records in groups of 16 records or more, and in shorter groups of N
+records 32 groups and the first N - 1 records of the next (32 records in
+groups of 1, 65 in groups of 2, 263 in groups of 8), before the waiting
+records at the port. The block needs no more to decode at the full rate:
+with 16 groups stored in each bank the link is at least 12 records ahead of
+the decoder's reads. A run of 300
 records with ``param_last`` on the 300th forms a group of 256 records and one
 of 44, which the block stores whole, one in each bank.
 
@@ -269,8 +277,8 @@ Counter       Counts
               no pass because the front end found no record to read while
               none was held back from its write. A record on its way from
               the link into the parameter buffer counts as not yet arrived.
-              A record that waits for a bank address to be released does
-              not make a cycle starved.
+              A record that waits for a bank address or a slot of its bank's
+              end queue to be released does not make a cycle starved.
 ``MISSES``    Misses acted on
 ``LATENTS``   Latents retired
 ============= ==============================================================
