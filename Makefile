@@ -22,6 +22,7 @@ FINAL_SCRIPTS := flow/final_pre.tcl
 
 include tools/tools.mk
 include tools/scan_sim.mk
+include tools/param_buffer_sim.mk
 
 .PHONY: worst-paths-fault all synth floorplan place cts route final layout-checks views coverage signoff equiv equiv-fault picture early check-floorplan check-floorplan-fault model model-check bench mutants ci clean FORCE
 all: place
@@ -417,7 +418,7 @@ worst-paths-fault:
 	@grep "WORST PATHS FAIL" $(WORST_FAULT_DIR)/check.log && echo "Fault caught: cut timing line"
 
 # Everything that CI runs
-ci: model-check bench mutants mutant-proof coverage place check-floorplan check-floorplan-fault early final layout-checks \
+ci: model-check bench param-buffer param-buffer-fault mutants mutant-proof coverage place check-floorplan check-floorplan-fault early final layout-checks \
   equiv equiv-fault views views-check views-check-fault scan-shift scan-shift-fault reset-sim reset-sim-fault reset-phase \
   reports reports-fault
 

@@ -171,3 +171,9 @@ fails = "bench:run/test=short_groups"
 [[fault]]
 patch = "tests/faults/end_queue_eight_slots.patch"
 fails = "bench:run/test=short_groups"
+
+[[fault]]
+name = "end_queue_capacity"
+patch = "tests/faults/end_queue_eight_slots.patch"
+command = "make param-buffer"
+says = "PARAM BUFFER FAIL"
