@@ -30,3 +30,8 @@ faults-1,signoff faults,,,,,,,runs/signoff-005.rst
 signoff-005,signoff,20.8,0.0,8.6,0,0,9806.7,runs/signoff-005.rst
 reset-sim-1,reset simulation,,,,,,,runs/signoff-005.rst
 release-1.0,signoff release,20.8,0.0,8.6,0,0,9806.7,runs/release-1.0.rst
+area-001,floorplan,,,,,,8706.1,runs/area-001.rst
+area-002,synthesis,,,,,,8055.5,runs/area-002.rst
+area-003,route,15.6,0.0,8.3,0,0,9084.5,runs/area-003.rst
+route-006,route,14.1,0.0,4.1,0,0,8899.7,runs/route-006.rst
+signoff-006,signoff,18.3,0.0,5.7,0,0,8899.7,runs/signoff-006.rst
