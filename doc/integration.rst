@@ -7,8 +7,8 @@ and its synthesis engine (south). This note goes with the block's hand-off
 views and tells you what the macro needs from the chip around it. Ports,
 registers and transfer rules are in :doc:`interface`.
 
-Every view and figure below comes from the routed design of run route-005
-and its sign-off signoff-005 (``SIGNOFF PASS``), at commit 9d20d60, unless a
+Every view and figure below comes from the routed design of run route-006
+and its sign-off signoff-006 (``SIGNOFF PASS``), at commit 302238b, unless a
 row names another run. Figures that rest on the SRAM macros are estimates,
 because the kit's SRAM views are typical only (section Known limits).
 
@@ -39,12 +39,12 @@ File                        Content                                           Co
 
 The timing models are written from ``constraints/edec_model.sdc``, which is
 the functional constraints without the outside driver, with each corner in a
-session of its own. Their cell area is 14,622.6 um2, the area of the cells
+session of its own. Their cell area is 13,715.7 um2, the area of the cells
 and macros, not of the outline. The hand-off SDCs are written from each
 mode's own constraints on the routed design, with every budget resolved, so
 that they need nothing outside the file.
 
-``make views-check`` reads the views back as a chip would. On route-005 it
+``make views-check`` reads the views back as a chip would. On route-006 it
 passed all 47 of its checks: the abstract's pins against the GDS labels, the
 netlist's ports and both models' pins, every view read without a warning in
 the router's timer and in OpenSTA, each hand-off SDC giving all 400 ports the
@@ -172,70 +172,70 @@ count from.
      - Mean
    * - ``clk``
      - SS
-     - 12,054
-     - 267.6
-     - 317.6
-     - 50.0
-     - 254.3
-     - 333.5
-     - 79.2
-     - 294.1
+     - 11,846
+     - 275.9
+     - 318.0
+     - 42.1
+     - 262.1
+     - 333.9
+     - 71.8
+     - 300.3
    * - ``clk``
      - FF
-     - 12,054
-     - 168.2
-     - 199.4
-     - 31.2
-     - 159.8
-     - 209.4
-     - 49.5
-     - 186.2
+     - 11,846
+     - 173.6
+     - 202.0
+     - 28.4
+     - 164.9
+     - 212.1
+     - 47.2
+     - 190.4
    * - ``apb_pclk``
      - SS
      - 69
-     - 120.0
-     - 135.8
-     - 15.7
-     - 114.0
-     - 142.6
-     - 28.5
-     - 128.5
+     - 126.9
+     - 141.4
+     - 14.5
+     - 120.5
+     - 148.5
+     - 28.0
+     - 133.9
    * - ``apb_pclk``
      - FF
      - 69
-     - 77.8
-     - 87.7
-     - 9.9
-     - 73.9
-     - 92.1
-     - 18.2
-     - 82.8
+     - 84.4
+     - 95.2
+     - 10.8
+     - 80.2
+     - 100.0
+     - 19.8
+     - 91.2
 
-All figures are in ps (route-005, ``make report-latency``). The sinks of
-``clk`` are 12,046 flip-flops and the 8 SRAM clock pins, and those of
+All figures are in ps (route-006, ``make report-latency``). The sinks of
+``clk`` are 11,838 flip-flops and the 8 SRAM clock pins, and those of
 ``apb_pclk`` are 68 flip-flops and the scan lockup latch. Early and late
 differ even without derates, by the pin capacitance ranges of the kit's
 libraries. The block's own skew measure, the spread of the latest arrival
-with the late derate at SS, is 37.7 ps over the registers and SRAM clock pins
-(limit 60 ps) and 11.2 ps over the 16 taps of the trunk (limit 25 ps)
-(route-005, ``make report-skew``).
+with the late derate at SS, is 27.3 ps over the registers and SRAM clock pins
+(limit 60 ps) and 4.8 ps over the 16 taps of the trunk (limit 25 ps)
+(route-006, ``make report-skew``).
 
 The timing models carry the same insertion delay as ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs of each clock pin, without the outside
 driver. At an input slew of 0 ps they give these rising delays
-(route-005, ``views/edec_slow.lib`` and ``views/edec_fast.lib``).
+(route-006, ``views/edec_slow.lib`` and ``views/edec_fast.lib``).
 
 ============ ====== ============= =============
 Clock        Corner Minimum (ps)  Maximum (ps)
 ============ ====== ============= =============
-``clk``      SS     256.6         304.1
-``clk``      FF     162.5         192.6
-``apb_pclk`` SS     114.2         128.8
-``apb_pclk`` FF     74.6          84.1
+``clk``      SS     265.0         304.6
+``clk``      FF     167.9         195.3
+``apb_pclk`` SS     117.1         129.6
+``apb_pclk`` FF     79.2          89.3
 ============ ====== ============= =============
 
 Balance your tree so that each neighbour's registers on a port path are
-clocked near the block's mean arrival, that is about 294 ps (SS) and 186 ps
+clocked near the block's mean arrival, that is about 300 ps (SS) and 190 ps
 (FF) after ``clk`` reaches the block's pin. The port budgets count from that
 mean, so any skew between it and a neighbour's clock comes out of the
 neighbour's share of the cycle.
@@ -246,8 +246,8 @@ Timing budgets
 Every ``clk`` input and output is registered beside its pin. The block is
 closed against the budgets below. Each counts from the mean clock arrival at
 the block's registers, which the hand-off SDCs express as a reference pin
-(``g_column[4].u_column.component[1].evaluator.high_partial[2]$_DFF_P_/CLK``
-for ``clk`` and ``u_apb_regs.request_data[4]$_DFF_P_/CLK`` for
+(``g_column[3].u_column.component[2].evaluator.weight_line[31]$_DFF_P_/CLK``
+for ``clk`` and ``u_apb_regs.apb_pslverr$_DFFE_PP_/CLK`` for
 ``apb_pclk``). Every input, the clock pins included, is driven by a
 BUFx2_ASAP7_75t_L, and every output drives 5 fF, in every mode. The minimum
 input and output delay is 0 everywhere, so a neighbour must not change an
@@ -280,9 +280,9 @@ check. The paths from ``rst_n`` to ``param_ready``, ``bs_tready`` and
 ``apb_presetn`` to ``apb_pready`` to 10 ns. Bound both resets at the chip in
 the same way, as the hand-off SDCs do.
 
-With these budgets the block meets setup with +20.8 ps at SS in functional
-mode and +4.408 ns in the scan modes, and hold with +8.6 ps at FF in every
-mode (signoff-005).
+With these budgets the block meets setup with +18.3 ps at SS in functional
+mode and +4.351 ns in the scan modes. It meets hold with +9.0 ps at FF in
+functional mode and +5.7 ps in the scan modes (signoff-006).
 
 Timing models at the chip level
 -------------------------------
@@ -290,9 +290,9 @@ Timing models at the chip level
 Use ``edec_slow.lib`` for setup at SS and ``edec_fast.lib`` for hold at FF.
 Each was written with its own corner alone, so the fast model has the fast
 clock-to-output delays. The views check found the models equal to the routed
-database within 0.90 ps (SS) and 0.33 ps (FF) for clock to output, and within
-0.04 ps for setup and hold, over 126 output and 254 input arcs at each corner
-(route-005, ``make views-check``). The rules below follow from how they were
+database within 0.62 ps (SS) and 0.46 ps (FF) for clock to output, and within
+0.01 ps for setup and hold, over 126 output and 254 input arcs at each corner
+(route-006, ``make views-check``). The rules below follow from how they were
 written.
 
 - Propagate both clocks. With ideal clocks the timer takes the insertion
@@ -308,19 +308,20 @@ written.
   bounds and do not compare with the routed database. Bound both resets as
   the previous section says.
 - Each model has a minimum-period check on each clock pin. For ``clk`` it is
-  727.2 ps at SS and 440.3 ps at FF, and for ``apb_pclk`` 515.3 ps and
-  263.9 ps (route-005).
+  727.0 ps at SS and 410.2 ps at FF, and for ``apb_pclk`` 787.5 ps and
+  393.0 ps (route-006).
 
 The SPEF is the router's own extraction. With the netlist, the SPEF and
 the functional hand-off SDC, the router's timer gives a worst setup slack of
-+13.8 ps at SS and a worst hold slack of +8.8 ps at FF (route-005,
-``make views-check``). Sign-off, with its own extraction, gives +20.8 ps and
-+8.6 ps (signoff-005). Time the hand-off SDCs in the
-router's timer. OpenSTA reads them without a warning, but it reads the
-output setup slacks larger than the router does. With ``scan_en`` held at 1
-it passes no clock edge through the clock gates, so in shift mode it leaves
-the gated registers untimed and reads a worst setup slack of +9,280 ps at
-SS, where the router reads +4,397 ps (route-005, ``make views-check``).
++13.95 ps at SS and a worst hold slack of +9.08 ps at FF (route-006,
+``make views-check``). Sign-off, with its own extraction, gives +18.3 ps and
++9.0 ps (signoff-006). Time the hand-off SDCs in the router's timer. OpenSTA
+reads them without a warning, but it reads the output setup slacks larger
+than the router does. With ``scan_en`` held at 1 it passes no clock edge
+through the clock gates, so in shift mode it leaves the gated registers
+untimed (19,698 unconstrained endpoints, against one in the router). Its
+worst setup slack in shift mode is +4,340 ps at SS, on an APB input, where
+the router reads +4,323 ps (route-006, ``make views-check``).
 
 Power and IR drop
 -----------------
@@ -335,25 +336,25 @@ drop are estimates.
    :widths: 40 60
 
    * - Figure
-     - Value (signoff-005, estimate)
+     - Value (signoff-006, estimate)
    * - Power on the workload
-     - 88.7 mW (943 nJ over 10.63 us)
+     - 82.9 mW (882 nJ over 10.63 us)
    * - SRAMs
-     - 42.1 mW, 5.26 to 5.28 mW each (3.76 to 3.78 mW from Liberty and
+     - 42.1 mW, 5.26 to 5.27 mW each (3.76 to 3.77 mW from Liberty and
        1.5 mW added)
    * - Clock tree, sequential cells, combinational cells
-     - 14.1 mW, 20.0 mW, 12.4 mW
+     - 13.5 mW, 18.9 mW, 8.4 mW
    * - Leakage, within the above
-     - 1.2 mW
+     - 1.1 mW
    * - Static IR drop, VDD
-     - 10.73 mV worst (1.53%), 2.41 mV average
+     - 9.93 mV worst (1.42%), 2.13 mV average
    * - Static IR drop, VSS
-     - 8.98 mV worst (1.28%), 1.90 mV average
+     - 7.84 mV worst (1.12%), 1.68 mV average
 
 The limit is 2% per rail. The drop was computed with ideal supplies on the
 block's M9 straps, so the drop of your grid down to those straps comes on
-top of it. For the sum to stay within 2%, your grid may drop at most 0.47%
-(3.3 mV) on VDD and 0.72% (5.0 mV) on VSS at the block's pins.
+top of it. For the sum to stay within 2%, your grid may drop at most 0.58%
+(4.1 mV) on VDD and 0.88% (6.2 mV) on VSS at the block's pins.
 
 Resets
 ------
@@ -444,27 +445,26 @@ directly, and every SRAM returns its last registered write data in place of
 its read data. ``scan_en`` opens every clock gate through its test enable.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, both on the west edge.
-The 24 chains hold 12,110 scan flops (route-005, ``scripts/check_floorplan.tcl``,
-item ``scan_chains``). The four flops of the two reset synchronizers are on
-no chain, since their asynchronous clear has no scan twin. Each scan flop
-inverts, so a chain with an odd number of flops returns its input inverted
-at ``scan_out``.
+The 24 chains hold 11,902 scan flops (route-006, ``make scan-shift``). The
+four flops of the two reset synchronizers are on no chain, since their
+asynchronous clear has no scan twin. Each scan flop inverts, so a chain with
+an odd number of flops returns its input inverted at ``scan_out``.
 
-================================================= ===== ============ =======================================
-Chains                                            Flops At scan_out  Content
-================================================= ===== ============ =======================================
-0                                                 504   not inverted The 66 scan flops of ``apb_pclk``
-                                                                     first, then the lockup latch
-                                                                     ``scan_lockup_0_0`` (DLLx1), then
-                                                                     ``clk`` flops
-2, 4, 7, 9, 12, 14, 16, 19, 21                    504   not inverted ``clk`` flops
-1, 3, 5, 6, 8, 10, 11, 13, 15, 17, 18, 20, 22, 23 505   inverted     ``clk`` flops
-================================================= ===== ============ =======================================
+========================== ===== ============ =======================================
+Chains                     Flops At scan_out  Content
+========================== ===== ============ =======================================
+0                          495   inverted     The 66 scan flops of ``apb_pclk``
+                                              first, then the lockup latch
+                                              ``scan_lockup_0_0`` (DLLx1), then
+                                              ``clk`` flops
+12                         495   inverted     ``clk`` flops
+1 to 11 and 13 to 23       496   not inverted ``clk`` flops
+========================== ===== ============ =======================================
 
 The chains are stitched in the order of the clock tree, from the west end to
 the east, so their ends do not lie near the scan pins. ``make scan-shift``
 flushes the chains and shifts alternating, walking and random patterns
-through them in simulation of the routed netlist, and on route-005 it passed
+through them in simulation of the routed netlist, and on route-006 it passed
 on every chain. In functional mode ``scan_out`` shows the chains' last flops,
 which no reset clears, so its value has no meaning there.
 
@@ -486,21 +486,27 @@ Known limits
   behind the power comes from a simulation without cell delays, so glitch
   power is left out.
 - Equivalence is proved in functional mode only, without the scan outputs.
-  In sign-off's comparison with the RTL, 1,557 of 37,043 compare points rest
-  on random cycles rather than a proof (signoff-005).
+  In sign-off's comparison with the RTL, 1,521 of 36,419 compare points rest
+  on random cycles rather than a proof (signoff-006).
 - The clock-crossing check judges structure only. Pulse widths and the
   stability of the crossing data are left to the testbench.
-- The hold margin inside the block is +8.6 ps at FF (signoff-005). Flat timing of the chip with the block's netlist and SPEF can
-  read a few ps less than the block alone.
+- The hold margin inside the block is +5.7 ps at FF in the scan modes and
+  +9.0 ps in functional mode (signoff-006). Flat timing of the chip with the
+  block's netlist and SPEF can read a few ps less than the block alone.
 - The views check compares neither the models' power and leakage groups nor
   their slew and capacitance limits, and it compares the GDS with the
   abstract only by outline, pins and labels.
+- Each parameter bank stores at most 16 channel groups whose latents have
+  not retired. From an empty block, a link that offers groups of fewer than
+  16 records before ``CTRL.RUN`` is set therefore stalls after 32 groups
+  (:doc:`interface`, section Parameter link). Decoding keeps the full rate
+  at every group length.
 
 Open items
 ----------
 
-These items stand in ``signoff/pending``, with the figures that it gives.
-Neither is judged by a sign-off check.
+One item stands in ``signoff/pending``, with the figure that it gives. It is
+not judged by a sign-off check.
 
 ========================== =====================================================================
 Item                       State
@@ -509,15 +515,16 @@ mutant_survivors           One of 50 mutants survives sign-off's mutants check (
                            26), a CDF slope constant that is always multiplied by zero.
                            ``make mutant-proof`` proves it equivalent after a reset
                            (mutant-proof-001).
-starting_utilization       The netlist after the freeze fills the frozen outline to 64.56% at the
-                           start (55,578 cells and macros), against the 62% that sized it. The
-                           outline stays frozen, and route-005 routed and closed in it.
 ========================== =====================================================================
 
-The items of the frozen RTL that earlier hand-offs listed are closed in
-route-005: short channel groups run at the full rate (R13, bench run
-``short_groups`` at 100), the APB side synchronizes the core reset's
-assertion (R16, ``make reset-phase``), ``LATENT_COUNT`` has a pending flag
-and ``CTRL.COUNT_EACH`` (R18, R20, bench run ``apb``), and the directed tests
-of the review cases are each seen to fail on a design with the fault
-(signoff-005, check ``faults``). See :doc:`design_review`.
+The starting utilization is no longer open. In route-006 the netlist fills
+the frozen outline to 61.18% at the start, within one point of the
+specification's 62%, and ``make report-utilization`` passes.
+
+The items of the frozen RTL that earlier hand-offs listed are closed, and
+stay closed in route-006: short channel groups run at the full rate (R13,
+bench run ``short_groups`` at 100), the APB side synchronizes the core
+reset's assertion (R16, ``make reset-phase``), ``LATENT_COUNT`` has a pending
+flag and ``CTRL.COUNT_EACH`` (R18, R20, bench run ``apb``), and the directed
+tests of the review cases are each seen to fail on a design with the fault
+(signoff-006, check ``faults``, 11 of 11). See :doc:`design_review`.
