@@ -3,7 +3,7 @@ area-002: the synthesis script's goal and effort
 
 After the end queues (area-001) the starting utilization was 63.48%, still
 above the band. The synthesis script builds at medium effort for the
-balanced goal and keeps every register (``tools/synth.tcl``). Its manual
+balanced goal and keeps every register (``tools/synth.tcl``). The tool's manual
 names three settings that trade run time or register freedom for area: the
 area goal (about 0.4% less area), high effort (about 2.5% in period times
 area), and the free register policy, which lets synthesis join equal or
@@ -17,15 +17,16 @@ Setting                       Cells    Registers  Area um2  Estimate at  Result
                                                   incl.)
 ============================= ======== ========== ========= ============ ===================
 Flow (medium, balanced, keep) 55,557   12,114     12,871.3  -29 ps       release 1.0
-``-goal area``                55,557   12,114     12,871.3  -29 ps       same netlist
-``-effort high``              55,557   12,114     12,871.3  -29 ps       same netlist
-``set_register_policy free``  55,823   12,114     12,900.9  -32 ps       29.6 um2 more
+Area goal                     55,557   12,114     12,871.3  -29 ps       same netlist
+High effort                   55,557   12,114     12,871.3  -29 ps       same netlist
+Free register policy          55,823   12,114     12,900.9  -32 ps       29.6 um2 more
 ============================= ======== ========== ========= ============ ===================
 
 The area goal and high effort each build the balanced netlist at medium
 effort as well, and keep it when it rates better. Synthesis reported that
 the area build rated 1.1% worse and the high-effort build 0.3% worse
-(message FLOW-047), so both kept the netlist of the flow; their netlists are
+(log excerpt in ``tools/logs/area-002.txt``), so both kept the netlist of
+the flow; their netlists are
 byte for byte that of release 1.0. The free register policy found no register
 to join or drop in this design (12,114 registers in both), and its other
 choices came out 29.6 um2 larger. The estimate at 741 ps is synthesis's
