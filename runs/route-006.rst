@@ -38,14 +38,14 @@ Their area                          212.7 um2          84.3 um2
 Clock buffers and inverters         1,145              1,116
 Clock gates                         193                225
 Register arrival spread             37.7 ps            27.3 ps
-Spread at the 16 taps               11.2 ps           4.8 ps
-Spread at the clock gates           88.5 ps           88.1 ps
+Spread at the 16 taps               11.2 ps            4.8 ps
+Spread at the clock gates           88.5 ps            88.1 ps
 Broadcast endpoints, worst setup    +161.2 ps          +187.8 ps
 Hold-enable endpoints, worst setup  +108.0 ps          +163.9 ps
 Array clock gates, worst setup      +210.8 ps          +199.3 ps
 SLVT share of cells                 11.55%             12.63%
 Cell area                           9,806.7 um2        8,899.7 um2
-Wire length (sign-off)              331,763 um         301,810 um
+Wire length (sign-off)              331,763 um         301,808 um
 Scan chains                         24 of 504 to 505   24 of 495 to 496
 Lockup latches                      1                  1
 =================================== ================== ==================
