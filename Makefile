@@ -348,8 +348,8 @@ report-vt-fault:
 	@grep -E "^(PASS|FAIL) |VT CHECK" $(FAULT_DIR)/vt.log
 	@grep -q "^FAIL  SLVT" $(FAULT_DIR)/vt.log && echo "Fault caught: SLVT share over a 0% limit"
 
-# The utilization check must fail when it is given the routed database, with its tree and repair cells, as the floorplan,
-# and no listed miss
+# The utilization check must fail, with no listed miss, when it is given the routed database, with its tree and repair
+# cells, as the floorplan, and on a floorplan with buffers added to 62.6%, inside the old band of one point round 62%
 report-utilization-fault:
 	@mkdir -p $(FAULT_DIR)
 	@if FLOORPLAN_ODB=$(REPORT_ODB) REPORT=$(FAULT_DIR)/utilization.rpt PENDING=/dev/null \
@@ -357,6 +357,14 @@ report-utilization-fault:
 	  echo "FAULT NOT CAUGHT: the utilization check passed the routed database"; exit 1; fi
 	@grep -E "^(PASS|FAIL) |UTILIZATION CHECK" $(FAULT_DIR)/utilization.log
 	@grep -q "^FAIL  starting utilization" $(FAULT_DIR)/utilization.log && echo "Fault caught: utilization off target"
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb OUTPUT_ODB=$(FAULT_DIR)/utilization_over_target.odb \
+	  $(PNR_SCRIPT) tests/cases/utilization_over_target.tcl
+	@if FLOORPLAN_ODB=$(FAULT_DIR)/utilization_over_target.odb REPORT=$(FAULT_DIR)/utilization_over_target.rpt \
+	    PENDING=/dev/null $(PNR_SCRIPT) scripts/report_utilization.tcl > $(FAULT_DIR)/utilization_over_target.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the utilization check passed a floorplan at 62.6%"; exit 1; fi
+	@grep -E "^(PASS|FAIL) |UTILIZATION CHECK" $(FAULT_DIR)/utilization_over_target.log
+	@grep -q "^FAIL  starting utilization 62\.[1-9][0-9]% (limit 62\.01%)" $(FAULT_DIR)/utilization_over_target.log && \
+	  echo "Fault caught: utilization over the outline's 62.01%"
 
 # The latency check must fail on a bench report that reads 26 cycles port to port
 check-latency-fault:
