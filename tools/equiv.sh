@@ -19,7 +19,8 @@ else
   exit 1
 fi
 
-# Write the reference from the RTL, without the scan outputs, which the functional mode leaves unused
+# Write the reference from the RTL, without the ports of EQUIV_REMOVE_PORTS (by default the scan outputs,
+# which the functional mode leaves unused)
 libs=()
 for lib in $EQUIV_LIBS; do
   libs+=(--lib "$lib")
@@ -28,8 +29,12 @@ includes=()
 for dir in $EQUIV_INCLUDES; do
   includes+=(-I "$dir")
 done
-echo "Writing the reference of $EQUIV_TOP"
-gatesyn ref --top "$EQUIV_TOP" "${libs[@]}" "${includes[@]}" --remove-port scan_out \
+removed=()
+for port in ${EQUIV_REMOVE_PORTS-scan_out}; do
+  removed+=(--remove-port "$port")
+done
+echo "Writing the reference of $EQUIV_TOP${removed[*]:+, without ${EQUIV_REMOVE_PORTS-scan_out}}"
+gatesyn ref --top "$EQUIV_TOP" "${libs[@]}" "${includes[@]}" "${removed[@]}" \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" $EQUIV_SOURCES > "$work/ref.log" 2>&1
 
 echo "Reference findings:$(cut -d' ' -f1 "$work/in/ref.findings" | sort | uniq -c | tr -s ' ' | tr '\n' ',' | sed 's/,$//')"
