@@ -23,6 +23,7 @@ FINAL_SCRIPTS := flow/final_pre.tcl
 include tools/tools.mk
 include tools/scan_sim.mk
 include tools/param_buffer_sim.mk
+include eco/eco.mk
 
 .PHONY: worst-paths-fault all synth floorplan place cts route final layout-checks views coverage signoff equiv equiv-fault picture early check-floorplan check-floorplan-fault model model-check bench mutants ci clean FORCE
 all: place
@@ -97,21 +98,26 @@ view_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,$(VIEW_GROUPS),\
 
 .PHONY: views-release views-check views-check-fault
 
-views: $(RESULTS)/6_final_functional.v
-	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=slow VIEW_LIBS="$(call view_libs,SS)" ODB=$(RESULTS)/6_final.odb SDC=constraints/edec_model.sdc \
-	  VIEW_DIR=$(VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/write_views.tcl > $(VIEW_DIR)/slow.log 2>&1
-	VIEW_CORNER=fast VIEW_LIBS="$(call view_libs,FF)" ODB=$(RESULTS)/6_final.odb SDC=constraints/edec_model.sdc \
-	  VIEW_DIR=$(VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/write_views.tcl > $(VIEW_DIR)/fast.log 2>&1
+# Write the views of the database in results folder $(1) into folder $(2)
+define write_views
+	@rm -rf $(2) && mkdir -p $(2)
+	VIEW_CORNER=slow VIEW_LIBS="$(call view_libs,SS)" ODB=$(1)/6_final.odb SDC=constraints/edec_model.sdc \
+	  VIEW_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/write_views.tcl > $(2)/slow.log 2>&1
+	VIEW_CORNER=fast VIEW_LIBS="$(call view_libs,FF)" ODB=$(1)/6_final.odb SDC=constraints/edec_model.sdc \
+	  VIEW_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/write_views.tcl > $(2)/fast.log 2>&1
 	@for mode in $(VIEW_MODES); do \
-	  echo "Writing the $$mode constraints, log in $(VIEW_DIR)/$$mode.log"; \
+	  echo "Writing the $$mode constraints, log in $(2)/$$mode.log"; \
 	  VIEW_MODE=$$mode VIEW_SLOW_LIBS="$(call view_libs,SS)" VIEW_FAST_LIBS="$(call view_libs,FF)" \
-	    ODB=$(RESULTS)/6_final.odb SDC=constraints/edec_$$mode.sdc VIEW_DIR=$(VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PNR_SCRIPT) flow/write_views.tcl > $(VIEW_DIR)/$$mode.log 2>&1 || exit 1; \
+	    ODB=$(1)/6_final.odb SDC=constraints/edec_$$mode.sdc VIEW_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_SCRIPT) flow/write_views.tcl > $(2)/$$mode.log 2>&1 || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/edec.gds
-	cp $(RESULTS)/6_final_netlist.v $(VIEW_DIR)/edec.v
-	@ls -l $(VIEW_DIR)
+	cp $(1)/6_final.gds $(2)/edec.gds
+	cp $(1)/6_final_netlist.v $(2)/edec.v
+	@ls -l $(2)
+endef
+
+views: $(RESULTS)/6_final_functional.v
+	$(call write_views,$(RESULTS),$(VIEW_DIR))
 
 # Committed copies of the abstract, the models and the hand-off SDCs, which sign-off compares with the
 # ones just built
@@ -127,7 +133,7 @@ VIEW_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 VIEW_LEFS := $(VIEW_TECH_LEF) $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 STA ?= sta
-VIEW_CHECK = VIEW_DIR=$(1) VIEW_CHECK_DIR=$(2) VIEW_MODES="$(VIEW_MODES)" ODB=$(RESULTS)/6_final.odb \
+VIEW_CHECK = VIEW_DIR=$(1) VIEW_CHECK_DIR=$(2) VIEW_MODES="$(VIEW_MODES)" ODB=$(or $(3),$(RESULTS)/6_final.odb) \
   MODEL_SDC=constraints/edec_model.sdc PLATFORM_DIR=$(PLATFORM_DIR) VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_LEFS="$(VIEW_LEFS)" \
   VIEW_SLOW_LIBS="$(call view_libs,SS)" VIEW_FAST_LIBS="$(call view_libs,FF)" ROUTER_COMMAND="$(PNR_SCRIPT)" \
   TIMER_COMMAND="$(STA) -no_splash -threads 1 -exit" THREADS=$(THREADS) $(PYTHON) scripts/check_views.py
