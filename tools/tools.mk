@@ -22,9 +22,10 @@ SYNTH_COMMAND = SYNTH_RESULTS=$(RESULTS) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(
   SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
   $(SYNTH_EXE) tools/synth.tcl
 
-# Place and route: the stock flow's scripts run in laypnr
+# Place and route: the stock flow's scripts run in laypnr. The stock flow names several steps as goals of one
+# make, so it runs with -j1 to keep them in order under a parallel make.
 PNR_EXE := /usr/local/bin/laypnr
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 PNR_SCRIPT = $(PNR_EXE) -no_splash -threads $(THREADS) -exit
 
