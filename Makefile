@@ -138,7 +138,7 @@ VIEW_CHECK = VIEW_DIR=$(1) VIEW_CHECK_DIR=$(2) VIEW_MODES="$(VIEW_MODES)" ODB=$(
   VIEW_SLOW_LIBS="$(call view_libs,SS)" VIEW_FAST_LIBS="$(call view_libs,FF)" ROUTER_COMMAND="$(PNR_SCRIPT)" \
   TIMER_COMMAND="$(STA) -no_splash -threads 1 -exit" THREADS=$(THREADS) $(PYTHON) scripts/check_views.py
 
-views-check views-check-fault: THREADS := 4
+views-check views-check-fault: private THREADS := 4
 
 views-check:
 	@$(call VIEW_CHECK,$(VIEW_DIR),$(VIEW_CHECK_DIR))
@@ -211,12 +211,12 @@ $(RESULTS)/6_final.gds: $(HASHES)/final.hash
 	$(ORFS) do-gds
 
 early: $(RESULTS)/3_place.def
-	$(SIGNOFF) run signoff/edec.toml --early $<
+	$(SIGNOFF) run signoff/edec.toml -j $(THREADS) --early $<
 
 # Sign-off's checks on the routed design that CI runs: constraints, macros, supplies, routing and slack.
 # A failure passes only where signoff/pending lists it.
 layout-checks: $(RESULTS)/6_final.gds
-	$(SIGNOFF) run signoff/edec.toml --only lock,sdc,constrained,exceptions,macros,grid,routing,slack \
+	$(SIGNOFF) run signoff/edec.toml -j $(THREADS) --only lock,sdc,constrained,exceptions,macros,grid,routing,slack \
 	  --out build/signoff/layout
 
 check-floorplan: $(RESULTS)/3_place.def
@@ -288,8 +288,8 @@ reports: report-skew report-latency report-endpoints report-vt report-utilizatio
 reports-fault: report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault \
   check-latency-fault
 
-report-skew report-latency report-endpoints report-vt report-utilization: THREADS := 4
-report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault: THREADS := 4
+report-skew report-latency report-endpoints report-vt report-utilization: private THREADS := 4
+report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault: private THREADS := 4
 
 report-skew:
 	ODB=$(REPORT_ODB) SDC=$(REPORT_SDC) REPORT=$(REPORT_DIR)/skew.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -391,10 +391,10 @@ model:
 
 # Testbench and mutants under sign-off, each with its own output folder
 bench:
-	$(SIGNOFF) run signoff/edec.toml --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run signoff/edec.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) run signoff/edec.toml --only mutants --out build/signoff/mutants
+	$(SIGNOFF) run signoff/edec.toml -j $(THREADS) --only mutants --out build/signoff/mutants
 
 # Proof that the surviving mutant, a slope bit of the CDF lookup at position 2,048, changes no output
 # after a reset, and that the same proof fails on that bit in a segment with nonzero fractions
@@ -407,17 +407,20 @@ mutant-proof:
 
 # Coverage of the RTL by the testbench, under sign-off
 coverage:
-	$(SIGNOFF) run signoff/edec.toml --only lock,design,bench,coverage --out build/signoff/coverage
+	$(SIGNOFF) run signoff/edec.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/coverage
 
-# The whole sign-off from a clean checkout: the flow to GDS, the views, the sign-off command in every
-# mode and corner, and the project's own checks beside it. Sign-off's verdict and the checks' results
-# are both reported before the target fails on either.
+# The whole sign-off from a clean checkout: the flow to GDS, ECO 1 on its routed database, the views of both,
+# the sign-off command on each configuration in every mode and corner, and the project's own checks on both
+# databases. Sign-off's verdicts and the checks' results are all reported before the target fails on any.
 SIGNOFF_ARGS ?=
-signoff: views
+signoff: views eco-views
 	@status=0; \
 	$(SIGNOFF) run signoff/edec.toml $(SIGNOFF_ARGS) --out build/signoff/edec || status=1; \
-	$(MAKE) --no-print-directory -k scan-shift reset-sim reset-phase reports BENCH_REPORT=build/signoff/edec/report.json || status=1; \
+	$(SIGNOFF) run signoff/edec_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/edec_eco1 || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift reset-sim reset-phase reports eco-scan-shift eco-reset-sim eco-equiv \
+	  eco-reports BENCH_REPORT=build/signoff/edec/report.json || status=1; \
 	$(PYTHON) scripts/report_worst_paths.py build/signoff/edec $(REPORT_DIR)/worst_paths.rst || status=1; \
+	$(PYTHON) scripts/report_worst_paths.py build/signoff/edec_eco1 $(ECO_REPORT_DIR)/worst_paths.rst || status=1; \
 	exit $$status
 
 # The worst-path list must fail on a sign-off run whose timing report has a cut line
@@ -431,10 +434,47 @@ worst-paths-fault:
 	  echo "FAULT NOT CAUGHT: the worst-path list read a cut line"; exit 1; fi
 	@grep "WORST PATHS FAIL" $(WORST_FAULT_DIR)/check.log && echo "Fault caught: cut timing line"
 
-# Everything that CI runs
-ci: model-check bench param-buffer param-buffer-fault mutants mutant-proof coverage place check-floorplan check-floorplan-fault early final layout-checks \
-  equiv equiv-fault views views-check views-check-fault scan-shift scan-shift-fault reset-sim reset-sim-fault reset-phase \
-  reports reports-fault
+# Everything that CI runs, in four lanes that run side by side under make -j4. A lane runs its parts one
+# after another. The flow lane takes 8 threads up to ECO 1 and 4 in its layout checks, the ECO lane starts when
+# ECO 1 is routed, and the others take 4 and 3, so the lanes together stay within the machine's 15 cores.
+CI_FLOW_LANE := place final eco layout-checks
+CI_ECO_LANE := eco-netlist eco-layout-checks eco-equiv eco-equiv-fault
+CI_WIDE_LANE := bench coverage mutant-proof reset-phase \
+  views views-check views-check-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
+  report-skew report-latency report-endpoints report-vt report-utilization check-latency \
+  report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault check-latency-fault \
+  eco-views eco-views-check eco-scan-shift eco-reset-sim eco-reset-sim-fault
+CI_NARROW_LANE := model-check param-buffer param-buffer-fault mutants \
+  check-floorplan check-floorplan-fault early equiv equiv-fault
+
+# Lane thread counts
+layout-checks: private THREADS := 4
+bench coverage views eco-views: private THREADS := 4
+mutants check-floorplan check-floorplan-fault early equiv equiv-fault: private THREADS := 3
+eco-netlist eco-layout-checks eco-equiv eco-equiv-fault: private THREADS := 3
+
+ci: $(CI_FLOW_LANE) $(CI_ECO_LANE) $(CI_WIDE_LANE) $(CI_NARROW_LANE) reports reports-fault
+
+# Order the lanes, and make each part wait for the files it reads. This holds in a ci run only, so that a
+# part run by itself still runs alone.
+ifneq ($(filter ci,$(MAKECMDGOALS)),)
+lane = $(if $(word 2,$(1)),$(eval $(word 2,$(1)): $(word 1,$(1)))$(call lane,$(wordlist 2,$(words $(1)),$(1))))
+$(call lane,$(CI_WIDE_LANE))
+$(call lane,$(CI_NARROW_LANE))
+$(call lane,$(CI_ECO_LANE))
+
+# Write the routed netlist and route ECO 1 before the layout checks start, so that their threads never run
+# beside the checks'
+layout-checks: $(RESULTS)/6_final_functional.v eco
+eco-netlist: eco
+
+views-check views-check-fault: views
+scan-shift scan-shift-fault reset-sim reset-sim-fault: $(RESULTS)/6_final_functional.v
+$(filter report-%,$(CI_WIDE_LANE)): $(RESULTS)/6_final.gds
+check-latency check-latency-fault: bench
+eco-views eco-scan-shift eco-reset-sim eco-reset-sim-fault: eco-netlist
+eco-views-check: eco-views
+endif
 
 clean:
 	rm -rf $(BUILD)

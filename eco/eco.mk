@@ -102,3 +102,17 @@ eco-equiv-fault: $(RESULTS)/6_final_functional.v
 	  echo "FAULT NOT CAUGHT: the proof passed the ungated scan outputs of the frozen design"; exit 1; fi
 	@grep -E "Verdict|EQUIVALENCE" build/eco-equiv-fault.log
 	@grep -q "NOT-EQUIVALENT" build/eco-equiv-fault.log && echo "Fault caught: ungated scan outputs"
+
+# Reports on the ECO's routed database: core skew, array endpoints, Vt mix, utilization and latency
+ECO_REPORT_DIR := build/eco-reports
+
+.PHONY: eco-reports eco-layout-checks
+
+eco-reports: $(ECO_NETLIST)
+	@$(MAKE) --no-print-directory reports REPORT_ODB=$(ECO_RESULTS)/6_final.odb REPORT_DIR=$(ECO_REPORT_DIR) \
+	  BENCH_REPORT=$(BENCH_REPORT)
+
+# Sign-off's checks on the ECO that CI runs: the frozen start, constraints, macros, supplies, routing and slack
+eco-layout-checks: $(ECO_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/edec_eco1.toml -j $(THREADS) --only lock,frozen,sdc,constrained,exceptions,macros,grid,routing,slack \
+	  --out build/signoff/eco1-layout
