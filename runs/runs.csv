@@ -36,3 +36,4 @@ area-003,route,15.6,0.0,8.3,0,0,9084.5,runs/area-003.rst
 route-006,route,14.1,0.0,4.1,0,0,8899.7,runs/route-006.rst
 signoff-006,signoff,18.3,0.0,5.7,0,0,8899.7,runs/signoff-006.rst
 release-1.1,signoff release,18.3,0.0,5.7,0,0,8899.7,runs/release-1.1.rst
+eco-001,eco signoff,18.3,0.0,5.6,0,0,8901.8,runs/eco-001.rst
