@@ -273,3 +273,44 @@ the change does to the interface, on the text and on the tests.
      - Only ``short_groups`` reaches a wait for the end queue; no bench run resets the core while the queues are full.
      - A unit run of the buffer resets it while both queues are full and wrapped, then checks the first records after the reset.
      - ``make param-buffer``, random part
+
+Findings on release 1.1
+-----------------------
+
+These findings were raised on release 1.1 and its records, each with its
+failing case, and are closed in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R37
+     - medium
+     - In functional mode ``scan_out`` showed each chain's last flop, which no reset clears: a four-state simulation of the chip read all 24 outputs unknown after reset, and they toggled with the datapath on wires that leave the west edge.
+     - ECO 1 gates each scan output with ``test_mode`` on the routed database of release 1.1, so that it reads 0 whenever ``test_mode`` is low, as in the RTL.
+     - ``make eco-reset-sim`` (``scan_out`` must read 0 from power-up on) and ``make eco-reset-sim-fault`` (fails on release 1.1); ``make eco-equiv`` and sign-off's ``equiv`` compare ``scan_out``; fault ``eco_chain_ungated``; run eco-001
+   * - R38
+     - low
+     - CI ran its parts one after another and took 48 minutes, measured beside a sign-off run.
+     - The parts were timed alone (1,435 s in all) and now run in four lanes under ``make -j4``, each with its thread count pinned and the sum within the 15 cores.
+     - ``.ci/run``; the README's CI times
+   * - R39
+     - low
+     - The README and the release records named releases 1.0 and 1.1 by tags, which a clone of the repository does not have.
+     - Each release is named by its commit alone.
+     - Text only
+   * - R40
+     - low
+     - ``make reset-phase`` made its gate netlist of ``edec_apb_regs`` with an open synthesis tool, although the team's synthesis tool had not been seen to fail at that step.
+     - The netlist now comes from the team's synthesis tool, with the synchronizers and clock gates kept as boxes, and the run fails when a box is missing.
+     - ``make reset-phase``; fault ``core_reset_unsynchronized``
+   * - R41
+     - low
+     - The utilization check passed anything within one point of 62%, so 62.9% would have passed in the frozen outline.
+     - The check fails above 62.01%, the figure that sized the outline.
+     - ``make report-utilization-fault`` (a floorplan at 62.6% must fail)

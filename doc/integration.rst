@@ -7,35 +7,41 @@ and its synthesis engine (south). This note goes with the block's hand-off
 views and tells you what the macro needs from the chip around it. Ports,
 registers and transfer rules are in :doc:`interface`.
 
-Every view and figure below comes from the routed design of run route-006
-and its sign-off signoff-006 (``SIGNOFF PASS``), at commit 302238b, unless a
-row names another run. Figures that rest on the SRAM macros are estimates,
-because the kit's SRAM views are typical only (section Known limits).
+This note goes with release 1.2, the routed design of ECO 1 (run eco-001):
+the routed design of release 1.1 (run route-006) with an AND gate at each
+scan output, so that ``scan_out`` reads 0 while ``test_mode`` is low. The
+views come from the ECO's database. Each figure names the run that gave
+it: eco-001 for the ECO's database, and route-006 or signoff-006 for release
+1.1's where ECO 1 leaves what they measure as it was (the clock tree, the
+pins, the chains and the macros). Figures that rest on the SRAM macros are estimates, because the kit's SRAM
+views are typical only (section Known limits).
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views``. The abstract, the two
-timing models and the three constraint files are also committed in
-``views/``, each with a header that names its generator.
+``make eco-views`` writes the views of ECO 1 into ``build/eco-views``. The
+abstract, the two timing models and the three constraint files are also
+committed in ``views/eco1/``, each with a header that names its generator.
+The views of release 1.1 stay in ``views/`` (``make views``, ``build/views``),
+so that each release can be rebuilt and compared with its own.
 
-=========================== ================================================= ================
-File                        Content                                           Corner
-=========================== ================================================= ================
-``views/edec.lef``          Abstract, macro ``edec`` of class BLOCK,          any
-                            331.02 x 69.93 um, with its pins and obstructions
-``views/edec_slow.lib``     Timing model, library ``edec_slow``, cell         SS, 0.63 V,
-                            ``edec``                                          100 C
-``views/edec_fast.lib``     Timing model, library ``edec_fast``, cell         FF, 0.77 V, 0 C
-                            ``edec``
-``views/edec_func.sdc``     Hand-off constraints of functional mode           SS and FF
-``views/edec_shift.sdc``    Hand-off constraints of scan shift                SS and FF
-``views/edec_capture.sdc``  Hand-off constraints of scan capture              SS and FF
-``build/views/edec.gds``    Layout of the routed design                       any
-``build/views/edec.v``      Routed netlist, scan chains included              any
-``build/views/edec.spef``   Parasitics extracted from the routed wires. The   SS and FF
-                            kit has one set of RC rules for both corners.
-=========================== ================================================= ================
+=============================== ================================================= ================
+File                            Content                                           Corner
+=============================== ================================================= ================
+``views/eco1/edec.lef``         Abstract, macro ``edec`` of class BLOCK,          any
+                                331.02 x 69.93 um, with its pins and obstructions
+``views/eco1/edec_slow.lib``    Timing model, library ``edec_slow``, cell         SS, 0.63 V,
+                                ``edec``                                          100 C
+``views/eco1/edec_fast.lib``    Timing model, library ``edec_fast``, cell         FF, 0.77 V, 0 C
+                                ``edec``
+``views/eco1/edec_func.sdc``    Hand-off constraints of functional mode           SS and FF
+``views/eco1/edec_shift.sdc``   Hand-off constraints of scan shift                SS and FF
+``views/eco1/edec_capture.sdc`` Hand-off constraints of scan capture              SS and FF
+``build/eco-views/edec.gds``    Layout of the routed design                       any
+``build/eco-views/edec.v``      Routed netlist, scan chains included              any
+``build/eco-views/edec.spef``   Parasitics extracted from the routed wires. The   SS and FF
+                                kit has one set of RC rules for both corners.
+=============================== ================================================= ================
 
 The timing models are written from ``constraints/edec_model.sdc``, which is
 the functional constraints without the outside driver, with each corner in a
@@ -282,7 +288,7 @@ the same way, as the hand-off SDCs do.
 
 With these budgets the block meets setup with +18.3 ps at SS in functional
 mode and +4.351 ns in the scan modes. It meets hold with +9.0 ps at FF in
-functional mode and +5.7 ps in the scan modes (signoff-006).
+functional mode and +5.6 ps in the scan modes (eco-001).
 
 Timing models at the chip level
 -------------------------------
@@ -336,7 +342,7 @@ drop are estimates.
    :widths: 40 60
 
    * - Figure
-     - Value (signoff-006, estimate)
+     - Value (eco-001, estimate)
    * - Power on the workload
      - 82.9 mW (882 nJ over 10.63 us)
    * - SRAMs
@@ -464,9 +470,13 @@ Chains                     Flops At scan_out  Content
 The chains are stitched in the order of the clock tree, from the west end to
 the east, so their ends do not lie near the scan pins. ``make scan-shift``
 flushes the chains and shifts alternating, walking and random patterns
-through them in simulation of the routed netlist, and on route-006 it passed
-on every chain. In functional mode ``scan_out`` shows the chains' last flops,
-which no reset clears, so its value has no meaning there.
+through them in simulation of the routed netlist, and on the netlist of
+ECO 1 it passed on every chain (eco-001, ``make eco-scan-shift``). Each
+chain reaches its pin through an AND gate with ``test_mode`` ahead of the
+port buffer, so ``scan_out`` reads 0 whenever ``test_mode`` is low, from
+power-up on and through both resets (``make eco-reset-sim``). The routed
+design of release 1.1 lacked these gates and showed the chains' last flops
+at ``scan_out`` in functional mode.
 
 Known limits
 ------------
@@ -485,13 +495,13 @@ Known limits
 - The IR drop is static, with ideal supplies on the M9 straps. The activity
   behind the power comes from a simulation without cell delays, so glitch
   power is left out.
-- Equivalence is proved in functional mode only, without the scan outputs.
-  In sign-off's comparison with the RTL, 1,521 of 36,419 compare points rest
-  on random cycles rather than a proof (signoff-006).
+- Equivalence is proved in functional mode only, the scan outputs included.
+  In sign-off's comparison with the RTL, 1,521 of 36,443 compare points rest
+  on random cycles rather than a proof (eco-001).
 - The clock-crossing check judges structure only. Pulse widths and the
   stability of the crossing data are left to the testbench.
-- The hold margin inside the block is +5.7 ps at FF in the scan modes and
-  +9.0 ps in functional mode (signoff-006). Flat timing of the chip with the
+- The hold margin inside the block is +5.6 ps at FF in the scan modes and
+  +9.0 ps in functional mode (eco-001). Flat timing of the chip with the
   block's netlist and SPEF can read a few ps less than the block alone.
 - The views check compares neither the models' power and leakage groups nor
   their slew and capacitance limits, and it compares the GDS with the
@@ -518,8 +528,9 @@ mutant_survivors           One of 50 mutants survives sign-off's mutants check (
 ========================== =====================================================================
 
 The starting utilization is no longer open. In route-006 the netlist fills
-the frozen outline to 61.18% at the start, within one point of the
-specification's 62%, and ``make report-utilization`` passes.
+the frozen outline to 61.18% at the start, below the 62.01% at which the
+outline was frozen for the specification's 62%, and
+``make report-utilization`` passes.
 
 The items of the frozen RTL that earlier hand-offs listed are closed, and
 stay closed in route-006: short channel groups run at the full rate (R13,
@@ -527,4 +538,5 @@ bench run ``short_groups`` at 100), the APB side synchronizes the core
 reset's assertion (R16, ``make reset-phase``), ``LATENT_COUNT`` has a pending
 flag and ``CTRL.COUNT_EACH`` (R18, R20, bench run ``apb``), and the directed
 tests of the review cases are each seen to fail on a design with the fault
-(signoff-006, check ``faults``, 11 of 11). See :doc:`design_review`.
+(signoff-006, check ``faults``, 11 of 11; eco-001, 12 of 12 with the ECO's
+own). See :doc:`design_review`.

@@ -520,6 +520,17 @@ groups whose latents have not retired, so that with no retire the block
 stores 512 records only in groups of 16 records or more (section Parameter
 link of :doc:`interface`, review case R29).
 
+*ECO 1, scan outputs held at zero (release 1.2).* In functional mode the
+routed block of release 1.1 showed each chain's last scan element at
+``scan_out``. No reset clears those flops, so a four-state simulation of the
+chip read all 24 outputs unknown after reset, and they toggled with the
+datapath at up to the core clock on wires that leave the west edge. An AND
+gate of the chain's last element and ``test_mode`` now drives each port
+buffer of ``scan_out``, so the outputs read 0 while ``test_mode`` is low, as
+in the RTL. The change is an ECO on the routed database of release 1.1
+(``eco/``, run eco-001). The RTL, the chains and their order, the lockup
+latch, the clock tree and every placed cell stay as they were.
+
 Floorplan and clocking
 ----------------------
 

@@ -1,7 +1,7 @@
 release-1.0: Kunzum-EDEC release 1.0
 ====================================
 
-Release 1.0 is commit db568d8 (tag ``v1.0``): the routed design of route-005
+Release 1.0 is commit db568d8: the routed design of route-005
 with the hand-off views in ``views/`` and the hand-off note
 ``doc/integration.rst``.
 

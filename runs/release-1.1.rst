@@ -1,7 +1,7 @@
 release-1.1: Kunzum-EDEC release 1.1
 ====================================
 
-Release 1.1 is commit 79dbac6 (tag ``v1.1``): the routed design of route-006,
+Release 1.1 is commit 79dbac6: the routed design of route-006,
 with the parameter banks' end queues and the cells of reduced drive, which
 start at 61.18% of the frozen outline (release 1.0: 64.56%), with the
 hand-off views in ``views/`` and the hand-off note ``doc/integration.rst``.
@@ -15,7 +15,7 @@ project's own copy of the locked limits, so that sign-off's lock check
 compared them.
 
 #. ``make signoff`` on a clean clone of commit 88d1997, whose files differ
-   from ``v1.1`` only in ``README.rst``, ``doc/integration.rst``,
+   from commit 79dbac6 only in ``README.rst``, ``doc/integration.rst``,
    ``runs/area-002.rst`` and ``tools/logs/``, none of them an input of the
    flow or of a check. It rebuilt everything from the RTL to the GDS and
    the views, ran the whole ``signoff run signoff/edec.toml`` and then the
@@ -28,7 +28,7 @@ compared them.
    reset-phase run, skew, clock latency, endpoints, Vt share, utilization
    (61.18%), latency and the worst-path list. Its final DEF is byte for
    byte that of route-006.
-#. The clone was then moved to ``v1.1``, and ``signoff run
+#. The clone was then moved to commit 79dbac6, and ``signoff run
    signoff/edec.toml --release`` ran every check again on the same build
    with the release bars, in 29 minutes. Its verdict was
    ``SIGNOFF PASS`` (31 passed), with nothing open and nothing failed.
