@@ -434,26 +434,26 @@ worst-paths-fault:
 	  echo "FAULT NOT CAUGHT: the worst-path list read a cut line"; exit 1; fi
 	@grep "WORST PATHS FAIL" $(WORST_FAULT_DIR)/check.log && echo "Fault caught: cut timing line"
 
-# Everything that CI runs, in four lanes that run side by side under make -j4. A lane runs its parts one
-# after another. The flow lane takes 8 threads up to ECO 1 and 4 in its layout checks, the ECO lane starts when
-# ECO 1 is routed, and the others take 4 and 3, so the lanes together stay within the machine's 15 cores.
-CI_FLOW_LANE := place final eco layout-checks
-CI_ECO_LANE := eco-netlist eco-layout-checks eco-equiv eco-equiv-fault
+# Everything that CI runs, in three lanes that run side by side under make -j3. A lane runs its parts one
+# after another, and no part uses more threads than its lane has (8, 4 and 3), so the lanes together stay
+# within the machine's 15 cores. The two layout checks end the flow lane, since most of their time is timing
+# audits that need the lane's threads.
+CI_FLOW_LANE := place final eco layout-checks eco-layout-checks
 CI_WIDE_LANE := bench coverage mutant-proof reset-phase \
   views views-check views-check-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
   report-skew report-latency report-endpoints report-vt report-utilization check-latency \
   report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault check-latency-fault \
   eco-views eco-views-check eco-scan-shift eco-reset-sim eco-reset-sim-fault
 CI_NARROW_LANE := model-check param-buffer param-buffer-fault mutants \
-  check-floorplan check-floorplan-fault early equiv equiv-fault
+  check-floorplan check-floorplan-fault early equiv equiv-fault eco-netlist eco-equiv eco-equiv-fault
 
 # Lane thread counts
-layout-checks: private THREADS := 4
+layout-checks eco-layout-checks: private THREADS := 8
 bench coverage views eco-views: private THREADS := 4
 mutants check-floorplan check-floorplan-fault early equiv equiv-fault: private THREADS := 3
-eco-netlist eco-layout-checks eco-equiv eco-equiv-fault: private THREADS := 3
+eco-netlist eco-equiv eco-equiv-fault: private THREADS := 3
 
-ci: $(CI_FLOW_LANE) $(CI_ECO_LANE) $(CI_WIDE_LANE) $(CI_NARROW_LANE) reports reports-fault
+ci: $(CI_FLOW_LANE) $(CI_WIDE_LANE) $(CI_NARROW_LANE) reports reports-fault
 
 # Order the lanes, and make each part wait for the files it reads. This holds in a ci run only, so that a
 # part run by itself still runs alone.
@@ -461,7 +461,7 @@ ifneq ($(filter ci,$(MAKECMDGOALS)),)
 lane = $(if $(word 2,$(1)),$(eval $(word 2,$(1)): $(word 1,$(1)))$(call lane,$(wordlist 2,$(words $(1)),$(1))))
 $(call lane,$(CI_WIDE_LANE))
 $(call lane,$(CI_NARROW_LANE))
-$(call lane,$(CI_ECO_LANE))
+$(call lane,$(CI_FLOW_LANE))
 
 # Write the routed netlist and route ECO 1 before the layout checks start, so that their threads never run
 # beside the checks'
