@@ -174,8 +174,8 @@ equiv: $(RESULTS)/6_final_functional.v
 	$(EQUIV_COMMAND)
 
 # The check must fail on a netlist with an inverted output
-equiv-fault: EQUIV_FOLDER := $(BUILD)/faults/equiv
-equiv-fault: EQUIV_INPUT := $(BUILD)/faults/inverted_output.v
+equiv-fault: private EQUIV_FOLDER := $(BUILD)/faults/equiv
+equiv-fault: private EQUIV_INPUT := $(BUILD)/faults/inverted_output.v
 equiv-fault: $(RESULTS)/6_final_functional.v
 	tclsh tests/cases/equiv_invert_output.tcl $(RESULTS)/6_final_functional.v $(EQUIV_INPUT)
 	@if $(EQUIV_COMMAND) > $(BUILD)/faults/inverted_output.log 2>&1; then \
@@ -472,7 +472,7 @@ views-check views-check-fault: views
 scan-shift scan-shift-fault reset-sim reset-sim-fault: $(RESULTS)/6_final_functional.v
 $(filter report-%,$(CI_WIDE_LANE)): $(RESULTS)/6_final.gds
 check-latency check-latency-fault: bench
-eco-views eco-scan-shift eco-reset-sim eco-reset-sim-fault: eco-netlist
+eco-views eco-scan-shift eco-reset-sim eco-reset-sim-fault: $(ECO_NETLIST)
 eco-views-check: eco-views
 endif
 

@@ -85,16 +85,16 @@ eco-views-check:
 	@$(call VIEW_CHECK,$(ECO_VIEW_DIR),$(ECO_VIEW_CHECK_DIR),$(ECO_RESULTS)/6_final.odb)
 
 # Prove the ECO's netlist equal to the RTL in functional mode, scan outputs included
-eco-equiv eco-equiv-fault: EQUIV_REMOVE_PORTS :=
-eco-equiv: EQUIV_FOLDER := build/eco-equiv
-eco-equiv: EQUIV_INPUT := $(ECO_NETLIST)
+eco-equiv eco-equiv-fault: private EQUIV_REMOVE_PORTS :=
+eco-equiv: private EQUIV_FOLDER := build/eco-equiv
+eco-equiv: private EQUIV_INPUT := $(ECO_NETLIST)
 
 eco-equiv: $(ECO_NETLIST)
 	$(EQUIV_COMMAND)
 
 # The same proof must fail on the netlist of the frozen design
-eco-equiv-fault: EQUIV_FOLDER := build/eco-equiv-fault
-eco-equiv-fault: EQUIV_INPUT := $(ECO_RELEASE_NETLIST)
+eco-equiv-fault: private EQUIV_FOLDER := build/eco-equiv-fault
+eco-equiv-fault: private EQUIV_INPUT := $(ECO_RELEASE_NETLIST)
 
 eco-equiv-fault: $(RESULTS)/6_final_functional.v
 	@mkdir -p build/eco-equiv-fault
