@@ -297,7 +297,7 @@ failing case, and are closed in release 1.2.
    * - R38
      - low
      - CI ran its parts one after another and took 48 minutes, measured beside a sign-off run.
-     - The parts were timed alone (1,435 s in all) and now run in four lanes under ``make -j4``, each with its thread count pinned and the sum within the 15 cores.
+     - The parts were timed alone (1,435 s in all) and now run in three lanes under ``make -j3``, each with its thread count pinned and the sum within the 15 cores. With ECO 1 in, a clean clone took 21.5 minutes.
      - ``.ci/run``; the README's CI times
    * - R39
      - low
