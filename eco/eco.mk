@@ -59,6 +59,14 @@ eco-reset-sim: $(ECO_NETLIST) eco-tests
 	@$(ECO_SIM) reset rtl $(ECO_SIM_FOLDER)/reset-rtl
 	@$(ECO_SIM) reset $(ECO_NETLIST) $(ECO_SIM_FOLDER)/reset-netlist
 
+# Run the same simulation on the ECO's netlist as it stands, with no rule to remake it. Sign-off's fault check
+# copies the build with only the files that it is told of, so a copy cannot remake the netlist from its
+# database.
+.PHONY: eco-reset-sim-built
+eco-reset-sim-built: eco-tests
+	@test -f $(ECO_NETLIST) || { echo "RESET SIM FAIL: no netlist $(ECO_NETLIST)"; exit 1; }
+	@$(ECO_SIM) reset $(ECO_NETLIST) $(ECO_SIM_FOLDER)/reset-netlist
+
 # The same run must fail on the netlist of the frozen design, whose scan outputs show the chains' last flops
 eco-reset-sim-fault: $(RESULTS)/6_final_functional.v eco-tests
 	@if $(ECO_SIM) reset $(ECO_RELEASE_NETLIST) $(ECO_SIM_FOLDER)/reset-release > $(ECO_SIM_FOLDER)/reset-release.log 2>&1; then \

@@ -193,5 +193,6 @@ says = "PARAM BUFFER FAIL"
 name = "eco_chain_ungated"
 patch = "tests/faults/eco_chain_ungated.patch"
 build = "make eco eco-netlist"
-command = "make eco-reset-sim"
+command = "make eco-reset-sim-built"
 says = "RESET SIM FAIL"
+needs = ["build/flow/results/asap7/edec/eco1/6_final_netlist.v"]
