@@ -37,3 +37,4 @@ route-006,route,14.1,0.0,4.1,0,0,8899.7,runs/route-006.rst
 signoff-006,signoff,18.3,0.0,5.7,0,0,8899.7,runs/signoff-006.rst
 release-1.1,signoff release,18.3,0.0,5.7,0,0,8899.7,runs/release-1.1.rst
 eco-001,eco signoff,18.3,0.0,5.6,0,0,8901.8,runs/eco-001.rst
+release-1.2,signoff release,18.3,0.0,5.6,0,0,8901.8,runs/release-1.2.rst
