@@ -394,6 +394,47 @@ embedded memories). The platform's simulation models do not fit (one ORs
 writes, the other is an empty stub), so the testbench uses the project's own
 models in ``tb/macros/``.
 
+Memory clocks
+~~~~~~~~~~~~~
+
+Each wrapper clocks its macro only in the cycles in which it reads or writes
+it. The macro's ``clk`` pin hangs behind the wrapper's clock gate
+(``u_access_gate``, an ICG), whose enable is the chip enable that also goes
+to ``ce_in``, so the gate passes exactly the edges at which the macro is
+accessed. The bypass register of the wrapper sits behind the same gate, as
+it did before. Between accesses the macro keeps its read data, as it does
+with ``ce_in`` low, so a read returns its word in the cycle after its edge
+and a write stores its word at its edge, exactly as with a free clock. The
+change was made for power (release 1.3). The kit's Liberty views charge
+1.345 pJ at each clock edge whatever ``ce_in`` is, about 3.6 mW a macro at
+1.35 GHz, while the bitstream and output macros are accessed in 1.5% and
+3.6% of the workload's cycles and the parameter macros in 44% to 49%
+(run power-001). A compiled SRAM gates its internal clock with its enable,
+so the saving in silicon is smaller than these views show.
+
+The gate latches its enable while ``clk`` is low, so the chip enable must be
+stable from the gate's setup time before the rising edge at the gate until
+the edge. The gate stands near the macro's clock pin and before it in the
+tree, so this check is a little tighter than the old one at the macro's
+``ce_in`` pin, and it is timed as a clock-gating check in every mode and
+corner. The tree builder balances the gated macro pins with the registers,
+and the 60 ps of skew still binds over the registers and the SRAM clock
+pins. No other clock changes: the register gates that synthesis infers are
+as before, and ``apb_pclk`` is not gated.
+
+============= ======================== =========================================
+Mode          Gate's test enable       Macro clock
+============= ======================== =========================================
+``func``      ``scan_en`` at 0         Edges of access cycles only
+``shift``     ``scan_en`` at 1         Every edge. The macro may take random
+                                       accesses, and its read data is bypassed.
+``capture``   ``scan_en`` at 0         Edges of access cycles, as in ``func``.
+                                       The read data is bypassed.
+============= ======================== =========================================
+
+The gate replaces no cell. The wrapper had this gate for its bypass
+register, and the macro's clock pin joins that gate's net instead of a tap.
+
 Unit interfaces
 ---------------
 
@@ -520,6 +561,12 @@ groups whose latents have not retired, so that with no retire the block
 stores 512 records only in groups of 16 records or more (section Parameter
 link of :doc:`interface`, review case R29).
 
+*Macro clocks gated with their enables (release 1.3).* Sign-off's power
+report of release 1.2 put 42.1 mW of 82.9 mW in the eight SRAMs, almost all
+of it the clock power that the views charge at every edge. Each macro's
+clock now stands behind its wrapper's clock gate (section Memory clocks).
+The ports, the latency and the behaviour at the ports are unchanged.
+
 *ECO 1, scan outputs held at zero (release 1.2).* In functional mode the
 routed block of release 1.1 showed each chain's last scan element at
 ``scan_out``. No reset clears those flops, so a four-state simulation of the
@@ -527,9 +574,9 @@ chip read all 24 outputs unknown after reset, and they toggled with the
 datapath at up to the core clock on wires that leave the west edge. An AND
 gate of the chain's last element and ``test_mode`` now drives each port
 buffer of ``scan_out``, so the outputs read 0 while ``test_mode`` is low, as
-in the RTL. The change is an ECO on the routed database of release 1.1
-(``eco/``, run eco-001). The RTL, the chains and their order, the lockup
-latch, the clock tree and every placed cell stay as they were.
+in the RTL. In release 1.2 the change was an ECO on the routed database of
+release 1.1 (run eco-001). From release 1.3 on, the scan stage of the flow
+places the gates when it stitches the chains (section Scan).
 
 Floorplan and clocking
 ----------------------
@@ -595,8 +642,9 @@ point at the middle of the strip, and four levels of branch points, each at
 the middle of an equal part of the core, end in 16 taps on a pitch of
 20.47 um. The trunk runs along the row at y = 12.69 um, below the north
 macros, and its wires are routed at twice the width and spacing. Every
-register, clock gate and SRAM clock pin of ``clk`` hangs on the tap of its
-part of the strip.
+register and clock gate of ``clk`` hangs on the tap of its part of the
+strip. Each SRAM clock pin stands behind its wrapper's clock gate (section
+Memory clocks).
 
 The trees behind the 193 clock gates are built first, and then the trees
 below the taps, which balance the ungated registers against the gated ones.
@@ -638,7 +686,11 @@ chains' ends no longer lie near the scan pins. A lockup latch (DLLx1) stands
 wherever a chain passes from ``apb_pclk`` to ``clk`` registers, and a
 synchronizer's second stage always follows its first. The chains hold 504 or
 505 flops. ``scan_en`` drives every clock gate's test
-enable and reaches the flops through a buffer tree.
+enable and reaches the flops through a buffer tree. Each chain's last
+element reaches its ``scan_out`` port through an AND gate with ``test_mode``
+ahead of the port buffer, so the scan outputs read 0 outside test mode, as
+the RTL ties them. No reset clears the last element, so without the gate the
+outputs would be unknown after reset and toggle with the datapath.
 
 Protocol models
 ---------------
