@@ -13,10 +13,19 @@ module edec_sram_256x64 (
 
   logic [63:0] macro_data;
   logic [63:0] bypass_data;
-  logic        bypass_clock;
+  logic        access_clock;
+
+  // Clock the macro and the bypass register only in access cycles. The macro's model and views charge
+  // clock power at every edge, whether or not the chip enable is set.
+  edec_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (scan_en),
+    .gated_clock (access_clock)
+  );
 
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (access_clock),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),
@@ -25,14 +34,7 @@ module edec_sram_256x64 (
   );
 
   // Register the write data at every access
-  edec_clock_gate u_bypass_gate (
-    .clk         (clk),
-    .enable      (chip_enable),
-    .test_enable (scan_en),
-    .gated_clock (bypass_clock)
-  );
-
-  always_ff @(posedge bypass_clock) begin
+  always_ff @(posedge access_clock) begin
     bypass_data <= write_data;
   end
 
