@@ -23,9 +23,8 @@ FINAL_SCRIPTS := flow/final_pre.tcl
 include tools/tools.mk
 include tools/scan_sim.mk
 include tools/param_buffer_sim.mk
-include eco/eco.mk
 
-.PHONY: worst-paths-fault all synth floorplan place cts route final layout-checks views coverage signoff equiv equiv-fault picture early check-floorplan check-floorplan-fault model model-check bench mutants ci clean FORCE
+.PHONY: worst-paths-fault all synth floorplan place cts route final layout-checks views coverage signoff equiv equiv-fault equiv-scan-out-fault picture early check-floorplan check-floorplan-fault model model-check bench mutants ci clean FORCE
 all: place
 
 # Stage input hashes. A hash file is rewritten only when its content changes, so a stage is redone
@@ -79,10 +78,9 @@ $(RESULTS)/3_place.def: $(HASHES)/place.hash
 	ODB=$(RESULTS)/3_place.odb DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
 	@head -n 4 $(REPORTS)/3_place_timing.rpt
 
-# Netlist of the placed design, and a copy without the scan outputs for the equivalence check
+# Netlist of the placed design
 $(RESULTS)/3_place.v: $(RESULTS)/3_place.def
-	ODB=$(RESULTS)/3_place.odb NETLIST=$@ FUNCTIONAL_NETLIST=$(RESULTS)/3_place_functional.v \
-	  $(PNR_SCRIPT) flow/write_netlist.tcl
+	ODB=$(RESULTS)/3_place.odb NETLIST=$@ $(PNR_SCRIPT) flow/write_netlist.tcl
 
 # Hand-off views: GDS, LEF, Liberty at SS and FF (each written in a session of its own), netlist, SPEF and
 # the SDC of each mode. The models come from the functional constraints without the outside driver
@@ -116,7 +114,7 @@ define write_views
 	@ls -l $(2)
 endef
 
-views: $(RESULTS)/6_final_functional.v
+views: $(RESULTS)/6_final_netlist.v
 	$(call write_views,$(RESULTS),$(VIEW_DIR))
 
 # Committed copies of the abstract, the models and the hand-off SDCs, which sign-off compares with the
@@ -161,27 +159,36 @@ views-check-fault:
 	@grep -q "^FAIL  func: .*latent_last setup unconstrained" $(VIEW_FAULT_DIR)/check.log && \
 	  echo "Fault caught: dropped output budget"
 
-# Netlist of the routed design, and a copy without the scan outputs
-$(RESULTS)/6_final_functional.v: $(RESULTS)/6_final.gds
-	ODB=$(RESULTS)/6_final.odb NETLIST=$(RESULTS)/6_final_netlist.v FUNCTIONAL_NETLIST=$@ \
-	  $(PNR_SCRIPT) flow/write_netlist.tcl
+# Netlist of the routed design
+$(RESULTS)/6_final_netlist.v: $(RESULTS)/6_final.gds
+	ODB=$(RESULTS)/6_final.odb NETLIST=$@ $(PNR_SCRIPT) flow/write_netlist.tcl
 
 # Equivalence of the routed netlist with the RTL
 EQUIV_FOLDER := $(BUILD)/equiv
-EQUIV_INPUT := $(RESULTS)/6_final_functional.v
+EQUIV_INPUT := $(RESULTS)/6_final_netlist.v
 
-equiv: $(RESULTS)/6_final_functional.v
+equiv: $(RESULTS)/6_final_netlist.v
 	$(EQUIV_COMMAND)
 
 # The check must fail on a netlist with an inverted output
 equiv-fault: private EQUIV_FOLDER := $(BUILD)/faults/equiv
 equiv-fault: private EQUIV_INPUT := $(BUILD)/faults/inverted_output.v
-equiv-fault: $(RESULTS)/6_final_functional.v
-	tclsh tests/cases/equiv_invert_output.tcl $(RESULTS)/6_final_functional.v $(EQUIV_INPUT)
+equiv-fault: $(RESULTS)/6_final_netlist.v
+	tclsh tests/cases/equiv_invert_output.tcl $(RESULTS)/6_final_netlist.v $(EQUIV_INPUT)
 	@if $(EQUIV_COMMAND) > $(BUILD)/faults/inverted_output.log 2>&1; then \
 	  echo "FAULT NOT CAUGHT: the check passed an inverted output"; exit 1; fi
 	@grep -E "Verdict|EQUIVALENCE" $(BUILD)/faults/inverted_output.log
 	@grep -q "NOT-EQUIVALENT" $(BUILD)/faults/inverted_output.log && echo "Fault caught: inverted output"
+
+# The check must also fail on scan outputs whose gates pass the chains outside test mode
+equiv-scan-out-fault: private EQUIV_FOLDER := $(BUILD)/faults/equiv-scan-out
+equiv-scan-out-fault: private EQUIV_INPUT := $(BUILD)/faults/ungated_scan_out.v
+equiv-scan-out-fault: $(RESULTS)/6_final_netlist.v
+	tclsh tests/scan/netlist_fault.tcl ungate-scan-out $(RESULTS)/6_final_netlist.v $(EQUIV_INPUT)
+	@if $(EQUIV_COMMAND) > $(BUILD)/faults/ungated_scan_out.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the check passed ungated scan outputs"; exit 1; fi
+	@grep -E "Verdict|EQUIVALENCE" $(BUILD)/faults/ungated_scan_out.log
+	@grep -q "NOT-EQUIVALENT" $(BUILD)/faults/ungated_scan_out.log && echo "Fault caught: ungated scan outputs"
 
 # Layout picture for the README, drawn by OpenROAD without a display
 OPENROAD ?= openroad
@@ -261,8 +268,8 @@ reset-sim:
 	@$(SCAN_SIM) reset rtl $(SCAN_SIM_FOLDER)/reset-rtl
 	@$(SCAN_SIM) reset $(NETLIST) $(SCAN_SIM_FOLDER)/reset-netlist
 
-# The reset check must fail on a core reset synchronizer stage that is never reset, and on a run that never
-# asserts rst_n
+# The reset check must fail on a core reset synchronizer stage that is never reset, on a run that never
+# asserts rst_n, and on scan outputs whose gates pass the chains outside test mode
 reset-sim-fault:
 	tclsh tests/scan/netlist_fault.tcl tie-reset $(NETLIST) $(SCAN_FAULTS)/tied_reset.v
 	@if $(SCAN_SIM) reset $(SCAN_FAULTS)/tied_reset.v $(SCAN_FAULTS)/reset-tied > $(SCAN_FAULTS)/tied_reset.log 2>&1; then \
@@ -273,6 +280,11 @@ reset-sim-fault:
 	  echo "FAULT NOT CAUGHT: the reset simulation passed a run without rst_n"; exit 1; fi
 	@grep -E "^FAIL|RESET SIM FAIL" $(SCAN_FAULTS)/no_reset.log | head -n 8
 	@grep -q "^FAIL .* param_ready is x$$" $(SCAN_FAULTS)/no_reset.log && echo "Fault caught: rst_n never asserted"
+	tclsh tests/scan/netlist_fault.tcl ungate-scan-out $(NETLIST) $(SCAN_FAULTS)/ungated_scan_out.v
+	@if $(SCAN_SIM) reset $(SCAN_FAULTS)/ungated_scan_out.v $(SCAN_FAULTS)/reset-ungated > $(SCAN_FAULTS)/ungated_scan_out.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the reset simulation passed ungated scan outputs"; exit 1; fi
+	@grep -E "^FAIL|RESET SIM FAIL" $(SCAN_FAULTS)/ungated_scan_out.log | head -n 8
+	@grep -q "^FAIL .*scan_out" $(SCAN_FAULTS)/ungated_scan_out.log && echo "Fault caught: scan outputs without their gates"
 
 # Reports on the routed design: core skew, array endpoints, Vt mix, utilization and latency
 REPORT_ODB ?= $(RESULTS)/6_final.odb
@@ -409,18 +421,16 @@ mutant-proof:
 coverage:
 	$(SIGNOFF) run signoff/edec.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/coverage
 
-# The whole sign-off from a clean checkout: the flow to GDS, ECO 1 on its routed database, the views of both,
-# the sign-off command on each configuration in every mode and corner, and the project's own checks on both
-# databases. Sign-off's verdicts and the checks' results are all reported before the target fails on any.
+# The whole sign-off from a clean checkout: the flow to GDS, the views, the sign-off command in every mode and
+# corner, and the project's own checks on the routed database. Sign-off's verdict and the checks' results are
+# all reported before the target fails on any.
 SIGNOFF_ARGS ?=
-signoff: views eco-views
+signoff: views
 	@status=0; \
 	$(SIGNOFF) run signoff/edec.toml $(SIGNOFF_ARGS) --out build/signoff/edec || status=1; \
-	$(SIGNOFF) run signoff/edec_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/edec_eco1 || status=1; \
-	$(MAKE) --no-print-directory -k scan-shift reset-sim reset-phase reports eco-scan-shift eco-reset-sim eco-equiv \
-	  eco-reports BENCH_REPORT=build/signoff/edec/report.json || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift reset-sim reset-phase reports power-table \
+	  BENCH_REPORT=build/signoff/edec/report.json || status=1; \
 	$(PYTHON) scripts/report_worst_paths.py build/signoff/edec $(REPORT_DIR)/worst_paths.rst || status=1; \
-	$(PYTHON) scripts/report_worst_paths.py build/signoff/edec_eco1 $(ECO_REPORT_DIR)/worst_paths.rst || status=1; \
 	exit $$status
 
 # The worst-path list must fail on a sign-off run whose timing report has a cut line
@@ -436,22 +446,20 @@ worst-paths-fault:
 
 # Everything that CI runs, in three lanes that run side by side under make -j3. A lane runs its parts one
 # after another, and no part uses more threads than its lane has (8, 4 and 3), so the lanes together stay
-# within the machine's 15 cores. The two layout checks end the flow lane, since most of their time is timing
+# within the machine's 15 cores. The layout checks end the flow lane, since most of their time is timing
 # audits that need the lane's threads.
-CI_FLOW_LANE := place final eco layout-checks eco-layout-checks
+CI_FLOW_LANE := place final layout-checks
 CI_WIDE_LANE := bench coverage mutant-proof reset-phase \
   views views-check views-check-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
   report-skew report-latency report-endpoints report-vt report-utilization check-latency \
-  report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault check-latency-fault \
-  eco-views eco-views-check eco-scan-shift eco-reset-sim eco-reset-sim-fault
+  report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault check-latency-fault
 CI_NARROW_LANE := model-check param-buffer param-buffer-fault mutants \
-  check-floorplan check-floorplan-fault early equiv equiv-fault eco-netlist eco-equiv eco-equiv-fault
+  check-floorplan check-floorplan-fault early equiv equiv-fault equiv-scan-out-fault
 
 # Lane thread counts
-layout-checks eco-layout-checks: private THREADS := 8
-bench coverage views eco-views: private THREADS := 4
-mutants check-floorplan check-floorplan-fault early equiv equiv-fault: private THREADS := 3
-eco-netlist eco-equiv eco-equiv-fault: private THREADS := 3
+layout-checks: private THREADS := 8
+bench coverage views: private THREADS := 4
+mutants check-floorplan check-floorplan-fault early equiv equiv-fault equiv-scan-out-fault: private THREADS := 3
 
 ci: $(CI_FLOW_LANE) $(CI_WIDE_LANE) $(CI_NARROW_LANE) reports reports-fault
 
@@ -463,17 +471,13 @@ $(call lane,$(CI_WIDE_LANE))
 $(call lane,$(CI_NARROW_LANE))
 $(call lane,$(CI_FLOW_LANE))
 
-# Write the routed netlist and route ECO 1 before the layout checks start, so that their threads never run
-# beside the checks'
-layout-checks: $(RESULTS)/6_final_functional.v eco
-eco-netlist: eco
+# Write the routed netlist before the layout checks start, so that its threads never run beside the checks'
+layout-checks: $(RESULTS)/6_final_netlist.v
 
 views-check views-check-fault: views
-scan-shift scan-shift-fault reset-sim reset-sim-fault: $(RESULTS)/6_final_functional.v
+scan-shift scan-shift-fault reset-sim reset-sim-fault: $(RESULTS)/6_final_netlist.v
 $(filter report-%,$(CI_WIDE_LANE)): $(RESULTS)/6_final.gds
 check-latency check-latency-fault: bench
-eco-views eco-scan-shift eco-reset-sim eco-reset-sim-fault: $(ECO_NETLIST)
-eco-views-check: eco-views
 endif
 
 clean:

@@ -176,21 +176,6 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "Moved $moved sinks of clk to $tap_count taps"
 
-# Put the SRAM clock pins on the taps of their slices as well. Below a tap they are balanced with the
-# registers, so they are not hung on a register leaf after the tree.
-global edec_sram_clock_pins
-if {[info exists edec_sram_clock_pins]} {
-  foreach entry $edec_sram_clock_pins {
-    set iterm [[$block findInst [lindex $entry 0]] findITerm clk]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set k [expr {min($tap_count - 1, max(0, int(($x - $core_left) / $pitch)))}]
-    $iterm connect [lindex $edec_trunk_taps $k]
-  }
-  puts "Connected [llength $edec_sram_clock_pins] SRAM clock pins to the taps"
-  set edec_sram_clock_pins {}
-}
-
 # Route the trunk at double width and spacing, and keep its nets as they are
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {

@@ -186,8 +186,17 @@ proc reconnect {iterm net} {
   $iterm connect $net
 }
 
+# Find the net that carries test_mode into the logic
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set test_mode_pins [$test_mode_net getITerms]
+if {[llength $test_mode_pins] == 1 && [string match BUF* [[[[lindex $test_mode_pins 0] getInst] getMaster] getName]]} {
+  set test_mode_net [[[[lindex $test_mode_pins 0] getInst] findITerm Y] getNet]
+}
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+
 # Stitch the chains, chain 0 from the west end
 set lockups 0
+set scan_out_gates {}
 set lengths {}
 for {set k 0} {$k < $chain_count} {incr k} {
   set order [lindex $chains $k]
@@ -217,8 +226,20 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set previous_inst $inst
   }
 
-  # Drive the chain's output port from its last flop, through the port buffer where there is one
+  # Hold the chain's output low outside test mode. The last flop's state is never reset, so without the
+  # gate scan_out would be unknown after reset and toggle with the datapath.
   set output [$block findBTerm "scan_out\[$k\]"]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$k"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  set previous [odb::dbNet_create $block "scan_out_gated_$k"]
+  [$gate findITerm Y] connect $previous
+  set box [$output getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+  lappend scan_out_gates [$gate getName]
+
+  # Drive the output port from the gate, through the port buffer where there is one
   set buffer "NULL"
   foreach iterm [[$output getNet] getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -293,3 +314,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "Port buffers added: $port_buffers"
+
+# Keep the scan output gates through the later repairs, which would otherwise merge them into other logic
+foreach name $scan_out_gates {
+  set_dont_touch $name
+}

@@ -20,15 +20,3 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $::env(NETLIST)
 puts "Wrote $::env(NETLIST)"
-
-# Write a copy without the scan outputs for the equivalence check, which compares the functional mode
-set removed 0
-foreach bterm [$block getBTerms] {
-  if {[string match {scan_out*} [$bterm getName]]} {
-    $bterm disconnect
-    odb::dbBTerm_destroy $bterm
-    incr removed
-  }
-}
-write_verilog -remove_cells $physical $::env(FUNCTIONAL_NETLIST)
-puts "Wrote $::env(FUNCTIONAL_NETLIST) without $removed scan outputs"

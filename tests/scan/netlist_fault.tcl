@@ -1,7 +1,7 @@
 # Netlist copies with a scan or reset fault
 
-set usage "tclsh netlist_fault.tcl cut-chain|tie-reset SOURCE TARGET"
-if {[llength $argv] != 3 || [lindex $argv 0] ni {cut-chain tie-reset}} {
+set usage "tclsh netlist_fault.tcl cut-chain|tie-reset|ungate-scan-out SOURCE TARGET"
+if {[llength $argv] != 3 || [lindex $argv 0] ni {cut-chain tie-reset ungate-scan-out}} {
   puts stderr $usage
   exit 2
 }
@@ -49,6 +49,20 @@ if {$fault eq "cut-chain"} {
   set name [string range $text {*}[lindex $matches [expr {$middle + 1}]]]
   set text [rewire $text [statement_range $text [lindex $matches $middle]] SI "1'b0"]
   set change "SI of $name tied to 0"
+} elseif {$fault eq "ungate-scan-out"} {
+  # Tie the test_mode input of every scan output gate to 1, which passes each chain's last flop to its port
+  set matches [regexp -all -indices -inline "\n\\s*AND2x\\w+\\s+scan_out_gate_\\d+\\s*\\(" $text]
+  if {[llength $matches] == 0} {
+    puts "No scan output gates in $source"
+    exit 1
+  }
+  foreach match [lreverse $matches] {
+    set text [rewire $text [statement_range $text $match] B "1'b1"]
+    if {$text eq ""} {
+      break
+    }
+  }
+  set change "B of [llength $matches] scan output gates tied to 1"
 } else {
   # Tie off the reset input of the core reset synchronizer's second stage
   if {![regexp -indices "\n\\s*\\w+\\s+\\\\u_core_reset_sync\\.second_stage\\S*\\s*\\(" $text match]} {
