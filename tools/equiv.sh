@@ -19,8 +19,7 @@ else
   exit 1
 fi
 
-# Write the reference from the RTL, without the ports of EQUIV_REMOVE_PORTS (by default the scan outputs,
-# which the functional mode leaves unused)
+# Write the reference from the RTL
 libs=()
 for lib in $EQUIV_LIBS; do
   libs+=(--lib "$lib")
@@ -29,12 +28,8 @@ includes=()
 for dir in $EQUIV_INCLUDES; do
   includes+=(-I "$dir")
 done
-removed=()
-for port in ${EQUIV_REMOVE_PORTS-scan_out}; do
-  removed+=(--remove-port "$port")
-done
-echo "Writing the reference of $EQUIV_TOP${removed[*]:+, without ${EQUIV_REMOVE_PORTS-scan_out}}"
-gatesyn ref --top "$EQUIV_TOP" "${libs[@]}" "${includes[@]}" "${removed[@]}" \
+echo "Writing the reference of $EQUIV_TOP"
+gatesyn ref --top "$EQUIV_TOP" "${libs[@]}" "${includes[@]}" \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" $EQUIV_SOURCES > "$work/ref.log" 2>&1
 
 echo "Reference findings:$(cut -d' ' -f1 "$work/in/ref.findings" | sort | uniq -c | tr -s ' ' | tr '\n' ',' | sed 's/,$//')"

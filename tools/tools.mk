@@ -35,11 +35,9 @@ export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
 # Sign-off
 SIGNOFF := signoff
 
-# Equivalence: eqcheck proves the placed netlist, the ports of EQUIV_REMOVE_PORTS removed, equal to a reference
-# of the RTL
+# Equivalence: eqcheck proves the routed netlist equal to a reference of the RTL
 EQUIV_BUDGET_S ?= 1800
-EQUIV_REMOVE_PORTS ?= scan_out
-EQUIV_COMMAND = EQUIV_DIR=$(EQUIV_FOLDER) EQUIV_NETLIST=$(EQUIV_INPUT) EQUIV_REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
+EQUIV_COMMAND = EQUIV_DIR=$(EQUIV_FOLDER) EQUIV_NETLIST=$(EQUIV_INPUT) \
   EQUIV_HINTS=$(RESULTS)/synth_stages EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_TOP=$(TOP) \
   EQUIV_SOURCES="$(RTL_FILES)" EQUIV_INCLUDES="$(RTL_INCLUDES)" EQUIV_CLOCKS="clk apb_pclk" \
   EQUIV_THREADS=$(THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_JOB=tools/equiv.yaml tools/equiv.sh
