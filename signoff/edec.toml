@@ -17,6 +17,11 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
 
+# Workload power at TT for one of the accelerator's four decode pipes
+[[goal]]
+figure = "power_mw"
+max = 70.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/edec_func.sdc"]
@@ -29,10 +34,11 @@ sdc = ["constraints/edec_shift.sdc"]
 name = "capture"
 sdc = ["constraints/edec_capture.sdc"]
 
-# Scan ports exist in the RTL, and the chains are stitched after placement
+# Scan ports exist in the RTL, and the chains are stitched after placement. The scan outputs are held low
+# outside test mode, as the RTL ties them, so equivalence compares them.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
@@ -177,3 +183,7 @@ name = "end_queue_capacity"
 patch = "tests/faults/end_queue_eight_slots.patch"
 command = "make param-buffer"
 says = "PARAM BUFFER FAIL"
+
+[[fault]]
+patch = "tests/faults/access_gate_reads_only.patch"
+fails = "bench:run/test=workload"
