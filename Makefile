@@ -421,6 +421,47 @@ mutant-proof:
 coverage:
 	$(SIGNOFF) run signoff/edec.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/coverage
 
+.PHONY: power-table power-table-fault
+PYTHON ?= python3
+POWER_RUN ?= build/signoff/edec
+POWER_DIR := build/power-table
+POWER_FAULT_DIR := $(POWER_DIR)/faults
+
+# Power by group, unit and macro of a sign-off run, checked against its figures
+power-table:
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) scripts/power_table.py $(POWER_RUN) --rst $(POWER_DIR)/power.rst
+
+# The power table must fail on a cut line, a missing macro, a missing figure and a missing ce_in activity
+power-table-fault:
+	@rm -rf $(POWER_FAULT_DIR)
+	@for fault in cut_line macro_removed no_clock_figure no_ce_in; do \
+	  mkdir -p $(POWER_FAULT_DIR)/$$fault/power $(POWER_FAULT_DIR)/$$fault/activity; \
+	  cp $(POWER_RUN)/report.json $(POWER_FAULT_DIR)/$$fault/; \
+	  cp $(POWER_RUN)/power/instances.tsv $(POWER_FAULT_DIR)/$$fault/power/; \
+	  ln -s $(abspath $(POWER_RUN))/activity/activity.tcl $(POWER_FAULT_DIR)/$$fault/activity/; \
+	done
+	sed -i '2000s/\t[^\t]*$$//' $(POWER_FAULT_DIR)/cut_line/power/instances.tsv
+	sed -i '/^u_param_buffer\.u_sram_p0\.u_macro\t/d' $(POWER_FAULT_DIR)/macro_removed/power/instances.tsv
+	sed -i '0,/"clock_power_mw"/{/"clock_power_mw"/d}' $(POWER_FAULT_DIR)/no_clock_figure/report.json
+	rm $(POWER_FAULT_DIR)/no_ce_in/activity/activity.tcl
+	grep -v '^set "::so::activity(u_param_buffer\.u_sram_p0\.u_macro\.ce_in)"' $(POWER_RUN)/activity/activity.tcl \
+	  > $(POWER_FAULT_DIR)/no_ce_in/activity/activity.tcl
+	@status=0; \
+	for case in "cut_line:2000: 5 fields" "macro_removed:macro_power_mw" \
+	    "no_clock_figure:lacks the figure clock_power_mw" "no_ce_in:lacks u_param_buffer.u_sram_p0.u_macro.ce_in"; do \
+	  fault=$${case%%:*}; expected=$${case#*:}; \
+	  echo "Fault $$fault"; \
+	  if $(PYTHON) scripts/power_table.py $(POWER_FAULT_DIR)/$$fault > $(POWER_FAULT_DIR)/$$fault.log 2>&1; then \
+	    echo "FAULT NOT CAUGHT: the power table passed $$fault"; status=1; \
+	  elif ! grep "^POWER TABLE FAIL" $(POWER_FAULT_DIR)/$$fault.log | grep -qF "$$expected"; then \
+	    echo "FAULT NOT CAUGHT: the power table failed $$fault for another cause"; tail -1 $(POWER_FAULT_DIR)/$$fault.log; status=1; \
+	  else \
+	    grep "^POWER TABLE FAIL" $(POWER_FAULT_DIR)/$$fault.log; \
+	  fi; \
+	done; \
+	exit $$status
+
 # The whole sign-off from a clean checkout: the flow to GDS, the views, the sign-off command in every mode and
 # corner, and the project's own checks on the routed database. Sign-off's verdict and the checks' results are
 # all reported before the target fails on any.
@@ -428,7 +469,7 @@ SIGNOFF_ARGS ?=
 signoff: views
 	@status=0; \
 	$(SIGNOFF) run signoff/edec.toml $(SIGNOFF_ARGS) --out build/signoff/edec || status=1; \
-	$(MAKE) --no-print-directory -k scan-shift reset-sim reset-phase reports power-table \
+	$(MAKE) --no-print-directory -k scan-shift reset-sim reset-phase reports power-table power-table-fault \
 	  BENCH_REPORT=build/signoff/edec/report.json || status=1; \
 	$(PYTHON) scripts/report_worst_paths.py build/signoff/edec $(REPORT_DIR)/worst_paths.rst || status=1; \
 	exit $$status
