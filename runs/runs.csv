@@ -38,3 +38,5 @@ signoff-006,signoff,18.3,0.0,5.7,0,0,8899.7,runs/signoff-006.rst
 release-1.1,signoff release,18.3,0.0,5.7,0,0,8899.7,runs/release-1.1.rst
 eco-001,eco signoff,18.3,0.0,5.6,0,0,8901.8,runs/eco-001.rst
 release-1.2,signoff release,18.3,0.0,5.6,0,0,8901.8,runs/release-1.2.rst
+signoff-007,signoff,27.4,0.0,8.3,0,0,8895.3,runs/signoff-007.rst
+power-001,signoff power,27.4,0.0,8.3,0,0,8895.3,runs/power-001.rst
