@@ -400,27 +400,52 @@ Memory clocks
 Each wrapper clocks its macro only in the cycles in which it reads or writes
 it. The macro's ``clk`` pin hangs behind the wrapper's clock gate
 (``u_access_gate``, an ICG), whose enable is the chip enable that also goes
-to ``ce_in``, so the gate passes exactly the edges at which the macro is
-accessed. The bypass register of the wrapper sits behind the same gate, as
-it did before. Between accesses the macro keeps its read data, as it does
-with ``ce_in`` low, so a read returns its word in the cycle after its edge
-and a write stores its word at its edge, exactly as with a free clock. The
-change was made for power (release 1.3). The kit's Liberty views charge
-1.345 pJ at each clock edge whatever ``ce_in`` is, about 3.6 mW a macro at
-1.35 GHz, while the bitstream and output macros are accessed in 1.5% and
-3.6% of the workload's cycles and the parameter macros in 44% to 49%
-(run power-001). A compiled SRAM gates its internal clock with its enable,
-so the saving in silicon is smaller than these views show.
+to ``ce_in``, so the gate passes the edges at which the macro is accessed
+and no others. The bypass register of the wrapper sits behind the same gate,
+as it did before. A read returns its word in the cycle after its edge and a
+write stores its word at its edge, as with a free clock. The read data is
+valid only in that cycle, and every user of a wrapper takes it there and
+never later, so no user relies on the macro holding its output between
+accesses (the kit's own model drives it unknown after an edge with
+``ce_in`` low).
 
-The gate latches its enable while ``clk`` is low, so the chip enable must be
-stable from the gate's setup time before the rising edge at the gate until
-the edge. The gate stands near the macro's clock pin and before it in the
-tree, so this check is a little tighter than the old one at the macro's
-``ce_in`` pin, and it is timed as a clock-gating check in every mode and
-corner. The tree builder balances the gated macro pins with the registers,
-and the 60 ps of skew still binds over the registers and the SRAM clock
-pins. No other clock changes: the register gates that synthesis infers are
-as before, and ``apb_pclk`` is not gated.
+The change is for power. Release 1.3 must draw at most 70.0 mW on the
+workload at TT, one of the four decode pipes of the accelerator, where
+release 1.2 drew 82.9 mW. Of that, the eight SRAMs took 42.1 mW: 29.0 mW at
+their clock pins, 1.0 mW of leakage and the 12.0 mW that this specification
+adds (1.5 mW per macro) for IR analysis, which no change can reduce. The
+kit's Liberty views charge 1.345 pJ at each rising and each falling clock
+edge whatever ``ce_in`` is, 3.63 mW a macro at 1.35 GHz. On the workload the
+bitstream and output macros are accessed in 1.51% and 3.57% of the cycles
+and the parameter macros in 43.55% to 48.84% (run power-001), so gating was
+expected to save about 22 mW of the 29.0, an estimate on the kit's model.
+The run gave 21.97 mW and a workload power of 60.4 mW (signoff-007). A
+compiled SRAM is assumed to gate its internal clock with its enable, as
+most do, so in silicon the saving would be smaller than this model shows.
+The kit has no compiled SRAM view to show it, so SRAM power stays an
+estimate.
+
+The gate latches its enable while ``clk`` is low, so the chip enable must
+meet the gate's setup time before the rising edge at the gate and its hold
+time after it. The gate's clock arrives ahead of the macro's by the gate and
+its short tree, so the enable has less time than the macro's own ``ce_in``
+pin. This check is the one that the same gate already set for the bypass
+register. Every chip enable comes from registers of ``clk`` alone, and the
+check is timed in ``func`` and ``capture`` at both corners. In ``shift``
+the test enable holds the gate open, so the enable is not timed there. The
+test enable itself (``scan_en``, at every clock gate) is held constant in
+each mode by case analysis and is changed by the tester only between shift
+and capture, many cycles apart, so it is not timed in any mode. In
+signoff-007 the access gates' enables had +69.1 ps of setup at SS and
++102.2 ps of hold at FF, and the macro inputs +16.3 ps of hold at FF.
+
+The tree builder balances each gated macro pin with the registers behind the
+same gate and the rest of the tree. In signoff-007 the SRAM clock pins
+arrive 315.4 to 335.9 ps after ``clk`` at SS, inside the registers' 304.0 to
+336.5 ps, and the skew over the registers and the SRAM clock pins is
+32.5 ps, within its 60 ps (``make report-skew``). No other clock changes.
+The register gates that synthesis infers are as before, and ``apb_pclk``
+is not gated.
 
 ============= ======================== =========================================
 Mode          Gate's test enable       Macro clock
@@ -432,8 +457,10 @@ Mode          Gate's test enable       Macro clock
                                        The read data is bypassed.
 ============= ======================== =========================================
 
-The gate replaces no cell. The wrapper had this gate for its bypass
-register, and the macro's clock pin joins that gate's net instead of a tap.
+Because shift may write any word, the SRAM contents are undefined after a
+scan test. The gate replaces no cell. The wrapper had this gate for its
+bypass register, and the macro's clock pin joins that gate's net instead of
+a tap. The flow sizes every clock gate to ICGx4 before the tree is built.
 
 Unit interfaces
 ---------------
@@ -562,8 +589,8 @@ stores 512 records only in groups of 16 records or more (section Parameter
 link of :doc:`interface`, review case R29).
 
 *Macro clocks gated with their enables (release 1.3).* Sign-off's power
-report of release 1.2 put 42.1 mW of 82.9 mW in the eight SRAMs, almost all
-of it the clock power that the views charge at every edge. Each macro's
+report of release 1.2 put 42.1 mW of 82.9 mW in the eight SRAMs, 29.0 mW of
+it the clock power that the views charge at every edge (power-001). Each macro's
 clock now stands behind its wrapper's clock gate (section Memory clocks).
 The ports, the latency and the behaviour at the ports are unchanged.
 
@@ -646,7 +673,7 @@ register and clock gate of ``clk`` hangs on the tap of its part of the
 strip. Each SRAM clock pin stands behind its wrapper's clock gate (section
 Memory clocks).
 
-The trees behind the 193 clock gates are built first, and then the trees
+The trees behind the clock gates (225 of ``clk`` in signoff-007) are built first, and then the trees
 below the taps, which balance the ungated registers against the gated ones.
 Taps whose trees end early are padded with buffers until every tap's latest
 register is within 7.5 ps of the latest of all
@@ -684,8 +711,8 @@ Ordering by tap cut those hops from 1,089 to 50 and the hold buffers from
 8,541 to 3,887 (hold-001), at the cost of about 10 mm of wire, since the
 chains' ends no longer lie near the scan pins. A lockup latch (DLLx1) stands
 wherever a chain passes from ``apb_pclk`` to ``clk`` registers, and a
-synchronizer's second stage always follows its first. The chains hold 504 or
-505 flops. ``scan_en`` drives every clock gate's test
+synchronizer's second stage always follows its first. The chains hold 495 or
+496 flops. ``scan_en`` drives every clock gate's test
 enable and reaches the flops through a buffer tree. Each chain's last
 element reaches its ``scan_out`` port through an AND gate with ``test_mode``
 ahead of the port buffer, so the scan outputs read 0 outside test mode, as
