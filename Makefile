@@ -430,12 +430,13 @@ POWER_FAULT_DIR := $(POWER_DIR)/faults
 # Power by group, unit and macro of a sign-off run, checked against its figures
 power-table:
 	@mkdir -p $(POWER_DIR)
-	$(PYTHON) scripts/power_table.py $(POWER_RUN) --rst $(POWER_DIR)/power.rst
+	$(PYTHON) scripts/power_table.py $(POWER_RUN) --gated-macros --rst $(POWER_DIR)/power.rst
 
-# The power table must fail on a cut line, a missing macro, a missing figure and a missing ce_in activity
+# The power table must fail on a cut line, a missing macro, a missing figure, a missing ce_in activity and a
+# macro clocked in every cycle, as with its access gate stuck open
 power-table-fault:
 	@rm -rf $(POWER_FAULT_DIR)
-	@for fault in cut_line macro_removed no_clock_figure no_ce_in; do \
+	@for fault in cut_line macro_removed no_clock_figure no_ce_in gate_open; do \
 	  mkdir -p $(POWER_FAULT_DIR)/$$fault/power $(POWER_FAULT_DIR)/$$fault/activity; \
 	  cp $(POWER_RUN)/report.json $(POWER_FAULT_DIR)/$$fault/; \
 	  cp $(POWER_RUN)/power/instances.tsv $(POWER_FAULT_DIR)/$$fault/power/; \
@@ -447,12 +448,17 @@ power-table-fault:
 	rm $(POWER_FAULT_DIR)/no_ce_in/activity/activity.tcl
 	grep -v '^set "::so::activity(u_param_buffer\.u_sram_p0\.u_macro\.ce_in)"' $(POWER_RUN)/activity/activity.tcl \
 	  > $(POWER_FAULT_DIR)/no_ce_in/activity/activity.tcl
+	rm $(POWER_FAULT_DIR)/gate_open/activity/activity.tcl
+	clock=$$(sed -n 's/^set "::so::activity(clk)" {\([^ ]*\) .*/\1/p' $(POWER_RUN)/activity/activity.tcl); \
+	  sed 's/^\(set "::so::activity(u_output_buffer\.u_sram_o1\.u_macro\.clk)" {\)[^ ]*/\1'"$$clock"'/' \
+	  $(POWER_RUN)/activity/activity.tcl > $(POWER_FAULT_DIR)/gate_open/activity/activity.tcl
 	@status=0; \
 	for case in "cut_line:2000: 5 fields" "macro_removed:macro_power_mw" \
-	    "no_clock_figure:lacks the figure clock_power_mw" "no_ce_in:lacks u_param_buffer.u_sram_p0.u_macro.ce_in"; do \
+	    "no_clock_figure:lacks the figure clock_power_mw" "no_ce_in:lacks u_param_buffer.u_sram_p0.u_macro.ce_in" \
+	    "gate_open:u_output_buffer.u_sram_o1.u_macro clocked outside its accesses"; do \
 	  fault=$${case%%:*}; expected=$${case#*:}; \
 	  echo "Fault $$fault"; \
-	  if $(PYTHON) scripts/power_table.py $(POWER_FAULT_DIR)/$$fault > $(POWER_FAULT_DIR)/$$fault.log 2>&1; then \
+	  if $(PYTHON) scripts/power_table.py $(POWER_FAULT_DIR)/$$fault --gated-macros > $(POWER_FAULT_DIR)/$$fault.log 2>&1; then \
 	    echo "FAULT NOT CAUGHT: the power table passed $$fault"; status=1; \
 	  elif ! grep "^POWER TABLE FAIL" $(POWER_FAULT_DIR)/$$fault.log | grep -qF "$$expected"; then \
 	    echo "FAULT NOT CAUGHT: the power table failed $$fault for another cause"; tail -1 $(POWER_FAULT_DIR)/$$fault.log; status=1; \

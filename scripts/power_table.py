@@ -189,6 +189,8 @@ def main():
     parser.add_argument("--config", default=os.path.join(ROOT, "signoff", "edec.limits.toml"),
                         help="sign-off configuration that holds power.macro_mw (default: signoff/edec.limits.toml)")
     parser.add_argument("--rst", help="also write the tables to this reStructuredText file")
+    parser.add_argument("--gated-macros", action="store_true",
+                        help="require each macro's clock edges to match its accesses")
     arguments = parser.parse_args()
 
     # Read the run
@@ -259,6 +261,16 @@ def main():
             fail(f"the activity lacks {instance_name}.we_in, so the write rate of the macro is not known")
         clock = activity.get(f"{instance_name}.clk")
         edge_energy = f"{instance['internal'] / clock[0] * 1e9:.3f}" if clock and clock[0] > 0 else "-"
+        # A gated macro sees two clock edges in each access cycle and none in the others
+        if arguments.gated_macros:
+            core = activity.get("clk")
+            if core is None or clock is None:
+                fail(f"the activity lacks clk or {instance_name}.clk, so the macro's gating cannot be checked")
+            expected = core[0] * enable[1]
+            verdict = "ok" if abs(clock[0] - expected) <= 0.02 * core[0] * max(enable[1], 0.01) else "MISMATCH"
+            print(f"  {instance_name:38} clk {clock[0] / 1e9:6.3f} G edges/s, accesses give {expected / 1e9:6.3f}  {verdict}")
+            if verdict != "ok":
+                failures.append(f"{instance_name} clocked outside its accesses")
         macro_rows.append([instance_name, instance["cell"]]
                           + [milliwatts(instance[key]) for key in PARTS + ("total",)]
                           + [f"{100 * enable[1]:.2f}", f"{100 * write[1]:.2f}",
@@ -333,7 +345,8 @@ def main():
     if failures:
         fail(f"the table does not match the run: {', '.join(failures)}")
     print(f"POWER TABLE PASS: {name}, {total:.3f} mW on {figures['workload_ns']:.1f} ns of workload, "
-          f"every group within 0.5% or 0.05 mW of the run's figures")
+          f"every group within 0.5% or 0.05 mW of the run's figures"
+          + (", every macro clocked only in its accesses" if arguments.gated_macros else ""))
 
 
 if __name__ == "__main__":
