@@ -310,11 +310,14 @@ In functional mode hold ``test_mode`` and ``scan_en`` low. With
 ``test_mode`` high, both reset synchronizers and the APB side's synchronizer
 of ``rst_n`` are bypassed (each reset comes straight from its port), every
 SRAM returns its last registered write data in place of its read data, and
-every clock gate is opened by ``scan_en``.
+every clock gate is opened by ``scan_en``. The SRAMs' clock gates are
+opened too, so scan shift may write any word of any SRAM, and the SRAM
+contents are undefined after a scan test. Reset the block and send every
+stream again after one.
 
 ``scan_out`` reads 0 whenever ``test_mode`` is low, from power-up on and
 through every reset, in the RTL and in the routed block from release 1.2 on
-(ECO 1). With ``test_mode`` high, ``scan_out[k]`` shows the last scan element
+(ECO 1 in release 1.2, the flow's scan stage from release 1.3). With ``test_mode`` high, ``scan_out[k]`` shows the last scan element
 of chain k. In release 1.1 and before, the routed block showed the chains'
 last flops at ``scan_out`` in functional mode too, where no reset clears them.
 
