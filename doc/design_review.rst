@@ -314,3 +314,102 @@ failing case, and are closed in release 1.2.
      - The utilization check passed anything within one point of 62%, so 62.9% would have passed in the frozen outline.
      - The check fails above 62.01%, the figure that sized the outline.
      - ``make report-utilization-fault`` (a floorplan at 62.6% must fail)
+
+Findings on release 1.2
+-----------------------
+
+These findings were raised on release 1.2 and its records, each with its
+failing case, and are closed in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R42
+     - low
+     - The README's section on release 1.2 said that CI runs its parts in four lanes, while ``.ci/run`` and the README's CI section run three.
+     - The section says three lanes.
+     - Text only
+   * - R43
+     - low
+     - The clean ``make signoff`` of release 1.2 ran on commit 6edaeeb, the commit before the release commit b6001fb, which changed one fault's entry and one make target. Only the ECO's ``--release`` run ran on the release commit.
+     - For release 1.3 both ``make signoff`` and ``signoff run signoff/edec.toml --release`` run on a clean clone of the release commit itself, and the record names that commit.
+     - ``runs/release-1.3.rst``
+
+Findings on the SRAM clock gating
+---------------------------------
+
+The gating of the SRAM clocks and the scan output gates of the scan stage
+(release 1.3) were reviewed from the requirements, the specification and
+the changed RTL and flow, by working cases through them: reads whose data
+is used one or more cycles after the access, a write beside a read of
+another macro, back-to-back accesses, enables that glitch, arrive late or
+are unknown after power-up, a reset in mid-access, shift and capture with
+the bypass register, the clock tree and hold at the macro inputs, and the
+scan output gates in each mode and through the repairs. The design was
+found right in every case. A copy of the wrappers that returns a poison
+word in every cycle but the one after an access passed every bench run and
+the parameter buffer's unit run (300,000 cycles with 161 resets), and
+failed at once with the probe inverted, so no user takes read data late.
+This probe is not kept in the repository. The findings are on the text,
+the records and the tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R44
+     - medium
+     - The specification said that the tree builder balances the gated macro pins with the registers, with no run to show it. Earlier records saw SRAMs clocked on a tree of their own (cts-trial-001) and late leaves at the SRAM pins (route-001), and the change removed the hooks that dealt with both.
+     - The specification now gives the run. In signoff-007 the SRAM clock pins arrive 315.4 to 335.9 ps after ``clk`` at SS, inside the registers' 304.0 to 336.5 ps, the skew over both is 32.5 ps, and sign-off's setup and hold pass in every mode and corner, with +16.3 ps of hold at the macro inputs at FF (release 1.2: +12.0 ps).
+     - ``make report-skew`` (limit 60 ps over the registers and SRAM clock pins); sign-off ``slack`` and ``clocks`` (signoff-007)
+   * - R45
+     - medium
+     - The power text said that almost all of the SRAMs' 42.1 mW was clock power, gave no expected result, cited no source for compiled SRAMs and no run for the access rates, and the 70.0 mW goal stood without its basis.
+     - The text gives the breakdown (29.0 mW at the clock pins, 1.0 mW leakage, 12.0 mW fixed), the expected saving of about 22 mW as an estimate on the kit's model, the run's 21.97 mW, the access rates from power-001, the goal as one decode pipe's budget, and the compiled SRAM's internal gating as an assumption, since the kit has no compiled view.
+     - runs/power-001.rst; sign-off's ``power`` and ``goals`` (signoff-007)
+   * - R46
+     - medium
+     - The hand-off note and the README still described release 1.2, with ``make eco-views``, ``views/eco1/`` and release 1.2's skew and power, which the change removes or moves.
+     - Both are rewritten from signoff-007, with the views back in ``views/``.
+     - ``make views views-check``; sign-off's ``rebuilt``
+   * - R47
+     - low
+     - The specification promised that the macro keeps its read data between accesses. The kit's own model drives it unknown after an edge with ``ce_in`` low, so a compiled SRAM need not hold it.
+     - The text says that read data is valid only in the cycle after its access, and that no user takes it later.
+     - The review's probe run above. No committed test fails on a user that reads late, which is listed as a weakness.
+   * - R48
+     - low
+     - The enable check's text left out the gate's hold time, called the check a little tighter than the macro's ``ce_in`` where the gate runs about 100 ps ahead, and said it was timed in every mode, while shift leaves it to the test enable and ``scan_en`` is timed in none.
+     - The text is corrected, gives the access gates' worst enable slack (+69.1 ps setup at SS, +102.2 ps hold at FF) and the reason that ``scan_en`` is left untimed (held by case analysis in each mode and changed only between shift and capture).
+     - Sign-off ``slack`` (signoff-007)
+   * - R49
+     - low
+     - Nothing guarded the saving. A gate stuck open, or a macro wired to ``clk``, passes every functional test, and one parameter macro clocked in every cycle costs about 1.9 mW, which the goal of 70.0 mW would not catch.
+     - ``make power-table`` requires each macro's clock edges on the workload to equal two for each access cycle (within 2%), from sign-off's activity.
+     - ``make power-table-fault`` (the output macro O1 clocked in every cycle must fail); the check also fails on release 1.2's run. Fault ``access_gate_reads_only`` (bench ``workload``) for lost writes.
+   * - R50
+     - low
+     - The clock tree section still gave 193 clock gates, where the routed design has 225 of ``clk``.
+     - The count is taken from signoff-007.
+     - ``make report-skew`` header
+   * - R51
+     - low
+     - Three facts for the user were missing: scan shift writes the SRAMs at random, so their contents are undefined after a scan test, a compiled SRAM put in later sees edges only in access cycles, and the flow sizes the gate to ICGx4.
+     - The interface and the specification state them. A compiled SRAM's needs at power-up are listed in the hand-off note as a point to check.
+     - Text only
+   * - R52
+     - low
+     - The new text strung facts with a colon and overused a few words.
+     - Rephrased.
+     - Text only
