@@ -260,7 +260,7 @@ check scan_swap {
     [expr {[llength $plain] ? "[llength $plain] flops not swapped, such as [lindex $plain 0]" : "$scan scan flops, none left plain"}]
 }
 
-# The pins that a net drives, through buffers, inverters and lockup latches
+# The pins that a net drives, through buffers, inverters, lockup latches and the scan output gates
 proc chain_next {net} {
   set found {}
   set queue [list $net]
@@ -285,7 +285,8 @@ proc chain_next {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|CKINV|HB|DLL)} $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB|DLL)} $master]
+                || ([string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A")} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]
