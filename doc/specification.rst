@@ -709,7 +709,7 @@ equal count. A hop between two taps is timed for hold with the derates on
 both branches down from the trunk, and so needs padding almost every time.
 Ordering by tap cut those hops from 1,089 to 50 and the hold buffers from
 8,541 to 3,887 (hold-001), at the cost of about 10 mm of wire, since the
-chains' ends no longer lie near the scan pins. A lockup latch (DLLx1) stands
+chains' ends no longer lie near the scan pins. A lockup latch (DLLx1, sized to DLLx3 by the repairs) stands
 wherever a chain passes from ``apb_pclk`` to ``clk`` registers, and a
 synchronizer's second stage always follows its first. The chains hold 495 or
 496 flops. ``scan_en`` drives every clock gate's test
