@@ -20,7 +20,10 @@ Items and notes of the power check in ``report.json``::
     note: the power of fakeram_256x64, fakeram7_128x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
 
 You can rebuild the tables below with
-``python3 scripts/power_table.py build/signoff/edec_eco1``. The script sorts
+``python3 scripts/power_table.py build/signoff/edec_eco1`` on that run's
+folder, at release 1.2's commit or later (``make power-table
+POWER_RUN=...`` adds the check that each SRAM is clocked only in its
+accesses, which release 1.2 fails by design). The script sorts
 every instance of ``power/instances.tsv`` into a group and a unit, and fails
 unless each group sum, each kind of power and the total lie within 0.5% or
 0.05 mW of the run's own figures. On this run every sum agreed to within

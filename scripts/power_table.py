@@ -185,7 +185,7 @@ def milliwatts(value):
 
 def main():
     parser = argparse.ArgumentParser(description="Power of a sign-off run by group, unit and macro")
-    parser.add_argument("run", help="sign-off run folder, such as build/signoff/edec_eco1")
+    parser.add_argument("run", help="sign-off run folder, such as build/signoff/edec")
     parser.add_argument("--config", default=os.path.join(ROOT, "signoff", "edec.limits.toml"),
                         help="sign-off configuration that holds power.macro_mw (default: signoff/edec.limits.toml)")
     parser.add_argument("--rst", help="also write the tables to this reStructuredText file")
