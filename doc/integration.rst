@@ -587,6 +587,10 @@ Known limits
   charges every clock edge whatever the chip enable is, so the saving of
   the gated SRAM clocks is larger in the model than in silicon. Power and
   IR drop are estimates.
+- Each SRAM sees clock edges only in its access cycles (in functional mode
+  and capture). If a compiled SRAM replaces a kit view, check that it needs
+  no clock edges while idle or after power-up, and that it holds nothing
+  that the design reads later than the cycle after an access.
 - The SRAMs have no layout. DRC and LVS take them as their LEF pins, and
   the kit has no LVS deck, so no device was extracted.
 - The DRC deck runs on 48 of the die's 238 windows. The markers of the rules
