@@ -474,7 +474,7 @@ power-table-fault:
 SIGNOFF_ARGS ?=
 signoff: views
 	@status=0; \
-	$(SIGNOFF) run signoff/edec.toml $(SIGNOFF_ARGS) --out build/signoff/edec || status=1; \
+	$(SIGNOFF) run signoff/edec.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/edec || status=1; \
 	$(MAKE) --no-print-directory -k scan-shift reset-sim reset-phase reports power-table power-table-fault \
 	  BENCH_REPORT=build/signoff/edec/report.json || status=1; \
 	$(PYTHON) scripts/report_worst_paths.py build/signoff/edec $(REPORT_DIR)/worst_paths.rst || status=1; \

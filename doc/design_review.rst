@@ -340,6 +340,11 @@ failing case, and are closed in release 1.3.
      - The clean ``make signoff`` of release 1.2 ran on commit 6edaeeb, the commit before the release commit b6001fb, which changed one fault's entry and one make target. Only the ECO's ``--release`` run ran on the release commit.
      - For release 1.3 both ``make signoff`` and ``signoff run signoff/edec.toml --release`` run on a clean clone of the release commit itself, and the record names that commit.
      - ``runs/release-1.3.rst``
+   * - R53
+     - medium
+     - ``make signoff`` ran the sign-off command without a thread count, so its faults check built and ran the planted copies at the command's own default. On a clean clone of the first release 1.3 candidate (11db4a8) the machine ran out of memory in that check and ended the command, after every other check had passed.
+     - The target passes ``-j $(THREADS)`` (8), as every other sign-off target does.
+     - ``make signoff`` on a clean clone of the release commit (``runs/release-1.3.rst``)
 
 Findings on the SRAM clock gating
 ---------------------------------

@@ -447,9 +447,10 @@ These figures are from signoff-007 (``make power-table``). Release 1.2 drew
 82.9 mW on the same workload, 42.1 mW of it in the SRAMs, with every macro
 clocked at every edge (eco-001). The kit's fakeram Liberty views charge
 1.345 pJ at each clock edge whatever ``ce_in`` is, so in this model every
-idle edge that the gate removes is saved in full. A compiled SRAM gates its
-internal clock with its enable, so in silicon the saving is smaller than
-this model shows, and the SRAM power stays an estimate.
+idle edge that the gate removes is saved in full. A compiled SRAM is
+assumed to gate its internal clock with its enable, so in silicon the
+saving would be smaller than this model shows, and the SRAM power stays an
+estimate.
 
 The limit is 2% per rail. The drop was computed with ideal supplies on the
 block's M9 straps, so the drop of your grid down to those straps comes on
