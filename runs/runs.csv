@@ -40,3 +40,4 @@ eco-001,eco signoff,18.3,0.0,5.6,0,0,8901.8,runs/eco-001.rst
 release-1.2,signoff release,18.3,0.0,5.6,0,0,8901.8,runs/release-1.2.rst
 signoff-007,signoff,27.4,0.0,8.3,0,0,8895.3,runs/signoff-007.rst
 power-001,signoff power,27.4,0.0,8.3,0,0,8895.3,runs/power-001.rst
+release-1.3,signoff release,27.4,0.0,8.3,0,0,8895.3,runs/release-1.3.rst
