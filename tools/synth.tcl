@@ -30,6 +30,12 @@ foreach dir $::env(SYNTH_INCLUDES) {
 read_rtl -top $::env(SYNTH_TOP) {*}$options {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# The clock tree: the port budgets count from the tree's mean arrival, and the layout pads every tap of the
+# H-tree to one latency, gated branches included, so the estimate counts no tree. With the default tree of
+# 175 ps at the ports, the output paths from the reset synchronizer seemed out of reach at 667 ps, and
+# synthesis then aimed the whole clock at 716 ps (FLOW-042).
+set_layout_estimate -figures {latency 0}
+
 # Build the netlist, with the stage files that guide the equivalence check
 synthesize -effort $::env(SYNTH_EFFORT) -stages $results/synth_stages
 
