@@ -20,7 +20,13 @@ CTS_SCRIPTS := flow/cts_pre.tcl flow/htree.tcl flow/cts_post.tcl flow/htree_bala
 ROUTE_SCRIPTS := flow/eco.tcl
 FINAL_SCRIPTS := flow/final_pre.tcl
 
+include flow/period.mk
 include tools/tools.mk
+
+# Speed grades: the specification's 1.35 GHz (741 ps) and 1.5 GHz (667 ps, the flow's period) of the same routed
+# database, each with its own sign-off configuration
+SPEC_PERIOD_PS := 741
+FAST_PERIOD_PS := $(EDEC_CLK_PERIOD_PS)
 include tools/scan_sim.mk
 include tools/param_buffer_sim.mk
 
@@ -36,10 +42,10 @@ define update_hash
 endef
 
 $(HASHES)/synth.hash: FORCE
-	$(call update_hash,sha256sum design.json $(RTL_FILES) $(RTL_HEADERS) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
+	$(call update_hash,sha256sum design.json $(RTL_FILES) $(RTL_HEADERS) $(SDC_FILES) flow/period.mk tools/synth.tcl tools/tools.mk)
 
 $(HASHES)/floorplan.hash: $(RESULTS)/1_2_yosys.v FORCE
-	$(call update_hash,sha256sum $(RESULTS)/1_2_yosys.v $(SDC_FILES) flow/config.mk $(FLOORPLAN_SCRIPTS) tools/tools.mk)
+	$(call update_hash,sha256sum $(RESULTS)/1_2_yosys.v $(SDC_FILES) flow/config.mk flow/period.mk $(FLOORPLAN_SCRIPTS) tools/tools.mk)
 
 $(HASHES)/place.hash: $(RESULTS)/2_floorplan.def FORCE
 	$(call update_hash,cat $(HASHES)/floorplan.hash; sha256sum $(PLACE_SCRIPTS))
@@ -96,16 +102,18 @@ view_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,$(VIEW_GROUPS),\
 
 .PHONY: views-release views-check views-check-fault
 
-# Write the views of the database in results folder $(1) into folder $(2)
+# Write the views of the database in results folder $(1) into folder $(2), with clk at $(3) ps in func
 define write_views
 	@rm -rf $(2) && mkdir -p $(2)
-	VIEW_CORNER=slow VIEW_LIBS="$(call view_libs,SS)" ODB=$(1)/6_final.odb SDC=constraints/edec_model.sdc \
-	  VIEW_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/write_views.tcl > $(2)/slow.log 2>&1
-	VIEW_CORNER=fast VIEW_LIBS="$(call view_libs,FF)" ODB=$(1)/6_final.odb SDC=constraints/edec_model.sdc \
-	  VIEW_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/write_views.tcl > $(2)/fast.log 2>&1
+	EDEC_CLK_PERIOD_PS=$(3) VIEW_CORNER=slow VIEW_LIBS="$(call view_libs,SS)" ODB=$(1)/6_final.odb \
+	  SDC=constraints/edec_model.sdc VIEW_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/write_views.tcl \
+	  > $(2)/slow.log 2>&1
+	EDEC_CLK_PERIOD_PS=$(3) VIEW_CORNER=fast VIEW_LIBS="$(call view_libs,FF)" ODB=$(1)/6_final.odb \
+	  SDC=constraints/edec_model.sdc VIEW_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/write_views.tcl \
+	  > $(2)/fast.log 2>&1
 	@for mode in $(VIEW_MODES); do \
-	  echo "Writing the $$mode constraints, log in $(2)/$$mode.log"; \
-	  VIEW_MODE=$$mode VIEW_SLOW_LIBS="$(call view_libs,SS)" VIEW_FAST_LIBS="$(call view_libs,FF)" \
+	  echo "Writing the $$mode constraints at $(3) ps, log in $(2)/$$mode.log"; \
+	  EDEC_CLK_PERIOD_PS=$(3) VIEW_MODE=$$mode VIEW_SLOW_LIBS="$(call view_libs,SS)" VIEW_FAST_LIBS="$(call view_libs,FF)" \
 	    ODB=$(1)/6_final.odb SDC=constraints/edec_$$mode.sdc VIEW_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_SCRIPT) flow/write_views.tcl > $(2)/$$mode.log 2>&1 || exit 1; \
 	done
@@ -114,13 +122,22 @@ define write_views
 	@ls -l $(2)
 endef
 
+# The views of both grades: build/views at 741 ps and build/views-1500 at 667 ps. Only the constraints depend on
+# the period; both sets are written whole, so that each can be read back alone.
+VIEW_DIR_1500 := build/views-1500
 views: $(RESULTS)/6_final_netlist.v
-	$(call write_views,$(RESULTS),$(VIEW_DIR))
+	$(call write_views,$(RESULTS),$(VIEW_DIR),$(SPEC_PERIOD_PS))
+	$(call write_views,$(RESULTS),$(VIEW_DIR_1500),$(FAST_PERIOD_PS))
+	@for file in edec.lef edec_slow.lib edec_fast.lib; do \
+	  if cmp -s $(VIEW_DIR)/$$file $(VIEW_DIR_1500)/$$file; then echo "$$file: the same at both periods"; \
+	  else echo "$$file: differs between the periods"; fi; \
+	done
 
-# Committed copies of the abstract, the models and the hand-off SDCs, which sign-off compares with the
-# ones just built
+# Committed copies of the abstract, the models and the hand-off SDCs of both grades, which sign-off compares
+# with the ones just built
 views-release: views
 	cp $(addprefix $(VIEW_DIR)/,$(VIEW_RELEASE)) views/
+	@for mode in $(VIEW_MODES); do cp $(VIEW_DIR_1500)/edec_$$mode.sdc views/edec_1500_$$mode.sdc; done
 
 # Read the views back as the chip would, each in a fresh session: the abstract against the GDS's labels,
 # the models' and the abstract's pins against the netlist's ports, the netlist, SPEF and each mode's SDC
@@ -131,7 +148,7 @@ VIEW_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 VIEW_LEFS := $(VIEW_TECH_LEF) $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 STA ?= sta
-VIEW_CHECK = VIEW_DIR=$(1) VIEW_CHECK_DIR=$(2) VIEW_MODES="$(VIEW_MODES)" ODB=$(or $(3),$(RESULTS)/6_final.odb) \
+VIEW_CHECK = EDEC_CLK_PERIOD_PS=$(or $(4),$(SPEC_PERIOD_PS)) VIEW_DIR=$(1) VIEW_CHECK_DIR=$(2) VIEW_MODES="$(VIEW_MODES)" ODB=$(or $(3),$(RESULTS)/6_final.odb) \
   MODEL_SDC=constraints/edec_model.sdc PLATFORM_DIR=$(PLATFORM_DIR) VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_LEFS="$(VIEW_LEFS)" \
   VIEW_SLOW_LIBS="$(call view_libs,SS)" VIEW_FAST_LIBS="$(call view_libs,FF)" ROUTER_COMMAND="$(PNR_SCRIPT)" \
   TIMER_COMMAND="$(STA) -no_splash -threads 1 -exit" THREADS=$(THREADS) $(PYTHON) scripts/check_views.py
@@ -140,6 +157,7 @@ views-check views-check-fault: private THREADS := 4
 
 views-check:
 	@$(call VIEW_CHECK,$(VIEW_DIR),$(VIEW_CHECK_DIR))
+	@$(call VIEW_CHECK,$(VIEW_DIR_1500),$(VIEW_CHECK_DIR)-1500,,$(FAST_PERIOD_PS))
 
 # The check must fail on an abstract with a renamed pin and on a functional SDC without the setup budget
 # of one output
@@ -218,12 +236,12 @@ $(RESULTS)/6_final.gds: $(HASHES)/final.hash
 	$(ORFS) do-gds
 
 early: $(RESULTS)/3_place.def
-	$(SIGNOFF) run signoff/edec.toml -j $(THREADS) --early $<
+	$(SIGNOFF) run signoff/edec_1500.toml -j $(THREADS) --early $<
 
-# Sign-off's checks on the routed design that CI runs: constraints, macros, supplies, routing and slack.
-# A failure passes only where signoff/pending lists it.
+# Sign-off's checks on the routed design that CI runs: constraints, macros, supplies, routing and slack, with clk
+# at 667 ps, the flow's period. A failure passes only where signoff/pending lists it.
 layout-checks: $(RESULTS)/6_final.gds
-	$(SIGNOFF) run signoff/edec.toml -j $(THREADS) --only lock,sdc,constrained,exceptions,macros,grid,routing,slack \
+	$(SIGNOFF) run signoff/edec_1500.toml -j $(THREADS) --only lock,sdc,constrained,exceptions,macros,grid,routing,slack \
 	  --out build/signoff/layout
 
 check-floorplan: $(RESULTS)/3_place.def
@@ -289,7 +307,7 @@ reset-sim-fault:
 # Reports on the routed design: core skew, array endpoints, Vt mix, utilization and latency
 REPORT_ODB ?= $(RESULTS)/6_final.odb
 REPORT_SDC ?= $(basename $(REPORT_ODB)).sdc
-REPORT_DIR := build/reports
+REPORT_DIR ?= build/reports
 BENCH_REPORT ?= build/signoff/bench/report.json
 FAULT_DIR := $(REPORT_DIR)/faults
 
@@ -315,9 +333,23 @@ report-latency:
 	$(call LATENCY,slow,SS,$(REPORT_ODB),$(REPORT_DIR)/clock_latency_slow.rpt)
 	$(call LATENCY,fast,FF,$(REPORT_ODB),$(REPORT_DIR)/clock_latency_fast.rpt)
 
+# The endpoints in func mode at both grades' periods
 report-endpoints:
-	ODB=$(REPORT_ODB) SDC=$(REPORT_SDC) REPORT=$(REPORT_DIR)/endpoints.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_SCRIPT) scripts/report_endpoints.tcl
+	EDEC_CLK_PERIOD_PS=$(SPEC_PERIOD_PS) ODB=$(REPORT_ODB) SDC=$(FUNC_SDC) REPORT=$(REPORT_DIR)/endpoints.rpt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) scripts/report_endpoints.tcl
+	EDEC_CLK_PERIOD_PS=$(FAST_PERIOD_PS) ODB=$(REPORT_ODB) SDC=$(FUNC_SDC) REPORT=$(REPORT_DIR)/endpoints_1500.rpt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) scripts/report_endpoints.tcl
+
+# Failing setup endpoints of clk in func mode at a period (ps), grouped by unit, register and stage, with
+# sign-off's slow-corner parasitics where a sign-off run of the database is given
+FAILING_PERIOD ?= $(FAST_PERIOD_PS)
+FAILING_RUN ?=
+.PHONY: report-failing-paths
+report-failing-paths: private THREADS := 4
+report-failing-paths:
+	EDEC_CLK_PERIOD_PS=$(FAILING_PERIOD) ODB=$(REPORT_ODB) SDC=$(FUNC_SDC) \
+	  REPORT=$(REPORT_DIR)/failing_paths_$(FAILING_PERIOD).rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(if $(FAILING_RUN),SPEF=$(FAILING_RUN)/parasitics/SS.spef) $(PNR_SCRIPT) scripts/report_failing_paths.tcl
 
 report-vt:
 	ODB=$(REPORT_ODB) REPORT=$(REPORT_DIR)/vt.rpt $(PNR_SCRIPT) scripts/report_vt.tcl
@@ -349,8 +381,7 @@ report-latency-fault:
 # The endpoint check must fail when the core clock is cut to 400 ps
 report-endpoints-fault:
 	@mkdir -p $(FAULT_DIR)
-	sed -E 's/^(create_clock -name clk -period )[0-9.]+/\1400.0000/' $(REPORT_SDC) > $(FAULT_DIR)/clk_400ps.sdc
-	@if ODB=$(REPORT_ODB) SDC=$(FAULT_DIR)/clk_400ps.sdc REPORT=$(FAULT_DIR)/endpoints.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	@if EDEC_CLK_PERIOD_PS=400 ODB=$(REPORT_ODB) SDC=$(FUNC_SDC) REPORT=$(FAULT_DIR)/endpoints.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_SCRIPT) scripts/report_endpoints.tcl > $(FAULT_DIR)/endpoints.log 2>&1; then \
 	  echo "FAULT NOT CAUGHT: the endpoint check passed a 400 ps clock"; exit 1; fi
 	@grep -E "^(PASS|FAIL) |ENDPOINT CHECK" $(FAULT_DIR)/endpoints.log
@@ -424,7 +455,7 @@ coverage:
 .PHONY: power-table power-table-fault
 PYTHON ?= python3
 POWER_RUN ?= build/signoff/edec
-POWER_DIR := build/power-table
+POWER_DIR ?= build/power-table
 POWER_FAULT_DIR := $(POWER_DIR)/faults
 
 # Power by group, unit and macro of a sign-off run, checked against its figures
@@ -475,9 +506,13 @@ SIGNOFF_ARGS ?=
 signoff: views
 	@status=0; \
 	$(SIGNOFF) run signoff/edec.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/edec || status=1; \
+	$(SIGNOFF) run signoff/edec_1500.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/edec_1500 || status=1; \
 	$(MAKE) --no-print-directory -k scan-shift reset-sim reset-phase reports power-table power-table-fault \
 	  BENCH_REPORT=build/signoff/edec/report.json || status=1; \
+	$(MAKE) --no-print-directory -k check-latency power-table BENCH_REPORT=build/signoff/edec_1500/report.json \
+	  REPORT_DIR=$(REPORT_DIR)/1500 POWER_RUN=build/signoff/edec_1500 POWER_DIR=build/power-table-1500 || status=1; \
 	$(PYTHON) scripts/report_worst_paths.py build/signoff/edec $(REPORT_DIR)/worst_paths.rst || status=1; \
+	$(PYTHON) scripts/report_worst_paths.py build/signoff/edec_1500 $(REPORT_DIR)/worst_paths_1500.rst || status=1; \
 	exit $$status
 
 # The worst-path list must fail on a sign-off run whose timing report has a cut line

@@ -1,8 +1,14 @@
 # Kunzum-EDEC constraints common to all modes
 
 # Mode settings
+# The core clock's functional period (ps) is the grade's: the flow sets EDEC_CLK_PERIOD_PS once (flow/period.mk),
+# and each sign-off configuration sets it in its func mode, 741 ps (1.35 GHz) or 667 ps (1.5 GHz). The scan modes
+# run at the tester's 100 MHz in either grade.
 if {$edec_mode eq "func"} {
-  set clk_period 741
+  if {![info exists ::env(EDEC_CLK_PERIOD_PS)] || ![string is double -strict $::env(EDEC_CLK_PERIOD_PS)]} {
+    error "EDEC_CLK_PERIOD_PS (the core clock period in ps) is not set"
+  }
+  set clk_period $::env(EDEC_CLK_PERIOD_PS)
 } else {
   set clk_period 10000
 }
@@ -79,9 +85,11 @@ if {$edec_mode eq "func"} {
   set_output_delay {*}$at_clk -max 408 $bs_out
   set_output_delay {*}$at_clk -min 0 $bs_out
 
-  # Scan ports, idle in this mode. The scan inputs are timed against apb_pclk, since the chains that hold
-  # APB registers start with them. Against clk, the bound on the crossing into those registers would count
-  # the input from the clk tree's latency.
+  # Scan ports, idle in this mode, where scan_en is held at 0; the scan flops' SI pins still time their inputs.
+  # Each scan input is timed against the clock of the first register of its chain: scan_in[0] against apb_pclk,
+  # since chain 0 starts with the APB registers, and the others against clk (the scan stage, flow/scan_stitch.tcl,
+  # stops if the chains start otherwise). Timed against the other clock, the crossing's bound would count the
+  # input from that clock's tree latency and leave out the capturing register's.
   if {[info exists edec_flow] && $edec_flow} {
     # The flow times them against clk, as the scan modes do, so that their hold into the clk registers is
     # repaired against the clock that shift mode uses. Their setup into the APB registers is timed by the
@@ -94,8 +102,12 @@ if {$edec_mode eq "func"} {
     set_false_path -setup -from $scan_in -to [get_clocks apb_pclk]
     set_false_path -hold -from [get_clocks apb_pclk] -through $scan_in -to [get_clocks clk]
   } else {
-    set_input_delay {*}$at_apb -max 296 $scan_in
-    set_input_delay {*}$at_apb -min 0 $scan_in
+    set scan_in_apb [get_ports {scan_in[0]}]
+    set scan_in_clk [get_ports [lmap k {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23} {format {scan_in[%d]} $k}]]
+    set_input_delay {*}$at_apb -max 296 $scan_in_apb
+    set_input_delay {*}$at_apb -min 0 $scan_in_apb
+    set_input_delay {*}$at_clk -max 296 $scan_in_clk
+    set_input_delay {*}$at_clk -min 0 $scan_in_clk
   }
   set_output_delay {*}$at_clk -max 296 $scan_out
   set_output_delay {*}$at_clk -min 0 $scan_out

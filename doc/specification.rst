@@ -7,7 +7,8 @@ record from the context-model engine on its north edge, evaluates the
 mixture's cumulative distribution at a window of bin edges in one pass per
 clock cycle, decodes the symbol with a four-state interleaved rANS decoder,
 and sends packed int8 latents south to the synthesis engine. It is a flat hard
-macro in ASAP7 that runs at 1.35 GHz (741 ps) at the slow corner.
+macro in ASAP7 that runs at 1.35 GHz (741 ps) at the slow corner, and at
+1.5 GHz (667 ps) in its faster grade (section Speed grades).
 
 What you see at the ports and registers is in :doc:`interface`. This document
 gives the arithmetic, the units and their pipeline, the memories, and the
@@ -694,6 +695,38 @@ enable.
 Of the 60 ps of skew allowed over the ``clk`` domain, the trunk may take
 25 ps. ``scripts/report_skew.tcl`` measures both on the routed database, as
 the spread of the latest clock arrival at the slow corner.
+
+Speed grades
+~~~~~~~~~~~~
+
+One routed database serves two grades, both at SS, 0.63 V, 100 C, with 5%
+on-chip variation and 20 ps of setup and 8 ps of hold uncertainty:
+
+========== ============ ========================= ===========================
+Grade      ``clk``      Sign-off configuration    Hand-off constraints
+========== ============ ========================= ===========================
+1.35 GHz   741 ps       ``signoff/edec.toml``     ``views/edec_MODE.sdc``
+1.5 GHz    667 ps       ``signoff/edec_1500.toml`` ``views/edec_1500_MODE.sdc``
+========== ============ ========================= ===========================
+
+The flow builds the database at the faster grade's period. That period is set
+once, in ``flow/period.mk`` (``EDEC_CLK_PERIOD_PS``), from which synthesis,
+the flow's constraints and the project's reports on the flow's database take
+it. The constraints of every mode read the period from that variable, and each
+sign-off configuration sets its grade's period in its ``func`` mode. The scan
+modes run at 10 ns and ``apb_pclk`` at 10 ns in both grades. The port budgets
+are absolute (296 ps on the parameter link, the latent output and the scan
+ports in ``func``, 408 ps on the bitstream stream), so at 667 ps the inside of
+the macro keeps 74 ps less of each port path than at 741 ps.
+
+Nothing of the RTL, the pipeline, the hold and broadcast paths, the memories
+or the clock tree's plan differs between the grades. Synthesis counts no
+clock tree at the ports, since the port budgets count from the tree's mean
+arrival and the H-tree pads every tap to one latency (its default estimate
+put 175 ps of tree on every port path and aimed the whole clock at 716 ps),
+and the repairs after placement and the clock tree work to 667 ps. Section 1
+of the speed-grade study (runs ``speed-001``) gives the paths that failed at
+667 ps on the database of release 1.3 and their causes.
 
 Scan
 ~~~~

@@ -10,6 +10,9 @@ export PLATFORM = asap7
 export WORK_HOME ?= $(PROJECT_DIR)/build/flow
 export SDC_FILE = $(PROJECT_DIR)/constraints/edec_flow.sdc
 
+# Core clock period, which the constraints read
+include $(FLOW_SCRIPTS)/period.mk
+
 # Libraries: LVT first, so that taps, ties and hold buffers are LVT
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC

@@ -22,9 +22,11 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 figure = "power_mw"
 max = 70.0
 
+# The specification's grade: clk at 741 ps (1.35 GHz) in func
 [[mode]]
 name = "func"
 sdc = ["constraints/edec_func.sdc"]
+vars = { EDEC_CLK_PERIOD_PS = "741" }
 
 [[mode]]
 name = "shift"
