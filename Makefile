@@ -14,7 +14,8 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FUNC_SDC := constraints/edec_func.sdc
 FLOW_SDC := constraints/edec_flow.sdc
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/slices.tcl flow/slices_release.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl \
+PLACE_SCRIPTS := flow/slices.tcl flow/slices_release.tcl flow/scan_stitch.tcl flow/scan_chain_starts.tcl flow/place_repair.tcl \
+  flow/report_place.tcl \
   flow/report_array.tcl
 CTS_SCRIPTS := flow/cts_pre.tcl flow/htree.tcl flow/cts_post.tcl flow/htree_balance.tcl
 ROUTE_SCRIPTS := flow/eco.tcl
@@ -282,6 +283,12 @@ scan-shift-fault:
 	@grep -E "^FAIL|SCAN SHIFT FAIL" $(SCAN_FAULTS)/cut_chain.log
 	@test "$$(grep -c '^FAIL  chain [0-9]*: no response' $(SCAN_FAULTS)/cut_chain.log)" = 1 && echo "Fault caught: cut chain"
 
+# The scan stage's check of the chains' first registers must stop on a chain 1 that starts with an apb_pclk
+# register, since the functional constraints time scan_in[1] against clk
+.PHONY: scan-chain-starts-fault
+scan-chain-starts-fault:
+	$(PNR_EXE) -no_splash -exit tests/scan/chain_starts_fault.tcl
+
 reset-sim:
 	@$(SCAN_SIM) reset rtl $(SCAN_SIM_FOLDER)/reset-rtl
 	@$(SCAN_SIM) reset $(NETLIST) $(SCAN_SIM_FOLDER)/reset-netlist
@@ -535,7 +542,7 @@ CI_WIDE_LANE := bench coverage mutant-proof reset-phase \
   views views-check views-check-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
   report-skew report-latency report-endpoints report-vt report-utilization check-latency \
   report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault check-latency-fault
-CI_NARROW_LANE := model-check param-buffer param-buffer-fault mutants \
+CI_NARROW_LANE := model-check param-buffer param-buffer-fault scan-chain-starts-fault mutants \
   check-floorplan check-floorplan-fault early equiv equiv-fault equiv-scan-out-fault
 
 # Lane thread counts

@@ -182,13 +182,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
 # The functional constraints time scan_in[0] against apb_pclk and the other scan inputs against clk, the clocks
 # of their chains' first registers: stop if the order gave the chains other first registers
-for {set k 0} {$k < $chain_count} {incr k} {
-  set root [lindex $chains $k 0 1]
-  set expected [expr {$k == 0 ? "apb_pclk" : "clk"}]
-  if {$root ne $expected} {
-    utl::error FLW 914 "Chain $k starts with [[lindex $chains $k 0 0] getName], clocked by $root, where the constraints time scan_in\[$k\] against $expected"
-  }
-}
+source [file join [file dirname [info script]] scan_chain_starts.tcl]
+check_chain_starts $chains
 
 # Reconnect one input pin
 proc reconnect {iterm net} {
