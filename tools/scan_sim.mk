@@ -14,6 +14,7 @@ SCAN_SIM_COMMAND = poppy sim -nospecify --timescale 1ns/1ps --threads $(SCAN_SIM
 # core's own registers take the core reset synchronously for at least four cycles.
 RESET_PHASE_FOLDER ?= build/reset-phase
 RESET_PHASE_TIMEOUT ?= 900
+RESET_PHASE_PERIODS_NS ?= 0.741 0.667
 RESET_PHASE_WRAPPERS := rtl/edec_sync.sv rtl/edec_reset_sync.sv rtl/edec_clock_gate.sv
 RESET_PHASE_BOXES := edec_sync edec_reset_sync edec_clock_gate
 RESET_PHASE_MODELS := tests/reset/edec_sync_model.sv tests/reset/edec_reset_sync_model.sv
@@ -50,9 +51,14 @@ reset-phase:
 	  $(wildcard tb/macros/*.sv) rtl/edec_clock_gate.sv $(RESET_PHASE_MODELS) \
 	  $(filter-out $(RESET_PHASE_WRAPPERS) rtl/edec_apb_regs.sv,$(RTL_FILES)) $(RESET_PHASE_NETLIST) \
 	  tests/reset/edec_reset_phase_tb.sv > $(RESET_PHASE_FILES)
-	@echo "Simulating edec_reset_phase_tb, log in $(RESET_PHASE_FOLDER)/sim.log"
-	@{ timeout $(RESET_PHASE_TIMEOUT) $(subst @FILES@,$(RESET_PHASE_FILES),$(subst @TOP@,edec_reset_phase_tb,$(SCAN_SIM_COMMAND))) \
-	  +unknown_scope=.u_apb_regs. 2>&1; echo $$? > $(RESET_PHASE_FOLDER)/status; } | tee $(RESET_PHASE_FOLDER)/sim.log
-	@status=$$(cat $(RESET_PHASE_FOLDER)/status); if [ "$$status" != 0 ]; then \
-	  echo "RESET PHASE FAIL: the simulation ended with exit $$status"; exit 1; fi
-	@grep -q "^RESET PHASE PASS" $(RESET_PHASE_FOLDER)/sim.log || { echo "RESET PHASE FAIL: no verdict"; exit 1; }
+# Run at the clk period of each grade
+	@for period in $(RESET_PHASE_PERIODS_NS); do \
+	  log=$(RESET_PHASE_FOLDER)/sim_$$period.log; \
+	  echo "Simulating edec_reset_phase_tb with clk at $$period ns, log in $$log"; \
+	  { timeout $(RESET_PHASE_TIMEOUT) $(subst @FILES@,$(RESET_PHASE_FILES),$(subst @TOP@,edec_reset_phase_tb,$(SCAN_SIM_COMMAND))) \
+	    +unknown_scope=.u_apb_regs. +clk_period_ns=$$period 2>&1; echo $$? > $(RESET_PHASE_FOLDER)/status; } | tee $$log; \
+	  status=$$(cat $(RESET_PHASE_FOLDER)/status); if [ "$$status" != 0 ]; then \
+	    echo "RESET PHASE FAIL: the simulation at $$period ns ended with exit $$status"; exit 1; fi; \
+	  grep -q "^RESET PHASE PASS" $$log || { echo "RESET PHASE FAIL: no verdict at $$period ns"; exit 1; }; \
+	  grep -q "clk $$period ns" $$log || { echo "RESET PHASE FAIL: the run at $$period ns ran at another period"; exit 1; }; \
+	done
