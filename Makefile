@@ -24,10 +24,12 @@ FINAL_SCRIPTS := flow/final_pre.tcl
 include flow/period.mk
 include tools/tools.mk
 
-# Speed grades: the specification's 1.35 GHz (741 ps) and 1.5 GHz (667 ps, the flow's period) of the same routed
-# database, each with its own sign-off configuration
+# Speed grades of the same routed database, each with its own sign-off configuration: the specification's
+# 1.35 GHz (741 ps) and 1.5 GHz (667 ps). The flow's period (flow/period.mk) may be no longer than the faster
+# grade's; make grades-check holds the configurations to these periods.
 SPEC_PERIOD_PS := 741
-FAST_PERIOD_PS := $(EDEC_CLK_PERIOD_PS)
+FAST_PERIOD_PS := 667
+GRADES := signoff/edec.toml:$(SPEC_PERIOD_PS) signoff/edec_1500.toml:$(FAST_PERIOD_PS)
 include tools/scan_sim.mk
 include tools/param_buffer_sim.mk
 
@@ -237,7 +239,8 @@ $(RESULTS)/6_final.gds: $(HASHES)/final.hash
 	$(ORFS) do-gds
 
 early: $(RESULTS)/3_place.def
-	$(SIGNOFF) run signoff/edec_1500.toml -j $(THREADS) --early $<
+	$(SIGNOFF) run signoff/edec.toml -j $(THREADS) --early $< --out build/signoff/early-edec
+	$(SIGNOFF) run signoff/edec_1500.toml -j $(THREADS) --early $< --out build/signoff/early-edec_1500
 
 # Sign-off's checks on the routed design that CI runs: constraints, macros, supplies, routing and slack, with clk
 # at 667 ps, the flow's period. A failure passes only where signoff/pending lists it.
@@ -321,11 +324,11 @@ FAULT_DIR := $(REPORT_DIR)/faults
 .PHONY: reports report-skew report-latency report-endpoints report-vt report-utilization check-latency
 .PHONY: reports-fault report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault
 .PHONY: check-latency-fault
-reports: report-skew report-latency report-endpoints report-vt report-utilization check-latency
+reports: report-skew report-latency report-endpoints report-vt report-utilization check-latency report-scan-enable
 reports-fault: report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault \
   check-latency-fault
 
-report-skew report-latency report-endpoints report-vt report-utilization: private THREADS := 4
+report-skew report-latency report-endpoints report-vt report-utilization report-scan-enable: private THREADS := 4
 report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault: private THREADS := 4
 
 report-skew:
@@ -357,6 +360,14 @@ report-failing-paths:
 	EDEC_CLK_PERIOD_PS=$(FAILING_PERIOD) ODB=$(REPORT_ODB) SDC=$(FUNC_SDC) \
 	  REPORT=$(REPORT_DIR)/failing_paths_$(FAILING_PERIOD).rpt PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(if $(FAILING_RUN),SPEF=$(FAILING_RUN)/parasitics/SS.spef) $(PNR_SCRIPT) scripts/report_failing_paths.tcl
+
+# Settling time of scan_en and test_mode, which every mode holds by case analysis, at both corners
+.PHONY: report-scan-enable
+report-scan-enable:
+	CORNER=slow ODB=$(REPORT_ODB) SDC=constraints/edec_capture.sdc REPORT=$(REPORT_DIR)/scan_enable_slow.rpt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) scripts/report_scan_enable.tcl
+	CORNER=fast ODB=$(REPORT_ODB) SDC=constraints/edec_capture.sdc REPORT=$(REPORT_DIR)/scan_enable_fast.rpt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) scripts/report_scan_enable.tcl
 
 report-vt:
 	ODB=$(REPORT_ODB) REPORT=$(REPORT_DIR)/vt.rpt $(PNR_SCRIPT) scripts/report_vt.tcl
@@ -431,6 +442,36 @@ check-latency-fault:
 	  echo "FAULT NOT CAUGHT: the latency check passed 26 cycles port to port"; exit 1; fi
 	@cat $(FAULT_DIR)/latency.log
 	@grep -q "^FAIL  inside latency 21 cycles" $(FAULT_DIR)/latency.log && echo "Fault caught: latency over the limit"
+
+# The speed grades' configurations against their periods and against each other
+GRADES_CHECK = $(PYTHON) scripts/check_grades.py $(addprefix --grade ,$(1)) --flow-period $(2)
+GRADES_FAULT_DIR := build/faults/grades
+.PHONY: grades-check grades-check-fault
+grades-check:
+	@$(call GRADES_CHECK,$(GRADES),$(EDEC_CLK_PERIOD_PS))
+
+# The check must fail on a configuration whose func mode runs at another period than its grade, on a grade's design
+# file that lost an RTL file, and on a flow period longer than the faster grade's
+grades-check-fault:
+	@rm -rf $(GRADES_FAULT_DIR) && mkdir -p $(GRADES_FAULT_DIR)
+	sed 's/EDEC_CLK_PERIOD_PS = "667"/EDEC_CLK_PERIOD_PS = "650"/' signoff/edec_1500.toml > $(GRADES_FAULT_DIR)/period.toml
+	$(PYTHON) -c 'import json, sys; d = json.load(open("designs/edec_1500.json")); d["files"].pop(); \
+	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $(GRADES_FAULT_DIR)/design.json
+	sed 's|^design = .*|design = "$(GRADES_FAULT_DIR)/design.json"|' signoff/edec_1500.toml > $(GRADES_FAULT_DIR)/design.toml
+	@status=0; \
+	for case in "period.toml:$(FAST_PERIOD_PS):$(EDEC_CLK_PERIOD_PS):func sets EDEC_CLK_PERIOD_PS 650, not 667" \
+	    "design.toml:$(FAST_PERIOD_PS):$(EDEC_CLK_PERIOD_PS):differs from design.json beyond clk's period, in files" \
+	    "none:$(FAST_PERIOD_PS):700:flow's period 700 ps is longer"; do \
+	  file=$${case%%:*}; rest=$${case#*:}; period=$${rest%%:*}; rest=$${rest#*:}; flow=$${rest%%:*}; expected=$${rest#*:}; \
+	  config=$(GRADES_FAULT_DIR)/$$file; [ "$$file" = none ] && config=signoff/edec_1500.toml; \
+	  if $(call GRADES_CHECK,signoff/edec.toml:$(SPEC_PERIOD_PS) $$config:$$period,$$flow) > $(GRADES_FAULT_DIR)/$$file.log 2>&1; then \
+	    echo "FAULT NOT CAUGHT: the grades check passed $$file with the flow at $$flow ps"; status=1; \
+	  elif grep -q "^FAIL .*$$expected" $(GRADES_FAULT_DIR)/$$file.log; then \
+	    echo "Fault caught: $$expected"; \
+	  else \
+	    echo "FAULT NOT CAUGHT: the grades check failed $$file for another cause"; cat $(GRADES_FAULT_DIR)/$$file.log; status=1; \
+	  fi; \
+	done; exit $$status
 
 # Reference model, its cases and the protocol models
 model-check:
@@ -514,7 +555,7 @@ signoff: views
 	@status=0; \
 	$(SIGNOFF) run signoff/edec.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/edec || status=1; \
 	$(SIGNOFF) run signoff/edec_1500.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/edec_1500 || status=1; \
-	$(MAKE) --no-print-directory -k scan-shift reset-sim reset-phase reports power-table power-table-fault \
+	$(MAKE) --no-print-directory -k grades-check scan-shift reset-sim reset-phase reports power-table power-table-fault \
 	  BENCH_REPORT=build/signoff/edec/report.json || status=1; \
 	$(MAKE) --no-print-directory -k check-latency power-table BENCH_REPORT=build/signoff/edec_1500/report.json \
 	  REPORT_DIR=$(REPORT_DIR)/1500 POWER_RUN=build/signoff/edec_1500 POWER_DIR=build/power-table-1500 || status=1; \
@@ -540,9 +581,9 @@ worst-paths-fault:
 CI_FLOW_LANE := place final layout-checks
 CI_WIDE_LANE := bench coverage mutant-proof reset-phase \
   views views-check views-check-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
-  report-skew report-latency report-endpoints report-vt report-utilization check-latency \
+  report-skew report-latency report-endpoints report-vt report-utilization check-latency report-scan-enable \
   report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault check-latency-fault
-CI_NARROW_LANE := model-check param-buffer param-buffer-fault scan-chain-starts-fault mutants \
+CI_NARROW_LANE := model-check grades-check grades-check-fault param-buffer param-buffer-fault scan-chain-starts-fault mutants \
   check-floorplan check-floorplan-fault early equiv equiv-fault equiv-scan-out-fault
 
 # Lane thread counts

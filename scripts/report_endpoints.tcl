@@ -35,6 +35,8 @@ foreach {corner process} {slow SS fast FF} {
 # Read the design and its constraints, with the clocks propagated through the tree
 puts "Reading $database and $sdc_file"
 read_db $database
+# The tree is built, so the port budgets count from its mean arrival
+set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

@@ -127,17 +127,17 @@ proc register_of {pin} {
 
 # Pipeline cycle of a register, after the specification's table (cycle 0: the SRAM's address)
 set stages {
-  {u_column/component\[\]\.(offset|inv_scale|weight)\[\]$}  "7 column input"
+  {u_column[./]component\[\]\.(offset|inv_scale|weight)\[\]$}  "7 column input"
   {cdf\.position\[\]$}                                        "8 step"
   {cdf\.(level|slope|fraction)\[\]$}                          "9 segment"
   {cdf\.probability\[\]$}                                     "10 interpolate"
   {evaluator\.(low|high)_partial\[\]$}                        "11 weight product"
   {evaluator\.contribution\[\]$}                              "12 weight product"
   {evaluator\.weight_line\[\]$}                               "8-10 weight line"
-  {u_column/mixture\[\]$}                                     "13 sum"
-  {u_column/scaled\[\]$}                                      "14 scale"
-  {u_column/edge_value\[\]$}                                  "15 edge"
-  {u_column/base_line\[\]$}                                   "7-14 base line"
+  {u_column[./]mixture\[\]$}                                     "13 sum"
+  {u_column[./]scaled\[\]$}                                      "14 scale"
+  {u_column[./]edge_value\[\]$}                                  "15 edge"
+  {u_column[./]base_line\[\]$}                                   "7-14 base line"
   {gate|clock gate enable}                                    "clock gate enable"
   {^u_front_end\..*_2(\[\])*$}                                "2 heaviest"
   {^u_front_end\..*_3(\[\])*$}                                "3 distance"

@@ -4,7 +4,9 @@
 
 module edec_reset_phase_tb;
 
-  localparam real CLK_PERIOD_NS = 0.741;
+  // clk period of the grade under test: +clk_period_ns=0.667 for the 1.5 GHz grade, else the specification's 741 ps
+  real clk_period_ns = 0.741;
+  initial void'($value$plusargs("clk_period_ns=%f", clk_period_ns));
   localparam real APB_PERIOD_NS = 10.0;
   localparam real APB_PHASE_NS = 2.3;
   localparam real DRIVE_DELAY_NS = 1.0;
@@ -86,7 +88,10 @@ module edec_reset_phase_tb;
   );
 
   // Free-running clocks, asynchronous to each other
-  always #(CLK_PERIOD_NS / 2) clk = ~clk;
+  initial begin
+    #0;
+    forever #(clk_period_ns / 2) clk = ~clk;
+  end
 
   initial begin
     #(APB_PHASE_NS);
@@ -297,14 +302,14 @@ module edec_reset_phase_tb;
     int cycle_errors;
     int cycle_good;
 
-    core_reset_ns = real'(CORE_RESET_CLK_CYCLES) * CLK_PERIOD_NS;
+    core_reset_ns = real'(CORE_RESET_CLK_CYCLES) * clk_period_ns;
     if (core_reset_ns < real'(CORE_RESET_APB_CYCLES) * APB_PERIOD_NS)
       core_reset_ns = real'(CORE_RESET_APB_CYCLES) * APB_PERIOD_NS;
     for (int i = 0; i < COARSE_STEPS; i++)
       offsets[i] = APB_PERIOD_NS * (real'(i) + 0.5) / real'(COARSE_STEPS);
     foreach (EDGE_OFFSETS[i])
       offsets[COARSE_STEPS + i] = EDGE_OFFSETS[i];
-    $display("Core reset against APB accesses: clk %0.3f ns, apb_pclk %0.1f ns, rst_n low for %0.1f ns", CLK_PERIOD_NS,
+    $display("Core reset against APB accesses: clk %0.3f ns, apb_pclk %0.1f ns, rst_n low for %0.1f ns", clk_period_ns,
              APB_PERIOD_NS, core_reset_ns);
     $display("rst_n falls in cycles %0d to %0d of each access, at %0d phases of apb_pclk", FIRST_CYCLE, LAST_CYCLE,
              COARSE_STEPS + 10);
