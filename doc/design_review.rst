@@ -418,3 +418,70 @@ the records and the tests.
      - The new text strung facts with a colon and overused a few words.
      - Rephrased.
      - Text only
+
+Findings on the 1.5 GHz grade
+-----------------------------
+
+The second speed grade (release 1.4) was reviewed from the requirements, the
+specification's section Speed grades, the constraints, the flow's period,
+the two sign-off configurations and their design files, the synthesis
+estimate, the views and the hand-off documents, by working cases through
+them: a scan input in each mode, a flow period set apart from the grades, a
+file added to one configuration only, the hand-off read at each period and
+the test controls at the chip. No RTL changed. The scan inputs' new
+constraints were found to leave no path unchecked in any mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R54
+     - high
+     - The hand-off documents contradicted the committed views: the integration note listed only the 741 ps constraints, gave ``clk`` and the reset bounds as 741 ps, said that func times every ``scan_in`` against ``apb_pclk`` and quoted release 1.3's figures, and the interface and README gave 741 ps only.
+     - The integration note, the interface and the README give both grades: files, clocks, bounds, the scan inputs' clocks, reference pins, margins and power at each period, from the sign-off runs of this database.
+     - ``make views-check`` at both periods; the release record ``runs/release-1.4.rst`` against ``views/``
+   * - R55
+     - high
+     - The views came from a database that no committed run signed off: only slack, clocks and electrical had run at 667 ps, ``edec.toml`` had not run on it, and ``runs/signoff.csv`` held release 1.3's figures only.
+     - Both configurations run whole with ``--record`` on the routed database, and the README says signed off only after both pass.
+     - ``runs/signoff-008.rst``; ``make signoff`` on a clean clone of the release commit (``runs/release-1.4.rst``)
+   * - R56
+     - medium
+     - The faster grade's hand-off period was the flow's period. Setting ``flow/period.mk`` to 650 ps for margin would have written the 1.5 GHz views, the endpoint report and the views check at 650 ps, and the rebuilt check would still have passed.
+     - The grades' periods (741 and 667 ps) stand in the Makefile apart from the flow's, which may be no longer than the faster grade's. ``scripts/check_grades.py`` holds each configuration's func period, design file and period goal to its grade.
+     - ``make grades-check`` and ``make grades-check-fault`` (a configuration at 650 ps, a flow at 700 ps), in CI
+   * - R57
+     - medium
+     - ``designs/edec_1500.json`` and ``signoff/edec_1500.toml`` were hand copies: an RTL file or bench run added to ``design.json``, or a fault added to ``edec.toml``, would have been missing from the faster grade, and nothing would have noticed.
+     - The grades check requires the two design files to be equal but for ``clk``'s period and target, and the two configurations to be equal but for the design file, the func period, the period goal and the hand-off constraints.
+     - ``make grades-check-fault`` (a design file that lost an RTL file), in CI
+   * - R58
+     - medium
+     - Every hand-off SDC holds ``scan_en`` by case analysis, so it is timed in no mode, and nothing told the chip how early it must settle. Its buffer tree to 12,129 endpoints is sized for slew only.
+     - ``scripts/report_scan_enable.tcl`` frees ``scan_en`` and ``test_mode`` in turn in the capture constraints and times them from the mean clock arrival. The integration note gives the settling time at SS and FF and states that both are tied low in func in both grades.
+     - ``make report-scan-enable`` (in ``make reports`` and CI)
+   * - R59
+     - low
+     - Setting the synthesis estimate's tree latency to 0 was said to remove its register skew too, which the help defines as a share of the latency.
+     - No change: the estimate's figures line reads skew 0 and derate 0 at the default as well, so no skew allowance was lost. Synthesis does not model the 5% clock-tree derate at all, which is one cause of the 21.8 ps that attempt 1 lost from placement to route; speed-001 names it.
+     - ``runs/speed-001.rst``
+   * - R60
+     - low
+     - The endpoint report read the functional constraints without ``::clock_tree_built``, so its port delays counted from the ideal clock. Its judged endpoints are internal, so no figure moved.
+     - The script sets the variable before reading the constraints.
+     - ``make report-endpoints`` (same figures before and after)
+   * - R61
+     - low
+     - The rule that chain 0 starts with ``apb_pclk`` registers and the others with ``clk`` registers, on which the func constraints of ``scan_in`` rest, was checked only inside the scan stage, with no test that the check fails.
+     - The check stands in ``flow/scan_chain_starts.tcl`` with a fault case. The chain list in the constraints stays written out, since the scan stage stops the flow before it could differ.
+     - ``make scan-chain-starts-fault`` (in CI)
+   * - R62
+     - low
+     - The faster grade ran fewer of the project's own checks: the reset-phase bench fixed ``clk`` at 741 ps, and the early sign-off ran for one configuration.
+     - The reset-phase bench takes the period as a plusarg and ``make reset-phase`` runs at 0.741 and 0.667 ns; ``make early`` runs both configurations.
+     - ``make reset-phase`` and ``make early`` (in CI)

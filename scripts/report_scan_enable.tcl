@@ -5,7 +5,8 @@
 # delay of 0 from the clk tree's mean arrival (where the port budgets count from), and times its paths to every
 # register, clock gate and macro pin inside the block against the tester's 10 ns clock. The settling time is the period less the
 # setup slack: the control must be stable at the pin that long before the capture edge, counted at the mean
-# arrival. The hold slack is how long after that edge it must stay.
+# arrival. The hold slack is the margin left when the control changes at that edge; were it negative, the control
+# would have to stay that long after the edge.
 
 foreach name {ODB REPORT PLATFORM_DIR CORNER SDC} {
   if {![info exists ::env($name)]} {
@@ -92,8 +93,8 @@ puts $channel "Database      $database"
 puts $channel "Constraints   $::env(SDC), clk at $period ps, each control freed in turn"
 puts $channel ""
 puts $channel "Times in ps, from the clk tree's mean arrival at the block's registers. Settle is the time before the"
-puts $channel "capture edge by which the control must be stable at its pin (period less setup slack); hold is how long"
-puts $channel "after that edge it must stay (the hold slack with no delay outside)."
+puts $channel "capture edge by which the control must be stable at its pin (period less setup slack); hold is the"
+puts $channel "hold slack when the control changes at that edge (negative: how long after it the control must stay)."
 puts $channel ""
 puts $channel [format "%-10s %8s %10s %8s %8s  %s" control ends "latest" settle hold "worst endpoint"]
 foreach row $rows {
