@@ -41,3 +41,10 @@ release-1.2,signoff release,18.3,0.0,5.6,0,0,8901.8,runs/release-1.2.rst
 signoff-007,signoff,27.4,0.0,8.3,0,0,8895.3,runs/signoff-007.rst
 power-001,signoff power,27.4,0.0,8.3,0,0,8895.3,runs/power-001.rst
 release-1.3,signoff release,27.4,0.0,8.3,0,0,8895.3,runs/release-1.3.rst
+speed-001,release 1.3 at 667 ps,-46.6,-11170.0,8.3,0,0,8895.3,runs/speed-001.rst
+speed-001-a,place 667 ps,14.3,0.0,,,,8524.7,runs/speed-001.rst
+speed-001-b,place 667 ps,13.5,0.0,,,,8772.0,runs/speed-001.rst
+speed-001-c,place 667 ps,24.7,0.0,,,,8618.0,runs/speed-001.rst
+speed-001-c,route 667 ps,2.9,0.0,8.0,0,0,9085.1,runs/speed-001.rst
+signoff-008,signoff 667 ps,9.9,0.0,6.5,0,0,9085.1,runs/signoff-008.rst
+signoff-008,signoff 741 ps,83.9,0.0,6.5,0,0,9085.1,runs/signoff-008.rst
