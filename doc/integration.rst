@@ -7,28 +7,43 @@ and its synthesis engine (south). This note goes with the block's hand-off
 views and tells you what the macro needs from the chip around it. Ports,
 registers and transfer rules are in :doc:`interface`.
 
-This note goes with release 1.3, the routed design of sign-off run
-signoff-007 at commit f5ef077. It is a full build from synthesis, not an
-ECO. Each SRAM is clocked only in the cycles in which it is read or written,
-through its wrapper's clock gate. The AND gate with ``test_mode`` at each
-scan output, which ECO 1 added to release 1.2, is now placed by the flow's
-scan stage. The pins and the abstract are those of release 1.2. Each
-figure names the run that gave it. Figures named signoff-007 come from that
-sign-off run or from the project's reports on the same database. Figures
-that rest on the SRAM macros are estimates, because the kit's SRAM views are
-typical only (section Known limits). Release 1.2 (commit b6001fb) still
-builds from its own commit with ``make eco``.
+This note goes with release 1.4, the routed design of sign-off runs
+signoff-008 at commit 060d91b. One routed database serves two speed grades,
+each signed off on its own:
+
+========== ======== ========================== ======================================
+Grade      ``clk``  Sign-off                   Hand-off constraints
+========== ======== ========================== ======================================
+1.35 GHz   741 ps   ``signoff/edec.toml``      ``views/edec_func.sdc``, ``_shift``, ``_capture``
+1.5 GHz    667 ps   ``signoff/edec_1500.toml`` ``views/edec_1500_func.sdc``, ``_shift``, ``_capture``
+========== ======== ========================== ======================================
+
+Both grades are at SS, 0.63 V, 100 C, with the same 5% on-chip variation,
+20 ps of setup and 8 ps of hold uncertainty, outline, pins and port budgets,
+and the same power budget of 70.0 mW on the workload at TT. The RTL is
+release 1.3's; the flow built the database at 667 ps. Each figure names the
+run that gave it and, where it matters, the period. Figures named
+signoff-008 come from those two sign-off runs or from the project's reports
+on the same database. Figures that rest on the SRAM macros are estimates,
+because the kit's SRAM views are typical only (section Known limits).
+Release 1.3 (commit 9e9d2f4) still builds from its own commit.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed design into ``build/views``.
-``make views-release`` copies the abstract, the two timing models and the
-three constraint files into ``views/``, where they are committed, each with
-a header that names its generator. Sign-off's rebuilt check found the
-committed files equal to the ones built from the database of signoff-007.
-The abstract is byte for byte that of release 1.2, so the chip needs no new
-abstract.
+``make views`` writes the views of the routed design twice, into
+``build/views`` with ``clk`` at 741 ps and into ``build/views-1500`` at
+667 ps. ``make views-release`` copies the abstract, the two timing models
+and the constraint files of both grades into ``views/``, where they are
+committed, each with a header that names its generator. Sign-off's rebuilt
+check of each configuration found the committed files equal to the ones
+built from the database of signoff-008. The abstract is byte for byte that
+of releases 1.2 and 1.3, so the chip needs no new abstract. The timing
+models written at the two periods are byte for byte the same, so one pair
+serves both grades; only the functional constraints differ between the
+grades, in ``clk``'s period and in the bounds that follow it (the
+crossings between ``clk`` and ``apb_pclk`` and the ``rst_n`` paths). The
+shift and capture constraints of the two grades are the same.
 
 =============================== ================================================= ================
 File                            Content                                           Corner
@@ -39,9 +54,12 @@ File                            Content                                         
                                 ``edec``                                          100 C
 ``views/edec_fast.lib``         Timing model, library ``edec_fast``, cell         FF, 0.77 V, 0 C
                                 ``edec``
-``views/edec_func.sdc``         Hand-off constraints of functional mode           SS and FF
+``views/edec_func.sdc``         Hand-off constraints of functional mode, 741 ps   SS and FF
 ``views/edec_shift.sdc``        Hand-off constraints of scan shift                SS and FF
 ``views/edec_capture.sdc``      Hand-off constraints of scan capture              SS and FF
+``views/edec_1500_func.sdc``    Hand-off constraints of functional mode, 667 ps   SS and FF
+``views/edec_1500_shift.sdc``   Scan shift, the same as ``edec_shift.sdc``        SS and FF
+``views/edec_1500_capture.sdc`` Scan capture, the same as ``edec_capture.sdc``    SS and FF
 ``build/views/edec.gds``        Layout of the routed design                       any
 ``build/views/edec.v``          Routed netlist, scan chains included              any
 ``build/views/edec.spef``       Parasitics extracted from the routed wires. The   SS and FF
@@ -50,7 +68,7 @@ File                            Content                                         
 
 The timing models are written from ``constraints/edec_model.sdc``, which is
 the functional constraints without the outside driver, with each corner in a
-session of its own. Their cell area is 13,711.2 um2, the area of the cells
+session of its own. Their cell area is 13,901.0 um2, the area of the cells
 and macros, not of the outline. The hand-off SDCs are written from each
 mode's own constraints on the routed design, with every budget resolved, so
 that they need nothing outside the file.
@@ -59,10 +77,8 @@ that they need nothing outside the file.
 pins against the GDS labels, the netlist's ports and both models' pins,
 every view read without a warning in the router's timer and in OpenSTA,
 each hand-off SDC's port slacks against the mode's own constraints, and both
-models against the routed database. It passed on the views of release 1.3
-in a CI run of a clean clone of commit ef2a548: every hand-off SDC gave the
-mode's own port slacks within 0.01 ps, and the models' arcs came within
-0.60 ps of the routed database.
+models against the routed database. It reads each grade's set at its own
+period, and both passed on the views of release 1.4 ({VIEWS_CHECK_RUN}).
 
 Placement and pins
 ------------------
@@ -186,53 +202,54 @@ from.
    * - ``clk``
      - SS
      - 11,846
-     - 271.9
-     - 320.5
-     - 48.6
-     - 258.3
-     - 336.5
-     - 78.2
-     - 298.5
+     - 270.1
+     - 316.9
+     - 46.7
+     - 256.6
+     - 332.7
+     - 76.1
+     - 297.4
    * - ``clk``
      - FF
      - 11,846
-     - 172.0
-     - 202.9
-     - 30.9
-     - 163.4
-     - 213.0
-     - 49.6
-     - 189.4
+     - 174.4
+     - 203.0
+     - 28.6
+     - 165.7
+     - 213.1
+     - 47.4
+     - 188.9
    * - ``apb_pclk``
      - SS
      - 69
-     - 152.3
-     - 170.0
-     - 17.8
-     - 144.6
-     - 178.5
-     - 33.9
-     - 164.7
+     - 129.4
+     - 142.6
+     - 13.3
+     - 122.9
+     - 149.8
+     - 26.9
+     - 137.8
    * - ``apb_pclk``
      - FF
      - 69
-     - 93.2
-     - 104.5
-     - 11.4
-     - 88.5
-     - 109.8
-     - 21.3
-     - 101.2
+     - 83.7
+     - 93.1
+     - 9.3
+     - 79.6
+     - 97.7
+     - 18.2
+     - 90.2
 
-All figures are in ps (signoff-007, ``make report-latency``). The sinks of
+All figures are in ps (signoff-008, ``make report-latency``). They hold for both
+grades, which share the database. The sinks of
 ``clk`` are 11,838 flip-flops and the 8 SRAM clock pins, and those of
 ``apb_pclk`` are 68 flip-flops and the scan lockup latch. Early and late
 differ even without derates, by the pin capacitance ranges of the kit's
 libraries. The block's own skew measure, the spread of the latest arrival
-with the late derate at SS, is 32.5 ps over the registers and SRAM clock pins
-(limit 60 ps) and 4.9 ps over the 16 taps of the trunk (limit 25 ps). The
-SRAM clock pins arrive 315.4 to 335.9 ps after ``clk``, inside the
-registers' 304.0 to 336.5 ps (signoff-007, ``make report-skew``).
+with the late derate at SS, is 32.8 ps over the registers and SRAM clock pins
+(limit 60 ps) and 4.2 ps over the 16 taps of the trunk (limit 25 ps). The
+SRAM clock pins arrive 313.1 to 328.9 ps after ``clk``, inside the
+registers' 299.9 to 332.7 ps (signoff-008, ``make report-skew``).
 
 Each SRAM's clock pin stands behind its wrapper's clock gate
 (``u_access_gate``, an ICG). Its enable is the macro's chip enable and its
@@ -244,15 +261,15 @@ scan modes.
 The timing models carry the same insertion delay as ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs of each clock pin, without the outside
 driver. At an input slew of 0 ps they give these rising delays
-(signoff-007, ``views/edec_slow.lib`` and ``views/edec_fast.lib``).
+(signoff-008, ``views/edec_slow.lib`` and ``views/edec_fast.lib``).
 
 ============ ====== ============= =============
 Clock        Corner Minimum (ps)  Maximum (ps)
 ============ ====== ============= =============
-``clk``      SS     261.1         307.2
-``clk``      FF     166.4         196.2
-``apb_pclk`` SS     146.4         163.6
-``apb_pclk`` FF     90.4          101.5
+``clk``      SS     259.0         303.2
+``clk``      FF     168.7         196.2
+``apb_pclk`` SS     120.5         132.7
+``apb_pclk`` FF     79.3          88.2
 ============ ====== ============= =============
 
 Balance your tree so that each neighbour's registers on a port path are
@@ -268,10 +285,12 @@ Every functional ``clk`` input and output is registered beside its pin.
 The scan ports are not: each ``scan_out`` comes from its chain's last flop
 through the scan output gate and the port buffer, and is timed in the scan
 modes against the tester's budget. The block is
-closed against the budgets below. Each counts from the mean clock arrival at
-the block's registers, which the hand-off SDCs express as a reference pin
-(``u_apb_regs.g_counter[3].count[28]$_SDFFE_PP0P_/CLK`` for ``clk`` and
-``u_apb_regs.apb_prdata[16]$_SDFF_PP0_/CLK`` for ``apb_pclk``). Every
+closed against the budgets below, which are the same in both grades: they
+are absolute and do not scale with the period. Each counts from the mean
+clock arrival at the block's registers, which the hand-off SDCs of both
+grades express as a reference pin
+(``u_bitstream_buffer.g_queue[0].entry_data[47]$_DFF_P_/CLK`` for ``clk``
+and ``u_apb_regs.apb_prdata[13]$_SDFF_PP0_/CLK`` for ``apb_pclk``). Every
 input, the clock pins included, is driven by a BUFx2_ASAP7_75t_L, and every
 output drives 5 fF, in every mode. The minimum input and output delay is 0
 everywhere, so a neighbour must not change an input before the block's mean
@@ -289,24 +308,42 @@ APB                 ``apb_pclk``     5 ns             5 ns
 =================== ================ ================ ========================
 
 The figure is the input delay of each input and the output delay of each
-output of the interface. In functional mode ``scan_in`` is timed against
-``apb_pclk``, since the chain that holds the APB registers starts with them,
-and in the scan modes against ``clk``. ``apb_pclk`` is asynchronous to
-``clk`` in functional mode, and every path between the two clocks is
-bounded to one ``clk`` period without clock latency, with no hold check. In
-the scan modes both clocks come from the tester at 10 ns, in phase.
+output of the interface. In functional mode each ``scan_in`` is timed
+against the clock of the first register of its chain: ``scan_in[0]``
+against ``apb_pclk``, since chain 0 starts with the APB registers, and
+``scan_in[1]`` to ``scan_in[23]`` against ``clk`` (release 1.3 timed all 24
+against ``apb_pclk``). In the scan modes all are timed against ``clk``.
+``apb_pclk`` is asynchronous to ``clk`` in functional mode, and every path
+between the two clocks is bounded to one ``clk`` period of the grade (741 or
+667 ps) without clock latency, with no hold check. In the scan modes both
+clocks come from the tester at 10 ns, in phase.
 
 ``rst_n`` and ``apb_presetn`` have no input delay. Their paths are bounded by
 ``set_max_delay -ignore_clock_latency`` to one period of their own clock
-(741 ps for ``rst_n`` in functional mode, 10 ns otherwise), with no hold
+(741 or 667 ps for ``rst_n`` in functional mode, by grade, 10 ns
+otherwise), with no hold
 check. The paths from ``rst_n`` to ``param_ready``, ``bs_tready`` and
 ``latent_valid`` are bounded to one ``clk`` period, and that from
 ``apb_presetn`` to ``apb_pready`` to 10 ns. Bound both resets at the chip in
 the same way, as the hand-off SDCs do.
 
-With these budgets the block meets setup with +27.4 ps at SS in functional
-mode and +4.287 ns in the scan modes. It meets hold with +8.3 ps at FF in
-functional mode and in the scan modes (signoff-007).
+With these budgets the block keeps this margin inside it (signoff-008):
+
+=================================== ==================== ====================
+Figure                              1.35 GHz (741 ps)    1.5 GHz (667 ps)
+=================================== ==================== ====================
+Setup, func, SS                     +83.9 ps               +9.9 ps
+Worst setup path                    ``bs_tdata[12]`` to its port register           ``bs_tdata[12]`` to its port register
+Output setup, func, SS              +120.7 ps (``bs_tready``)             +46.7 ps (``bs_tready``)
+Setup, shift and capture, SS        +4.300 ns            +4.300 ns
+Hold, func, FF                      +7.9 ps              +7.9 ps
+Hold, shift and capture, FF         +6.5 ps              +6.5 ps
+=================================== ==================== ====================
+
+Hold does not depend on the period, so both grades read the same. At
+667 ps the bitstream inputs bind first: with the 408 ps budget they keep
+259 ps inside the block for the port buffer, the input buffer, the hold
+cells and the register's setup and uncertainty.
 
 Timing models at the chip level
 -------------------------------
@@ -328,79 +365,87 @@ clock-to-output delays. The rules below follow from how they were written.
   bounds and do not compare with the routed database. Bound both resets as
   the previous section says.
 - Each model has a minimum-period check on each clock pin. For ``clk`` it is
-  713.2 ps at SS and 413.6 ps at FF, and for ``apb_pclk`` 820.5 ps and
-  393.7 ps (signoff-007).
+  663.8 ps at SS and 419.4 ps at FF, and for ``apb_pclk`` 504.7 ps and
+  254.2 ps (signoff-008), so the same models serve both grades.
 
 The SPEF is the router's own extraction. Sign-off, with its own extraction,
-gives a worst setup slack of +27.4 ps at SS and a worst hold slack of
-+8.3 ps at FF (signoff-007). ``make views-check`` read the netlist, SPEF
-and hand-off SDCs of release 1.3 without a warning in both timers, in every
-mode at both corners (CI run of ef2a548). Time the hand-off SDCs in the
+gives the slacks of the table above (signoff-008). ``make views-check`` read
+the netlist, SPEF and hand-off SDCs of release 1.4 without a warning in both
+timers, in every mode at both corners and for both grades
+({VIEWS_CHECK_RUN}). Time the hand-off SDCs in the
 router's timer. OpenSTA reads them without a warning, but it reads the
 output setup slacks larger than the router does. With ``scan_en`` held at 1
 it passes no clock edge through the clock gates, so in shift mode it leaves
 the gated registers untimed (19,698 unconstrained endpoints against one in
 the router, route-006).
 
-Changes from release 1.2
+Changes from release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block was built again from synthesis, so every timing arc of the models
-was measured on a new placement and clock tree.
-``scripts/compare_lib_arcs.py`` compared the models of release 1.2
-(``views/eco1/`` at commit 5767cef) with these, at a transition of 40 ps and
-a load of 11.52 fF, taking the worst bit of each bus. Both models have the
-same 1,250 tables as those of release 1.2, with no arc added or removed.
-The functional models carry no arc to ``scan_out``, as in release 1.2,
-because ``scan_out`` is constant 0 while ``test_mode`` is low. Release
-1.1's models had 48 arcs from ``clk`` to ``scan_out``. The shift and
-capture SDCs still time ``scan_out``.
+The block was built again from synthesis at 667 ps, so every timing arc of
+the models was measured on a new placement and clock tree.
+``scripts/compare_lib_arcs.py`` compared the models of release 1.3
+(``views/`` at commit 04c2857) with these, at a transition of 40 ps and a
+load of 11.52 fF, taking the worst bit of each bus. Both models have the
+same 1,250 tables as those of release 1.3, with no arc added or removed. The
+``clk`` tree's insertion delay moved by 5 ps or less. The ``apb_pclk`` tree
+is 27 to 32 ps faster at SS and 13 to 15 ps at FF, and its minimum period at
+SS fell from 820.5 to 504.7 ps; that of ``clk`` fell from 713.2 to 663.8 ps.
+The windows of the bitstream, parameter and latent-ready inputs moved
+earlier: at SS their setup arcs fell by 28 to 71 ps and their hold arcs
+grew by 27 to 59 ps, since the repairs at 667 ps left less delay on these
+inputs. The reset-to-output arcs fell by 21 to 67 ps. The arcs below
+moved by more than 20 ps at one corner or both. Each row gives the rise or
+the fall table that moved most at each corner, in ps. Every other arc moved
+by 20 ps or less at both corners.
 
-The arc from ``apb_presetn`` to ``apb_pready`` grew most. Its falling delay
-went from 447.3 to 698.2 ps at SS and from 214.8 to 347.1 ps at FF, which
-stays far inside its 10 ns bound. The insertion delay of ``apb_pclk`` grew
-by 31.0 to 35.7 ps at SS and by 12.2 to 14.3 ps at FF, over its minimum and
-maximum arcs, and its minimum period at SS by 33.0 ps. The arcs below moved
-by more than 20 ps at one corner or both. Each row gives the rise or the
-fall table that moved most at each corner, in ps. Every other arc moved by
-20 ps or less at both corners.
+================ ================ ================ ======= ======= ======= =======
+Pin              From             Arc              SS old  SS new  FF old  FF new
+================ ================ ================ ======= ======= ======= =======
+``apb_paddr``    ``apb_pclk``     hold             14.5    -48.3   23.6    -11.2
+``apb_paddr``    ``apb_pclk``     setup            480.6   558.0   224.2   266.0
+``apb_pclk``     -                maximum tree     172.7   140.3   108.1   93.0
+``apb_pclk``     -                minimum tree     155.4   128.1   96.9    84.1
+``apb_pclk``     ``apb_pclk``     minimum pulse    107.5   84.8    51.5    43.5
+``apb_pclk``     ``apb_pclk``     minimum period   820.5   504.7   393.7   254.2
+``apb_penable``  ``apb_pclk``     hold             -229.3  -128.1  -83.3   -47.9
+``apb_penable``  ``apb_pclk``     setup            441.1   328.8   185.8   146.6
+``apb_prdata``   ``apb_pclk``     clock to output  493.2   396.7   266.3   216.4
+``apb_pready``   ``apb_pclk``     clock to output  618.3   500.2   318.9   262.1
+``apb_pready``   ``apb_presetn``  reset to output  698.2   610.6   347.1   308.0
+``apb_presetn``  ``apb_pclk``     setup            479.9   524.6   221.5   253.0
+``apb_psel``     ``apb_pclk``     hold             -163.7  -201.7  -37.7   -77.1
+``apb_psel``     ``apb_pclk``     setup            369.9   419.9   157.0   205.1
+``apb_pslverr``  ``apb_pclk``     clock to output  387.1   363.7   193.7   184.5
+``apb_pwdata``   ``apb_pclk``     hold             43.7    6.6     24.0    9.6
+``apb_pwdata``   ``apb_pclk``     setup            174.0   315.8   56.1    119.3
+``apb_pwrite``   ``apb_pclk``     hold             -6.6    -89.7   15.8    -17.5
+``apb_pwrite``   ``apb_pclk``     setup            68.1    156.3   26.0    60.1
+``bs_tdata``     ``clk``          setup            -26.4   -76.7   -58.6   -82.3
+``bs_tlast``     ``clk``          hold             146.7   173.8   123.7   136.0
+``bs_tlast``     ``clk``          setup            -55.5   -89.6   -71.2   -86.8
+``bs_tready``    ``clk``          clock to output  527.7   484.3   329.2   298.5
+``bs_tready``    ``rst_n``        reset to output  223.6   156.2   134.0   98.5
+``bs_tvalid``    ``clk``          hold             166.3   203.7   130.8   143.0
+``bs_tvalid``    ``clk``          setup            -71.7   -118.2  -78.1   -95.7
+``clk``          ``clk``          minimum period   713.2   663.8   413.6   419.4
+``latent_last``  ``clk``          clock to output  550.7   527.8   307.4   304.2
+``latent_ready`` ``clk``          hold             153.2   212.6   115.0   140.9
+``latent_ready`` ``clk``          setup            80.8    9.4     28.2    -15.2
+``latent_valid`` ``clk``          clock to output  623.3   586.8   371.1   344.4
+``latent_valid`` ``rst_n``        reset to output  319.1   259.3   176.1   144.1
+``param_data``   ``clk``          hold             157.1   193.6   129.3   143.7
+``param_data``   ``clk``          setup            1.9     -26.6   -51.7   -63.0
+``param_ready``  ``rst_n``        reset to output  296.0   275.3   173.2   163.8
+``rst_n``        ``apb_pclk``     setup            -86.5   -31.6   -56.2   -30.0
+``rst_n``        ``clk``          setup            377.5   285.1   144.1   108.6
+``scan_in``      ``apb_pclk``     hold             54.2    -13.8   57.6    13.4
+``scan_in``      ``apb_pclk``     setup            -12.2   60.9    -17.7   29.8
+================ ================ ================ ======= ======= ======= =======
 
-================ ============ ================ ======= ======= ======= =======
-Pin              From         Arc              SS old  SS new  FF old  FF new
-================ ============ ================ ======= ======= ======= =======
-``apb_paddr``    ``apb_pclk`` setup            448.6   397.8   245.3   224.2
-``apb_penable``  ``apb_pclk`` hold             -255.5  -229.3  -86.9   -83.3
-``apb_penable``  ``apb_pclk`` setup            520.6   441.1   228.3   188.9
-``apb_pready``   ``apb_pclk`` clock to output  588.8   638.9   304.6   320.4
-``apb_presetn``  ``apb_pclk`` setup            361.5   478.9   160.3   218.1
-``apb_psel``     ``apb_pclk`` hold             -187.2  -163.7  -34.8   -37.7
-``apb_psel``     ``apb_pclk`` setup            447.0   369.9   194.9   157.0
-``apb_pslverr``  ``apb_pclk`` clock to output  365.3   387.1   206.7   193.7
-``apb_pwdata``   ``apb_pclk`` hold             36.7    18.1    44.5    24.0
-``apb_pwrite``   ``apb_pclk`` hold             -73.1   -6.6    -6.0    8.6
-``apb_pwrite``   ``apb_pclk`` setup            136.5   68.1    39.1    26.5
-``bs_tlast``     ``clk``      hold             184.9   146.7   141.1   123.7
-``bs_tlast``     ``clk``      setup            -98.4   -55.5   -90.9   -71.2
-``bs_tready``    ``clk``      clock to output  562.8   527.7   334.8   329.2
-``bs_tready``    ``rst_n``    reset to output  260.5   223.6   147.5   134.0
-``bs_tvalid``    ``clk``      hold             136.9   166.3   121.2   130.8
-``bs_tvalid``    ``clk``      setup            -37.2   -71.7   -65.3   -78.1
-``latent_ready`` ``clk``      hold             183.9   153.2   126.6   115.0
-``latent_valid`` ``clk``      clock to output  663.6   623.3   382.4   371.1
-``latent_valid`` ``rst_n``    reset to output  361.8   319.1   195.3   176.1
-``param_ready``  ``clk``      clock to output  646.8   602.8   375.1   361.5
-``param_ready``  ``rst_n``    reset to output  345.0   296.0   196.4   173.2
-``param_valid``  ``clk``      hold             193.0   161.5   138.8   128.3
-``param_valid``  ``clk``      setup            -107.2  -76.7   -90.2   -78.3
-``rst_n``        ``apb_pclk`` setup            -35.6   -74.0   -36.2   -56.2
-``rst_n``        ``clk``      setup            369.7   377.5   184.5   152.1
-``scan_in``      ``apb_pclk`` hold             -5.7    54.2    36.4    57.6
-``scan_in``      ``apb_pclk`` setup            63.1    2.1     1.2     -19.4
-================ ============ ================ ======= ======= ======= =======
-
-The port budgets are those of release 1.2, and sign-off met them at every
-corner (signoff-007), so these changes move only the margins on your side
-of the pins.
+The port budgets are those of release 1.3, and sign-off met them at every
+corner in both grades (signoff-008), so these changes move only the margins
+on your side of the pins.
 
 Power and IR drop
 -----------------
@@ -411,24 +456,22 @@ specification's 1.5 mW per macro, so the SRAM power, the total and the IR
 drop are estimates. ``make power-table`` writes the power of a sign-off run
 by group, unit and SRAM into ``build/power-table/power.rst``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
+The workload is the same bench run in both grades, with ``clk`` at the
+grade's period, so it lasts 10.63 us at 741 ps and 9.66 us at 667 ps. The
+figures are estimates (signoff-008, ``make power-table``).
 
-   * - Figure
-     - Value (signoff-007, estimate)
-   * - Power on the workload
-     - 60.4 mW (642 nJ over 10.63 us)
-   * - SRAMs
-     - 20.1 mW, 8.1 mW from Liberty and 12.0 mW added (1.5 mW each)
-   * - Clock network, registers, other gates
-     - 12.8 mW, 19.0 mW, 8.5 mW
-   * - Leakage, within the above
-     - 1.2 mW, 1.0 mW of it in the SRAMs
-   * - Static IR drop, VDD
-     - 6.19 mV worst (0.88%), 1.93 mV average
-   * - Static IR drop, VSS
-     - 4.93 mV worst (0.70%), 1.53 mV average
+=================================== ==================== ====================
+Figure                              1.35 GHz (741 ps)    1.5 GHz (667 ps)
+=================================== ==================== ====================
+Power on the workload               61.3 mW (652 nJ)               66.4 mW (641 nJ)
+Clock network                       13.2 mW              14.7 mW
+Registers                           19.2 mW              21.2 mW
+Other gates                         8.8 mW              9.6 mW
+SRAMs, Liberty and 1.5 mW each      20.2 mW (8.2 + 12.0)              20.9 mW (8.9 + 12.0)
+Leakage, within the above           1.2 mW              1.2 mW
+Static IR drop, VDD                 5.69 mV worst (0.81%)             6.29 mV worst (0.90%)
+Static IR drop, VSS                 5.56 mV worst (0.79%)             6.16 mV worst (0.88%)
+=================================== ==================== ====================
 
 The internal power of each SRAM follows its access rate, since its clock
 is gated by its chip enable. The access rate is the share of the workload's
@@ -437,15 +480,18 @@ cycles in which ``ce_in`` is high.
 =========== ========== ======================= =========================
 Macros      Access (%) Liberty power each (mW) With 1.5 mW added (mW)
 =========== ========== ======================= =========================
-P0, P1      48.84      1.91                    3.41
-P2, P3      43.55      1.72                    3.22
-B0, B1      1.51       0.18                    1.68
-O0, O1      3.57       0.26                    1.76
+P0, P1      48.40      2.09 (667 ps)           3.59
+P2, P3      43.15      1.88 (667 ps)           3.38
+B0, B1      1.49       0.19 (667 ps)           1.69
+O0, O1      3.54       0.27 (667 ps)           1.77
 =========== ========== ======================= =========================
 
-These figures are from signoff-007 (``make power-table``). Release 1.2 drew
-82.9 mW on the same workload, 42.1 mW of it in the SRAMs, with every macro
-clocked at every edge (eco-001). The kit's fakeram Liberty views charge
+These figures are from signoff-008 at 667 ps (``make power-table``). At
+741 ps the access rates are 48.84, 43.55, 1.51 and 3.57%, and each macro's
+Liberty power 1.91, 1.72, 0.18 and 0.26 mW: the workload's cycles are the
+same, and ``apb_pclk`` keeps its 10 ns. Release 1.3
+drew 60.4 mW at 741 ps (signoff-007), and release 1.2 82.9 mW, 42.1 mW of it
+in the SRAMs, with every macro clocked at every edge (eco-001). The kit's fakeram Liberty views charge
 1.345 pJ at each clock edge whatever ``ce_in`` is, so in this model every
 idle edge that the gate removes is saved in full. A compiled SRAM is
 assumed to gate its internal clock with its enable, so in silicon the
@@ -454,8 +500,9 @@ estimate.
 
 The limit is 2% per rail. The drop was computed with ideal supplies on the
 block's M9 straps, so the drop of your grid down to those straps comes on
-top of it. For the sum to stay within 2%, your grid may drop at most 1.12%
-(7.8 mV) on VDD and 1.30% (9.1 mV) on VSS at the block's pins.
+top of it. For the sum to stay within 2% in both grades, your grid may drop
+at most 1.10% (7.7 mV) on VDD and 1.12% (7.8 mV) on VSS at the block's pins,
+which the 1.5 GHz grade's higher power sets.
 
 Resets
 ------
@@ -533,12 +580,30 @@ need these settings.
 ======== ============= =========== ======================= =======================
 Mode     ``test_mode`` ``scan_en`` ``clk``                 ``apb_pclk``
 ======== ============= =========== ======================= =======================
-func     0             0           741 ps                  10 ns, asynchronous
+func     0             0           741 or 667 ps, by grade 10 ns, asynchronous
 shift    1             1           10 ns from the tester   10 ns, the same tester
                                                            clock, in phase
 capture  1             0           10 ns from the tester   10 ns, the same tester
                                                            clock, in phase
 ======== ============= =========== ======================= =======================
+
+``scan_en`` and ``test_mode`` are held by case analysis in every mode, in
+both grades, so no hand-off SDC times them and the models carry no arc for
+them. The chip must bring each to its mode's value before the first edge
+of that mode and keep it there. ``scan_en`` changes between shift and
+capture: it drives every scan flop's select and every clock gate's test
+enable through a buffer tree, 12,129 endpoints in all, and must settle at
+the block's pin at least 1,657 ps before the next ``clk`` edge at SS
+(832 ps at FF), counted from the mean clock arrival at the registers, as
+the port budgets are. It may change from that edge on: changing at the
+mean arrival, it still meets hold by 41.5 ps at FF. ``test_mode``
+must settle 1,029 ps before the edge at SS (526 ps at FF); it is meant to
+stay fixed through a test. These are the settling times of
+``make report-scan-enable`` (``scripts/report_scan_enable.tcl``), which
+frees each control in turn in the capture constraints and times its paths
+to every register, clock gate and macro pin at 10 ns (signoff-008). A
+tester that changes ``scan_en`` with 2 ns or more before the capture edge
+at 100 MHz meets them.
 
 With ``test_mode`` high, both reset synchronizers and the APB side's
 synchronizer of ``rst_n`` are bypassed, so ``rst_n`` and ``apb_presetn`` act
@@ -549,7 +614,7 @@ every edge and may take random accesses. In capture mode the access gates
 follow the chip enable, as in functional mode.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, both on the west edge.
-The 24 chains hold 11,902 scan flops (signoff-007, ``make scan-shift``). The
+The 24 chains hold 11,902 scan flops (signoff-008, ``make scan-shift``). The
 four flops of the two reset synchronizers are on no chain, since their
 asynchronous clear has no scan twin. Each scan flop inverts, so a chain with
 an odd number of flops returns its input inverted at ``scan_out``.
@@ -569,12 +634,12 @@ The chains are stitched in the order of the clock tree, from the west end to
 the east, so their ends do not lie near the scan pins. ``make scan-shift``
 flushes the chains and shifts alternating, walking and random patterns
 through them in simulation of the routed netlist, and it passed on every
-chain (signoff-007). Each chain reaches its pin through an AND gate with
+chain (signoff-008). Each chain reaches its pin through an AND gate with
 ``test_mode`` ahead of the port buffer, which the flow's scan stage places,
 so ``scan_out`` reads 0 whenever ``test_mode`` is low, from power-up on and
 through both resets. ``make reset-sim`` requires this on the RTL and the
 routed netlist, and ``make equiv`` compares ``scan_out`` with the RTL's 0.
-Both passed (signoff-007), and ``make reset-sim-fault`` and
+Both passed on the database of signoff-008 ({CI_RUN}), and ``make reset-sim-fault`` and
 ``make equiv-scan-out-fault`` show each failing on a netlist whose gates
 pass the chains. The routed design of release 1.1 lacked these gates and
 showed the chains' last flops at ``scan_out`` in functional mode.
@@ -603,13 +668,19 @@ Known limits
   behind the power comes from a simulation without cell delays, so glitch
   power is left out.
 - Equivalence is proved in functional mode only, the scan outputs included.
-  In sign-off's comparison with the RTL, 1,527 of 36,450 compare points rest
-  on random cycles rather than a proof (signoff-007).
+  In sign-off's comparison with the RTL, 1,551 of 36,282 compare points rest
+  on random cycles rather than a proof (signoff-008).
 - The clock-crossing check judges structure only. Pulse widths and the
   stability of the crossing data are left to the testbench.
-- The hold margin inside the block is +8.3 ps at FF in the scan modes and in
-  functional mode (signoff-007). Flat timing of the chip with the block's
-  netlist and SPEF can read a few ps less than the block alone.
+- The hold margin inside the block is +6.5 ps at FF in the scan modes and
+  +7.9 ps in functional mode, in both grades (signoff-008). Flat timing of
+  the chip with the block's netlist and SPEF can read a few ps less than the
+  block alone.
+- At 667 ps the setup margin inside the block is +9.9 ps, on the bitstream
+  inputs, whose 408 ps budget is absolute. A chip that needs more margin on
+  that port must give the block a shorter input budget there.
+- ``scan_en`` and ``test_mode`` are timed in no mode (section Test); their
+  settling times come from the project's own report, not from sign-off.
 - ``make views-check`` compares neither the models' power and leakage groups nor
   their slew and capacitance limits, and it compares the GDS with the
   abstract only by outline, pins and labels.
@@ -634,16 +705,17 @@ mutant_survivors           One of 50 mutants survives sign-off's mutants check (
                            (mutant-proof-001).
 ========================== =====================================================================
 
-The starting utilization is no longer open. In signoff-007 the netlist
-fills the frozen outline to 61.15% at the start, below the 62.01% at which
-the outline was frozen for the specification's 62%, and
-``make report-utilization`` passes.
+The starting utilization stays closed. In signoff-008 the netlist, which
+synthesis now builds at 667 ps, fills the frozen outline to 61.71% at the
+start (61.15% in release 1.3), below the 62.01% at which the outline was
+frozen for the specification's 62%, and ``make report-utilization`` passes.
 
 The items of the frozen RTL that earlier hand-offs listed are closed, and
-stay closed in signoff-007: short channel groups run at the full rate (R13,
+stay closed in signoff-008, in both grades: short channel groups run at the full rate (R13,
 bench run ``short_groups`` at 100), ``LATENT_COUNT`` has a pending flag and
 ``CTRL.COUNT_EACH`` (R18, R20, bench run ``apb``), and the directed tests of
 the review cases are each seen to fail on a design with the fault (check
 ``faults``, 12 of 12, with ``access_gate_reads_only`` for the gated SRAM
 clocks). The APB side synchronizes the core reset's assertion (R16,
-``make reset-phase``, which passed again in the CI run of ef2a548). See :doc:`design_review`.
+``make reset-phase``, which now runs at both grades' periods and passed at
+both in {CI_RUN}). See :doc:`design_review`.

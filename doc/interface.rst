@@ -12,7 +12,8 @@ Clocks and resets
 =============== ========= ===================================================
 Port            Direction Description
 =============== ========= ===================================================
-``clk``         in        Core clock, 741 ps in functional mode
+``clk``         in        Core clock in functional mode: 741 ps, or 667 ps
+                          in the 1.5 GHz grade
 ``rst_n``       in        Core reset, active low, asynchronous assertion
 ``apb_pclk``    in        APB clock, 10 ns, asynchronous to ``clk``
 ``apb_presetn`` in        APB reset, active low, asynchronous assertion
@@ -157,7 +158,7 @@ responses (``apb_pslverr``). Strobes and protection are not implemented.
 The register ``ID`` answers in the first cycle of the access phase. Every
 other register is in the ``clk`` domain, so an access to it crosses over and
 back and completes after a few cycles of each clock (at most 12
-``apb_pclk`` cycles when ``clk`` runs at 741 ps).
+``apb_pclk`` cycles when ``clk`` runs at 741 ps, and no more at 667 ps).
 
 Register map
 ~~~~~~~~~~~~

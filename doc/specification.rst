@@ -702,19 +702,22 @@ Speed grades
 One routed database serves two grades, both at SS, 0.63 V, 100 C, with 5%
 on-chip variation and 20 ps of setup and 8 ps of hold uncertainty:
 
-========== ============ ========================= ===========================
-Grade      ``clk``      Sign-off configuration    Hand-off constraints
-========== ============ ========================= ===========================
-1.35 GHz   741 ps       ``signoff/edec.toml``     ``views/edec_MODE.sdc``
+========== ============ ========================== ============================
+Grade      ``clk``      Sign-off configuration     Hand-off constraints
+========== ============ ========================== ============================
+1.35 GHz   741 ps       ``signoff/edec.toml``      ``views/edec_MODE.sdc``
 1.5 GHz    667 ps       ``signoff/edec_1500.toml`` ``views/edec_1500_MODE.sdc``
-========== ============ ========================= ===========================
+========== ============ ========================== ============================
 
 The flow builds the database at the faster grade's period. That period is set
 once, in ``flow/period.mk`` (``EDEC_CLK_PERIOD_PS``), from which synthesis,
 the flow's constraints and the project's reports on the flow's database take
-it. The constraints of every mode read the period from that variable, and each
-sign-off configuration sets its grade's period in its ``func`` mode. The scan
-modes run at 10 ns and ``apb_pclk`` at 10 ns in both grades. The port budgets
+it. The functional constraints read ``clk``'s period from that variable and
+stop if it is unset; each sign-off configuration sets its grade's period in
+its ``func`` mode, and the views and the project's checks of each grade set
+it too (the grades' periods stand in the Makefile, and ``make grades-check``
+holds both configurations to them). The scan modes run ``clk`` at 10 ns and
+``apb_pclk`` runs at 10 ns in every mode, in both grades. The port budgets
 are absolute (296 ps on the parameter link, the latent output and the scan
 ports in ``func``, 408 ps on the bitstream stream), so at 667 ps the inside of
 the macro keeps 74 ps less of each port path than at 741 ps.
