@@ -78,7 +78,7 @@ pins against the GDS labels, the netlist's ports and both models' pins,
 every view read without a warning in the router's timer and in OpenSTA,
 each hand-off SDC's port slacks against the mode's own constraints, and both
 models against the routed database. It reads each grade's set at its own
-period, and both passed on the views of release 1.4 ({VIEWS_CHECK_RUN}).
+period, and both passed on the views of release 1.4 (signoff-008, and the CI run of a clean clone of adc411c).
 
 Placement and pins
 ------------------
@@ -372,7 +372,7 @@ The SPEF is the router's own extraction. Sign-off, with its own extraction,
 gives the slacks of the table above (signoff-008). ``make views-check`` read
 the netlist, SPEF and hand-off SDCs of release 1.4 without a warning in both
 timers, in every mode at both corners and for both grades
-({VIEWS_CHECK_RUN}). Time the hand-off SDCs in the
+(signoff-008, and the CI run of a clean clone of adc411c). Time the hand-off SDCs in the
 router's timer. OpenSTA reads them without a warning, but it reads the
 output setup slacks larger than the router does. With ``scan_en`` held at 1
 it passes no clock edge through the clock gates, so in shift mode it leaves
@@ -639,7 +639,7 @@ chain (signoff-008). Each chain reaches its pin through an AND gate with
 so ``scan_out`` reads 0 whenever ``test_mode`` is low, from power-up on and
 through both resets. ``make reset-sim`` requires this on the RTL and the
 routed netlist, and ``make equiv`` compares ``scan_out`` with the RTL's 0.
-Both passed on the database of signoff-008 ({CI_RUN}), and ``make reset-sim-fault`` and
+Both passed on the database of signoff-008 (the CI run of a clean clone of adc411c), and ``make reset-sim-fault`` and
 ``make equiv-scan-out-fault`` show each failing on a netlist whose gates
 pass the chains. The routed design of release 1.1 lacked these gates and
 showed the chains' last flops at ``scan_out`` in functional mode.
@@ -718,4 +718,4 @@ the review cases are each seen to fail on a design with the fault (check
 ``faults``, 12 of 12, with ``access_gate_reads_only`` for the gated SRAM
 clocks). The APB side synchronizes the core reset's assertion (R16,
 ``make reset-phase``, which now runs at both grades' periods and passed at
-both in {CI_RUN}). See :doc:`design_review`.
+both in the CI run of a clean clone of adc411c). See :doc:`design_review`.
