@@ -329,16 +329,16 @@ the same way, as the hand-off SDCs do.
 
 With these budgets the block keeps this margin inside it (signoff-008):
 
-=================================== ==================== ====================
-Figure                              1.35 GHz (741 ps)    1.5 GHz (667 ps)
-=================================== ==================== ====================
-Setup, func, SS                     +83.9 ps               +9.9 ps
-Worst setup path                    ``bs_tdata[12]`` to its port register           ``bs_tdata[12]`` to its port register
-Output setup, func, SS              +120.7 ps (``bs_tready``)             +46.7 ps (``bs_tready``)
-Setup, shift and capture, SS        +4.300 ns            +4.300 ns
-Hold, func, FF                      +7.9 ps              +7.9 ps
-Hold, shift and capture, FF         +6.5 ps              +6.5 ps
-=================================== ==================== ====================
+============================ ========================= ========================
+Figure                       1.35 GHz (741 ps)         1.5 GHz (667 ps)
+============================ ========================= ========================
+Setup, func, SS              +83.9 ps                  +9.9 ps
+Worst setup path             ``bs_tdata[12]`` input    ``bs_tdata[12]`` input
+Output setup, func, SS       +120.7 ps (``bs_tready``) +46.7 ps (``bs_tready``)
+Setup, shift and capture, SS +4.300 ns                 +4.300 ns
+Hold, func, FF               +7.9 ps                   +7.9 ps
+Hold, shift and capture, FF  +6.5 ps                   +6.5 ps
+============================ ========================= ========================
 
 Hold does not depend on the period, so both grades read the same. At
 667 ps the bitstream inputs bind first: with the 408 ps budget they keep
@@ -460,18 +460,18 @@ The workload is the same bench run in both grades, with ``clk`` at the
 grade's period, so it lasts 10.63 us at 741 ps and 9.66 us at 667 ps. The
 figures are estimates (signoff-008, ``make power-table``).
 
-=================================== ==================== ====================
-Figure                              1.35 GHz (741 ps)    1.5 GHz (667 ps)
-=================================== ==================== ====================
-Power on the workload               61.3 mW (652 nJ)               66.4 mW (641 nJ)
-Clock network                       13.2 mW              14.7 mW
-Registers                           19.2 mW              21.2 mW
-Other gates                         8.8 mW              9.6 mW
-SRAMs, Liberty and 1.5 mW each      20.2 mW (8.2 + 12.0)              20.9 mW (8.9 + 12.0)
-Leakage, within the above           1.2 mW              1.2 mW
-Static IR drop, VDD                 5.69 mV worst (0.81%)             6.29 mV worst (0.90%)
-Static IR drop, VSS                 5.56 mV worst (0.79%)             6.16 mV worst (0.88%)
-=================================== ==================== ====================
+============================== ===================== =====================
+Figure                         1.35 GHz (741 ps)     1.5 GHz (667 ps)
+============================== ===================== =====================
+Power on the workload          61.3 mW (652 nJ)      66.4 mW (641 nJ)
+Clock network                  13.2 mW               14.7 mW
+Registers                      19.2 mW               21.2 mW
+Other gates                    8.8 mW                9.6 mW
+SRAMs, Liberty and 1.5 mW each 20.2 mW (8.2 + 12.0)  20.9 mW (8.9 + 12.0)
+Leakage, within the above      1.2 mW                1.2 mW
+Static IR drop, VDD            5.69 mV worst (0.81%) 6.29 mV worst (0.90%)
+Static IR drop, VSS            5.56 mV worst (0.79%) 6.16 mV worst (0.88%)
+============================== ===================== =====================
 
 The internal power of each SRAM follows its access rate, since its clock
 is gated by its chip enable. The access rate is the share of the workload's
