@@ -48,3 +48,5 @@ speed-001-c,place 667 ps,24.7,0.0,,,,8618.0,runs/speed-001.rst
 speed-001-c,route 667 ps,2.9,0.0,8.0,0,0,9085.1,runs/speed-001.rst
 signoff-008,signoff 667 ps,9.9,0.0,6.5,0,0,9085.1,runs/signoff-008.rst
 signoff-008,signoff 741 ps,83.9,0.0,6.5,0,0,9085.1,runs/signoff-008.rst
+release-1.4,signoff release 667 ps,9.9,0.0,6.5,0,0,9085.1,runs/release-1.4.rst
+release-1.4,signoff release 741 ps,83.9,0.0,6.5,0,0,9085.1,runs/release-1.4.rst
