@@ -326,7 +326,7 @@ FAULT_DIR := $(REPORT_DIR)/faults
 .PHONY: check-latency-fault
 reports: report-skew report-latency report-endpoints report-vt report-utilization check-latency report-scan-enable
 reports-fault: report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault \
-  check-latency-fault
+  check-latency-fault report-scan-enable-fault
 
 report-skew report-latency report-endpoints report-vt report-utilization report-scan-enable: private THREADS := 4
 report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault: private THREADS := 4
@@ -368,6 +368,20 @@ report-scan-enable:
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) scripts/report_scan_enable.tcl
 	CORNER=fast ODB=$(REPORT_ODB) SDC=constraints/edec_capture.sdc REPORT=$(REPORT_DIR)/scan_enable_fast.rpt \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) scripts/report_scan_enable.tcl
+
+# The settling report must fail on the routed design with the buffer tree of scan_en taken out, so that its port
+# buffer drives every scan flop and clock gate
+.PHONY: report-scan-enable-fault
+report-scan-enable-fault: private THREADS := 4
+report-scan-enable-fault:
+	@mkdir -p $(FAULT_DIR)
+	ODB=$(REPORT_ODB) OUTPUT_ODB=$(FAULT_DIR)/scan_enable_unbuffered.odb $(PNR_SCRIPT) tests/cases/scan_enable_unbuffered.tcl
+	@if CORNER=slow ODB=$(FAULT_DIR)/scan_enable_unbuffered.odb SDC=constraints/edec_capture.sdc \
+	    REPORT=$(FAULT_DIR)/scan_enable_unbuffered.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_SCRIPT) scripts/report_scan_enable.tcl > $(FAULT_DIR)/scan_enable_unbuffered.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the settling report passed scan_en without its buffer tree"; exit 1; fi
+	@grep -E "^(PASS|FAIL) |SCAN ENABLE REPORT" $(FAULT_DIR)/scan_enable_unbuffered.log
+	@grep -q "^FAIL  scan_en: " $(FAULT_DIR)/scan_enable_unbuffered.log && echo "Fault caught: scan_en settles over 2 ns"
 
 report-vt:
 	ODB=$(REPORT_ODB) REPORT=$(REPORT_DIR)/vt.rpt $(PNR_SCRIPT) scripts/report_vt.tcl
@@ -582,7 +596,8 @@ CI_FLOW_LANE := place final layout-checks
 CI_WIDE_LANE := bench coverage mutant-proof reset-phase \
   views views-check views-check-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
   report-skew report-latency report-endpoints report-vt report-utilization check-latency report-scan-enable \
-  report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault check-latency-fault
+  report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault check-latency-fault \
+  report-scan-enable-fault
 CI_NARROW_LANE := model-check grades-check grades-check-fault param-buffer param-buffer-fault scan-chain-starts-fault mutants \
   check-floorplan check-floorplan-fault early equiv equiv-fault equiv-scan-out-fault
 

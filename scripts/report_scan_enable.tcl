@@ -84,6 +84,18 @@ foreach control {scan_en test_mode} {
   set_case_analysis [expr {$control eq "scan_en" ? 0 : 1}] $port
 }
 
+# Hold each control to the tester, which sets it 2 ns before the capture edge and may change it from that edge on
+set settle_limit 2000.0
+set verdicts {}
+foreach row $rows {
+  lassign $row control count arrival settle hold endpoint
+  set passed [expr {$settle <= $settle_limit && $hold >= 0.0}]
+  lappend verdicts [expr {$passed ? "PASS" : "FAIL"}]
+  if {!$passed} {
+    incr failures
+  }
+}
+
 # Write the report
 file mkdir [file dirname $report]
 set channel [open $report w]
@@ -91,22 +103,23 @@ puts $channel "Settling time of the test controls at the $corner corner"
 puts $channel ""
 puts $channel "Database      $database"
 puts $channel "Constraints   $::env(SDC), clk at $period ps, each control freed in turn"
+puts $channel [format "Limits        settle at most %.0f ps, hold slack at least 0 ps" $settle_limit]
 puts $channel ""
 puts $channel "Times in ps, from the clk tree's mean arrival at the block's registers. Settle is the time before the"
 puts $channel "capture edge by which the control must be stable at its pin (period less setup slack); hold is the"
 puts $channel "hold slack when the control changes at that edge (negative: how long after it the control must stay)."
 puts $channel ""
-puts $channel [format "%-10s %8s %10s %8s %8s  %s" control ends "latest" settle hold "worst endpoint"]
-foreach row $rows {
+puts $channel [format "%-10s %8s %10s %8s %8s  %-7s %s" control ends "latest" settle hold verdict "worst endpoint"]
+foreach row $rows verdict $verdicts {
   lassign $row control count arrival settle hold endpoint
-  puts $channel [format "%-10s %8d %10.1f %8.1f %8.1f  %s" $control $count $arrival $settle $hold $endpoint]
+  puts $channel [format "%-10s %8d %10.1f %8.1f %8.1f  %-7s %s" $control $count $arrival $settle $hold $verdict $endpoint]
 }
 close $channel
 puts "Wrote $report"
-foreach row $rows {
+foreach row $rows verdict $verdicts {
   lassign $row control count arrival settle hold endpoint
-  puts [format "%s: %d endpoints, latest arrival %.1f ps, settles %.1f ps before the edge, hold slack %.1f ps" \
-    $control $count $arrival $settle $hold]
+  puts [format "%-4s  %s: %d endpoints, latest arrival %.1f ps, settles %.1f ps before the edge (limit %.0f), hold slack %.1f ps" \
+    $verdict $control $count $arrival $settle $settle_limit $hold]
 }
 if {$failures} {
   puts "SCAN ENABLE REPORT FAIL"
