@@ -755,6 +755,171 @@ ahead of the port buffer, so the scan outputs read 0 outside test mode, as
 the RTL ties them. No reset clears the last element, so without the gate the
 outputs would be unknown after reset and toggle with the datapath.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.5 the base layers carry islands of spare cells, so that a
+functional change after tape-out can be made in the metal and via layers
+alone. A spare is a plain library cell with its inputs on its island's
+tie-low cell and its outputs open. A change cuts the tie connection of the
+pins that it needs and wires them on the signal layers. The plan below was
+derived from the routed netlist of release 1.4 (the database that
+``make final`` builds at commit 13f0041), and the names in it are that
+netlist's.
+
+Change kinds
+^^^^^^^^^^^^
+
+The mix of an island is sized by five kinds of change, each worked through
+on a place in the netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Change
+     - Example in the netlist of release 1.4
+     - Spares taken
+   * - Control fix of one to four gates in any unit
+     - Add a term to column 3's hold-enable clock gate
+       (``g_column[3].u_column.base_gate.u_cell``, ENA on ``net581``): the
+       new term and the old enable meet in an AOI21 and an INV (or a NAND2
+       and an INV) ahead of the ENA pin.
+     - NAND2, NOR2, AOI21, OAI21 and INV, as the logic needs
+   * - Register bit with its enable
+     - A sticky flag beside ``STATUS.STREAMS_DONE``. The spare ICGx1 takes
+       its CLK from the leaf net of ``u_apb_regs.u_streams_gate.u_cell``
+       (``clknet_leaf_3_clk_tap_7_clk``) and its ENA from a NOR2 and an INV
+       of the set and clear terms, the spare SDFHx1 its D from a NAND2, and
+       an OAI21 folds its QN into the STATUS read data.
+     - SDFHx1, ICGx1, two gates
+   * - Synchronous clear on a 16-bit APB register
+     - ``CTRL.CLEAR`` clears ``STATUS.STREAMS_DONE``. The 16 flops
+       (``u_apb_regs.streams_done[i]``) take their synchronous reset from
+       OAI222xp33 ``_29586_`` through its buffers. Six next-state cells take
+       it as an active-high keep term (AND2x2 ``_29727_`` of bit 0 and NAND2
+       ``_29775_`` of bit 1 on ``net6008``, the OA211 cells of bits 5, 7, 11
+       and 13 on ``net3925``), and the AOI211 and AOI221 cells of the other
+       ten bits take its inverse (``net3397``). A NOR2 of ``net3397`` and
+       ``clear`` drives a new keep net for the six, an INV its inverse, and
+       the BUFx6f drives that to the ten. The gate's enable ``_19062_``
+       (OAI211xp5 ``_33760_``) is ORed with ``clear`` by a NOR2 and an INV.
+     - two NOR2, two INV, BUFx6f
+   * - Hold fix of up to four delay cells on one path
+     - Pad a hold miss at an SRAM input, such as the address pins of
+       ``u_bitstream_buffer.u_sram_b1``, which need about 50 ps of hold at
+       every corner, with a string of delay cells ahead of the pin.
+     - four HB1xp67 (RVT)
+   * - Setup fix after routing
+     - Drive a far load of a routed change, such as the ten reset pins of the
+       clear above, through the stronger buffer.
+     - BUFx6f
+
+Island
+^^^^^^
+
+Every island holds the same 18 cells, 1.560 um2 in two abutted rows, about
+3.3 um wide:
+
+=============== ===================== ===== ==============================
+Kind            Cell                  Count Serves
+=============== ===================== ===== ==============================
+``tie_lo``      TIELOx1_ASAP7_75t_L   1     The island's inputs
+``tie_hi``      TIEHIx1_ASAP7_75t_L   1     A constant 1 for a change
+``flop``        SDFHx1_ASAP7_75t_L    1     A register bit
+``gate``        ICGx1_ASAP7_75t_L     1     The bit's enable
+``buf``         BUFx6f_ASAP7_75t_L    1     Setup fix, a high fan-out net
+``nand``        NAND2xp5_ASAP7_75t_L  2     Control fixes
+``nor``         NOR2xp33_ASAP7_75t_L  2     Control fixes
+``aoi``         AOI21xp5_ASAP7_75t_L  1     Control fixes
+``oai``         OAI21xp5_ASAP7_75t_L  1     Control fixes
+``inv``         INVx1_ASAP7_75t_L     2     Control fixes
+``delay``       HB1xp67_ASAP7_75t_R   4     Hold fix
+=============== ===================== ===== ==============================
+
+The gates are LVT, the cells that carry most of the logic. The delay cells
+are RVT, as the hold buffers of the repairs are. A spare's name is
+``spare_ISLAND_KIND_INDEX`` (``spare_column3_0_nand_1``), and an island's tie
+net is ``spare_ISLAND_tie_lo``.
+
+Places and count
+^^^^^^^^^^^^^^^^
+
+The placer spreads cells at nearly one density, so the islands follow the
+open area, and so a unit's cells. In release 1.4 the ten columns hold 61% of
+the cells and fill their slices at 51 to 58%. The other units share the rest
+(counted with the registers that their logic feeds: parameter buffer 7.7%,
+front end 7.5%, bitstream buffer 7.0%, APB registers 3.9%, compare 3.7%,
+decoder 3.6%, output buffer 3.2%, the rest 1.4%). They lie in the west end
+(bitstream buffer) and the middle of the strip between columns 4 and 5
+(parameter, front end, compare, decoder, output and APB logic, and the
+spine).
+
+``flow/spares.tcl`` places the islands in the floorplan stage, ahead of the
+power grid. It finds the zones by query: each column's slice (from the same
+plan as ``flow/slices.tcl``, ``flow/slice_plan.tcl``), the west end and the
+middle. Each column gets two islands, and each other zone one island for
+each half column of open area. In a zone the islands are spread so that the
+farthest point outside the macros lies as near as it can to an island, and
+each is then moved to the nearest open place. Islands are kept out of:
+
+- the SRAM macros and their 2.16 um halos,
+- the channel between the output macros O0 and O1, where the 67 latent pins
+  and their wires made it the most crowded place on release 1.4's routing,
+- a band of 4.32 um along the core's edges, where the pins' buffers sit,
+- a band of 2.7 um either side of the clock trunk's row, the most crowded
+  band across the array in release 1.4's routing.
+
+That gives 33 islands, 20 in the columns, 3 in the west end and 10 in the
+middle: 561 cells and 51.5 um2. The starting utilization rises from 61.71%
+to 61.95%, inside the frozen outline's 62.01%.
+
+Every spare is FIXED from the floorplan on. The spares other than the flops
+are dont_touch, so that no repair, resizing or buffering reaches them; a
+dont_touch flop stops the clock tree builder, so the flops are left free of
+that flag and no repair reaches them, since their pins are tied and their
+outputs open. The clock tree, the clock gates' sizing and the scan stitching
+leave out every ``spare_*`` cell, and the 24 chains keep their flop count.
+
+Reach
+^^^^^
+
+A change that puts a spare gate into a path adds the gate's delay and a
+detour of up to twice the distance from the path to the island. At SS the
+NAND2xp5 adds about 20 ps, and the detour costs 1.75 ps/um by the load that
+the wire puts on the old driver and on the spare (2.6 and 7.6 ps/fF, at
+0.173 fF/um on the signal layers) plus 5.6e-3 ps/um2 times the square of
+the distance for the wire's own RC (32.3 ohm/um). The reach d of a unit is
+the distance at which that matches its lower-quartile register slack S at
+667 ps, 20 + 1.75 d + 5.6e-3 d^2 = S, and it is never taken above the
+design's 43 um:
+
+================== ================ ==========
+Unit               S at 667 ps (ps) Reach (um)
+================== ================ ==========
+Columns            98.6             39
+APB registers      70.8             26
+Other units        107.5 to 354.9   43
+Top level          74.4             28
+================== ================ ==========
+
+The slack is that of release 1.4's routed database, extracted by the flow, in
+``func`` at 667 ps. ``make report-spares`` holds every unit to it: each of
+its registers and clock gates must lie within its reach, in x plus y, of a
+complete island. A path with less slack than its unit's lower quartile
+needs a closer island, the BUFx6f, or a stronger original driver.
+
+Metal-only changes
+^^^^^^^^^^^^^^^^^^
+
+A metal-only change may touch the signal routing layers M2 to M7 and the
+vias V1 to V7. It must leave unchanged the base layers (well, fin, gate,
+gate cut, active, the selects and the threshold implants, LIG, LISD and
+V0), M1 (the cells' own wiring and pins and the rails), the power grid's
+straps and vias, and M8, M9 and V8, which carry the block's supply pins. It
+keeps the ports, pins, pin order and outline, and the clock tree, apart from
+the leaf net that clocks a spare flop or clock gate.
+
 Protocol models
 ---------------
 
