@@ -42,6 +42,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export MACRO_HALO = 2.16
 export MACRO_ROWS_HALO_X = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
+# Spare cell islands go in ahead of the grid, once the macros and taps stand
+export PRE_PDN_TCL = $(FLOW_SCRIPTS)/spares.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # Layers

@@ -188,10 +188,11 @@ detailed_placement
 
 # Build the trees behind the clock gates first, so that the trees below the taps see their insertion delay.
 # The gates are sized up beforehand, since a later repair that resizes them would undo the balance.
+# Spare gates stay as placed.
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     $inst swapMaster $gate_master
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }

@@ -63,6 +63,9 @@ set tap_count 16
 set pitch [expr {([$core xMax] - [$core xMin]) / double($tap_count)}]
 set flops {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
     lassign [$inst getLocation] x y
     set root [clock_root [$inst findITerm CLK]]
@@ -292,9 +295,9 @@ proc port_buffer {bterm} {
   return 1
 }
 
-# Remove the ties that held the scan outputs low
+# Remove the ties that held the scan outputs low, but not the spares' own
 foreach inst [$block getInsts] {
-  if {[string match TIE* [[$inst getMaster] getName]]} {
+  if {[string match TIE* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set used 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -1,0 +1,321 @@
+# Spare cell islands
+
+source $::env(FLOW_SCRIPTS)/slice_plan.tcl
+set db [ord::get_db]
+
+# Island mix: kind, master, count. Inputs go to the island's tie-low cell, outputs stay open.
+set island_mix {
+  tie_lo TIELOx1_ASAP7_75t_L 1
+  flop SDFHx1_ASAP7_75t_L 1
+  gate ICGx1_ASAP7_75t_L 1
+  buf BUFx6f_ASAP7_75t_L 1
+  tie_hi TIEHIx1_ASAP7_75t_L 1
+  nand NAND2xp5_ASAP7_75t_L 2
+  nor NOR2xp33_ASAP7_75t_L 2
+  aoi AOI21xp5_ASAP7_75t_L 1
+  oai OAI21xp5_ASAP7_75t_L 1
+  inv INVx1_ASAP7_75t_L 2
+  delay HB1xp67_ASAP7_75t_R 4
+}
+set island_cells {}
+set island_width 0.0
+foreach {kind master_name count} $island_mix {
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 951 "Spare master $master_name not found"
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    lappend island_cells [list ${kind}_$index $master]
+    set island_width [expr {$island_width + [$master getWidth] / double($dbu)}]
+  }
+}
+
+# Keep out of the macros with their halos, the channel between the output macros, whose latent pins
+# and wires crowd it most, a band along the core's edges for the pins' buffers, and the band of rows
+# round the clock trunk
+set edge_band 4.32
+set trunk_band 2.7
+set keepouts [dict values $macros]
+lassign [dict get $macros O0] - o_bottom o0_right o_top
+lassign [dict get $macros O1] o1_left
+lappend keepouts [list $o0_right $o_bottom $o1_left $o_top]
+set north_bottom $core_top
+dict for {key box} $macros {
+  if {[lindex $box 3] >= $core_top} {
+    set north_bottom [expr {min($north_bottom, [lindex $box 1])}]
+  }
+}
+set trunk_y [expr {($core_bottom + $north_bottom) / 2}]
+lappend keepouts [list $core_left [expr {$trunk_y - $trunk_band}] $core_right [expr {$trunk_y + $trunk_band}]]
+proc spare_open {x y keepouts inner} {
+  lassign $inner left bottom right top
+  if {$x < $left || $x > $right || $y < $bottom || $y > $top} {
+    return 0
+  }
+  foreach box $keepouts {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Zones: each column's slice, and the spans of the strip that no slice holds (the west end and the middle)
+set zones {}
+for {set k 0} {$k < $column_count} {incr k} {
+  lappend zones column$k {*}[lindex $slices $k]
+}
+set west_count [expr {($column_count + 1) / 2}]
+lappend zones west $core_left [lindex $slices 0 0]
+lappend zones middle [lindex $slices [expr {$west_count - 1}] 1] [lindex $slices $west_count 0]
+if {[lindex $slices end 1] < $core_right - 1.0} {
+  lappend zones east [lindex $slices end 1] $core_right
+}
+
+# Sample each zone on a grid of half a micron: all of it outside the macros, which its registers
+# may take, and the part open to islands
+set pitch 0.54
+set inner [list [expr {$core_left + $edge_band}] [expr {$core_bottom + $edge_band}] \
+  [expr {$core_right - $edge_band}] [expr {$core_top - $edge_band}]]
+set whole [list $core_left $core_bottom $core_right $core_top]
+set zone_points [dict create]
+set zone_open [dict create]
+foreach {zone left right} $zones {
+  set points {}
+  set open {}
+  for {set x [expr {$left + $pitch / 2}]} {$x < $right} {set x [expr {$x + $pitch}]} {
+    for {set y [expr {$core_bottom + $pitch / 2}]} {$y < $core_top} {set y [expr {$y + $pitch}]} {
+      if {[spare_open $x $y [dict values $macros] $whole]} {
+        lappend points [list $x $y]
+        if {[spare_open $x $y $keepouts $inner]} {
+          lappend open [list $x $y]
+        }
+      }
+    }
+  }
+  dict set zone_points $zone $points
+  dict set zone_open $zone $open
+}
+
+# Give each column two islands, and every other zone one island for each half column of open area.
+# The placer spreads cells at one density, so the islands follow the cells.
+set column_points 0
+for {set k 0} {$k < $column_count} {incr k} {
+  incr column_points [llength [dict get $zone_open column$k]]
+}
+set island_share [expr {$column_points / (2.0 * $column_count)}]
+set zone_islands [dict create]
+foreach {zone left right} $zones {
+  set count [llength [dict get $zone_open $zone]]
+  if {[string match column* $zone]} {
+    dict set zone_islands $zone 2
+  } elseif {$count > 0} {
+    dict set zone_islands $zone [expr {max(1, int(ceil($count / $island_share - 0.25)))}]
+  }
+}
+
+# Spread the islands of a zone so that the farthest point of it lies as near to an island as it can.
+# Each round gives each island the points nearest to it and moves it to their centre in x plus y
+# distance, the middle of their extent along both diagonals. Each centre then moves to the nearest
+# point open to islands.
+proc spare_centres {points open count} {
+  if {$count < 1} {
+    return {}
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$height > $width ? 1 : 0}] $points]
+  set total [llength $sorted]
+  set centres {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend centres [lindex $sorted [expr {int(($i + 0.5) * $total / $count)}]]
+  }
+  for {set round 0} {$round < 40} {incr round} {
+    set extents [lrepeat $count {Inf -Inf Inf -Inf}]
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance Inf
+      set index 0
+      foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lassign [lindex $extents $best] u_low u_high v_low v_high
+      set u [expr {$x + $y}]
+      set v [expr {$x - $y}]
+      lset extents $best [list [expr {min($u_low, $u)}] [expr {max($u_high, $u)}] \
+        [expr {min($v_low, $v)}] [expr {max($v_high, $v)}]]
+    }
+    set centres [lmap extent $extents centre $centres {
+      lassign $extent u_low u_high v_low v_high
+      if {$u_low == Inf} {
+        set centre
+      } else {
+        set u [expr {($u_low + $u_high) / 2}]
+        set v [expr {($v_low + $v_high) / 2}]
+        list [expr {($u + $v) / 2}] [expr {($u - $v) / 2}]
+      }
+    }]
+  }
+  set snapped {}
+  foreach centre $centres {
+    lassign $centre cx cy
+    set best [lindex $open 0]
+    set best_distance Inf
+    foreach point $open {
+      set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+      if {$distance < $best_distance} {
+        set best $point
+        set best_distance $distance
+      }
+    }
+    lappend snapped $best
+  }
+  return $snapped
+}
+
+# Collect the fixed cells and macros as obstructions, in database units
+set obstructions {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach box [dict values $macros] {
+  lappend obstructions [lmap value $box {expr {round($value * $dbu)}}]
+}
+proc spare_free {box obstructions} {
+  lassign $box x1 y1 x2 y2
+  foreach other $obstructions {
+    lassign $other ox1 oy1 ox2 oy2
+    if {$x1 < $ox2 && $x2 > $ox1 && $y1 < $oy2 && $y2 > $oy1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Row segments by their lower edge
+set row_lines [dict create]
+set row_orients [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_lines [$box yMin] [list [$box xMin] [$box xMax]]
+  dict set row_orients [$box yMin] [$row getOrient]
+  set site_width [[$row getSite] getWidth]
+  set row_height [$box dy]
+}
+set row_ys [lsort -integer [dict keys $row_lines]]
+proc spare_in_row {x1 x2 segments} {
+  foreach segment $segments {
+    if {$x1 >= [lindex $segment 0] && $x2 <= [lindex $segment 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Find the free place nearest to a point for an island of two rows, on the site grid
+proc spare_site {cx cy width} {
+  upvar row_lines row_lines row_ys row_ys row_height row_height site_width site obstructions obstructions
+  set origin [[[ord::get_db_block] getCoreArea] xMin]
+  set best {}
+  set best_distance Inf
+  for {set index 0} {$index < [llength $row_ys] - 1} {incr index} {
+    set y1 [lindex $row_ys $index]
+    set y2 [lindex $row_ys [expr {$index + 1}]]
+    if {$y2 != $y1 + $row_height} {
+      continue
+    }
+    set dy [expr {abs($y2 - $cy)}]
+    if {$dy >= $best_distance} {
+      continue
+    }
+    set start [expr {$origin + round(($cx - $width / 2 - $origin) / double($site)) * $site}]
+    for {set step 0} {$step < 800} {incr step} {
+      set x [expr {$start + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
+      set distance [expr {$dy + abs($x + $width / 2 - $cx)}]
+      if {$distance >= $best_distance} {
+        break
+      }
+      if {[spare_in_row $x [expr {$x + $width}] [dict get $row_lines $y1]] &&
+          [spare_in_row $x [expr {$x + $width}] [dict get $row_lines $y2]] &&
+          [spare_free [list $x $y1 [expr {$x + $width}] [expr {$y2 + $row_height}]] $obstructions]} {
+        set best [list $x $y1 $y2]
+        set best_distance $distance
+        break
+      }
+    }
+  }
+  return $best
+}
+
+# Place and tie the islands
+set half_width [expr {round($island_width * $dbu / 2.0)}]
+set spare_count 0
+set spare_area 0.0
+dict for {zone count} $zone_islands {
+  set number 0
+  foreach centre [spare_centres [dict get $zone_points $zone] [dict get $zone_open $zone] $count] {
+    set island ${zone}_$number
+    incr number
+    lassign $centre cx cy
+    set width [expr {$half_width + round(1.4 * $dbu)}]
+    set site [spare_site [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}] $width]
+    if {![llength $site]} {
+      utl::error FLW 952 "No free place for spare island $island near ($cx, $cy) um"
+    }
+    lassign $site x lower upper
+    set tie_net [odb::dbNet_create $block spare_${island}_tie_lo]
+    $tie_net setSigType SIGNAL
+    set row_x $x
+    set row_y $lower
+    set right $x
+    foreach cell $island_cells {
+      lassign $cell kind master
+      set cell_width [$master getWidth]
+      if {$row_y == $lower && $row_x + $cell_width > $x + $half_width} {
+        set row_y $upper
+        set row_x $x
+      }
+      set orient [dict get $row_orients $row_y]
+      set inst [odb::dbInst_create $block $master spare_${island}_$kind]
+      $inst setOrient $orient
+      $inst setLocation $row_x $row_y
+      $inst setPlacementStatus PLACED
+      set row_x [expr {$row_x + $cell_width}]
+      set right [expr {max($right, $row_x)}]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {$kind eq "tie_lo_0" && [$mterm getIoType] eq "OUTPUT"} {
+          $iterm connect $tie_net
+        } elseif {$kind ne "tie_lo_0" && [$mterm getIoType] eq "INPUT"} {
+          $iterm connect $tie_net
+        }
+      }
+      $inst setPlacementStatus FIRM
+      if {![string match flop* $kind]} {
+        $inst setDoNotTouch 1
+      }
+      incr spare_count
+      set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    $tie_net setDoNotTouch 1
+    lappend obstructions [list $x $lower $right [expr {$upper + $row_height}]]
+    puts [format "Spare island %-10s at %7.2f %6.2f um" $island [expr {$x / double($dbu)}] [expr {$lower / double($dbu)}]]
+  }
+}
+puts [format "Spares: %d islands, %d cells, %.1f um2" [expr {$spare_count / [llength $island_cells]}] \
+  $spare_count $spare_area]
