@@ -13,7 +13,7 @@ RTL_HEADERS := $(foreach dir,$(RTL_INCLUDES),$(wildcard $(dir)/*.svh))
 SDC_FILES := $(wildcard constraints/*.sdc)
 FUNC_SDC := constraints/edec_func.sdc
 FLOW_SDC := constraints/edec_flow.sdc
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl flow/slice_plan.tcl flow/spares.tcl
 PLACE_SCRIPTS := flow/slices.tcl flow/slices_release.tcl flow/scan_stitch.tcl flow/scan_chain_starts.tcl flow/place_repair.tcl \
   flow/report_place.tcl \
   flow/report_array.tcl
@@ -324,9 +324,10 @@ FAULT_DIR := $(REPORT_DIR)/faults
 .PHONY: reports report-skew report-latency report-endpoints report-vt report-utilization check-latency
 .PHONY: reports-fault report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault
 .PHONY: check-latency-fault
-reports: report-skew report-latency report-endpoints report-vt report-utilization check-latency report-scan-enable
+reports: report-skew report-latency report-endpoints report-vt report-utilization check-latency report-scan-enable \
+  report-spares
 reports-fault: report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault \
-  check-latency-fault report-scan-enable-fault
+  check-latency-fault report-scan-enable-fault report-spares-fault
 
 report-skew report-latency report-endpoints report-vt report-utilization report-scan-enable: private THREADS := 4
 report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault: private THREADS := 4
@@ -382,6 +383,40 @@ report-scan-enable-fault:
 	  echo "FAULT NOT CAUGHT: the settling report passed scan_en without its buffer tree"; exit 1; fi
 	@grep -E "^(PASS|FAIL) |SCAN ENABLE REPORT" $(FAULT_DIR)/scan_enable_unbuffered.log
 	@grep -q "^FAIL  scan_en: " $(FAULT_DIR)/scan_enable_unbuffered.log && echo "Fault caught: scan_en settles over 2 ns"
+
+# Spare cells: every island complete and as the floorplan placed it, and every unit's registers within reach
+.PHONY: report-spares report-spares-fault
+report-spares report-spares-fault: private THREADS := 4
+report-spares:
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb ODB=$(REPORT_ODB) REPORT=$(REPORT_DIR)/spares.rpt \
+	  $(PNR_SCRIPT) scripts/report_spares.tcl
+
+# The spare report must fail on a floorplan whose script drops column 3's islands, and on the routed design with
+# a spare's output connected, one moved, one resized, a flop clocked and an input left open
+report-spares-fault:
+	@mkdir -p $(FAULT_DIR)
+	sed 's/dict set zone_islands $$zone 2$$/dict set zone_islands $$zone [expr {$$zone eq "column3" ? 0 : 2}]/' \
+	  flow/spares.tcl > $(FAULT_DIR)/spares_drop_column.tcl
+	@grep -q 'column3" ? 0' $(FAULT_DIR)/spares_drop_column.tcl || { echo "FAULT NOT MADE: flow/spares.tcl changed"; exit 1; }
+	FLOW_SCRIPTS=$(CURDIR)/flow ODB=$(RESULTS)/2_3_floorplan_tapcell.odb SPARES_SCRIPT=$(FAULT_DIR)/spares_drop_column.tcl \
+	  OUTPUT_ODB=$(FAULT_DIR)/spares_drop_column.odb $(PNR_SCRIPT) tests/cases/spares_floorplan.tcl > $(FAULT_DIR)/spares_drop_column_floorplan.log 2>&1
+	@if FLOORPLAN_ODB=$(FAULT_DIR)/spares_drop_column.odb ODB=$(FAULT_DIR)/spares_drop_column.odb \
+	    REPORT=$(FAULT_DIR)/spares_drop_column.rpt $(PNR_SCRIPT) scripts/report_spares.tcl > $(FAULT_DIR)/spares_drop_column.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the spare report passed a floorplan without column 3's islands"; exit 1; fi
+	@grep -E "^FAIL |SPARES REPORT" $(FAULT_DIR)/spares_drop_column.log
+	@grep -q "^FAIL  column 3 has 0 complete islands of its own" $(FAULT_DIR)/spares_drop_column.log && \
+	  echo "Fault caught: column 3 without its islands"
+	ODB=$(REPORT_ODB) OUTPUT_ODB=$(FAULT_DIR)/spares_misuse.odb $(PNR_SCRIPT) tests/cases/spares_misuse.tcl
+	@if FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb ODB=$(FAULT_DIR)/spares_misuse.odb REPORT=$(FAULT_DIR)/spares_misuse.rpt \
+	    $(PNR_SCRIPT) scripts/report_spares.tcl > $(FAULT_DIR)/spares_misuse.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the spare report passed misused spares"; exit 1; fi
+	@grep -E "^FAIL |SPARES REPORT" $(FAULT_DIR)/spares_misuse.log
+	@grep -q "^FAIL  spare_column3_0_nand_0/Y has its output connected" $(FAULT_DIR)/spares_misuse.log && \
+	  grep -q "^FAIL  spare_column5_1_inv_0 was moved" $(FAULT_DIR)/spares_misuse.log && \
+	  grep -q "^FAIL  spare_middle_2_buf_0 was resized" $(FAULT_DIR)/spares_misuse.log && \
+	  grep -q "^FAIL  spare_west_0_flop_0/CLK is on the clock net" $(FAULT_DIR)/spares_misuse.log && \
+	  grep -q "^FAIL  spare_column7_1_delay_2/A is on no net, off its tie cell" $(FAULT_DIR)/spares_misuse.log && \
+	  echo "Fault caught: output connected, spare moved, spare resized, flop clocked, input open"
 
 report-vt:
 	ODB=$(REPORT_ODB) REPORT=$(REPORT_DIR)/vt.rpt $(PNR_SCRIPT) scripts/report_vt.tcl
@@ -597,7 +632,7 @@ CI_WIDE_LANE := bench coverage mutant-proof reset-phase \
   views views-check views-check-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
   report-skew report-latency report-endpoints report-vt report-utilization check-latency report-scan-enable \
   report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault check-latency-fault \
-  report-scan-enable-fault
+  report-scan-enable-fault report-spares report-spares-fault
 CI_NARROW_LANE := model-check grades-check grades-check-fault param-buffer param-buffer-fault scan-chain-starts-fault mutants \
   check-floorplan check-floorplan-fault early equiv equiv-fault equiv-scan-out-fault
 

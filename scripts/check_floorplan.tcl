@@ -343,12 +343,28 @@ check scan_chains {
   if {$longest - $shortest > 1} {
     lappend bad "lengths $shortest to $longest"
   }
-  set scan [llength [lmap inst [$block getInsts] {expr {[$inst findITerm SI] ne "NULL" ? 1 : [continue]}}]]
+  # Count the spare flops apart: their scan pins stay on the island's tie cell, outside every chain
+  set scan 0
+  set spares 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL"} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      set net [[$inst findITerm SI] getNet]
+      if {$net eq "NULL" || ![string match spare_*_tie_lo [$net getName]]} {
+        lappend bad "spare flop [$inst getName] has its scan input off its tie cell"
+      }
+    } else {
+      incr scan
+    }
+  }
   if {$visited != $scan} {
     lappend bad "$visited of $scan scan flops on the chains"
   }
   verdict scan_chains [expr {[llength $lengths] == 24 && [llength $bad] == 0}] \
-    [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : "24 chains of $shortest to $longest flops, $visited flops in all"}]
+    [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : "24 chains of $shortest to $longest flops, $visited flops in all, $spares spare flops outside them"}]
 }
 
 if {$failures} {
