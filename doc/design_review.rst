@@ -485,3 +485,77 @@ constraints were found to leave no path unchecked in any mode.
      - The faster grade ran fewer of the project's own checks: the reset-phase bench fixed ``clk`` at 741 ps, and the early sign-off ran for one configuration.
      - The reset-phase bench takes the period as a plusarg and ``make reset-phase`` runs at 0.741 and 0.667 ns; ``make early`` runs both configurations.
      - ``make reset-phase`` and ``make early`` (in CI)
+
+Findings on the spare cells
+---------------------------
+
+The section Spare cells of the specification was reviewed against the
+release 1.4 netlist, its routed DEF and slack at 667 ps, and the cell
+libraries, by a reviewer with no part in it. Findings that are still open
+are marked so. They are taken up in the next attempt of the spare plan
+(``runs/spare-001.rst`` lists them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R63
+     - high
+     - The reach charges the path's own driver 2.6 ps/fF (a BUFx2). The median driver of the 11,904 register data nets costs 15.2 ps/fF at SS, and half are xp33 RVT cells at about 19 ps/fF. With the median driver the reach is 19 um in the columns and 13 um in the APB registers, and 1,377 registers cannot take one NAND2 on their data net at their own slack. A stronger original driver is no metal-only change.
+     - Open. The reach is to be derived from each net's own driver and slack, small gate-only islands are to be added on the rows between the edge band and the trunk band, and the stronger-driver remedy is to be dropped from the text.
+     - None yet; ``make report-spares`` is to check each register against its own driver and slack
+   * - R64
+     - high
+     - On the register places of release 1.4, ``u_apb_regs.g_counter[7].count[30]`` at (160.7, 4.2) um lay 27.6 um from the nearest island, over the APB reach of 26 um.
+     - Open as a margin: on attempt 1's routed database the farthest APB register is 23.9 um from a complete island and ``make report-spares`` passes, but with 2.1 um to spare. An island between the edge band and the trunk band near (158, 8) um is planned with R63.
+     - ``make report-spares`` (in CI), on each routed database
+   * - R65
+     - medium
+     - The register-bit example folded the new flag into STATUS beside ``STREAMS_DONE``; bits 6 to 15 have 12 to 30 ps at 667 ps, too little for the OAI21 and its detour, the example used four gates where the table said two, and the flag had no reset.
+     - The example now uses bit 5 (65.5 ps), clears the flag with ``_15246_`` (core reset or ``CTRL.CLEAR``), and the table counts two gates for the bit and two to read it.
+     - ``doc/specification.rst``, section Spare cells
+   * - R66
+     - low
+     - The clear example used a ``clear`` net that synthesis had merged away; making it would have taken a third NOR2.
+     - The example now moves the keep pins onto ``net2284`` and the reset pins onto ``_15246_``, which carry the reset and ``CTRL.CLEAR`` together, so it takes one NOR2, one INV and the BUFx6f.
+     - ``doc/specification.rst``, section Spare cells
+   * - R67
+     - medium
+     - The hold kind gives four delay cells within reach of a place, but a hold miss at an SRAM input comes on a bus: ``u_sram_b1`` has eight address pins, four already padded, and only island west_2 is within reach. Four HB1xp67 in series also cost about 115 ps of setup at SS.
+     - Open: the delay cells within reach of each macro's inputs are to be sized per bus and counted by the report, and the setup cost stated.
+     - None yet
+   * - R68
+     - medium
+     - NOR2xp33 costs 14.6 ps/fF at SS against 7.5 for the NAND2xp5 on which the reach rests, so a change ending in the NOR2 reaches 25 um in the columns and 16.5 um in the APB registers.
+     - Open: NOR2x1 (4.9 ps/fF, 1.9 um2 more over all islands) is to replace it, and the reach is to rest on the weakest gate of the mix.
+     - None yet
+   * - R69
+     - medium
+     - A spare flop used by a change keeps its scan input and scan enable tied low, and a spare clock gate its test enable, so the new bit is not scanned and its gate is not forced on in test.
+     - Open: the rule for a change (the gate's test enable onto ``scan_en``, the flop stitched into its tap's chain, one flop of imbalance allowed) is to be written, and the scan check to accept a used spare on a chain.
+     - None yet; the scan shift simulation of the changed database would cover it
+   * - R70
+     - low
+     - The slack behind the reach table took every pin named D, 594 of them on logic gates, and no clock-gate enable or SRAM input. The top level's 74.4 ps came from logic pins only; the columns' registers alone give 104.2 ps.
+     - Open: to be taken again from register data pins, clock-gate enables and macro inputs, grouped by unit, with R63.
+     - None yet
+   * - R71
+     - low
+     - The band under the north macros (y 21.6 to 24.3 um) carried more M4 and M6 tracks in release 1.4's routing than the excluded trunk band, and nine column islands sit in it; three islands sit in macro pin channels.
+     - Open: the keep-out is to come from the congestion map of the previous routing (its busiest tenth) and the pin channels.
+     - None yet; attempt 1 routed with no violation
+   * - R72
+     - low
+     - The specification counted 18 cells an island; the mix has 17 (33 islands, 561 cells).
+     - Corrected.
+     - ``make report-spares`` (island table)
+   * - R73
+     - low
+     - V7 was listed among the layers a metal-only change may touch, but it only joins the M7 straps to the M8 grid.
+     - Corrected: a change may touch V1 to V6 and M2 to M7.
+     - ``doc/specification.rst``, section Spare cells

@@ -787,12 +787,14 @@ on a place in the netlist:
        and an INV) ahead of the ENA pin.
      - NAND2, NOR2, AOI21, OAI21 and INV, as the logic needs
    * - Register bit with its enable
-     - A sticky flag beside ``STATUS.STREAMS_DONE``. The spare ICGx1 takes
+     - A sticky flag in the reserved STATUS bit 5. The spare ICGx1 takes
        its CLK from the leaf net of ``u_apb_regs.u_streams_gate.u_cell``
        (``clknet_leaf_3_clk_tap_7_clk``) and its ENA from a NOR2 and an INV
-       of the set and clear terms, the spare SDFHx1 its D from a NAND2, and
-       an OAI21 folds its QN into the STATUS read data.
-     - SDFHx1, ICGx1, two gates
+       of the set term and ``_15246_`` (core reset or ``CTRL.CLEAR``), the
+       spare SDFHx1 its D from a NAND2, and an OAI21 folds its QN into the
+       read data of bit 5, which has 65.5 ps of slack at 667 ps (bits 6 to
+       15 have 12 to 30 ps, too little for the gate and its detour).
+     - SDFHx1, ICGx1, two gates, and two more to read the bit
    * - Synchronous clear on a 16-bit APB register
      - ``CTRL.CLEAR`` clears ``STATUS.STREAMS_DONE``. The 16 flops
        (``u_apb_regs.streams_done[i]``) take their synchronous reset from
@@ -800,11 +802,15 @@ on a place in the netlist:
        it as an active-high keep term (AND2x2 ``_29727_`` of bit 0 and NAND2
        ``_29775_`` of bit 1 on ``net6008``, the OA211 cells of bits 5, 7, 11
        and 13 on ``net3925``), and the AOI211 and AOI221 cells of the other
-       ten bits take its inverse (``net3397``). A NOR2 of ``net3397`` and
-       ``clear`` drives a new keep net for the six, an INV its inverse, and
-       the BUFx6f drives that to the ten. The gate's enable ``_19062_``
-       (OAI211xp5 ``_33760_``) is ORed with ``clear`` by a NOR2 and an INV.
-     - two NOR2, two INV, BUFx6f
+       ten bits take its inverse (``net3397``). Synthesis merged ``clear``
+       with the core reset, so both terms exist: ``net2284`` (OA21
+       ``_30059_`` through a BUFx6f, high when neither reset nor clear) and
+       its inverse ``_15246_`` (INVx3). The six keep pins move onto
+       ``net2284`` and the ten reset pins onto ``_15246_``, through the
+       spare BUFx6f where the added load needs it. The gate's enable
+       ``_19062_`` (OAI211xp5 ``_33760_``) is ORed with ``_15246_`` by a
+       NOR2 and an INV.
+     - NOR2, INV, BUFx6f
    * - Hold fix of up to four delay cells on one path
      - Pad a hold miss at an SRAM input, such as the address pins of
        ``u_bitstream_buffer.u_sram_b1``, which need about 50 ps of hold at
@@ -818,7 +824,7 @@ on a place in the netlist:
 Island
 ^^^^^^
 
-Every island holds the same 18 cells, 1.560 um2 in two abutted rows, about
+Every island holds the same 17 cells, 1.560 um2 in two abutted rows, about
 3.3 um wide:
 
 =============== ===================== ===== ==============================
@@ -913,10 +919,11 @@ Metal-only changes
 ^^^^^^^^^^^^^^^^^^
 
 A metal-only change may touch the signal routing layers M2 to M7 and the
-vias V1 to V7. It must leave unchanged the base layers (well, fin, gate,
+vias V1 to V6. It must leave unchanged the base layers (well, fin, gate,
 gate cut, active, the selects and the threshold implants, LIG, LISD and
 V0), M1 (the cells' own wiring and pins and the rails), the power grid's
-straps and vias, and M8, M9 and V8, which carry the block's supply pins. It
+straps and vias, and V7, M8, V8 and M9, which carry only the grid and the
+block's supply pins. It
 keeps the ports, pins, pin order and outline, and the clock tree, apart from
 the leaf net that clocks a spare flop or clock gate.
 
