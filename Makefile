@@ -218,6 +218,12 @@ picture: $(RESULTS)/6_final.gds
 	PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DEF=$(RESULTS)/6_final.def PICTURE=runs/edec_routed.png PICTURE_WIDTH=1000 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui scripts/layout_picture.tcl
 
+# Picture of the spare islands on the routed layout, each labelled by its zone
+.PHONY: picture-spares
+picture-spares: $(RESULTS)/6_final.gds
+	PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DEF=$(RESULTS)/6_final.def PICTURE=runs/edec_spares.png PICTURE_WIDTH=1600 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui scripts/spares_picture.tcl
+
 # Checks on the placed design
 cts: $(RESULTS)/4_cts.odb
 
