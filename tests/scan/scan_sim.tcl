@@ -99,23 +99,28 @@ set channel [open $file_list w]
 puts $channel [join $files \n]
 close $channel
 
-# Count the scan flops, which the chains must hold between them
+# Count the scan flops, which the chains must hold between them. Spare flops stand outside the chains.
 if {$run eq "shift"} {
   if {$design eq "rtl"} {
     fail "the chains exist only in a netlist"
   }
   set channel [open $design]
   set scan_flops 0
+  set spare_flops 0
   while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*SDF[HL]x\w+_ASAP7_75t_\w+\s} $line]} {
-      incr scan_flops
+    if {[regexp {^\s*SDF[HL]x\w+_ASAP7_75t_\w+\s+(\S+)} $line -> name]} {
+      if {[string match spare_* $name]} {
+        incr spare_flops
+      } else {
+        incr scan_flops
+      }
     }
   }
   close $channel
   if {$scan_flops == 0} {
     fail "no scan flops in $design"
   }
-  puts "Scan flops in the netlist: $scan_flops"
+  puts "Scan flops in the netlist: $scan_flops, and $spare_flops spare flops outside the chains"
   lappend plusargs "+scan_flops=$scan_flops" "+depth_limit=[expr {$scan_flops + 16}]"
 }
 
