@@ -62,16 +62,36 @@ and ``make early`` passes for both grades.
      - +8.0 ps
      - +8.3 ps
      - +0.3 ps
+   * - Setup WNS at 667 ps, sign-off's timing
+     - +9.9 ps
+     - +6.0 ps
+     - -3.9 ps
+   * - Hold WNS, sign-off's timing, every mode and corner
+     - +6.5 ps
+     - +8.2 ps
+     - +1.7 ps
+   * - ``scan_en`` settling before the capture edge at SS
+     - 1,657 ps
+     - 1,837 ps
+     - +180 ps (limit 2,000)
 
 The release 1.4 figures are those of speed-001's placement C and of
-signoff-008. The flow's figures at 667 ps come from its own extraction; the
-layout checks of sign-off (``make layout-checks``) passed on this database,
-slack included. Setup at 741 ps, power and IR drop were not measured on
-this attempt: no whole sign-off run was made.
+signoff-008. The flow's figures at 667 ps come from its own extraction.
+Sign-off's timing comes from its layout checks (``make layout-checks``:
+``signoff run signoff/edec_1500.toml --only lock,sdc,constrained,exceptions,macros,grid,routing,slack``),
+which passed on this database::
+
+    figures: wire_length_um=3.1186e+05 period_ns=0.667 setup_slack_ns=0.00596 hold_slack_ns=0.008216
+    SIGNOFF PARTIAL edec_1500 (not signed off): 8 passed
+
+Setup at 741 ps, power and IR drop come from a whole sign-off run only,
+which is not part of this record.
 
 The islands cost 10.4 ps of setup margin at placement. The repairs made up
-most of it by sizing, at 1.8 points more SLVT cells, so the routed margin
-in the flow is 0.6 ps.
+most of it by sizing, at 1.8 points more SLVT cells, and sign-off reads
++6.0 ps at 667 ps after routing, 3.9 ps less than release 1.4. The settling
+time of ``scan_en`` grew by 180 ps to 1,837 ps, 163 ps inside the 2 ns that
+the tester gives.
 
 Open after attempt 1
 --------------------
