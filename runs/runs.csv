@@ -52,3 +52,4 @@ release-1.4,signoff release 667 ps,9.9,0.0,6.5,0,0,9085.1,runs/release-1.4.rst
 release-1.4,signoff release 741 ps,83.9,0.0,6.5,0,0,9085.1,runs/release-1.4.rst
 spare-001,place 667 ps,14.3,0.0,1.3,,,8655.4,runs/spare-001.rst
 spare-001,route 667 ps,0.6,0.0,8.3,0,0,9151.8,runs/spare-001.rst
+spare-001,signoff 667 ps (not recorded),6.0,0.0,8.2,0,0,9151.8,runs/spare-001.rst

@@ -84,8 +84,57 @@ which passed on this database::
     figures: wire_length_um=3.1186e+05 period_ns=0.667 setup_slack_ns=0.00596 hold_slack_ns=0.008216
     SIGNOFF PARTIAL edec_1500 (not signed off): 8 passed
 
-Setup at 741 ps, power and IR drop come from a whole sign-off run only,
-which is not part of this record.
+A whole ``signoff run signoff/edec_1500.toml -j 8`` followed (not
+``--record``, out to ``build/signoff/spare-001-edec_1500``, 29 min). Every
+check passed but the record, which compares the figures with the last
+recorded run (signoff-008) and found the wire 2.5% shorter, outside its 2%
+band; a ``--record`` run would take the new figure::
+
+    PASS  lvs          7 of 7 items passed, 170 s
+    PASS  equiv        6 of 6 items passed, 224 s
+    PASS  drc          3 of 3 items passed, 991 s
+    PASS  power        4 of 4 items passed, 1050 s
+    PASS  ir           2 of 2 items passed, 1166 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 482 s
+    FAIL  record       17 of 18 items passed, 0 s
+            fail wire_length_um: 3.1186e+05, recorded as 3.1986e+05 (within 6.4e+03)
+    SIGNOFF FAIL edec_1500 (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, levels
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Sign-off at 667 ps
+     - signoff-008
+     - Attempt 1
+     - Change
+   * - Setup WNS (func, SS)
+     - +9.9 ps
+     - +6.0 ps
+     - -3.9 ps
+   * - Hold WNS (every mode, FF)
+     - +6.5 ps
+     - +8.2 ps
+     - +1.7 ps
+   * - Workload power at TT
+     - 66.4 mW
+     - 66.6 mW
+     - +0.2 mW (leakage 1.17 mW)
+   * - Static IR drop, worst rail
+     - 6.3 mV (0.90%)
+     - 7.8 mV (1.12%)
+     - +0.22 points
+   * - Clock skew (sign-off)
+     - 35.1 ps
+     - 35.7 ps
+     - +0.6 ps
+   * - Wire length
+     - 319,860 um
+     - 311,863 um
+     - -2.5%
+
+The 741 ps configuration was not run on this database.
 
 The islands cost 10.4 ps of setup margin at placement. The repairs made up
 most of it by sizing, at 1.8 points more SLVT cells, and sign-off reads
@@ -102,5 +151,5 @@ driver of a register's data net, that a NOR2xp33 in the mix reaches less
 than the NAND2 on which the reach rests, that the hold kind does not serve
 an SRAM bus, that a used spare flop is left out of scan, and that nine
 column islands sit in the busy band under the north macros. Attempt 2 is
-to take these up. The release record, the sign-off of both grades on the
-final database and the hand-off section on the spares are not made yet.
+to take these up. The recorded sign-off of both grades on the final database, the release
+record and the hand-off section on the spares are not made yet.
