@@ -74,10 +74,16 @@ foreach control {scan_en test_mode} {
     incr failures
     continue
   }
-  set setup [tcl::mathfunc::min {*}[lmap path $setup_paths {get_property $path slack}]]
+  set worst [lindex $setup_paths 0]
+  set setup [get_property $worst slack]
+  foreach path $setup_paths {
+    if {[get_property $path slack] < $setup} {
+      set worst $path
+      set setup [get_property $path slack]
+    }
+  }
   set hold [tcl::mathfunc::min {*}[lmap path $hold_paths {get_property $path slack}]]
   set arrival [tcl::mathfunc::max {*}[lmap path $setup_paths {get_property $path arrival}]]
-  set worst [lindex $setup_paths [lsearch -real [lmap path $setup_paths {get_property $path slack}] $setup]]
   lappend rows [list $control [llength $setup_paths] $arrival [expr {$period - $setup}] $hold \
     [get_full_name [get_property $worst endpoint]]]
   unset_input_delay $port
