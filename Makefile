@@ -271,6 +271,13 @@ check-floorplan-fault: $(RESULTS)/3_place.def
 	  echo "FAULT NOT CAUGHT: the check passed a moved outline"; exit 1; fi
 	@grep -E "^(PASS|FAIL) |FLOORPLAN CHECK" $(BUILD)/faults/moved_outline.log
 	@grep -q "^FAIL  outline" $(BUILD)/faults/moved_outline.log && echo "Fault caught: moved outline"
+	tclsh tests/cases/floorplan_spare_off_chain.tcl $< $(BUILD)/faults/spare_off_chain.def
+	@if FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(BUILD)/faults/spare_off_chain.def FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR_SCRIPT) scripts/check_floorplan.tcl > $(BUILD)/faults/spare_off_chain.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the check passed a used spare flop off the chains"; exit 1; fi
+	@grep -E "^(PASS|FAIL) |FLOORPLAN CHECK" $(BUILD)/faults/spare_off_chain.log
+	@grep -q "^FAIL  scan_chains .*1 of them used spares" $(BUILD)/faults/spare_off_chain.log && \
+	  echo "Fault caught: used spare flop off the chains"
 
 # Scan shift and four-state reset simulations of a netlist, the routed one unless NETLIST is given
 NETLIST ?= $(RESULTS)/6_final_netlist.v
@@ -331,9 +338,9 @@ FAULT_DIR := $(REPORT_DIR)/faults
 .PHONY: reports-fault report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault
 .PHONY: check-latency-fault
 reports: report-skew report-latency report-endpoints report-vt report-utilization check-latency report-scan-enable \
-  report-spares
+  report-spares report-spare-reach
 reports-fault: report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault \
-  check-latency-fault report-scan-enable-fault report-spares-fault
+  check-latency-fault report-scan-enable-fault report-spares-fault report-spare-reach-fault
 
 report-skew report-latency report-endpoints report-vt report-utilization report-scan-enable: private THREADS := 4
 report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault: private THREADS := 4
@@ -423,6 +430,35 @@ report-spares-fault:
 	  grep -q "^FAIL  spare_west_0_flop_0/CLK is on the clock net" $(FAULT_DIR)/spares_misuse.log && \
 	  grep -q "^FAIL  spare_column7_1_delay_2/A is on no net, off its tie cell" $(FAULT_DIR)/spares_misuse.log && \
 	  echo "Fault caught: output connected, spare moved, spare resized, flop clocked, input open"
+
+# Reach of the spare gates from every timing endpoint, with each path's own driver and slack at SS, at the flow's
+# period and at the specification's; the delay per unit of load of every cell comes from the SS Liberty
+.PHONY: report-spare-reach report-spare-reach-fault
+report-spare-reach report-spare-reach-fault: private THREADS := 4
+SLOPES := $(REPORT_DIR)/liberty_slopes.txt
+$(SLOPES): scripts/liberty_slopes.py
+	@mkdir -p $(dir $@)
+	python3 scripts/liberty_slopes.py $@ $(filter-out %fakeram_256x64.lib %fakeram7_128x64.lib,$(SYNTH_LIBS))
+
+report-spare-reach: $(SLOPES)
+	ODB=$(REPORT_ODB) SPEF=$(basename $(REPORT_ODB)).spef SDC=$(REPORT_SDC) SLOPES=$(SLOPES) \
+	  SLOW_PERIOD_PS=$(SPEC_PERIOD_PS) PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(REPORT_DIR)/spare_reach.rpt \
+	  $(PNR_SCRIPT) scripts/report_spare_reach.tcl
+
+# The reach report must fail on the routed design with the islands of columns 2 to 4 taken out, which leaves
+# column 3's paths with no island within their reach (one column's alone are within reach of its neighbours')
+report-spare-reach-fault: $(SLOPES)
+	@mkdir -p $(FAULT_DIR)
+	ODB=$(REPORT_ODB) OUTPUT_ODB=$(FAULT_DIR)/spares_columns_removed.odb PATTERN='spare_column[234]_*' \
+	  $(PNR_SCRIPT) tests/cases/spares_remove.tcl
+	@if ODB=$(FAULT_DIR)/spares_columns_removed.odb SPEF=$(basename $(REPORT_ODB)).spef SDC=$(REPORT_SDC) \
+	    SLOPES=$(SLOPES) SLOW_PERIOD_PS=$(SPEC_PERIOD_PS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    REPORT=$(FAULT_DIR)/spare_reach_columns.rpt $(PNR_SCRIPT) scripts/report_spare_reach.tcl \
+	    > $(FAULT_DIR)/spare_reach_columns.log 2>&1; then \
+	  echo "FAULT NOT CAUGHT: the reach report passed columns 2 to 4 without their islands"; exit 1; fi
+	@grep -E "^FAIL |SPARE REACH" $(FAULT_DIR)/spare_reach_columns.log
+	@grep -q "^FAIL  column3: .* at 667 ps, under 75%" $(FAULT_DIR)/spare_reach_columns.log && \
+	  echo "Fault caught: columns 2 to 4 without their islands"
 
 report-vt:
 	ODB=$(REPORT_ODB) REPORT=$(REPORT_DIR)/vt.rpt $(PNR_SCRIPT) scripts/report_vt.tcl
@@ -638,7 +674,7 @@ CI_WIDE_LANE := bench coverage mutant-proof reset-phase \
   views views-check views-check-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
   report-skew report-latency report-endpoints report-vt report-utilization check-latency report-scan-enable \
   report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault check-latency-fault \
-  report-scan-enable-fault report-spares report-spares-fault
+  report-scan-enable-fault report-spares report-spares-fault report-spare-reach report-spare-reach-fault
 CI_NARROW_LANE := model-check grades-check grades-check-fault param-buffer param-buffer-fault scan-chain-starts-fault mutants \
   check-floorplan check-floorplan-fault early equiv equiv-fault equiv-scan-out-fault
 

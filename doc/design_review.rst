@@ -507,13 +507,13 @@ are marked so. They are taken up in the next attempt of the spare plan
    * - R63
      - high
      - The reach charges the path's own driver 2.6 ps/fF (a BUFx2). The median driver of the 11,904 register data nets costs 15.2 ps/fF at SS, and half are xp33 RVT cells at about 19 ps/fF. With the median driver the reach is 19 um in the columns and 13 um in the APB registers, and 1,377 registers cannot take one NAND2 on their data net at their own slack. A stronger original driver is no metal-only change.
-     - Open. The reach is to be derived from each net's own driver and slack, small gate-only islands are to be added on the rows between the edge band and the trunk band, and the stronger-driver remedy is to be dropped from the text.
-     - None yet; ``make report-spares`` is to check each register against its own driver and slack
+     - Fixed in attempt 2. The reach is now taken per endpoint (register data pin, clock-gate enable, SRAM input) from its own driver's delay per unit of load in the SS Liberty and its own slack, with the weakest spare gate (8.24 ps/fF); gate islands fill the places too far from a full island; the stronger-driver remedy is gone from the text. On release 1.5's routed database 94.3% of the 12,721 endpoints have an island with gates within their own reach at 667 ps and 99.99% at 741 ps; 675 fall short and 47 take no gate at 667 ps, which the specification lists.
+     - ``make report-spare-reach`` (in CI; at least 75% of each unit at 667 ps and 99% at 741 ps), ``make report-spare-reach-fault`` (the islands of columns 2 to 4 taken out); ``runs/spare-002.rst``
    * - R64
      - high
      - On the register places of release 1.4, ``u_apb_regs.g_counter[7].count[30]`` at (160.7, 4.2) um lay 27.6 um from the nearest island, over the APB reach of 26 um.
-     - Open as a margin: on attempt 1's routed database the farthest APB register is 23.9 um from a complete island and ``make report-spares`` passes, but with 2.1 um to spare. An island between the edge band and the trunk band near (158, 8) um is planned with R63.
-     - ``make report-spares`` (in CI), on each routed database
+     - Fixed in attempt 2: the box that holds the APB registers gets gate islands to 13 um, and the APB endpoints' own reach covers 95.6% of them at 667 ps. For full islands the farthest APB register lies 24.2 um away against the table's 26 um, and 30.2 um with the buffer's delay counted at release 1.5's slack.
+     - ``make report-spares`` and ``make report-spare-reach`` (in CI), on each routed database
    * - R65
      - medium
      - The register-bit example folded the new flag into STATUS beside ``STREAMS_DONE``; bits 6 to 15 have 12 to 30 ps at 667 ps, too little for the OAI21 and its detour, the example used four gates where the table said two, and the flag had no reset.
@@ -527,28 +527,33 @@ are marked so. They are taken up in the next attempt of the spare plan
    * - R67
      - medium
      - The hold kind gives four delay cells within reach of a place, but a hold miss at an SRAM input comes on a bus: ``u_sram_b1`` has eight address pins, four already padded, and only island west_2 is within reach. Four HB1xp67 in series also cost about 115 ps of setup at SS.
-     - Open: the delay cells within reach of each macro's inputs are to be sized per bus and counted by the report, and the setup cost stated.
-     - None yet
+     - Fixed in attempt 2: a delay island of eight HB1xp67 stands at each pair of facing address buses (B0 and B1, P0 and P2, P1 and P3, O0 and O1), and the report counts the delay cells within 20 um of each macro's address pins: 8 at every north macro, 12 at the output macros. One cell adds about 28 ps at SS, which the specification states; a bus needing more than one cell a pin takes the full islands' cells too.
+     - ``make report-spares`` (in CI), section SRAM address buses
    * - R68
      - medium
      - NOR2xp33 costs 14.6 ps/fF at SS against 7.5 for the NAND2xp5 on which the reach rests, so a change ending in the NOR2 reaches 25 um in the columns and 16.5 um in the APB registers.
-     - Open: NOR2x1 (4.9 ps/fF, 1.9 um2 more over all islands) is to replace it, and the reach is to rest on the weakest gate of the mix.
-     - None yet
+     - Fixed in attempt 2: NOR2x1 in every full and gate island (1.9 um2 more), and the reach rests on the weakest gate of the mix, the AOI21xp5 and OAI21xp5 at 8.24 ps/fF.
+     - ``make report-spares`` (mix of every island), ``make report-spare-reach`` (model line)
    * - R69
      - medium
      - A spare flop used by a change keeps its scan input and scan enable tied low, and a spare clock gate its test enable, so the new bit is not scanned and its gate is not forced on in test.
-     - Open: the rule for a change (the gate's test enable onto ``scan_en``, the flop stitched into its tap's chain, one flop of imbalance allowed) is to be written, and the scan check to accept a used spare on a chain.
-     - None yet; the scan shift simulation of the changed database would cover it
+     - Fixed in attempt 2: the specification's Using a spare gives the rule (the clock gate's SE onto ``scan_en``, the flop stitched into a chain of 495 flops of its tap's region). The scan check counts a spare flop with its SI off the tie net as used and requires it on a chain; the scan shift simulation counts it with the chained flops.
+     - ``make check-floorplan-fault`` (a used spare flop left off the chains fails ``scan_chains``); no changed database has been simulated yet
    * - R70
      - low
      - The slack behind the reach table took every pin named D, 594 of them on logic gates, and no clock-gate enable or SRAM input. The top level's 74.4 ps came from logic pins only; the columns' registers alone give 104.2 ps.
-     - Open: to be taken again from register data pins, clock-gate enables and macro inputs, grouped by unit, with R63.
-     - None yet
+     - Fixed in attempt 2: the reach report takes register data pins, clock-gate enables and SRAM inputs only, grouped by unit, 12,721 endpoints.
+     - ``make report-spare-reach`` (in CI)
    * - R71
      - low
      - The band under the north macros (y 21.6 to 24.3 um) carried more M4 and M6 tracks in release 1.4's routing than the excluded trunk band, and nine column islands sit in it; three islands sit in macro pin channels.
-     - Open: the keep-out is to come from the congestion map of the previous routing (its busiest tenth) and the pin channels.
-     - None yet; attempt 1 routed with no violation
+     - Fixed in part in attempt 2: the band of 2.7 um under the north macros' halos is kept out. The pin channels between facing north macros are not: the address pins of B0 and B1, P0 and P2, P1 and P3 face each other there, and the delay islands for a hold fix on those buses belong beside them. On attempt 2 global routing left one gcell edge one track over its adjusted capacity (with free tracks; no area of the die over 100%), and detailed routing ended with no violation.
+     - ``runs/spare-002.rst`` (routing and picture)
+   * - R74
+     - medium
+     - A trial of attempt 2 (the column islands' order reversed) came out of the clock-tree stage's repair with 25,353 cells resized, 13,729 of them to another threshold, for a miss of 1.1 ps, and the routed design had 27.21% SLVT cells, over the 25% limit. The flow's repairs turn a small change of the floorplan into a large change of the cell mix.
+     - Open: nothing in the flow bounds that repair's sizing. The release database has 16.82% SLVT; a metal-only change does not run the repair.
+     - ``make report-vt`` (in CI) fails above 25%; ``runs/spare-002.rst``
    * - R72
      - low
      - The specification counted 18 cells an island; the mix has 17 (33 islands, 561 cells).

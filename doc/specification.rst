@@ -785,7 +785,8 @@ on a place in the netlist:
        (``g_column[3].u_column.base_gate.u_cell``, ENA on ``net581``): the
        new term and the old enable meet in an AOI21 and an INV (or a NAND2
        and an INV) ahead of the ENA pin.
-     - NAND2, NOR2, AOI21, OAI21 and INV, as the logic needs
+     - NAND2, NOR2, AOI21, OAI21 and INV of a full island, or the NAND2,
+       NOR2 and INV of a gate island, as the logic needs
    * - Register bit with its enable
      - A sticky flag in the reserved STATUS bit 5. The spare ICGx1 takes
        its CLK from the leaf net of ``u_apb_regs.u_streams_gate.u_cell``
@@ -794,7 +795,8 @@ on a place in the netlist:
        spare SDFHx1 its D from a NAND2, and an OAI21 folds its QN into the
        read data of bit 5, which has 65.5 ps of slack at 667 ps (bits 6 to
        15 have 12 to 30 ps, too little for the gate and its detour).
-     - SDFHx1, ICGx1, two gates, and two more to read the bit
+     - SDFHx1, ICGx1, two gates, and two more to read the bit; the flop
+       and the clock gate are scanned as Using a spare says
    * - Synchronous clear on a 16-bit APB register
      - ``CTRL.CLEAR`` clears ``STATUS.STREAMS_DONE``. The 16 flops
        (``u_apb_regs.streams_done[i]``) take their synchronous reset from
@@ -815,17 +817,18 @@ on a place in the netlist:
      - Pad a hold miss at an SRAM input, such as the address pins of
        ``u_bitstream_buffer.u_sram_b1``, which need about 50 ps of hold at
        every corner, with a string of delay cells ahead of the pin.
-     - four HB1xp67 (RVT)
+     - four HB1xp67 (RVT) of a full island on one path; the eight of a
+       delay island for an SRAM's address bus
    * - Setup fix after routing
      - Drive a far load of a routed change, such as the ten reset pins of the
        clear above, through the stronger buffer.
      - BUFx6f
 
-Island
-^^^^^^
+Islands
+^^^^^^^
 
-Every island holds the same 17 cells, 1.560 um2 in two abutted rows, about
-3.3 um wide:
+Three kinds of island carry the spares. A full island holds the whole mix,
+17 cells and 1.618 um2 in two abutted rows, about 3.4 um wide:
 
 =============== ===================== ===== ==============================
 Kind            Cell                  Count Serves
@@ -836,17 +839,38 @@ Kind            Cell                  Count Serves
 ``gate``        ICGx1_ASAP7_75t_L     1     The bit's enable
 ``buf``         BUFx6f_ASAP7_75t_L    1     Setup fix, a high fan-out net
 ``nand``        NAND2xp5_ASAP7_75t_L  2     Control fixes
-``nor``         NOR2xp33_ASAP7_75t_L  2     Control fixes
+``nor``         NOR2x1_ASAP7_75t_L    2     Control fixes
 ``aoi``         AOI21xp5_ASAP7_75t_L  1     Control fixes
 ``oai``         OAI21xp5_ASAP7_75t_L  1     Control fixes
 ``inv``         INVx1_ASAP7_75t_L     2     Control fixes
 ``delay``       HB1xp67_ASAP7_75t_R   4     Hold fix
 =============== ===================== ===== ==============================
 
+The NOR2 is the x1 size: the xp33 costs 13.1 ps/fF at SS against 7.2 for
+the NAND2xp5, and a change that ends in it would reach half as far. The
+weakest gates of the mix are then the AOI21xp5 and OAI21xp5, at 8.24 ps/fF,
+and the reach below rests on them.
+
+A gate island holds the gates of a one- or two-gate control fix, 0.233 um2:
+a TIELOx1, a NAND2xp5, a NOR2x1 and an INVx1. Gate islands fill the places
+that lie too far from a full island for a gate to be put into a path there
+(see Reach).
+
+A delay island holds a TIELOx1 and eight HB1xp67 (RVT), one for each address
+pin of an SRAM, 0.510 um2. A hold miss at an SRAM input comes on a bus, not
+on one path: the eight address pins of a macro switch together. There is
+one delay island at each pair of facing address buses (the pins of B0 and
+B1, P0 and P2, P1 and P3, O0 and O1 face each other across their channels),
+as near the pins as the keep-outs allow. One HB1xp67 adds about 28 ps at SS,
+which an address pin's setup slack at 667 ps must pay; the lower quartile of
+the macro inputs' slack in the reach report shows whether it can.
+
 The gates are LVT, the cells that carry most of the logic. The delay cells
 are RVT, as the hold buffers of the repairs are. A spare's name is
 ``spare_ISLAND_KIND_INDEX`` (``spare_column3_0_nand_1``), and an island's tie
-net is ``spare_ISLAND_tie_lo``.
+net is ``spare_ISLAND_tie_lo``. Full islands are numbered by zone
+(``column3_0``), gate islands with a ``g`` (``column3_g0``) and delay
+islands with a ``d`` (``middle_d0``).
 
 Places and count
 ^^^^^^^^^^^^^^^^
@@ -859,26 +883,49 @@ front end 7.5%, bitstream buffer 7.0%, APB registers 3.9%, compare 3.7%,
 decoder 3.6%, output buffer 3.2%, the rest 1.4%). They lie in the west end
 (bitstream buffer) and the middle of the strip between columns 4 and 5
 (parameter, front end, compare, decoder, output and APB logic, and the
-spine).
+spine). The APB registers stood between the parameter macro P0 and the east
+side of the output macro O0, below the middle of the north macros, in
+release 1.4 and in the first spare layout alike.
 
 ``flow/spares.tcl`` places the islands in the floorplan stage, ahead of the
 power grid. It finds the zones by query: each column's slice (from the same
 plan as ``flow/slices.tcl``, ``flow/slice_plan.tcl``), the west end and the
-middle. Each column gets two islands, and each other zone one island for
-each half column of open area. In a zone the islands are spread so that the
-farthest point outside the macros lies as near as it can to an island, and
-each is then moved to the nearest open place. Islands are kept out of:
+middle. Islands are kept out of:
 
 - the SRAM macros and their 2.16 um halos,
 - the channel between the output macros O0 and O1, where the 67 latent pins
   and their wires made it the most crowded place on release 1.4's routing,
 - a band of 4.32 um along the core's edges, where the pins' buffers sit,
 - a band of 2.7 um either side of the clock trunk's row, the most crowded
-  band across the array in release 1.4's routing.
+  band across the array in release 1.4's routing,
+- a band of 2.7 um under the north macros' halos, which carried more M4 and
+  M6 tracks in release 1.4's routing than the trunk band.
 
-That gives 33 islands, 20 in the columns, 3 in the west end and 10 in the
-middle: 561 cells and 51.5 um2. The starting utilization rises from 61.71%
-to 61.95%, inside the frozen outline's 62.01%.
+The places are chosen in three steps:
+
+1. Each column takes three places spread along its slice so that its
+   farthest point lies as near as it can to one of them: two full islands
+   at the lower and the upper place, a gate island between them. The west
+   end and the middle take one full island for each half column of open
+   area, spread the same way. Each place then moves to the nearest open
+   site.
+2. Gate islands are added where a point outside the macros and keep-outs
+   lies farther from every island than its zone's gate distance: 20 um in
+   the columns and the west end, 18 um in the middle, and 13 um in the box
+   that holds the APB registers (from P0's east side to O0's east side, up
+   to the middle of the north macros), whose paths have the least slack.
+   Each goes to the open place nearest the point that lies farthest beyond
+   its distance, until none is left.
+3. A delay island goes to the open place nearest the middle of each pair of
+   facing address buses.
+
+That gives 32 full islands (20 in the columns, 2 in the west end and 10 in
+the middle), 38 gate islands (16 in the columns, 5 in the west end and 17 in
+the middle) and 4 delay islands: 732 cells and 62.7 um2 (full islands 544
+cells and 51.8 um2, gate islands 152 and 8.9, delay islands 36 and 2.0). The
+starting utilization rises from 61.71% to 62.00% (62.005%), inside the
+frozen outline's 62.01%, with 1.2 um2 to spare. The figures are those of
+``runs/spare-002.rst``.
 
 Every spare is FIXED from the floorplan on. The spares other than the flops
 are dont_touch, so that no repair, resizing or buffering reaches them; a
@@ -891,14 +938,62 @@ Reach
 ^^^^^
 
 A change that puts a spare gate into a path adds the gate's delay and a
-detour of up to twice the distance from the path to the island. At SS the
-NAND2xp5 adds about 20 ps, and the detour costs 1.75 ps/um by the load that
-the wire puts on the old driver and on the spare (2.6 and 7.6 ps/fF, at
-0.173 fF/um on the signal layers) plus 5.6e-3 ps/um2 times the square of
-the distance for the wire's own RC (32.3 ohm/um). The reach d of a unit is
-the distance at which that matches its lower-quartile register slack S at
-667 ps, 20 + 1.75 d + 5.6e-3 d^2 = S, and it is never taken above the
-design's 43 um:
+detour to the island and back. The detour loads the path's own driver and
+the spare gate with the wire, at 0.173 fF/um on the signal layers, and adds
+the wire's own RC, 5.6e-3 ps/um2 times the square of the distance at
+32.3 ohm/um. At SS the gate itself adds about 20 ps. So the cost of a
+detour of d um (x plus y) on a path whose driver costs s ps/fF is::
+
+    20 + (s + 8.24) x 0.173 x d + 5.6e-3 x d^2   ps
+
+with 8.24 ps/fF for the weakest spare gate. ``scripts/liberty_slopes.py``
+takes each cell's s from the SS Liberty: the slope of its delay tables
+against the load at an input transition of 20 ps, over loads up to 12 fF,
+rise and fall averaged (BUFx2 2.4, NAND2xp5 7.2, NOR2x1 4.4 ps/fF). The
+reach of a timing endpoint (a register's data pin, a clock gate's enable or
+an SRAM macro's input, 12,721 of them) is the distance at which that cost
+meets its setup slack at SS, each with its own driver and its own slack. A
+path whose slack is under 20 ps takes no gate at all.
+
+``make report-spare-reach`` computes the reach of every endpoint on the
+routed database, at 667 ps and at the specification's 741 ps (its slack
+plus 74 ps), finds the nearest island with gates (a full or a gate island),
+and counts per unit the endpoints that it covers, those whose reach falls
+short, and those that take no gate. The rule is that at least three in four
+of every unit's endpoints have an island with gates within their own reach
+at 667 ps, and 99 in 100 at 741 ps. Each unit's reach, the lower quartile
+of its endpoints' reaches, is given with it:
+
+=================== ========= ============ ========== =========== ===========
+Unit                Endpoints Lower-       Reach (um) Covered at  Covered at
+                              quartile                667 ps      741 ps
+                              slack (ps)
+=================== ========= ============ ========== =========== ===========
+Columns 0 to 9      6,678     101.7-129.6  22.2-27.9  90.5-95.6%  99.9-100%
+APB registers       412       92.6         18.7       95.6%       100%
+Bitstream buffer    1,217     121.6        24.7       97.5%       100%
+Parameter buffer    1,793     115.0        25.7       99.3%       100%
+Front end           988       146.5        32.0       94.4%       100%
+Compare             380       330.2        84.7       98.2%       100%
+Decoder (``rans``)  427       121.1        26.3       91.8%       100%
+Output buffer       825       124.5        24.2       92.0%       100%
+Core reset sync.    1         463.5        123.8      100%        100%
+All                 12,721                            94.3%       99.99%
+=================== ========= ============ ========== =========== ===========
+
+At 667 ps, 675 endpoints (5.3%) lie beyond their own reach of the nearest
+island with gates and 47 (0.4%) have too little slack for any gate; a change
+on one of their paths holds only at the 741 ps grade, or must take its gate
+where the path has more slack. At 741 ps one endpoint, in column 9, falls
+short. The figures are those of ``runs/spare-002.rst``.
+
+The register-bit, clear, hold and setup kinds take the full islands. Their
+paths are new or are padded, and start or end at the island: the new flop
+drives its path through the island's BUFx6f (2.0 ps/fF) and the path
+ends in a spare gate, so the slope of the detour stays near that of the
+first plan (1.77 ps/um). ``make report-spares`` holds every unit's registers
+and clock gates to a full island within the reach that this gives with the
+unit's lower-quartile slack of release 1.4:
 
 ================== ================ ==========
 Unit               S at 667 ps (ps) Reach (um)
@@ -909,11 +1004,29 @@ Other units        107.5 to 354.9   43
 Top level          74.4             28
 ================== ================ ==========
 
-The slack is that of release 1.4's routed database, extracted by the flow, in
-``func`` at 667 ps. ``make report-spares`` holds every unit to it: each of
-its registers and clock gates must lie within its reach, in x plus y, of a
-complete island. A path with less slack than its unit's lower quartile
-needs a closer island, the BUFx6f, or a stronger original driver.
+The BUFx6f adds about 14 ps of its own to a new bit's path, which the table
+does not count. Counted, with the lower-quartile slack of release 1.5's
+endpoints (the reach report), the reach is 34.5 um in the columns (slack
+101.7 ps) and 30.2 um in the APB registers (92.6 ps), and the farthest
+register of each lies 28.6 and 24.2 um from a full island
+(``runs/spare-002.rst``).
+
+Using a spare
+^^^^^^^^^^^^^
+
+A change cuts the pins that it needs off the island's tie net and wires
+them on the signal layers; the unused pins stay on the tie. A spare whose
+output is connected is in use. A used spare clock gate has its test enable
+``SE`` moved onto ``scan_en``, so that scan forces it on as it does every
+other clock gate. A used spare flop is stitched into a chain of its tap's
+region: its ``SI`` and ``SE`` come off the tie net, ``SE`` onto ``scan_en``,
+and it goes between two flops of a chain of the shorter length (495 flops),
+so that the chains stay within one flop of each other. The scan check
+(``check_floorplan.tcl``) counts a spare flop with its ``SI`` off the tie
+net as used and requires it on a chain, and the scan shift simulation
+counts it with the chained flops. The clock pin of a used flop or clock gate
+goes onto the leaf net of a clock gate of its unit, the only change to the
+clock tree that a metal-only change may make.
 
 Metal-only changes
 ^^^^^^^^^^^^^^^^^^

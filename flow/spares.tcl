@@ -11,24 +11,43 @@ set island_mix {
   buf BUFx6f_ASAP7_75t_L 1
   tie_hi TIEHIx1_ASAP7_75t_L 1
   nand NAND2xp5_ASAP7_75t_L 2
-  nor NOR2xp33_ASAP7_75t_L 2
+  nor NOR2x1_ASAP7_75t_L 2
   aoi AOI21xp5_ASAP7_75t_L 1
   oai OAI21xp5_ASAP7_75t_L 1
   inv INVx1_ASAP7_75t_L 2
   delay HB1xp67_ASAP7_75t_R 4
 }
-set island_cells {}
-set island_width 0.0
-foreach {kind master_name count} $island_mix {
-  set master [$db findMaster $master_name]
-  if {$master eq "NULL"} {
-    utl::error FLW 951 "Spare master $master_name not found"
-  }
-  for {set index 0} {$index < $count} {incr index} {
-    lappend island_cells [list ${kind}_$index $master]
-    set island_width [expr {$island_width + [$master getWidth] / double($dbu)}]
-  }
+# Gate island mix: the gates of a control fix, where the full islands lie too far from a path to take one
+set gate_island_mix {
+  tie_lo TIELOx1_ASAP7_75t_L 1
+  nand NAND2xp5_ASAP7_75t_L 1
+  nor NOR2x1_ASAP7_75t_L 1
+  inv INVx1_ASAP7_75t_L 1
 }
+# Delay island mix: a delay cell for each address pin of an SRAM, for a hold fix on its bus
+set delay_island_mix {
+  tie_lo TIELOx1_ASAP7_75t_L 1
+  delay HB1xp67_ASAP7_75t_R 8
+}
+proc spare_cells {mix} {
+  upvar db db dbu dbu
+  set cells {}
+  set width 0.0
+  foreach {kind master_name count} $mix {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      utl::error FLW 951 "Spare master $master_name not found"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      lappend cells [list ${kind}_$index $master]
+      set width [expr {$width + [$master getWidth] / double($dbu)}]
+    }
+  }
+  return [list $cells $width]
+}
+lassign [spare_cells $island_mix] island_cells island_width
+lassign [spare_cells $gate_island_mix] gate_island_cells gate_island_width
+lassign [spare_cells $delay_island_mix] delay_island_cells delay_island_width
 
 # Keep out of the macros with their halos, the channel between the output macros, whose latent pins
 # and wires crowd it most, a band along the core's edges for the pins' buffers, and the band of rows
@@ -47,6 +66,10 @@ dict for {key box} $macros {
 }
 set trunk_y [expr {($core_bottom + $north_bottom) / 2}]
 lappend keepouts [list $core_left [expr {$trunk_y - $trunk_band}] $core_right [expr {$trunk_y + $trunk_band}]]
+
+# and out of the band of rows under the north macros' halos, whose pins' wires run there
+set north_band 2.7
+lappend keepouts [list $core_left [expr {$north_bottom - $north_band}] $core_right $north_bottom]
 proc spare_open {x y keepouts inner} {
   lassign $inner left bottom right top
   if {$x < $left || $x > $right || $y < $bottom || $y > $top} {
@@ -259,63 +282,225 @@ proc spare_site {cx cy width} {
   return $best
 }
 
-# Place and tie the islands
-set half_width [expr {round($island_width * $dbu / 2.0)}]
+# Place one island at the free place nearest to a point and tie it: its cells fill the lower row from the left,
+# then the upper row. Returns the island's centre in microns.
+proc spare_island {island cells width_um cx cy} {
+  upvar block block dbu dbu row_orients row_orients obstructions obstructions row_height row_height \
+    spare_count spare_count spare_area spare_area
+  set half_width [expr {round($width_um * $dbu / 2.0)}]
+  set width [expr {$half_width + round(1.4 * $dbu)}]
+  set site [uplevel [list spare_site [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}] $width]]
+  if {![llength $site]} {
+    utl::error FLW 952 "No free place for spare island $island near ($cx, $cy) um"
+  }
+  lassign $site x lower upper
+  set tie_net [odb::dbNet_create $block spare_${island}_tie_lo]
+  $tie_net setSigType SIGNAL
+  set row_x $x
+  set row_y $lower
+  set right $x
+  foreach cell $cells {
+    lassign $cell kind master
+    set cell_width [$master getWidth]
+    if {$row_y == $lower && $row_x + $cell_width > $x + $half_width} {
+      set row_y $upper
+      set row_x $x
+    }
+    set orient [dict get $row_orients $row_y]
+    set inst [odb::dbInst_create $block $master spare_${island}_$kind]
+    $inst setOrient $orient
+    $inst setLocation $row_x $row_y
+    $inst setPlacementStatus PLACED
+    set row_x [expr {$row_x + $cell_width}]
+    set right [expr {max($right, $row_x)}]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {$kind eq "tie_lo_0" && [$mterm getIoType] eq "OUTPUT"} {
+        $iterm connect $tie_net
+      } elseif {$kind ne "tie_lo_0" && [$mterm getIoType] eq "INPUT"} {
+        $iterm connect $tie_net
+      }
+    }
+    $inst setPlacementStatus FIRM
+    if {![string match flop* $kind]} {
+      $inst setDoNotTouch 1
+    }
+    incr spare_count
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  $tie_net setDoNotTouch 1
+  lappend obstructions [list $x $lower $right [expr {$upper + $row_height}]]
+  puts [format "Spare island %-12s at %7.2f %6.2f um" $island [expr {$x / double($dbu)}] [expr {$lower / double($dbu)}]]
+  return [list [expr {($x + $right) / 2.0 / $dbu}] [expr {($lower + $upper + $row_height) / 2.0 / $dbu}]]
+}
+
+# Place the islands. A column takes three places spread along its slice: two full islands, at the lower and
+# the upper place, and a gate island between them. The other zones take their full islands.
 set spare_count 0
 set spare_area 0.0
+set centres {}
+set full_count 0
+set gate_count 0
 dict for {zone count} $zone_islands {
   set number 0
-  foreach centre [spare_centres [dict get $zone_points $zone] [dict get $zone_open $zone] $count] {
-    set island ${zone}_$number
+  if {[string match column* $zone]} {
+    set places [lsort -real -index 1 [spare_centres [dict get $zone_points $zone] [dict get $zone_open $zone] \
+      [expr {$count + 1}]]]
+    set middle [expr {[llength $places] / 2}]
+    lappend centres [spare_island ${zone}_g0 $gate_island_cells $gate_island_width {*}[lindex $places $middle]]
+    incr gate_count
+    set places [lreplace $places $middle $middle]
+  } else {
+    set places [spare_centres [dict get $zone_points $zone] [dict get $zone_open $zone] $count]
+  }
+  foreach centre $places {
+    lappend centres [spare_island ${zone}_$number $island_cells $island_width {*}$centre]
     incr number
-    lassign $centre cx cy
-    set width [expr {$half_width + round(1.4 * $dbu)}]
-    set site [spare_site [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}] $width]
-    if {![llength $site]} {
-      utl::error FLW 952 "No free place for spare island $island near ($cx, $cy) um"
-    }
-    lassign $site x lower upper
-    set tie_net [odb::dbNet_create $block spare_${island}_tie_lo]
-    $tie_net setSigType SIGNAL
-    set row_x $x
-    set row_y $lower
-    set right $x
-    foreach cell $island_cells {
-      lassign $cell kind master
-      set cell_width [$master getWidth]
-      if {$row_y == $lower && $row_x + $cell_width > $x + $half_width} {
-        set row_y $upper
-        set row_x $x
-      }
-      set orient [dict get $row_orients $row_y]
-      set inst [odb::dbInst_create $block $master spare_${island}_$kind]
-      $inst setOrient $orient
-      $inst setLocation $row_x $row_y
-      $inst setPlacementStatus PLACED
-      set row_x [expr {$row_x + $cell_width}]
-      set right [expr {max($right, $row_x)}]
-      foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] in {POWER GROUND}} {
-          continue
-        }
-        if {$kind eq "tie_lo_0" && [$mterm getIoType] eq "OUTPUT"} {
-          $iterm connect $tie_net
-        } elseif {$kind ne "tie_lo_0" && [$mterm getIoType] eq "INPUT"} {
-          $iterm connect $tie_net
-        }
-      }
-      $inst setPlacementStatus FIRM
-      if {![string match flop* $kind]} {
-        $inst setDoNotTouch 1
-      }
-      incr spare_count
-      set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    }
-    $tie_net setDoNotTouch 1
-    lappend obstructions [list $x $lower $right [expr {$upper + $row_height}]]
-    puts [format "Spare island %-10s at %7.2f %6.2f um" $island [expr {$x / double($dbu)}] [expr {$lower / double($dbu)}]]
+    incr full_count
   }
 }
-puts [format "Spares: %d islands, %d cells, %.1f um2" [expr {$spare_count / [llength $island_cells]}] \
-  $spare_count $spare_area]
+
+# Then add gate islands where a point of a zone, outside the macros, lies farther from every island than the
+# zone's gate distance, each at the open place nearest the point that lies farthest beyond it, until none is
+# left. The APB registers, whose paths have the least slack, stand between the parameter macro P0 and the east
+# side of the output macro O0, below the middle of the north macros, where the distance is the shorter.
+set gate_distance {column* 20.0 west 20.0 east 20.0 middle 18.0}
+set apb_distance 13.0
+set apb_box [list [lindex [dict get $macros P0] 2] $core_bottom [lindex [dict get $macros O0] 2] \
+  [expr {($north_bottom + $core_top) / 2}]]
+set gate_limit 24
+foreach {zone left right} $zones {
+  foreach {pattern distance} $gate_distance {
+    if {[string match $pattern $zone]} {
+      break
+    }
+  }
+  set points [dict get $zone_points $zone]
+  set limits [lmap point $points {
+    lassign $point x y
+    lassign $apb_box x1 y1 x2 y2
+    expr {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2 ? $apb_distance : $distance}
+  }]
+  set excess [lmap point $points limit $limits {
+    lassign $point x y
+    if {![spare_open $x $y $keepouts $whole]} {
+      # Inside a keep-out, which is served from its edge
+      set value -Inf
+    } else {
+      set best Inf
+      foreach centre $centres {
+        set best [expr {min($best, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+      }
+      set value [expr {$best - $limit}]
+    }
+    set value
+  }]
+  set number [expr {[string match column* $zone] ? 1 : 0}]
+  set added 0
+  set unreached 0
+  while {[llength $points]} {
+    set worst [tcl::mathfunc::max {*}$excess]
+    if {$worst <= 0} {
+      break
+    }
+    if {$added >= $gate_limit} {
+      utl::error FLW 953 "Zone $zone needs more than $gate_limit gate islands to bring every point within its distance"
+    }
+    set index 0
+    foreach value $excess {
+      if {$value == $worst} {
+        break
+      }
+      incr index
+    }
+    lassign [lindex $points $index] fx fy
+    set best {}
+    set best_distance Inf
+    foreach point [dict get $zone_open $zone] {
+      set d [expr {abs([lindex $point 0] - $fx) + abs([lindex $point 1] - $fy)}]
+      if {$d < $best_distance} {
+        set best $point
+        set best_distance $d
+      }
+    }
+    if {$best_distance > [lindex $limits $index]} {
+      # No open place brings this point within its distance (it lies deep in a keep-out): leave it
+      lset excess $index 0.0
+      incr unreached
+      continue
+    }
+    set centre [spare_island ${zone}_g$number $gate_island_cells $gate_island_width {*}$best]
+    lappend centres $centre
+    lassign $centre cx cy
+    set excess [lmap point $points value $excess limit $limits {
+      expr {min($value, abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy) - $limit)}
+    }]
+    incr number
+    incr added
+    incr gate_count
+  }
+  if {$unreached} {
+    puts [format "Zone %s: %d points lie farther than their distance from any open place" $zone $unreached]
+  }
+}
+# Add a delay island at the address pins of each SRAM, one for two macros whose pins face each other across a
+# channel, at the open place nearest the middle of their pins
+set buses {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {[string match addr_in* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+  }
+  if {![llength $xs]} {
+    utl::error FLW 954 "Macro [$inst getName] has no address pins"
+  }
+  lappend buses [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+set buses [lsort -real -index 0 $buses]
+set delay_count 0
+while {[llength $buses]} {
+  lassign [lindex $buses 0] bx by
+  set buses [lrange $buses 1 end]
+  set index 0
+  foreach other $buses {
+    if {abs([lindex $other 0] - $bx) < 15.0 && abs([lindex $other 1] - $by) < 1.0} {
+      set bx [expr {($bx + [lindex $other 0]) / 2}]
+      set buses [lreplace $buses $index $index]
+      break
+    }
+    incr index
+  }
+  set best {}
+  set best_distance Inf
+  set best_zone {}
+  foreach {zone left right} $zones {
+    foreach point [dict get $zone_open $zone] {
+      set d [expr {abs([lindex $point 0] - $bx) + abs([lindex $point 1] - $by)}]
+      if {$d < $best_distance} {
+        set best $point
+        set best_distance $d
+        set best_zone $zone
+      }
+    }
+  }
+  set number 0
+  while {[$block findInst spare_${best_zone}_d${number}_tie_lo_0] ne "NULL"} {
+    incr number
+  }
+  spare_island ${best_zone}_d$number $delay_island_cells $delay_island_width {*}$best
+  incr delay_count
+}
+puts [format "Spares: %d islands, %d gate islands and %d delay islands, %d cells, %.1f um2" $full_count $gate_count \
+  $delay_count $spare_count $spare_area]

@@ -343,28 +343,30 @@ check scan_chains {
   if {$longest - $shortest > 1} {
     lappend bad "lengths $shortest to $longest"
   }
-  # Count the spare flops apart: their scan pins stay on the island's tie cell, outside every chain
+  # Count the spare flops apart: an unused one keeps its scan input on the island's tie cell, outside every
+  # chain; one that a change has used has its scan input off the tie cell and must then stand on a chain
   set scan 0
   set spares 0
+  set used 0
   foreach inst [$block getInsts] {
     if {[$inst findITerm SI] eq "NULL"} {
       continue
     }
-    if {[string match spare_* [$inst getName]]} {
+    set net [[$inst findITerm SI] getNet]
+    if {[string match spare_* [$inst getName]] && $net ne "NULL" && [string match spare_*_tie_lo [$net getName]]} {
       incr spares
-      set net [[$inst findITerm SI] getNet]
-      if {$net eq "NULL" || ![string match spare_*_tie_lo [$net getName]]} {
-        lappend bad "spare flop [$inst getName] has its scan input off its tie cell"
-      }
     } else {
+      if {[string match spare_* [$inst getName]]} {
+        incr used
+      }
       incr scan
     }
   }
   if {$visited != $scan} {
-    lappend bad "$visited of $scan scan flops on the chains"
+    lappend bad "$visited of $scan scan flops on the chains ($used of them used spares)"
   }
   verdict scan_chains [expr {[llength $lengths] == 24 && [llength $bad] == 0}] \
-    [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : "24 chains of $shortest to $longest flops, $visited flops in all, $spares spare flops outside them"}]
+    [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : "24 chains of $shortest to $longest flops, $visited flops in all ($used used spares), $spares unused spare flops outside them"}]
 }
 
 if {$failures} {

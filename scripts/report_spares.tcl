@@ -16,11 +16,21 @@ set planned_mix {
   gate ICGx1_ASAP7_75t_L 1
   buf BUFx6f_ASAP7_75t_L 1
   nand NAND2xp5_ASAP7_75t_L 2
-  nor NOR2xp33_ASAP7_75t_L 2
+  nor NOR2x1_ASAP7_75t_L 2
   aoi AOI21xp5_ASAP7_75t_L 1
   oai OAI21xp5_ASAP7_75t_L 1
   inv INVx1_ASAP7_75t_L 2
   delay HB1xp67_ASAP7_75t_R 4
+}
+set gate_mix {
+  tie_lo TIELOx1_ASAP7_75t_L 1
+  nand NAND2xp5_ASAP7_75t_L 1
+  nor NOR2x1_ASAP7_75t_L 1
+  inv INVx1_ASAP7_75t_L 1
+}
+set delay_mix {
+  tie_lo TIELOx1_ASAP7_75t_L 1
+  delay HB1xp67_ASAP7_75t_R 8
 }
 set unit_reach {
   column* 39
@@ -47,7 +57,7 @@ proc fail {message} {
 
 # Record the spares as the floorplan placed them
 proc spare_parts {name} {
-  if {[regexp {^spare_([a-z]+\d*_\d+)_([a-z]+(?:_[a-z]+)?)_(\d+)$} $name -> island kind index]} {
+  if {[regexp {^spare_([a-z]+\d*_[gd]?\d+)_([a-z]+(?:_[a-z]+)?)_(\d+)$} $name -> island kind index]} {
     return [list $island $kind]
   }
   return {}
@@ -138,13 +148,25 @@ dict for {name record} $placed {
   fail "$name of the floorplan is gone"
 }
 
-# Check each island's mix and find its centre
+# Check each island's mix (a gate island's name ends in g and its number) and find its centre
 set expected [dict create]
 foreach {kind master count} $planned_mix {
   dict incr expected $master $count
 }
+set gate_expected [dict create]
+foreach {kind master count} $gate_mix {
+  dict incr gate_expected $master $count
+}
+set delay_expected [dict create]
+foreach {kind master count} $delay_mix {
+  dict incr delay_expected $master $count
+}
 set complete [dict create]
+set gate_complete [dict create]
+set delay_complete [dict create]
 dict for {island members} $islands {
+  set mix [expr {[regexp {_g\d+$} $island] ? "gates" : [regexp {_d\d+$} $island] ? "delays" : "full"}]
+  set want [dict get [dict create full $expected gates $gate_expected delays $delay_expected] $mix]
   set found [dict create]
   set xs {}
   set ys {}
@@ -156,7 +178,7 @@ dict for {island members} $islands {
     lappend ys [$box yMin] [$box yMax]
   }
   set whole 1
-  dict for {master count} $expected {
+  dict for {master count} $want {
     set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
     if {$have != $count} {
       fail "island $island has $have of $count $master"
@@ -164,7 +186,7 @@ dict for {island members} $islands {
     }
   }
   dict for {master count} $found {
-    if {![dict exists $expected $master]} {
+    if {![dict exists $want $master]} {
       fail "island $island holds $count $master, which the mix has not"
       set whole 0
     }
@@ -172,9 +194,9 @@ dict for {island members} $islands {
   set centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]]
   if {$whole} {
-    dict set complete $island $centre
+    dict set [dict get {full complete gates gate_complete delays delay_complete} $mix] $island $centre
   }
-  dict set islands $island [list $centre [llength $members] $whole]
+  dict set islands $island [list $centre [llength $members] $whole $mix]
 }
 
 # Check that each column owns its islands and that the west end and the middle have theirs
@@ -182,6 +204,10 @@ for {set k 0} {$k < $column_count} {incr k} {
   set own [llength [lmap island [dict keys $complete] {expr {[string match column${k}_* $island] ? 1 : [continue]}}]]
   if {$own != $column_islands} {
     fail "column $k has $own complete islands of its own, planned $column_islands"
+  }
+  set own [llength [lmap island [dict keys $gate_complete] {expr {[string match column${k}_* $island] ? 1 : [continue]}}]]
+  if {$own < 1} {
+    fail "column $k has no complete gate island of its own"
   }
 }
 foreach zone {west middle} {
@@ -246,6 +272,57 @@ dict for {unit registers} $units {
   lappend rows [list $unit [llength $registers] $worst [lsort [dict keys $near]] $reach]
 }
 
+# Delay cells for a hold fix on an SRAM address bus: the complete islands within the bus reach of the middle
+# of each macro's address pins must hold a delay cell for each pin
+set bus_reach 20.0
+set delay_per_island 0
+foreach {kind master count} $planned_mix {
+  if {$kind eq "delay"} {
+    incr delay_per_island $count
+  }
+}
+set delay_per_delay_island 0
+foreach {kind master count} $delay_mix {
+  if {$kind eq "delay"} {
+    incr delay_per_delay_island $count
+  }
+}
+set buses {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {[string match addr_in* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+  }
+  if {![llength $xs]} {
+    fail "[$inst getName] has no address pins"
+    continue
+  }
+  set bx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set by [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set near {}
+  set cells 0
+  foreach {islands_of_mix per_island} [list $complete $delay_per_island $delay_complete $delay_per_delay_island] {
+    dict for {island centre} $islands_of_mix {
+      if {abs($bx - [lindex $centre 0]) + abs($by - [lindex $centre 1]) <= $bus_reach} {
+        lappend near $island
+        incr cells $per_island
+      }
+    }
+  }
+  if {$cells < [llength $xs]} {
+    fail [format "%s: %d delay cells within %.0f um of its %d address pins" [$inst getName] $cells $bus_reach [llength $xs]]
+  }
+  lappend buses [list [$inst getName] [llength $xs] $bx $by $cells [lsort $near]]
+}
+
 # Write the report
 file mkdir [file dirname $report]
 set channel [open $report w]
@@ -253,19 +330,27 @@ puts $channel "Spare cells"
 puts $channel ""
 puts $channel "Database      $::env(ODB)"
 puts $channel "Floorplan     $::env(FLOORPLAN_ODB)"
-puts $channel [format "Spares        %d islands, %d cells, %.1f um2" \
-  [dict size $islands] [llength [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? 1 : [continue]}}]] \
+puts $channel [format "Spares        %d full islands, %d gate islands, %d delay islands, %d cells, %.1f um2" \
+  [dict size $complete] [dict size $gate_complete] [dict size $delay_complete] [llength [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? 1 : [continue]}}]] \
   $spare_area]
 puts $channel ""
-puts $channel "Mix of an island"
+puts $channel "Mix of a full island"
 foreach {kind master count} $planned_mix {
   puts $channel [format "  %-8s %-24s %d" $kind $master $count]
 }
+puts $channel "Mix of a gate island"
+foreach {kind master count} $gate_mix {
+  puts $channel [format "  %-8s %-24s %d" $kind $master $count]
+}
+puts $channel "Mix of a delay island"
+foreach {kind master count} $delay_mix {
+  puts $channel [format "  %-8s %-24s %d" $kind $master $count]
+}
 puts $channel ""
-puts $channel [format "%-12s %9s %8s %6s  %s" island "x um" "y um" cells complete]
+puts $channel [format "%-12s %-6s %9s %8s %6s  %s" island mix "x um" "y um" cells complete]
 foreach island [lsort -dictionary [dict keys $islands]] {
-  lassign [dict get $islands $island] centre count whole
-  puts $channel [format "%-12s %9.2f %8.2f %6d  %s" $island {*}$centre $count [expr {$whole ? "yes" : "no"}]]
+  lassign [dict get $islands $island] centre count whole mix
+  puts $channel [format "%-12s %-6s %9.2f %8.2f %6d  %s" $island $mix {*}$centre $count [expr {$whole ? "yes" : "no"}]]
 }
 puts $channel ""
 puts $channel "For each unit: its registers and clock gates, its reach, the distance from the farthest of them to its"
@@ -279,6 +364,14 @@ foreach row [lsort -index 0 -dictionary $rows] {
     lappend kinds "$kind [expr {$per_island * [llength $near]}]"
   }
   puts $channel [format "%-18s %9d %8.0f %9.1f %7d  %s" $unit $count $reach $worst [llength $near] [join $kinds ", "]]
+}
+puts $channel ""
+puts $channel [format "SRAM address buses: delay cells of the complete islands within %.0f um of the middle of the pins" $bus_reach]
+puts $channel ""
+puts $channel [format "%-42s %5s %9s %8s %6s  %s" macro pins "x um" "y um" delays islands]
+foreach bus [lsort -index 0 $buses] {
+  lassign $bus name pins bx by cells near
+  puts $channel [format "%-42s %5d %9.2f %8.2f %6d  %s" $name $pins $bx $by $cells [join $near ", "]]
 }
 puts $channel ""
 if {[llength $failures]} {

@@ -20,8 +20,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set islands [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_([a-z]+\d*_\d+)_} [$inst getName] -> island]} {
-    gui::highlight_inst [$inst getName] 0
+  if {[regexp {^spare_([a-z]+\d*_([gd]?)\d+)_} [$inst getName] -> island mix]} {
+    # Full islands in the first colour, gate islands in the second, delay islands in the third
+    gui::highlight_inst [$inst getName] [dict get {"" 0 g 1 d 2} $mix]
     set box [$inst getBBox]
     dict lappend islands $island [$box xMin] [$box yMax]
   }
@@ -30,6 +31,10 @@ if {![dict size $islands]} {
   error "no spare cells in $::env(PLACED_DEF)"
 }
 dict for {island corners} $islands {
+  # Gate islands are left unlabelled, since they would crowd the picture
+  if {[regexp {_g\d+$} $island]} {
+    continue
+  }
   set xs {}
   set ys {}
   foreach {x y} $corners {

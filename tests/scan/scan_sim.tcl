@@ -107,10 +107,21 @@ if {$run eq "shift"} {
   set channel [open $design]
   set scan_flops 0
   set spare_flops 0
+  set used_spares 0
   while {[gets $channel line] >= 0} {
     if {[regexp {^\s*SDF[HL]x\w+_ASAP7_75t_\w+\s+(\S+)} $line -> name]} {
       if {[string match spare_* $name]} {
-        incr spare_flops
+        # A spare flop whose scan input a change took off its island's tie net stands on a chain
+        set instance $line
+        while {![string match *\;* $line] && [gets $channel line] >= 0} {
+          append instance " " $line
+        }
+        if {[regexp {\.SI\(\s*spare_\S+_tie_lo\s*\)} $instance]} {
+          incr spare_flops
+        } else {
+          incr used_spares
+          incr scan_flops
+        }
       } else {
         incr scan_flops
       }
@@ -120,7 +131,7 @@ if {$run eq "shift"} {
   if {$scan_flops == 0} {
     fail "no scan flops in $design"
   }
-  puts "Scan flops in the netlist: $scan_flops, and $spare_flops spare flops outside the chains"
+  puts "Scan flops in the netlist: $scan_flops ($used_spares used spares), and $spare_flops unused spare flops outside the chains"
   lappend plusargs "+scan_flops=$scan_flops" "+depth_limit=[expr {$scan_flops + 16}]"
 }
 
