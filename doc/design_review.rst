@@ -537,7 +537,7 @@ are marked so. They are taken up in the next attempt of the spare plan
    * - R69
      - medium
      - A spare flop used by a change keeps its scan input and scan enable tied low, and a spare clock gate its test enable, so the new bit is not scanned and its gate is not forced on in test.
-     - Fixed in attempt 2: the specification's Using a spare gives the rule (the clock gate's SE onto ``scan_en``, the flop stitched into a chain of 495 flops of its tap's region). The scan check counts a spare flop with its SI off the tie net as used and requires it on a chain; the scan shift simulation counts it with the chained flops.
+     - Fixed in attempt 2: the specification's Using a spare gives the rule (the clock gate's SE onto ``scan_en``, the flop stitched into one of the two chains of 495 flops, so that two used flops fit within the one-flop balance). The scan check counts a spare flop with its SI off the tie net as used and requires it on a chain; the scan shift simulation counts it with the chained flops.
      - ``make check-floorplan-fault`` (a used spare flop left off the chains fails ``scan_chains``); no changed database has been simulated yet
    * - R70
      - low

@@ -7,9 +7,10 @@ and its synthesis engine (south). This note goes with the block's hand-off
 views and tells you what the macro needs from the chip around it. Ports,
 registers and transfer rules are in :doc:`interface`.
 
-This note goes with release 1.4, the routed design of sign-off runs
-signoff-008 at commit 060d91b. One routed database serves two speed grades,
-each signed off on its own:
+This note goes with release 1.5, the routed design of sign-off runs
+signoff-009 at commit 2b65317: release 1.4's RTL and constraints with spare
+cells in the base layers (section Spare cells). One routed database serves
+two speed grades, each signed off on its own:
 
 ========== ======== ========================== ======================================
 Grade      ``clk``  Sign-off                   Hand-off constraints
@@ -23,10 +24,10 @@ Both grades are at SS, 0.63 V, 100 C, with the same 5% on-chip variation,
 and the same power budget of 70.0 mW on the workload at TT. The RTL is
 release 1.3's; the flow built the database at 667 ps. Each figure names the
 run that gave it and, where it matters, the period. Figures named
-signoff-008 come from those two sign-off runs or from the project's reports
+signoff-009 come from those two sign-off runs or from the project's reports
 on the same database. Figures that rest on the SRAM macros are estimates,
 because the kit's SRAM views are typical only (section Known limits).
-Release 1.3 (commit 9e9d2f4) still builds from its own commit.
+Release 1.4 (commit 13f0041) still builds from its own commit.
 
 Hand-off views
 --------------
@@ -37,8 +38,9 @@ Hand-off views
 and the constraint files of both grades into ``views/``, where they are
 committed, each with a header that names its generator. Sign-off's rebuilt
 check of each configuration found the committed files equal to the ones
-built from the database of signoff-008. The abstract is byte for byte that
-of releases 1.2 and 1.3, so the chip needs no new abstract. The timing
+built from the database of signoff-009. The abstract is byte for byte that
+of releases 1.2 to 1.4, so the chip needs no new abstract; the spares
+changed no pin or obstruction of it. The timing
 models written at the two periods are byte for byte the same, so one pair
 serves both grades; only the functional constraints differ between the
 grades, in ``clk``'s period and in the bounds that follow it (the
@@ -78,7 +80,7 @@ pins against the GDS labels, the netlist's ports and both models' pins,
 every view read without a warning in the router's timer and in OpenSTA,
 each hand-off SDC's port slacks against the mode's own constraints, and both
 models against the routed database. It reads each grade's set at its own
-period, and both passed on the views of release 1.4 (signoff-008, and the CI run of a clean clone of adc411c).
+period, and both passed on the views of release 1.5 (signoff-009).
 
 Placement and pins
 ------------------
@@ -202,54 +204,55 @@ from.
    * - ``clk``
      - SS
      - 11,846
-     - 270.1
-     - 316.9
-     - 46.7
-     - 256.6
-     - 332.7
-     - 76.1
-     - 297.4
+     - 267.7
+     - 321.8
+     - 54.1
+     - 254.3
+     - 337.9
+     - 83.6
+     - 301.0
    * - ``clk``
      - FF
      - 11,846
-     - 174.4
-     - 203.0
-     - 28.6
-     - 165.7
-     - 213.1
-     - 47.4
-     - 188.9
+     - 164.1
+     - 206.6
+     - 42.6
+     - 155.9
+     - 217.0
+     - 61.1
+     - 190.7
    * - ``apb_pclk``
      - SS
      - 69
-     - 129.4
-     - 142.6
-     - 13.3
-     - 122.9
-     - 149.8
-     - 26.9
-     - 137.8
+     - 129.5
+     - 141.7
+     - 12.2
+     - 123.1
+     - 148.8
+     - 25.7
+     - 136.6
    * - ``apb_pclk``
      - FF
      - 69
-     - 83.7
-     - 93.1
-     - 9.3
-     - 79.6
-     - 97.7
-     - 18.2
-     - 90.2
+     - 80.5
+     - 92.1
+     - 11.6
+     - 76.5
+     - 96.7
+     - 20.2
+     - 87.9
 
-All figures are in ps (signoff-008, ``make report-latency``). They hold for both
+All figures are in ps (signoff-009, ``make report-latency``). They hold for both
 grades, which share the database. The sinks of
 ``clk`` are 11,838 flip-flops and the 8 SRAM clock pins, and those of
 ``apb_pclk`` are 68 flip-flops and the scan lockup latch. Early and late
 differ even without derates, by the pin capacitance ranges of the kit's
 libraries. The block's own skew measure, the spread of the latest arrival
-with the late derate at SS, is 32.8 ps over the registers and SRAM clock pins
-(limit 60 ps) and 4.2 ps over the 16 taps of the trunk (limit 25 ps). The
-SRAM clock pins arrive 313.1 to 328.9 ps after ``clk``, inside the
-registers' 299.9 to 332.7 ps (signoff-008, ``make report-skew``).
+with the late derate at SS, is 38.5 ps over the registers and SRAM clock pins
+(limit 60 ps) and 4.3 ps over the 16 taps of the trunk (limit 25 ps). The
+SRAM clock pins arrive 312.6 to 337.4 ps after ``clk``, inside the
+registers' 299.4 to 337.9 ps (signoff-009, ``make report-skew``). The spare
+flops and clock gates are on no clock net and are not sinks.
 
 Each SRAM's clock pin stands behind its wrapper's clock gate
 (``u_access_gate``, an ICG). Its enable is the macro's chip enable and its
@@ -261,15 +264,15 @@ scan modes.
 The timing models carry the same insertion delay as ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs of each clock pin, without the outside
 driver. At an input slew of 0 ps they give these rising delays
-(signoff-008, ``views/edec_slow.lib`` and ``views/edec_fast.lib``).
+(signoff-009, ``views/edec_slow.lib`` and ``views/edec_fast.lib``).
 
 ============ ====== ============= =============
 Clock        Corner Minimum (ps)  Maximum (ps)
 ============ ====== ============= =============
-``clk``      SS     259.0         303.2
-``clk``      FF     168.7         196.2
-``apb_pclk`` SS     120.5         132.7
-``apb_pclk`` FF     79.3          88.2
+``clk``      SS     256.8         308.4
+``clk``      FF     158.4         199.9
+``apb_pclk`` SS     112.6         123.1
+``apb_pclk`` FF     72.4          83.4
 ============ ====== ============= =============
 
 Balance your tree so that each neighbour's registers on a port path are
@@ -327,23 +330,25 @@ check. The paths from ``rst_n`` to ``param_ready``, ``bs_tready`` and
 ``apb_presetn`` to ``apb_pready`` to 10 ns. Bound both resets at the chip in
 the same way, as the hand-off SDCs do.
 
-With these budgets the block keeps this margin inside it (signoff-008):
+With these budgets the block keeps this margin inside it (signoff-009):
 
 ============================ ========================= ========================
 Figure                       1.35 GHz (741 ps)         1.5 GHz (667 ps)
 ============================ ========================= ========================
-Setup, func, SS              +83.9 ps                  +9.9 ps
-Worst setup path             ``bs_tdata[12]`` input    ``bs_tdata[12]`` input
-Output setup, func, SS       +120.7 ps (``bs_tready``) +46.7 ps (``bs_tready``)
-Setup, shift and capture, SS +4.300 ns                 +4.300 ns
-Hold, func, FF               +7.9 ps                   +7.9 ps
-Hold, shift and capture, FF  +6.5 ps                   +6.5 ps
+Setup, func, SS              +86.5 ps                  +12.5 ps
+Worst setup path             ``u_compare`` to          ``u_compare`` to
+                             ``u_rans``                ``u_rans``
+Output setup, func, SS       +137.5 ps (``bs_tready``) +63.5 ps (``bs_tready``)
+Setup, shift and capture, SS +4.305 ns                 +4.305 ns
+Hold, func, FF               +7.5 ps (``bs_tvalid``)   +7.5 ps (``bs_tvalid``)
+Hold, shift and capture, FF  +7.5 ps                   +7.5 ps
 ============================ ========================= ========================
 
-Hold does not depend on the period, so both grades read the same. At
-667 ps the bitstream inputs bind first: with the 408 ps budget they keep
-259 ps inside the block for the port buffer, the input buffer, the hold
-cells and the register's setup and uncertainty.
+Hold does not depend on the period, so both grades read the same. At SS
+the worst path runs from ``u_compare.pass_state_high`` into the decoder's
+``u_rans.product_high_a``, a register path inside the block; at TT and FF
+the bitstream inputs, whose 408 ps budget is absolute, bind (signoff-009).
+In release 1.4 the bitstream inputs bound at SS as well, at +9.9 ps.
 
 Timing models at the chip level
 -------------------------------
@@ -365,19 +370,66 @@ clock-to-output delays. The rules below follow from how they were written.
   bounds and do not compare with the routed database. Bound both resets as
   the previous section says.
 - Each model has a minimum-period check on each clock pin. For ``clk`` it is
-  663.8 ps at SS and 419.4 ps at FF, and for ``apb_pclk`` 504.7 ps and
-  254.2 ps (signoff-008), so the same models serve both grades.
+  661.2 ps at SS and 397.3 ps at FF, and for ``apb_pclk`` 527.8 ps and
+  250.1 ps (signoff-009), so the same models serve both grades.
 
 The SPEF is the router's own extraction. Sign-off, with its own extraction,
-gives the slacks of the table above (signoff-008). ``make views-check`` read
-the netlist, SPEF and hand-off SDCs of release 1.4 without a warning in both
+gives the slacks of the table above (signoff-009). ``make views-check`` read
+the netlist, SPEF and hand-off SDCs of release 1.5 without a warning in both
 timers, in every mode at both corners and for both grades
-(signoff-008, and the CI run of a clean clone of adc411c). Time the hand-off SDCs in the
+(signoff-009). Time the hand-off SDCs in the
 router's timer. OpenSTA reads them without a warning, but it reads the
 output setup slacks larger than the router does. With ``scan_en`` held at 1
 it passes no clock edge through the clock gates, so in shift mode it leaves
 the gated registers untimed (19,698 unconstrained endpoints against one in
 the router, route-006).
+
+Changes from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block was placed and routed again with the spare islands, so every arc
+was measured on a new placement and clock tree; synthesis and the
+constraints are release 1.4's. ``scripts/compare_lib_arcs.py`` compared the
+models of release 1.4 (``views/`` at commit 13f0041) with these, as below.
+Both have the same 1,250 tables, with no arc added or removed. The
+``clk`` tree's minimum period at SS is 661.2 ps, 2.6 ps less than in
+release 1.4 and still under the 667 ps grade. The bitstream, parameter and
+scan inputs' windows moved earlier again: their setup arcs fell by 27 to
+51 ps at SS and their hold arcs grew by 22 to 43 ps. The ``latent_valid``
+and ``param_ready`` outputs come 30 to 56 ps sooner at SS. The arcs below
+moved by more than 20 ps at one corner or both; each row gives the rise or
+the fall table that moved most at each corner, in ps. Every other arc moved
+by 20 ps or less at both corners.
+
+================ ================ ================ ======= ======= ======= =======
+Pin              From             Arc              SS old  SS new  FF old  FF new 
+================ ================ ================ ======= ======= ======= =======
+``apb_paddr``    ``apb_pclk``     hold             -48.3   -23.9   -11.2   -2.5   
+``apb_pclk``     -                minimum period   504.7   527.8   254.2   250.1  
+``apb_penable``  ``apb_pclk``     setup            328.8   356.7   146.6   158.6  
+``apb_pready``   ``apb_pclk``     clock to output  500.2   535.9   262.1   269.0  
+``apb_presetn``  ``apb_pclk``     setup            524.6   433.8   253.0   202.0  
+``apb_psel``     ``apb_pclk``     setup            419.4   461.3   205.1   195.6  
+``apb_pwdata``   ``apb_pclk``     setup            315.8   287.8   119.3   112.4  
+``bs_tdata``     ``clk``          hold             197.7   225.6   147.6   153.4  
+``bs_tlast``     ``clk``          hold             173.8   217.2   136.0   150.7  
+``bs_tlast``     ``clk``          setup            -79.3   -130.0  -85.1   -103.7 
+``bs_tvalid``    ``clk``          hold             203.7   233.1   137.1   149.6  
+``bs_tvalid``    ``clk``          setup            -118.2  -151.2  -92.1   -106.1 
+``clk``          -                minimum period   663.8   661.2   419.4   397.3  
+``latent_valid`` ``clk``          clock to output  586.8   530.7   344.4   308.2  
+``latent_valid`` ``rst_n``        reset to output  259.3   209.5   152.2   123.3  
+``param_ready``  ``clk``          clock to output  606.5   569.9   361.0   332.0  
+``param_ready``  ``rst_n``        reset to output  278.8   248.6   160.9   141.8  
+``param_valid``  ``clk``          hold             148.5   172.3   125.4   135.4  
+``param_valid``  ``clk``          setup            -48.4   -75.2   -71.6   -82.4  
+``rst_n``        ``apb_pclk``     setup            -31.6   -57.1   -27.2   -33.9  
+``scan_in``      ``clk``          hold             200.6   223.3   141.0   150.4  
+``scan_in``      ``clk``          setup            -31.6   -58.6   -58.3   -65.2  
+================ ================ ================ ======= ======= ======= =======
+
+The port budgets are unchanged, and sign-off met them at every corner in
+both grades (signoff-009).
 
 Changes from release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -458,19 +510,19 @@ by group, unit and SRAM into ``build/power-table/power.rst``.
 
 The workload is the same bench run in both grades, with ``clk`` at the
 grade's period, so it lasts 10.63 us at 741 ps and 9.66 us at 667 ps. The
-figures are estimates (signoff-008, ``make power-table``).
+figures are estimates (signoff-009, ``make power-table``).
 
 ============================== ===================== =====================
 Figure                         1.35 GHz (741 ps)     1.5 GHz (667 ps)
 ============================== ===================== =====================
-Power on the workload          61.3 mW (652 nJ)      66.4 mW (641 nJ)
-Clock network                  13.2 mW               14.7 mW
-Registers                      19.2 mW               21.2 mW
-Other gates                    8.8 mW                9.6 mW
+Power on the workload          61.0 mW (649 nJ)      66.1 mW (639 nJ)
+Clock network                  13.1 mW               14.5 mW
+Registers                      19.1 mW               21.2 mW
+Other gates                    8.7 mW                9.6 mW
 SRAMs, Liberty and 1.5 mW each 20.2 mW (8.2 + 12.0)  20.9 mW (8.9 + 12.0)
 Leakage, within the above      1.2 mW                1.2 mW
-Static IR drop, VDD            5.69 mV worst (0.81%) 6.29 mV worst (0.90%)
-Static IR drop, VSS            5.56 mV worst (0.79%) 6.16 mV worst (0.88%)
+Static IR drop, VDD            5.91 mV worst (0.84%) 6.50 mV worst (0.93%)
+Static IR drop, VSS            5.68 mV worst (0.81%) 6.27 mV worst (0.90%)
 ============================== ===================== =====================
 
 The internal power of each SRAM follows its access rate, since its clock
@@ -486,10 +538,12 @@ B0, B1      1.49       0.19 (667 ps)           1.69
 O0, O1      3.54       0.27 (667 ps)           1.77
 =========== ========== ======================= =========================
 
-These figures are from signoff-008 at 667 ps (``make power-table``). At
+These figures are from signoff-009 at 667 ps (``make power-table``). At
 741 ps the access rates are 48.84, 43.55, 1.51 and 3.57%, and each macro's
 Liberty power 1.91, 1.72, 0.18 and 0.26 mW: the workload's cycles are the
-same, and ``apb_pclk`` keeps its 10 ns. Release 1.3
+same, and ``apb_pclk`` keeps its 10 ns. The 732 spare cells draw only
+leakage, since their inputs are tied. Release 1.4 drew 61.3 and 66.4 mW
+(signoff-008), and release 1.3
 drew 60.4 mW at 741 ps (signoff-007), and release 1.2 82.9 mW, 42.1 mW of it
 in the SRAMs, with every macro clocked at every edge (eco-001). The kit's fakeram Liberty views charge
 1.345 pJ at each clock edge whatever ``ce_in`` is, so in this model every
@@ -501,7 +555,7 @@ estimate.
 The limit is 2% per rail. The drop was computed with ideal supplies on the
 block's M9 straps, so the drop of your grid down to those straps comes on
 top of it. For the sum to stay within 2% in both grades, your grid may drop
-at most 1.10% (7.7 mV) on VDD and 1.12% (7.8 mV) on VSS at the block's pins,
+at most 1.07% (7.5 mV) on VDD and 1.10% (7.7 mV) on VSS at the block's pins,
 which the 1.5 GHz grade's higher power sets.
 
 Resets
@@ -593,15 +647,17 @@ them. The chip must bring each to its mode's value before the first edge
 of that mode and keep it there. ``scan_en`` changes between shift and
 capture: it drives every scan flop's select and every clock gate's test
 enable through a buffer tree, 12,129 endpoints in all, and must settle at
-the block's pin at least 1,657 ps before the next ``clk`` edge at SS
-(832 ps at FF), counted from the mean clock arrival at the registers, as
+the block's pin at least 1,442 ps before the next ``clk`` edge at SS
+(725 ps at FF), counted from the mean clock arrival at the registers, as
 the port budgets are. It may change from that edge on: changing at the
-mean arrival, it still meets hold by 41.5 ps at FF. ``test_mode``
-must settle 1,029 ps before the edge at SS (526 ps at FF); it is meant to
+mean arrival, it still meets hold by 34.6 ps at FF. ``test_mode``
+must settle 951 ps before the edge at SS (526 ps at FF); it is meant to
 stay fixed through a test. These are the settling times of
 ``make report-scan-enable`` (``scripts/report_scan_enable.tcl``), which
 frees each control in turn in the capture constraints and times its paths
-to every register, clock gate and macro pin at 10 ns (signoff-008). A
+to every register, clock gate and macro pin at 10 ns, on the database of
+release 1.5 (``runs/spare-002.rst``). The spare flops and clock gates are
+not among the endpoints, since their pins are tied. A
 tester that changes ``scan_en`` with 2 ns or more before the capture edge
 at 100 MHz meets them.
 
@@ -614,7 +670,9 @@ every edge and may take random accesses. In capture mode the access gates
 follow the chip enable, as in functional mode.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, both on the west edge.
-The 24 chains hold 11,902 scan flops (signoff-008, ``make scan-shift``). The
+The 24 chains hold 11,902 scan flops (signoff-009, ``make scan-shift``);
+the 32 spare flops stand outside them until a change uses one (section Spare
+cells). The
 four flops of the two reset synchronizers are on no chain, since their
 asynchronous clear has no scan twin. Each scan flop inverts, so a chain with
 an odd number of flops returns its input inverted at ``scan_out``.
@@ -634,15 +692,118 @@ The chains are stitched in the order of the clock tree, from the west end to
 the east, so their ends do not lie near the scan pins. ``make scan-shift``
 flushes the chains and shifts alternating, walking and random patterns
 through them in simulation of the routed netlist, and it passed on every
-chain (signoff-008). Each chain reaches its pin through an AND gate with
+chain (signoff-009). Each chain reaches its pin through an AND gate with
 ``test_mode`` ahead of the port buffer, which the flow's scan stage places,
 so ``scan_out`` reads 0 whenever ``test_mode`` is low, from power-up on and
 through both resets. ``make reset-sim`` requires this on the RTL and the
 routed netlist, and ``make equiv`` compares ``scan_out`` with the RTL's 0.
-Both passed on the database of signoff-008 (the CI run of a clean clone of adc411c), and ``make reset-sim-fault`` and
+Both passed on the database of release 1.5 (``runs/release-1.5.rst``), and ``make reset-sim-fault`` and
 ``make equiv-scan-out-fault`` show each failing on a netlist whose gates
 pass the chains. The routed design of release 1.1 lacked these gates and
 showed the chains' last flops at ``scan_out`` in functional mode.
+
+Spare cells
+-----------
+
+From release 1.5 the base layers carry spare cells, so that a functional
+change after tape-out can be made in the metal and via layers alone. The
+specification's section Spare cells gives the plan and the rules; this
+section is what a metal-only change on this database needs. The figures are
+those of the routed database of release 1.5 (``runs/spare-002.rst``).
+
+.. image:: ../runs/edec_spares.png
+   :width: 640
+   :alt: Spare islands on the routed layout
+
+``runs/edec_spares.png`` (``make picture-spares``) marks the islands on the
+routed layout: full islands labelled by zone (``c3.0`` is column 3's first,
+``w`` the west end, ``m`` the middle of the strip), gate islands unlabelled,
+and delay islands labelled with a ``d``. ``make report-spares`` lists every
+island with its place and cells (``build/reports/spares.rpt``).
+
+=============== ===================== ============== ============== ===============
+Island          Cells                 West end       Columns 0 to 9 Middle
+                                      (bitstream     (two each, and (parameter, front
+                                      buffer)        the gate       end, compare,
+                                                     islands)       decoder, output,
+                                                                    APB, spine)
+=============== ===================== ============== ============== ===============
+Full, 17 cells, TIELOx1, TIEHIx1,     2              20             10
+1.618 um2       SDFHx1, ICGx1,
+                BUFx6f, 2 NAND2xp5,
+                2 NOR2x1, AOI21xp5,
+                OAI21xp5, 2 INVx1,
+                4 HB1xp67 (RVT)
+Gate, 4 cells,  TIELOx1, NAND2xp5,    5              16 (1 to 3     17
+0.233 um2       NOR2x1, INVx1                        each)
+Delay, 9 cells, TIELOx1, 8 HB1xp67    1 (B0, B1)     0              3 (P0 and P2,
+0.510 um2       (RVT)                                               O0 and O1,
+                                                                    P1 and P3)
+=============== ===================== ============== ============== ===============
+
+In all, 74 islands of 732 cells and 62.7 um2: 32 scan flops, 32 clock
+gates, 32 BUFx6f, 102 each of NAND2xp5, NOR2x1 and INVx1, 32 each of
+AOI21xp5 and OAI21xp5, 160 HB1xp67, 74 tie-low and 32 tie-high cells. The
+gates are LVT and the delay cells RVT. A spare's name is
+``spare_ISLAND_KIND_INDEX`` (``spare_column3_0_nand_1``, ``spare_middle_g4_inv_0``,
+``spare_west_d0_delay_5``), and each island's inputs hang on the net
+``spare_ISLAND_tie_lo``.
+
+Reach
+~~~~~
+
+A gate put into a path costs about 20 ps at SS, plus the detour to the
+island and back, which loads the path's own driver and the gate with the
+wire. ``make report-spare-reach`` gives each of the 12,721 timing endpoints
+(register data pins, clock-gate enables, SRAM inputs) its reach from its own
+driver and slack, and names the nearest island with gates. On this database
+94.3% of them have one within their reach at 667 ps and 99.99% at 741 ps; at
+667 ps 675 endpoints fall short and 47 have too little slack for any gate,
+so a change on their paths holds only in the 1.35 GHz grade or must take its
+gate where the path has more slack. Read ``build/reports/spare_reach.rpt``
+for the unit of the path to change before planning a change. The register
+bit, the clear, the hold fix and the setup fix take a full island, which lies
+within 32.2 um of every register (the bitstream buffer's farthest; 24.2 um
+in the APB registers, 28.6 um in the columns). A hold fix on an SRAM address
+bus has a delay island of eight cells within 20 um of the pins of every
+macro; one HB1xp67 adds about 28 ps at SS to the pin's setup path.
+
+Making a change
+~~~~~~~~~~~~~~~
+
+Every spare pin meets its island's tie net through its own V1 via onto M2:
+no M1 wire joins two spare pins (all 74 tie nets of the routed DEF read).
+A change uses a spare as follows:
+
+- Cut the input pins that it needs off the tie net, by removing their V1
+  via or the M2 segment to them, and leave the other pins on the tie.
+- Connect the pins with new wires and vias on M2 to M7 (V1 to V6). The
+  outputs are open and take a V1 via at the pin.
+- A used clock gate takes its ``CLK`` from the leaf net of a clock gate of
+  its unit and its test enable ``SE`` from ``scan_en``. A used flop takes
+  its ``CLK`` from such a leaf net or from the used clock gate, and goes
+  into a chain (its ``SI`` from the chain, its ``SE`` from ``scan_en``).
+  Chains 0 and 12 hold 495 flops and the others 496, and the scan check
+  keeps them within one flop of each other, so the first two used flops go
+  into chains 0 and 12, wherever those run; a third needs that bound
+  relaxed. ``make check-floorplan`` fails a used spare flop left off the
+  chains.
+- Rerun ``make report-spares`` on the changed database: it fails a spare
+  that moved or changed size. It also reports the used spares' outputs as
+  connected, which is what a change does, so read its failures against the
+  change's list of used spares.
+
+A metal-only change on this database must keep unchanged:
+
+- the ports, pins and their order, the outline and the abstract
+  (``views/edec.lef``);
+- the base layers (well, fin, gate and gate cut, active, the selects and
+  threshold implants, LIG, LISD, V0) and M1, which hold the cells, their
+  pins and the rails;
+- V7, M8, V8 and M9 and the power grid's straps and vias on every layer;
+- the clock tree, apart from the leaf net that clocks a used spare flop or
+  clock gate;
+- every cell's place and size, the spares included.
 
 Known limits
 ------------
@@ -668,22 +829,29 @@ Known limits
   behind the power comes from a simulation without cell delays, so glitch
   power is left out.
 - Equivalence is proved in functional mode only, the scan outputs included.
-  In sign-off's comparison with the RTL, 1,551 of 36,282 compare points rest
-  on random cycles rather than a proof (signoff-008).
+  In sign-off's comparison with the RTL, 1,557 of 36,259 compare points rest
+  on random cycles rather than a proof (signoff-009).
 - The clock-crossing check judges structure only. Pulse widths and the
   stability of the crossing data are left to the testbench.
-- The hold margin inside the block is +6.5 ps at FF in the scan modes and
-  +7.9 ps in functional mode, in both grades (signoff-008). Flat timing of
+- The hold margin inside the block is +7.5 ps at FF in every mode, in both
+  grades (signoff-009). Flat timing of
   the chip with the block's netlist and SPEF can read a few ps less than the
   block alone.
-- At 667 ps the setup margin inside the block is +9.9 ps, on the bitstream
-  inputs, whose 408 ps budget is absolute. A chip that needs more margin on
-  that port must give the block a shorter input budget there.
+- At 667 ps the setup margin inside the block is +12.5 ps at SS, on a
+  register path from the compare stage into the decoder. The bitstream
+  inputs' 408 ps budget is absolute; a chip that needs more margin on that
+  port must give the block a shorter input budget there.
 - ``scan_en`` and ``test_mode`` are timed in no mode (section Test); their
   settling times come from the project's own report, not from sign-off.
 - ``make views-check`` compares neither the models' power and leakage groups nor
   their slew and capacitance limits, and it compares the GDS with the
   abstract only by outline, pins and labels.
+- ``make report-spares`` knows no list of used spares: on a database that a
+  metal-only change has made, it fails every used spare whose output is
+  connected or whose input left the tie net, beside any real misuse.
+- The spare plan gives 94.3% of the timing endpoints an island with gates
+  within their own reach at 667 ps; the other 5.7% take a changed gate only
+  at 741 ps or where their path has more slack (section Spare cells).
 - Each parameter bank stores at most 16 channel groups whose latents have
   not retired. From an empty block, a link that offers groups of fewer than
   16 records before ``CTRL.RUN`` is set therefore stalls after 32 groups
@@ -705,17 +873,18 @@ mutant_survivors           One of 50 mutants survives sign-off's mutants check (
                            (mutant-proof-001).
 ========================== =====================================================================
 
-The starting utilization stays closed. In signoff-008 the netlist, which
-synthesis now builds at 667 ps, fills the frozen outline to 61.71% at the
-start (61.15% in release 1.3), below the 62.01% at which the outline was
-frozen for the specification's 62%, and ``make report-utilization`` passes.
+The starting utilization stays closed. In signoff-009 the netlist, which
+synthesis builds at 667 ps, and the 732 spare cells fill the frozen outline
+to 62.00% at the start (61.71% in release 1.4, without spares), below the
+62.01% at which the outline was frozen for the specification's 62%, and
+``make report-utilization`` passes.
 
 The items of the frozen RTL that earlier hand-offs listed are closed, and
-stay closed in signoff-008, in both grades: short channel groups run at the full rate (R13,
+stay closed in signoff-009, in both grades: short channel groups run at the full rate (R13,
 bench run ``short_groups`` at 100), ``LATENT_COUNT`` has a pending flag and
 ``CTRL.COUNT_EACH`` (R18, R20, bench run ``apb``), and the directed tests of
 the review cases are each seen to fail on a design with the fault (check
 ``faults``, 12 of 12, with ``access_gate_reads_only`` for the gated SRAM
 clocks). The APB side synchronizes the core reset's assertion (R16,
-``make reset-phase``, which now runs at both grades' periods and passed at
-both in the CI run of a clean clone of adc411c). See :doc:`design_review`.
+``make reset-phase``, which runs at both grades' periods; see
+``runs/release-1.5.rst`` for its run on this release). See :doc:`design_review`.

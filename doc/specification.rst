@@ -1018,10 +1018,12 @@ A change cuts the pins that it needs off the island's tie net and wires
 them on the signal layers; the unused pins stay on the tie. A spare whose
 output is connected is in use. A used spare clock gate has its test enable
 ``SE`` moved onto ``scan_en``, so that scan forces it on as it does every
-other clock gate. A used spare flop is stitched into a chain of its tap's
-region: its ``SI`` and ``SE`` come off the tie net, ``SE`` onto ``scan_en``,
-and it goes between two flops of a chain of the shorter length (495 flops),
-so that the chains stay within one flop of each other. The scan check
+other clock gate. A used spare flop is stitched into a chain: its ``SI``
+and ``SE`` come off the tie net, ``SE`` onto ``scan_en``,
+and it goes between two flops of a chain of the shorter length, so that the
+chains stay within one flop of each other. Chains 0 and 12 hold 495 flops
+and the others 496, so two used flops fit; a third needs the bound of one
+flop relaxed. The scan check
 (``check_floorplan.tcl``) counts a spare flop with its ``SI`` off the tie
 net as used and requires it on a chain, and the scan shift simulation
 counts it with the chained flops. The clock pin of a used flop or clock gate

@@ -53,3 +53,8 @@ release-1.4,signoff release 741 ps,83.9,0.0,6.5,0,0,9085.1,runs/release-1.4.rst
 spare-001,place 667 ps,14.3,0.0,1.3,,,8655.4,runs/spare-001.rst
 spare-001,route 667 ps,0.6,0.0,8.3,0,0,9151.8,runs/spare-001.rst
 spare-001,signoff 667 ps (not recorded),6.0,0.0,8.2,0,0,9151.8,runs/spare-001.rst
+spare-002,place 667 ps,12.0,0.0,-5.7,,,8763.0,runs/spare-002.rst
+spare-002,global route 667 ps,8.0,0.0,10.0,,,,runs/spare-002.rst
+spare-002,route 667 ps,5.8,0.0,10.0,0,0,9115.9,runs/spare-002.rst
+spare-002,signoff 667 ps (signoff-009),12.5,0.0,7.5,0,0,9115.9,runs/signoff-009.rst
+spare-002,signoff 741 ps (signoff-009),86.5,0.0,7.5,0,0,9115.9,runs/signoff-009.rst

@@ -2,32 +2,32 @@ name,figure,value
 edec,bench_cycles,13067
 edec,bench_latency_cycles,25
 edec,bench_pass_rate_pct,100
-edec,cell_area_um2,9085.09
+edec,cell_area_um2,9115.87
 edec,core_area_um2,21491.5
 edec,die_area_um2,23148.2
 edec,excepted_endpoints,4418
 edec,exceptions,16
-edec,hold_slack_ns,0.006516
+edec,hold_slack_ns,0.007454
 edec,max_delays_ns,10.741
 edec,period_ns,0.741
-edec,power_mw,61.282
-edec,setup_slack_ns,0.083921
+edec,power_mw,61.0332
+edec,setup_slack_ns,0.086528
 edec,synth_cells,58517
 edec,timed_endpoints,74241
-edec,wire_length_um,319860
+edec,wire_length_um,314148
 edec_1500,bench_cycles,13067
 edec_1500,bench_latency_cycles,25
 edec_1500,bench_pass_rate_pct,100
-edec_1500,cell_area_um2,9085.09
+edec_1500,cell_area_um2,9115.87
 edec_1500,core_area_um2,21491.5
 edec_1500,die_area_um2,23148.2
 edec_1500,excepted_endpoints,4418
 edec_1500,exceptions,16
-edec_1500,hold_slack_ns,0.006516
+edec_1500,hold_slack_ns,0.007454
 edec_1500,max_delays_ns,10.667
 edec_1500,period_ns,0.667
-edec_1500,power_mw,66.3958
-edec_1500,setup_slack_ns,0.009921
+edec_1500,power_mw,66.1191
+edec_1500,setup_slack_ns,0.012528
 edec_1500,synth_cells,58517
 edec_1500,timed_endpoints,74241
-edec_1500,wire_length_um,319860
+edec_1500,wire_length_um,314148
