@@ -492,8 +492,8 @@ Findings on the spare cells
 The section Spare cells of the specification was reviewed against the
 release 1.4 netlist, its routed DEF and slack at 667 ps, and the cell
 libraries, by a reviewer with no part in it. Findings that are still open
-are marked so. They are taken up in the next attempt of the spare plan
-(``runs/spare-001.rst`` lists them).
+are marked so. Attempt 2 of the spare plan (``runs/spare-002.rst``) took up
+R63, R64 and R67 to R71; R74 came from a trial of attempt 2.
 
 .. list-table::
    :header-rows: 1
