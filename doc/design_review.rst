@@ -554,6 +554,11 @@ R63, R64 and R67 to R71; R74 came from a trial of attempt 2.
      - A trial of attempt 2 (the column islands' order reversed) came out of the clock-tree stage's repair with 25,353 cells resized, 13,729 of them to another threshold, for a miss of 1.1 ps, and the routed design had 27.21% SLVT cells, over the 25% limit. The flow's repairs turn a small change of the floorplan into a large change of the cell mix.
      - Open: nothing in the flow bounds that repair's sizing. The release database has 16.82% SLVT; a metal-only change does not run the repair.
      - ``make report-vt`` (in CI) fails above 25%; ``runs/spare-002.rst``
+   * - R75
+     - low
+     - The timing models of release 1.5 tabulate the latest clock-to-output of ``bs_tready``, ``latent_valid`` and ``param_ready`` at loads of 0.60 and 11.52 fF and none between, where release 1.4's started at 5.98 fF. Linear interpolation at the constraints' 5 fF reads them up to 2.83 ps (SS) and 2.47 ps (FF) later than the routed database, and ``make views-check`` failed its 2 ps bound on a clean clone.
+     - The check now allows a model to err on the pessimistic side (a later latest output, an earlier earliest) by up to 5 ps, names each such arc, and keeps 2 ps on the optimistic side. Open: the writer's choice of load points is not controlled, and no fault case yet shows the check failing on an optimistic model between 2 and 5 ps off.
+     - ``make views-check`` (in CI); ``doc/integration.rst``, Known limits
    * - R72
      - low
      - The specification counted 18 cells an island; the mix has 17 (33 islands, 561 cells).

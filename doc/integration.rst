@@ -79,7 +79,8 @@ that they need nothing outside the file.
 pins against the GDS labels, the netlist's ports and both models' pins,
 every view read without a warning in the router's timer and in OpenSTA,
 each hand-off SDC's port slacks against the mode's own constraints, and both
-models against the routed database. It reads each grade's set at its own
+models against the routed database, within 2 ps, or 5 ps where a model is
+pessimistic (section Known limits). It reads each grade's set at its own
 period, and both passed on the views of release 1.5 (signoff-009).
 
 Placement and pins
@@ -843,6 +844,12 @@ Known limits
   port must give the block a shorter input budget there.
 - ``scan_en`` and ``test_mode`` are timed in no mode (section Test); their
   settling times come from the project's own report, not from sign-off.
+- At 5 fF the models give the latest clock-to-output of ``bs_tready``,
+  ``latent_valid`` and ``param_ready`` up to 2.8 ps (SS) and 2.5 ps (FF)
+  later than the routed database, since their tables have no load point
+  between 0.60 and 11.52 fF; the chip's timing of those outputs is that
+  much pessimistic. ``make views-check`` names these arcs and allows up to
+  5 ps on that side only.
 - ``make views-check`` compares neither the models' power and leakage groups nor
   their slew and capacitance limits, and it compares the GDS with the
   abstract only by outline, pins and labels.
