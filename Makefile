@@ -32,6 +32,7 @@ FAST_PERIOD_PS := 667
 GRADES := signoff/edec.toml:$(SPEC_PERIOD_PS) signoff/edec_1500.toml:$(FAST_PERIOD_PS)
 include tools/scan_sim.mk
 include tools/param_buffer_sim.mk
+include eco/eco.mk
 
 .PHONY: worst-paths-fault all synth floorplan place cts route final layout-checks views coverage signoff equiv equiv-fault equiv-scan-out-fault picture early check-floorplan check-floorplan-fault model model-check bench mutants ci clean FORCE
 all: place

@@ -190,8 +190,9 @@ decoder takes its word 0, which it does only while ``RUN`` is 1 and
 ``LATENT_COUNT`` is not zero. While ``RUN`` is 0 the decoder starts no new
 stream, and a stream in progress is finished. Records and bitstream words are
 still accepted while space lasts. Writing 1 to ``CTRL.CLEAR`` sets every
-counter to zero; the bit reads 0. ``CTRL.COUNT_EACH`` makes every stream wait
-for a count of its own (section Latent count).
+counter and ``STATUS.STREAMS_DONE`` to zero and clears ``STATUS.OVERREAD``;
+the bit reads 0 (section Clear and the sticky flag). ``CTRL.COUNT_EACH``
+makes every stream wait for a count of its own (section Latent count).
 
 Latent count
 ~~~~~~~~~~~~
@@ -253,10 +254,72 @@ Bits    Name                 Meaning
                              decoder
 4       ``COUNT_PENDING``    ``LATENT_COUNT`` was written and no stream has
                              taken the count yet
-15:5    reserved             zero
-31:16   ``STREAMS_DONE``     Streams finished since the core reset, modulo
-                             65,536
+5       ``OVERREAD``         Sticky: the decoder has renormalized a state
+                             from a halfword past its stream's ``bs_tlast``
+                             word since the core reset or the last
+                             ``CTRL.CLEAR`` (from release 1.6)
+15:6    reserved             zero
+31:16   ``STREAMS_DONE``     Streams finished since the core reset or the
+                             last ``CTRL.CLEAR``, modulo 65,536
 ======= ==================== ==============================================
+
+Bits 3:0 show the block's state, and 0xE after the core reset is that of an
+idle, empty block. Bits 4, 5 and 31:16 are registers that the core reset sets
+to zero; ``CTRL.CLEAR`` also sets bits 5 and 31:16 to zero, but not
+``COUNT_PENDING``.
+In release 1.5 and before, bit 5 reads 0 and ``CTRL.CLEAR`` leaves
+``STREAMS_DONE`` as it is; release 1.6 changes both by a metal-only change
+(ECO 2, specification section ECO 2).
+
+Clear and the sticky flag
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core takes one APB access at a time, each in one ``clk`` cycle, and a
+read returns the values that the registers hold in the cycle in which the
+core takes it. A register that changes in cycle C (at the ``clk`` edge that
+ends it) therefore shows its new value to a read that the core takes in
+cycle C + 1 or later, and its old value to a read taken in cycle C or
+earlier. Since the core completes one access before it takes the next, a read
+that software issues after the write of ``CTRL.CLEAR`` has completed always
+shows the clear.
+
+A stream ends, for ``STREAMS_DONE``, in the ``clk`` cycle in which the
+decoder has decoded its last latent and has its ``bs_tlast`` word, whichever
+comes later (the cycle at whose end ``STATUS.STREAM_ACTIVE`` falls). The flag
+``OVERREAD`` is set in the cycle in which the decoder renormalizes a state and
+its halfword queue holds no halfword of the stream, which happens only after
+the stream's ``bs_tlast`` word has been taken and used up: the
+renormalization then reads a halfword of zero (section Bitstream). A
+well-formed stream never sets it; it tells software that a stream was
+malformed, or was sent with a ``LATENT_COUNT`` longer than the one that it
+was encoded with, and that the latents decoded from that point on are not
+the encoder's.
+
+======================================== ===================================
+Events in the same or in nearby cycles   Outcome
+======================================== ===================================
+The core takes a ``CTRL`` write with     ``STREAMS_DONE`` reads 0 after it:
+``CLEAR`` set in cycle C, and a stream   the clear wins, and the stream is
+ends in cycle C                          not counted
+A stream ends in cycle C - 1, the clear  ``STREAMS_DONE`` counts the stream
+in cycle C                               in C - 1, then reads 0 from C + 1
+The clear in cycle C, a stream ends in   ``STREAMS_DONE`` reads 0 in C + 1
+cycle C + 1                              and 1 from C + 2
+The clear and a renormalization past the ``OVERREAD`` reads 0 after it: the
+``bs_tlast`` word in one cycle           clear wins over the set
+A renormalization past the ``bs_tlast``  ``OVERREAD`` reads 1 from C + 1 on,
+word in cycle C, no clear                and stays 1 through every later
+                                         stream, well-formed or not, and
+                                         through the APB reset
+The core reset asserted in the middle    Both read 0 once the core is out
+of traffic                               of its reset; a stream in progress
+                                         is abandoned and is not counted
+======================================== ===================================
+
+A write of ``CTRL`` with ``CLEAR`` set also writes ``RUN`` and
+``COUNT_EACH`` from the same data, as any ``CTRL`` write does, and clears the
+counters in the same cycle as ``STREAMS_DONE`` and ``OVERREAD``. The APB reset
+changes none of these registers.
 
 Performance counters
 ~~~~~~~~~~~~~~~~~~~~
@@ -334,7 +397,8 @@ their clock. A neighbour that samples them must be reset by the same reset.
 
 ``rst_n`` alone clears the whole core: both parameter banks, the bitstream
 buffer, the pipeline, the decoder's states, the output buffer, ``CTRL``,
-``LATENT_COUNT`` with ``STATUS.COUNT_PENDING``, ``STATUS`` and the counters.
+``LATENT_COUNT`` with ``STATUS.COUNT_PENDING``, ``STATUS`` (with
+``STREAMS_DONE`` and, from release 1.6, ``OVERREAD``) and the counters.
 The SRAM contents are not cleared, but nothing reads them before they are
 written again. A stream in progress is abandoned, and after the reset you must
 start again with word 0 of a stream and the first record of its first latent.
