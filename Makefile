@@ -163,8 +163,9 @@ views-check:
 	@$(call VIEW_CHECK,$(VIEW_DIR),$(VIEW_CHECK_DIR))
 	@$(call VIEW_CHECK,$(VIEW_DIR_1500),$(VIEW_CHECK_DIR)-1500,,$(FAST_PERIOD_PS))
 
-# The check must fail on an abstract with a renamed pin and on a functional SDC without the setup budget
-# of one output
+# The check must fail on an abstract with a renamed pin, on a functional SDC without the setup budget of one
+# output, and on a slow model whose latest clock-to-output of latent_last reads 3.5 ps early. The last is
+# within the 5 ps allowed on the pessimistic side, which must not let an optimistic arc through.
 VIEW_FAULT_DIR := $(VIEW_CHECK_DIR)/faults
 views-check-fault:
 	@rm -rf $(VIEW_FAULT_DIR) && mkdir -p $(VIEW_FAULT_DIR)/views
@@ -173,13 +174,17 @@ views-check-fault:
 	sed -E 's/^(  PIN|  END) param_valid$$/\1 param_valid_renamed/' $(VIEW_DIR)/edec.lef > $(VIEW_FAULT_DIR)/views/edec.lef
 	sed -E '/^set_output_delay .* -max .*\[get_ports \{latent_last\}\]$$/d' $(VIEW_DIR)/edec_func.sdc \
 	  > $(VIEW_FAULT_DIR)/views/edec_func.sdc
+	rm $(VIEW_FAULT_DIR)/views/edec_slow.lib
+	$(PYTHON) tests/cases/views_optimistic_arc.py $(VIEW_DIR)/edec_slow.lib $(VIEW_FAULT_DIR)/views/edec_slow.lib
 	@if $(call VIEW_CHECK,$(VIEW_FAULT_DIR)/views,$(VIEW_FAULT_DIR)) > $(VIEW_FAULT_DIR)/check.log 2>&1; then \
-	  echo "FAULT NOT CAUGHT: the check passed a renamed pin and a dropped output budget"; exit 1; fi
+	  echo "FAULT NOT CAUGHT: the check passed a renamed pin, a dropped output budget and an optimistic model arc"; exit 1; fi
 	@grep -E "^FAIL |VIEWS CHECK" $(VIEW_FAULT_DIR)/check.log
 	@grep -q "^FAIL  GDS labels: .*others param_valid on M" $(VIEW_FAULT_DIR)/check.log && \
 	  echo "Fault caught: renamed abstract pin"
 	@grep -q "^FAIL  func: .*latent_last setup unconstrained" $(VIEW_FAULT_DIR)/check.log && \
 	  echo "Fault caught: dropped output budget"
+	@grep -qE "^FAIL  edec_slow\.lib clock to output max: .*[;,] latent_last to clk [0-9.]+ against [0-9.]+ ps" \
+	  $(VIEW_FAULT_DIR)/check.log && echo "Fault caught: optimistic clock-to-output arc"
 
 # Netlist of the routed design
 $(RESULTS)/6_final_netlist.v: $(RESULTS)/6_final.gds
@@ -666,23 +671,28 @@ worst-paths-fault:
 	  echo "FAULT NOT CAUGHT: the worst-path list read a cut line"; exit 1; fi
 	@grep "WORST PATHS FAIL" $(WORST_FAULT_DIR)/check.log && echo "Fault caught: cut timing line"
 
+include eco/spares.mk
+
 # Everything that CI runs, in three lanes that run side by side under make -j3. A lane runs its parts one
 # after another, and no part uses more threads than its lane has (8, 4 and 3), so the lanes together stay
 # within the machine's 15 cores. The layout checks end the flow lane, since most of their time is timing
 # audits that need the lane's threads.
-CI_FLOW_LANE := place final layout-checks
+CI_FLOW_LANE := place final layout-checks eco2 eco2-start-fault eco2-layout-checks
 CI_WIDE_LANE := bench coverage mutant-proof reset-phase \
   views views-check views-check-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
   report-skew report-latency report-endpoints report-vt report-utilization check-latency report-scan-enable \
   report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault check-latency-fault \
-  report-scan-enable-fault report-spares report-spares-fault report-spare-reach report-spare-reach-fault
+  report-scan-enable-fault report-spares report-spares-fault report-spare-reach report-spare-reach-fault \
+  eco2-bench eco2-timing eco2-scan-shift eco2-reset-sim eco2-masks eco2-masks-fault eco2-report-spares \
+  eco2-report-spares-fault eco2-report-spare-reach
 CI_NARROW_LANE := model-check grades-check grades-check-fault param-buffer param-buffer-fault scan-chain-starts-fault mutants \
-  check-floorplan check-floorplan-fault early equiv equiv-fault equiv-scan-out-fault
+  check-floorplan check-floorplan-fault early equiv equiv-fault equiv-scan-out-fault eco2-equiv eco2-equiv-fault
 
 # Lane thread counts
 layout-checks: private THREADS := 8
 bench coverage views: private THREADS := 4
 mutants check-floorplan check-floorplan-fault early equiv equiv-fault equiv-scan-out-fault: private THREADS := 3
+eco2-equiv eco2-equiv-fault: private THREADS := 3
 
 ci: $(CI_FLOW_LANE) $(CI_WIDE_LANE) $(CI_NARROW_LANE) reports reports-fault
 
@@ -701,6 +711,7 @@ views-check views-check-fault: views
 scan-shift scan-shift-fault reset-sim reset-sim-fault: $(RESULTS)/6_final_netlist.v
 $(filter report-%,$(CI_WIDE_LANE)): $(RESULTS)/6_final.gds
 check-latency check-latency-fault: bench
+$(filter eco2-%,$(CI_WIDE_LANE) $(CI_NARROW_LANE)): $(ECO2_RESULTS)/6_final.gds
 endif
 
 clean:

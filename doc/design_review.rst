@@ -557,8 +557,8 @@ R63, R64 and R67 to R71; R74 came from a trial of attempt 2.
    * - R75
      - low
      - The timing models of release 1.5 tabulate the latest clock-to-output of ``bs_tready``, ``latent_valid`` and ``param_ready`` at loads of 0.60 and 11.52 fF and none between, where release 1.4's started at 5.98 fF. Linear interpolation at the constraints' 5 fF reads them up to 2.83 ps (SS) and 2.47 ps (FF) later than the routed database, and ``make views-check`` failed its 2 ps bound on a clean clone.
-     - The check now allows a model to err on the pessimistic side (a later latest output, an earlier earliest) by up to 5 ps, names each such arc, and keeps 2 ps on the optimistic side. Open: the writer's choice of load points is not controlled, and no fault case yet shows the check failing on an optimistic model between 2 and 5 ps off.
-     - ``make views-check`` (in CI); ``doc/integration.rst``, Known limits
+     - The check now allows a model to err on the pessimistic side (a later latest output, an earlier earliest) by up to 5 ps, names each such arc, and keeps 2 ps on the optimistic side. A fault case moves both delay tables of the late arc from ``clk`` to ``latent_last`` 3.5 ps early in a copy of the slow model (``latent_last`` matches the database to 0.4 ps, so it reads 3.1 ps optimistic, inside the band that the pessimistic side allows), and the check fails it. Open: the writer's choice of load points is not controlled.
+     - ``make views-check`` and ``make views-check-fault`` (in CI; ``tests/cases/views_optimistic_arc.py``); ``doc/integration.rst``, Known limits
    * - R72
      - low
      - The specification counted 18 cells an island; the mix has 17 (33 islands, 561 cells).

@@ -806,6 +806,95 @@ A metal-only change on this database must keep unchanged:
   clock gate;
 - every cell's place and size, the spares included.
 
+ECO 2 (release 1.6)
+-------------------
+
+Release 1.6 is release 1.5 with a metal-only change, ECO 2, made from its
+spare cells. The base layers, V0, M1, V7 to V9, the ports, pins, outline and
+abstract are release 1.5's, so a chip that holds release 1.5's base layers
+takes release 1.6 as a new set of metal and via masks (V1 to V6, M2 to M7).
+
+As software sees it
+~~~~~~~~~~~~~~~~~~~
+
+============================ ========================================= =========================================
+Register field               Release 1.5                               Release 1.6
+============================ ========================================= =========================================
+``STATUS.STREAMS_DONE``      Cleared by the core reset only            Cleared by the core reset and by
+(31:16)                                                                ``CTRL.CLEAR``; a clear wins over a
+                                                                       stream's end in the same ``clk`` cycle
+``STATUS`` bit 5             Reserved, reads 0                         ``OVERREAD``: set when the decoder
+                                                                       renormalizes a state from a halfword past
+                                                                       its stream's ``bs_tlast`` word, held
+                                                                       until the core reset or ``CTRL.CLEAR``
+============================ ========================================= =========================================
+
+Software that clears between frames now reads the stream count of the frame
+alone. A frame that leaves ``OVERREAD`` at 1 held at least one malformed
+stream, or a stream sent with a ``LATENT_COUNT`` longer than its encoding.
+:doc:`interface` (section Clear and the sticky flag) gives the cycle from
+which a read shows each change and the outcome of a clear against a stream's
+end or a set.
+
+Masks that change
+~~~~~~~~~~~~~~~~~
+
+``make eco2-masks`` compares the merged shapes of each drawing layer of the
+ECO's GDS with release 1.5's (``build/eco2/reports/masks.rpt``):
+
+========================================== =================================================
+Layers                                     In release 1.6
+========================================== =================================================
+well, fin, Gate, Dummy, GCut, Active,      Unchanged
+Nselect, Pselect, LIG, LISD, SDT, SLVT,
+LVT, SRAMVT, V0, M1
+V1, M2, V2, M3, V3, M4, V4, M5, V5, M6,    Changed (115, 170, 243, 167, 156, 104, 81, 67, 60,
+V6, M7                                     60, 60 and 28 shapes of difference)
+V7, M8, V8, M9, V9                         Unchanged
+========================================== =================================================
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 uses 11 spares of four islands in the middle of the strip, between
+the parameter macro P0 and the output macro O0 (``runs/edec_eco2.png``, new
+wires in the first colour and rerouted ones in the second):
+
+.. image:: ../runs/edec_eco2.png
+   :width: 640
+   :alt: Used spares and the wires of ECO 2
+
+=================== =======================================================
+Island              Spares used
+=================== =======================================================
+``middle_2``        BUFx6f, AOI21xp5, INVx1, ICGx1, SDFHx1, one HB1xp67
+``middle_g2``       NAND2xp5, NOR2x1
+``middle_g16``      NOR2x1
+``middle_g1``       NOR2x1, INVx1
+=================== =======================================================
+
+721 spares stay free: 31 flops and clock gates, 31 BUFx6f, 101 NAND2xp5,
+99 NOR2x1, 100 INVx1, 31 AOI21xp5, 32 OAI21xp5 and 159 HB1xp67, with every
+island of the columns and the west end untouched. ``make
+eco2-report-spares`` lists them by zone, and ``make eco2-report-spare-reach``
+gives the reach of the gates left free by unit. The middle gate islands
+``middle_g1``, ``middle_g2`` and ``middle_g16`` have no free gates left. The
+farthest APB register now lies 27.7 um from a full island whose flop and
+clock gate are both free, beyond the 26 um of a new register bit's reach
+there, so a further register bit in the APB registers may need the 741 ps
+grade or a flop of a farther island with its detour counted.
+
+Scan order
+~~~~~~~~~~
+
+The flag's flop ``spare_middle_2_flop_0`` stands on chain 12 between
+``u_param_buffer.next_data[25]`` (position 117) and ``next_data[27]``, which
+now comes at position 119, behind a spare HB1xp67 that pads the scan path's
+hold. Chain 12 holds 496 flops, as do the others but chain 0 (495), 11,903
+flops in all. The flop is stored true and read at QN, as every scan flop of
+the block, so the chain inverts once more at it. The scan order of every
+other chain is release 1.5's.
+
 Known limits
 ------------
 

@@ -1042,6 +1042,156 @@ block's supply pins. It
 keeps the ports, pins, pin order and outline, and the clock tree, apart from
 the leaf net that clocks a spare flop or clock gate.
 
+ECO 2
+~~~~~
+
+Release 1.6 makes two register changes (``doc/interface.rst``, section Clear
+and the sticky flag) in the metal and via layers of release 1.5, from its
+spares. The RTL of the change is ``eco/rtl.patch``, and ``eco/eco2.tcl``
+makes it on release 1.5's routed database (``make eco2``). The script finds
+the nets by query from the registers' names and checks the structure that it
+expects before it changes anything. The names below are those of release
+1.5's routed netlist, whose DEF has the sha256 ``bd0f2df5...16eb``.
+
+CTRL.CLEAR of STREAMS_DONE
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Synthesis built the count's synchronous reset from the core reset alone:
+OAI222 ``_29586_``, through buffers and inverters, gives the keep term
+``net3381`` (high out of reset) and the reset term ``net3361`` with its copy
+``net3363``. The counters' reset also holds ``CLEAR``: OA21 ``_30059_`` gives
+``_15245_`` (high when neither the core reset nor ``CLEAR``), buffered as
+``net6858`` (BUFx2 ``rebuffer7197``) and inverted as ``net7020`` (INVx4
+``rebuffer7393``). The change moves every pin of the count's reset onto the
+counters' terms, so no gate is needed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Pins
+     - Cut from
+     - Connected to
+   * - Keep term of bits 0, 1, 5, 7, 11 and 13 (``_29727_/B``,
+       ``_29775_/A``, ``_30064_/B``, ``_30065_/C``, ``remap5683/C``,
+       ``remap5685/C``)
+     - ``net3381``
+     - ``net6858``
+   * - Enable of ``u_streams_gate`` (OAI211 ``_33760_/B``), so that a clear
+       also clocks the count
+     - ``net3381``
+     - ``net6858``
+   * - Reset term of bits 2, 3, 4, 6, 8, 9, 10, 12, 14 and 15 (ten AOI211
+       and NOR2 pins)
+     - ``net3361``, ``net3363``
+     - ``eco2_streams_clear``, the spare BUFx6f of ``net7020``
+
+The ten reset pins lie 25 to 30 um from ``net7020``'s inverter, so they take
+the BUFx6f of full island ``middle_2``, which stands among them.
+
+STATUS.OVERREAD
+^^^^^^^^^^^^^^^
+
+The flag sets when a valid pass renormalizes (``sum_b[31:16]`` zero) while
+the current word holds no halfword (``current_count`` zero). Its register is
+the spare SDFHx1 behind the spare ICGx1 of ``middle_2``: the gate opens on a
+set, a clear or the core reset, and the flop takes ``net6858``, so that it
+loads 1 on a set alone and 0 on a clear or the reset. Bit 5 of the read data
+is ORed into the last gate of ``core_read_data[5]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Spare (island)
+     - Function
+     - Inputs
+   * - NAND2 ``spare_middle_g2_nand_0``
+     - Not consume
+     - ``net1974`` (renormalize), ``net602`` (``valid_b``)
+   * - NOR2 ``spare_middle_g2_nor_0``
+     - Consume with count bits 0 and 1 zero
+     - ``eco2_consume_n``, ``_08287_`` (NAND2 of the count's inverted bits 0 and 1)
+   * - AOI21 ``spare_middle_2_aoi_0``
+     - Not (set, core reset or clear)
+     - ``eco2_consume_low``, ``_04104_`` (count bit 2 inverted), ``eco2_streams_clear``
+   * - INV ``spare_middle_2_inv_0``
+     - Enable of the flag
+     - ``eco2_overread_enable_n``
+   * - ICGx1 ``spare_middle_2_gate_0``
+     - Clock of the flag
+     - CLK ``clknet_leaf_8_clk_tap_8_clk`` (the leaf of ``g_counter[4]``'s gate), ENA ``eco2_overread_enable``, SE ``net2574`` (``scan_en``)
+   * - SDFHx1 ``spare_middle_2_flop_0``
+     - The flag, inverted at QN
+     - D ``net6858``, SI ``_01082_``, SE ``net2574``
+   * - NOR2 ``spare_middle_g16_nor_0``
+     - STATUS read of the flag
+     - ``net5827`` (STATUS select, active low), ``eco2_overread_n``
+   * - NOR2 ``spare_middle_g1_nor_0``
+     - Bit 5's input C, inverted
+     - ``net7798``, ``eco2_overread_read``
+   * - INV ``spare_middle_g1_inv_0``
+     - Bit 5's input C
+     - ``eco2_status5_n``; drives ``_29613_/C`` in place of ``net7798``
+   * - HB1xp67 ``spare_middle_2_delay_2``
+     - Hold pad of the scan path
+     - ``eco2_overread_n``; drives ``next_data[27]/SI``
+
+Of the three inputs of bit 5's OR3 (``_29613_``) the script takes the one
+with the most setup slack, C (``net7798``, a hold buffer's output). The flop
+goes onto chain 12 between ``u_param_buffer.next_data[25]`` and
+``next_data[27]``, the pair of clk flops nearest the island, so chain 12 holds
+496 flops like the others but chain 0. The spare gate hangs on a leaf ahead
+of the gated branches, which clocks the flag's flop about 30 ps before its
+neighbours on the chain, so the script pads its scan output with a spare
+delay cell until the next flop's hold slack in the flow's estimate clears
+the flow's margin of 8 ps (1.0 ps bare, 16.9 ps with one HB1xp67).
+
+Wires and slack
+^^^^^^^^^^^^^^^
+
+The change uses 11 spares of four islands (``middle_2``: BUFx6f, AOI21, INV,
+ICGx1, SDFHx1 and HB1xp67; ``middle_g2``: NAND2 and NOR2; ``middle_g16``:
+NOR2; ``middle_g1``: NOR2 and INV), adds, moves and resizes no cell, and
+routes 19 nets of release 1.5 again and 11 new ones, 701 um in all on M2 to
+M7. The detours that put a gate into a path stay inside the reach: the
+longest, ``eco2_consume_low`` (35 um) and ``_04104_`` (42 um, the count bit
+to the AOI21), sit on paths with over 40 ps left at 667 ps. The table gives
+the setup slack at SS and the hold slack at FF of the worst path through
+each changed net's driver, from ``make eco2-timing`` (the flow's extraction,
+ECO of attempt ``eco-002``), before and after:
+
+=========================== ======== =============== =============== ============
+Net                         Wire um  Setup at 667 ps Setup at 741 ps Hold FF
+=========================== ======== =============== =============== ============
+``net5827`` (STATUS select) 104.6    35.2 to 26.1    109.2 to 100.1  unchanged
+``net7798`` (bit 5, C)      3.2      83.4 to 44.2    157.4 to 118.2  70.7 to 85.7
+``_04104_`` (count bit 2)   42.1     117.8 to 42.5   191.8 to 116.5  39.4 to 62.8
+``net6858`` (keep)          57.8     100.9 to 58.4   174.9 to 132.4  95.5 to 94.0
+``net1974`` (renormalize)   104.1    61.7 to 54.0    135.7 to 128.0  86.7 to 88.9
+``net7020`` (reset, clear)  34.0     63.6 to 57.6    137.6 to 131.6  79.8 to 79.6
+``eco2_consume_low``        35.2     186.1           260.1           123.9
+``eco2_overread_n``         42.2     359.9           433.9           18.9
+``eco2_streams_clear``      13.6     177.3           251.3           79.6
+=========================== ======== =============== =============== ============
+
+The worst setup slack through the changed nets is 26.1 ps at 667 ps, on the
+STATUS select that was already the worst of them (35.2 ps), and the worst
+hold slack is 18.4 ps at FF, on the leaf net, as before. Sign-off's figures
+are in ``runs/eco-002.rst``.
+
+Layers
+^^^^^^
+
+The change touches V1 to V6 and M2 to M7. ``make eco2-masks`` compares the
+merged shapes of every drawing layer of release 1.5's GDS and the ECO's and
+finds the base layers, V0, M1 and V7 to V9 unchanged. Every VIA12 that the
+change adds or removes has its M1 pad (18 by 22 nm) inside a cell's M1 pin,
+so the M1 mask does not change, though sign-off's layer compare, which reads
+the DEF's wiring, lists those pads as M1 shapes of the nets that the change
+rewires (``[frozen]`` in ``signoff/edec_eco2.toml`` names them, with that
+reason).
+
 Protocol models
 ---------------
 

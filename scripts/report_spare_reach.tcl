@@ -43,6 +43,27 @@ proc fail {message} {
   puts "FAIL  $message"
 }
 
+# Read the list of used spares, one line each (NAME MASTER PIN=NET ...), which no longer count as free
+set used_file [expr {[info exists ::env(USED_SPARES)] ? $::env(USED_SPARES) : ""}]
+set listed [dict create]
+if {$used_file ne ""} {
+  puts "Reading $used_file"
+  set channel [open $used_file]
+  while {[gets $channel line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {![llength $fields] || [string match #* [lindex $fields 0]]} {
+      continue
+    }
+    if {[llength $fields] < 3 || [llength [lsearch -all -inline -not -regexp [lrange $fields 2 end] {^[^=]+=.+$}]]} {
+      fail "unparsed line in $used_file: $line"
+      continue
+    }
+    dict set listed [lindex $fields 0] 0
+  }
+  close $channel
+  puts "Listed [dict size $listed] used spares"
+}
+
 # Slopes of the drivers
 set slopes [dict create]
 set channel [open $::env(SLOPES)]
@@ -95,14 +116,30 @@ if {$period < 100 || $period_gain < 0} {
   error "period $period ps and slower grade $slow_period ps are not in ps or out of order"
 }
 
-# Islands that offer gates, by their centres
+# Islands that offer free gates, by their centres. A spare is free when no list names it and its output is open.
 set island_kinds [dict create]
+set free_kinds [dict create]
 set island_boxes [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_([a-z]+\d*_[gd]?\d+)_([a-z]+(?:_[a-z]+)?)_\d+$} [$inst getName] -> island kind]} {
+  set name [$inst getName]
+  if {![regexp {^spare_([a-z]+\d*_[gd]?\d+)_([a-z]+(?:_[a-z]+)?)_\d+$} $name -> island kind]} {
     continue
   }
+  set connected 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && $kind ne "tie_lo"} {
+      set connected 1
+    }
+  }
+  if {[dict exists $listed $name]} {
+    dict set listed $name 1
+  } elseif {$connected && $used_file ne ""} {
+    fail "$name is used but not on the list"
+  }
   dict lappend island_kinds $island $kind
+  if {![dict exists $listed $name] && !$connected} {
+    dict lappend free_kinds $island $kind
+  }
   set box [$inst getBBox]
   if {[dict exists $island_boxes $island]} {
     lassign [dict get $island_boxes $island] x1 y1 x2 y2
@@ -112,21 +149,32 @@ foreach inst [$block getInsts] {
     dict set island_boxes $island [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set gate_islands {}
-dict for {island kinds} $island_kinds {
-  set whole 1
-  foreach kind $gate_island_kinds {
+dict for {name found} $listed {
+  if {!$found} {
+    fail "$name is on the list of used spares but is no spare of the database"
+  }
+}
+proc offers_gates {kinds} {
+  foreach kind $::gate_island_kinds {
     if {$kind ni $kinds} {
-      set whole 0
+      return 0
     }
   }
-  if {$whole} {
-    lassign [dict get $island_boxes $island] x1 y1 x2 y2
-    lappend gate_islands [list $island [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]]
+  return 1
+}
+set gate_islands {}
+set island_centres [dict create]
+set placed_gate_islands 0
+dict for {island kinds} $island_kinds {
+  lassign [dict get $island_boxes $island] x1 y1 x2 y2
+  dict set island_centres $island [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]]
+  incr placed_gate_islands [offers_gates $kinds]
+  if {[dict exists $free_kinds $island] && [offers_gates [dict get $free_kinds $island]]} {
+    lappend gate_islands [list $island {*}[dict get $island_centres $island]]
   }
 }
 if {![llength $gate_islands]} {
-  fail "no island offers the gates $gate_island_kinds"
+  fail "no island offers the free gates $gate_island_kinds"
 }
 
 proc unit_of {name} {
@@ -240,6 +288,7 @@ foreach endpoint $endpoints {
 
 # Per unit: the lower quartile of the reaches, the farthest endpoint from an island, and the counts
 set rows {}
+set unit_islands [dict create]
 set totals [dict create endpoints 0 covered 0 short 0 none 0 slow_covered 0 slow_short 0 slow_none 0]
 dict for {unit members} $units {
   set reaches [lsort -real [lmap member $members {lindex $member 3}]]
@@ -282,6 +331,55 @@ dict for {unit members} $units {
     dict incr totals $key $value
   }
   lappend rows [list $unit [llength $members] $quartile_slack $unit_slope $unit_reach $worst $counts]
+
+  # Note the islands within the unit's reach of any of its endpoints
+  set near [dict create]
+  foreach member $members {
+    lassign $member pin slack driver_slope reach slow_reach nearest x y
+    dict for {island centre} $island_centres {
+      if {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) <= $unit_reach} {
+        dict set near $island 1
+      }
+    }
+  }
+  dict set unit_islands $unit [dict keys $near]
+}
+
+# Count the free spares of each kind per zone and within reach of each unit
+set spare_kinds {tie_hi flop gate buf nand nor aoi oai inv delay}
+proc kind_count {kinds kind} {
+  llength [lsearch -all -exact $kinds $kind]
+}
+proc count_line {label count islands} {
+  set cells {}
+  foreach kind $::spare_kinds {
+    set free 0
+    set placed 0
+    foreach island $islands {
+      incr placed [kind_count [dict get $::island_kinds $island] $kind]
+      if {[dict exists $::free_kinds $island]} {
+        incr free [kind_count [dict get $::free_kinds $island] $kind]
+      }
+    }
+    lappend cells [format %8s $free/$placed]
+  }
+  format "%-18s %7s %s" $label $count [join $cells ""]
+}
+proc count_header {label} {
+  format "%-18s %7s %s" $label islands [join [lmap kind $::spare_kinds {format %8s $kind}] ""]
+}
+set zones [dict create]
+foreach island [dict keys $island_kinds] {
+  dict lappend zones [regsub {_[gd]?\d+$} $island ""] $island
+}
+set zone_lines [list [count_header zone]]
+foreach zone [lsort -dictionary [dict keys $zones]] {
+  lappend zone_lines [count_line $zone [llength [dict get $zones $zone]] [dict get $zones $zone]]
+}
+lappend zone_lines [count_line total [dict size $island_kinds] [dict keys $island_kinds]]
+set unit_lines [list [count_header unit]]
+foreach unit [lsort -dictionary [dict keys $unit_islands]] {
+  lappend unit_lines [count_line $unit [llength [dict get $unit_islands $unit]] [dict get $unit_islands $unit]]
 }
 
 # Write the report
@@ -293,7 +391,13 @@ puts $channel "Database      $::env(ODB)"
 puts $channel "Constraints   $::env(SDC) (period [format %.0f $period] ps), slower grade $slow_period ps"
 puts $channel [format "Model         %.0f ps + (driver + %.2f ps/fF) x %.3f fF/um x d + %.1e ps/um2 x d^2 = slack" \
   $gate_delay $gate_slope $wire_cap $wire_rc]
-puts $channel [format "Islands       %d offer gates (%s)" [llength $gate_islands] [join $gate_island_kinds ", "]]
+if {$used_file eq ""} {
+  puts $channel "Used spares   none, no list given"
+} else {
+  puts $channel "Used spares   [dict size $listed] listed in $used_file"
+}
+puts $channel [format "Islands       %d offer free gates (%s), of %d placed with them" [llength $gate_islands] \
+  [join $gate_island_kinds ", "] $placed_gate_islands]
 puts $channel [format "Drivers       %d endpoints' drivers have no load term and take the median %.2f ps/fF" \
   $unknown_drivers $median_slope]
 puts $channel ""
@@ -302,6 +406,9 @@ puts $channel "its endpoints' reaches), the farthest endpoint from an island wit
 puts $channel "own reach covers the nearest such island, falls short of it, or takes no gate, at both periods."
 puts $channel [format "At least %.0f%% of a unit's endpoints must be covered at %.0f ps, and %.0f%% at %s ps." \
   $least_share $period $least_slow_share $slow_period]
+if {$used_file ne ""} {
+  puts $channel "The used spares are taken out: an island offers gates while a NAND2, a NOR2 and an INV of it are free."
+}
 puts $channel ""
 puts $channel [format "%-18s %9s %9s %8s %8s %8s  %-20s  %-20s" unit endpoints "slack ps" "ps/fF" "reach um" "worst um" \
   "[format %.0f $period] ps cov/short/none" "$slow_period ps cov/short/none"]
@@ -316,6 +423,19 @@ puts $channel [format "%-18s %9d %37s  %-20s  %-20s" total [dict get $totals end
   "[dict get $totals covered]/[dict get $totals short]/[dict get $totals none]" \
   "[dict get $totals slow_covered]/[dict get $totals slow_short]/[dict get $totals slow_none]"]
 puts $channel ""
+puts $channel "Free spares of each kind per zone, free of placed"
+puts $channel ""
+foreach line $zone_lines {
+  puts $channel $line
+}
+puts $channel ""
+puts $channel "Free spares of each kind per unit, free of placed, on the islands within the unit's reach of any of its"
+puts $channel "endpoints. An island can serve several units."
+puts $channel ""
+foreach line $unit_lines {
+  puts $channel $line
+}
+puts $channel ""
 if {[llength $failures]} {
   puts $channel "Failures"
   foreach failure $failures {
@@ -327,5 +447,17 @@ set verdict [expr {[llength $failures] ? "SPARE REACH FAIL" : "SPARE REACH PASS"
 puts $channel $verdict
 close $channel
 puts "Wrote $report"
+
+# Show the free spares when a list is given
+if {$used_file ne ""} {
+  puts "Free spares of each kind per unit, free of placed, on the islands within its reach"
+  foreach line $unit_lines {
+    puts "  $line"
+  }
+  puts "Free spares of each kind per zone, free of placed"
+  foreach line $zone_lines {
+    puts "  $line"
+  }
+}
 puts $verdict
 exit [expr {[llength $failures] ? 1 : 0}]

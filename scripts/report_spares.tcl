@@ -55,6 +55,40 @@ proc fail {message} {
   puts "FAIL  $message"
 }
 
+# Read the list of used spares, one line each: NAME MASTER PIN=NET ... with the power pins left out. An empty
+# or unset USED_SPARES means that no spare is used.
+set used_file [expr {[info exists ::env(USED_SPARES)] ? $::env(USED_SPARES) : ""}]
+set listed [dict create]
+if {$used_file ne ""} {
+  puts "Reading $used_file"
+  set channel [open $used_file]
+  while {[gets $channel line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {![llength $fields] || [string match #* [lindex $fields 0]]} {
+      continue
+    }
+    set name [lindex $fields 0]
+    set pins [dict create]
+    set parsed [expr {[llength $fields] >= 3}]
+    foreach field [lrange $fields 2 end] {
+      if {[regexp {^([^=]+)=(.+)$} $field -> pin net]} {
+        dict set pins $pin $net
+      } else {
+        set parsed 0
+      }
+    }
+    if {!$parsed} {
+      fail "unparsed line in $used_file: $line"
+    } elseif {[dict exists $listed $name]} {
+      fail "$name is listed twice in $used_file"
+    } else {
+      dict set listed $name [list [lindex $fields 1] $pins]
+    }
+  }
+  close $channel
+  puts "Listed [dict size $listed] used spares"
+}
+
 # Record the spares as the floorplan placed them
 proc spare_parts {name} {
   if {[regexp {^spare_([a-z]+\d*_[gd]?\d+)_([a-z]+(?:_[a-z]+)?)_(\d+)$} $name -> island kind index]} {
@@ -84,6 +118,8 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 # Group the spares by island and check each one's pins, place and master
 set islands [dict create]
 set spare_area 0.0
+set used_rows {}
+set found_listed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_* $name]} {
@@ -96,7 +132,6 @@ foreach inst [$block getInsts] {
   }
   lassign $parts island kind
   set master [[$inst getMaster] getName]
-  dict lappend islands $island [list $kind $master $inst]
   set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / ($dbu * $dbu)}]
 
   # Check against the floorplan
@@ -116,9 +151,73 @@ foreach inst [$block getInsts] {
     fail "$name is [$inst getPlacementStatus], not fixed"
   }
 
+  # Find whether the spare is still tied: every input on the island's tie net, every output open but the
+  # tie cell's own, which drives that net
+  set tie_net "spare_${island}_tie_lo"
+  set connections [dict create]
+  set tied 1
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net_name [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+    set idle [expr {[$mterm getIoType] eq "OUTPUT" && $kind ne "tie_lo" ? "" : $tie_net}]
+    dict set connections [$mterm getName] [list $net_name $idle [$mterm getIoType]]
+    if {$net_name ne $idle} {
+      set tied 0
+    }
+  }
+  set free [expr {$tied && ![dict exists $listed $name]}]
+  dict lappend islands $island [list $kind $master $inst $free]
+
+  # Check a listed spare against its line: each listed pin on its net, every other input on the tie net
+  # and every other output open
+  if {[dict exists $listed $name]} {
+    dict set found_listed $name 1
+    lassign [dict get $listed $name] listed_master listed_pins
+    if {$listed_master ne $master} {
+      fail "$name is $master, listed as $listed_master"
+    }
+    if {$tied} {
+      fail "$name is listed as used but left tied"
+    } else {
+      foreach pin [dict keys $listed_pins] {
+        if {![dict exists $connections $pin]} {
+          fail "$name has no signal pin $pin, which the list names"
+        }
+      }
+      dict for {pin connection} $connections {
+        lassign $connection net_name idle direction
+        set shown [expr {$net_name eq "" ? "no net" : $net_name}]
+        if {[dict exists $listed_pins $pin]} {
+          if {$net_name ne [dict get $listed_pins $pin]} {
+            fail "$name/$pin is on $shown, listed on [dict get $listed_pins $pin]"
+          }
+        } elseif {$net_name ne $idle} {
+          if {$direction eq "OUTPUT"} {
+            fail "$name/$pin has its output connected to $shown, which the list does not name"
+          } else {
+            fail "$name/$pin is on $shown, off its tie cell, and the list does not name it"
+          }
+        }
+      }
+    }
+    set pins {}
+    dict for {pin connection} $connections {
+      if {[lindex $connection 0] ne ""} {
+        lappend pins "$pin=[lindex $connection 0]"
+      }
+    }
+    lappend used_rows [list $name $island $master [join $pins " "]]
+    continue
+  }
+  if {!$tied && $used_file ne ""} {
+    fail "$name is used but not on the list"
+  }
+
   # Check the pins: the tie cell drives the island's tie net, every input sits on it, every other
   # output is open, and no clock pin is on a clock net
-  set tie_net "spare_${island}_tie_lo"
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} {
@@ -147,6 +246,11 @@ foreach inst [$block getInsts] {
 dict for {name record} $placed {
   fail "$name of the floorplan is gone"
 }
+foreach name [dict keys $listed] {
+  if {![dict exists $found_listed $name]} {
+    fail "$name is on the list of used spares but is no spare of the database"
+  }
+}
 
 # Check each island's mix (a gate island's name ends in g and its number) and find its centre
 set expected [dict create]
@@ -164,15 +268,21 @@ foreach {kind master count} $delay_mix {
 set complete [dict create]
 set gate_complete [dict create]
 set delay_complete [dict create]
+set placed_count [dict create]
+set free_count [dict create]
 dict for {island members} $islands {
   set mix [expr {[regexp {_g\d+$} $island] ? "gates" : [regexp {_d\d+$} $island] ? "delays" : "full"}]
   set want [dict get [dict create full $expected gates $gate_expected delays $delay_expected] $mix]
   set found [dict create]
   set xs {}
   set ys {}
+  set used 0
   foreach member $members {
-    lassign $member kind master inst
+    lassign $member kind master inst free
     dict incr found $master
+    dict incr placed_count [list $island $kind]
+    dict incr free_count [list $island $kind] $free
+    incr used [expr {!$free}]
     set box [$inst getBBox]
     lappend xs [$box xMin] [$box xMax]
     lappend ys [$box yMin] [$box yMax]
@@ -196,7 +306,15 @@ dict for {island members} $islands {
   if {$whole} {
     dict set [dict get {full complete gates gate_complete delays delay_complete} $mix] $island $centre
   }
-  dict set islands $island [list $centre [llength $members] $whole $mix]
+  dict set islands $island [list $centre [llength $members] $whole $mix $used]
+}
+proc free_of {island kind} {
+  set key [list $island $kind]
+  expr {[dict exists $::free_count $key] ? [dict get $::free_count $key] : 0}
+}
+proc placed_of {island kind} {
+  set key [list $island $kind]
+  expr {[dict exists $::placed_count $key] ? [dict get $::placed_count $key] : 0}
 }
 
 # Check that each column owns its islands and that the west end and the middle have theirs
@@ -243,11 +361,22 @@ foreach inst [$block getInsts] {
 if {![dict size $complete]} {
   fail "no complete island"
 }
+
+# A used spare still counts as placed, so the reach check holds the islands as the floorplan placed them.
+# Beside it, find the complete islands whose flop and clock gate are both still free for a register bit.
+set bit_islands [dict create]
+dict for {island centre} $complete {
+  if {[free_of $island flop] && [free_of $island gate]} {
+    dict set bit_islands $island $centre
+  }
+}
 set rows {}
+set notes {}
 dict for {unit registers} $units {
   set reach [reach_of $unit]
   set worst 0.0
   set worst_place {}
+  set worst_free 0.0
   set near [dict create]
   foreach register $registers {
     lassign $register x y
@@ -263,13 +392,22 @@ dict for {unit registers} $units {
       set worst $nearest
       set worst_place $register
     }
+    set nearest Inf
+    dict for {island centre} $bit_islands {
+      set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+    }
+    set worst_free [expr {max($worst_free, $nearest)}]
   }
   set covered [expr {$worst <= $reach}]
   if {!$covered} {
     fail [format "%s: a register at (%.1f, %.1f) um lies %.1f um from the nearest complete island, reach %.1f" \
       $unit {*}$worst_place $worst $reach]
   }
-  lappend rows [list $unit [llength $registers] $worst [lsort [dict keys $near]] $reach]
+  if {$worst_free > $reach} {
+    lappend notes [format "%s: a register lies %.1f um from the nearest complete island with a free flop and clock gate, reach %.1f" \
+      $unit $worst_free $reach]
+  }
+  lappend rows [list $unit [llength $registers] $worst [lsort [dict keys $near]] $reach $worst_free]
 }
 
 # Delay cells for a hold fix on an SRAM address bus: the complete islands within the bus reach of the middle
@@ -309,19 +447,52 @@ foreach inst [$block getInsts] {
   set by [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   set near {}
   set cells 0
+  set free_cells 0
   foreach {islands_of_mix per_island} [list $complete $delay_per_island $delay_complete $delay_per_delay_island] {
     dict for {island centre} $islands_of_mix {
       if {abs($bx - [lindex $centre 0]) + abs($by - [lindex $centre 1]) <= $bus_reach} {
         lappend near $island
         incr cells $per_island
+        incr free_cells [free_of $island delay]
       }
     }
   }
   if {$cells < [llength $xs]} {
     fail [format "%s: %d delay cells within %.0f um of its %d address pins" [$inst getName] $cells $bus_reach [llength $xs]]
   }
-  lappend buses [list [$inst getName] [llength $xs] $bx $by $cells [lsort $near]]
+  lappend buses [list [$inst getName] [llength $xs] $bx $by $cells $free_cells [lsort $near]]
 }
+
+# Count the free spares of each kind per zone
+set spare_kinds {}
+foreach {kind master count} $planned_mix {
+  if {$kind ne "tie_lo"} {
+    lappend spare_kinds $kind
+  }
+}
+set zones [dict create]
+foreach island [dict keys $islands] {
+  dict lappend zones [regsub {_[gd]?\d+$} $island ""] $island
+}
+set zone_lines [list [format "%-10s %7s %s" zone islands [join [lmap kind $spare_kinds {format %8s $kind}] ""]]]
+set totals [dict create]
+foreach zone [lsort -dictionary [dict keys $zones]] {
+  set cells {}
+  foreach kind $spare_kinds {
+    set free 0
+    set count 0
+    foreach island [dict get $zones $zone] {
+      incr free [free_of $island $kind]
+      incr count [placed_of $island $kind]
+    }
+    dict incr totals $kind,free $free
+    dict incr totals $kind,placed $count
+    lappend cells [format %8s $free/$count]
+  }
+  lappend zone_lines [format "%-10s %7d %s" $zone [llength [dict get $zones $zone]] [join $cells ""]]
+}
+lappend zone_lines [format "%-10s %7d %s" total [dict size $islands] \
+  [join [lmap kind $spare_kinds {format %8s [dict get $totals $kind,free]/[dict get $totals $kind,placed]}] ""]]
 
 # Write the report
 file mkdir [file dirname $report]
@@ -333,6 +504,11 @@ puts $channel "Floorplan     $::env(FLOORPLAN_ODB)"
 puts $channel [format "Spares        %d full islands, %d gate islands, %d delay islands, %d cells, %.1f um2" \
   [dict size $complete] [dict size $gate_complete] [dict size $delay_complete] [llength [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? 1 : [continue]}}]] \
   $spare_area]
+if {$used_file eq ""} {
+  puts $channel "Used spares   none, no list given"
+} else {
+  puts $channel "Used spares   [llength $used_rows] of [dict size $listed] listed in $used_file"
+}
 puts $channel ""
 puts $channel "Mix of a full island"
 foreach {kind master count} $planned_mix {
@@ -347,31 +523,65 @@ foreach {kind master count} $delay_mix {
   puts $channel [format "  %-8s %-24s %d" $kind $master $count]
 }
 puts $channel ""
-puts $channel [format "%-12s %-6s %9s %8s %6s  %s" island mix "x um" "y um" cells complete]
+puts $channel [format "%-12s %-6s %9s %8s %6s %5s  %s" island mix "x um" "y um" cells used complete]
 foreach island [lsort -dictionary [dict keys $islands]] {
-  lassign [dict get $islands $island] centre count whole mix
-  puts $channel [format "%-12s %-6s %9.2f %8.2f %6d  %s" $island $mix {*}$centre $count [expr {$whole ? "yes" : "no"}]]
+  lassign [dict get $islands $island] centre count whole mix used
+  puts $channel [format "%-12s %-6s %9.2f %8.2f %6d %5d  %s" $island $mix {*}$centre $count $used \
+    [expr {$whole ? "yes" : "no"}]]
+}
+puts $channel ""
+puts $channel "A used spare still counts as placed: an island with used spares stays complete, and the checks of the"
+puts $channel "mix, of each column's islands and of the registers' reach hold the islands as the floorplan placed them."
+puts $channel "The counts of spares below are of free spares only, those that no list names, with their inputs on the"
+puts $channel "island's tie net and their outputs open."
+puts $channel ""
+if {$used_file ne ""} {
+  puts $channel "Used spares, as connected in the database"
+  puts $channel ""
+  puts $channel [format "%-26s %-12s %-22s %s" spare island master pins]
+  foreach row [lsort -index 0 -dictionary $used_rows] {
+    puts $channel [format "%-26s %-12s %-22s %s" {*}$row]
+  }
+  puts $channel ""
+}
+puts $channel "Free spares of each kind per zone, free of placed"
+puts $channel ""
+foreach line $zone_lines {
+  puts $channel $line
 }
 puts $channel ""
 puts $channel "For each unit: its registers and clock gates, its reach, the distance from the farthest of them to its"
-puts $channel "nearest complete island, and the islands within reach of any of them, with the spares that those hold"
+puts $channel "nearest complete island and to the nearest whose flop and clock gate are both free, and the islands"
+puts $channel "within reach of any of them, with the free spares that those hold"
 puts $channel ""
-puts $channel [format "%-18s %9s %8s %9s %7s  %s" unit registers "reach um" "worst um" islands "spares within reach"]
+puts $channel [format "%-18s %9s %8s %9s %8s %7s  %s" unit registers "reach um" "worst um" "free um" islands \
+  "free spares within reach"]
 foreach row [lsort -index 0 -dictionary $rows] {
-  lassign $row unit count worst near reach
+  lassign $row unit count worst near reach worst_free
   set kinds {}
   foreach {kind master per_island} $planned_mix {
-    lappend kinds "$kind [expr {$per_island * [llength $near]}]"
+    set free 0
+    foreach island $near {
+      incr free [free_of $island $kind]
+    }
+    lappend kinds "$kind $free"
   }
-  puts $channel [format "%-18s %9d %8.0f %9.1f %7d  %s" $unit $count $reach $worst [llength $near] [join $kinds ", "]]
+  puts $channel [format "%-18s %9d %8.0f %9.1f %8.1f %7d  %s" $unit $count $reach $worst $worst_free [llength $near] \
+    [join $kinds ", "]]
 }
 puts $channel ""
+foreach note $notes {
+  puts $channel "Note: $note"
+}
+if {[llength $notes]} {
+  puts $channel ""
+}
 puts $channel [format "SRAM address buses: delay cells of the complete islands within %.0f um of the middle of the pins" $bus_reach]
 puts $channel ""
-puts $channel [format "%-42s %5s %9s %8s %6s  %s" macro pins "x um" "y um" delays islands]
+puts $channel [format "%-42s %5s %9s %8s %6s %5s  %s" macro pins "x um" "y um" delays free islands]
 foreach bus [lsort -index 0 $buses] {
-  lassign $bus name pins bx by cells near
-  puts $channel [format "%-42s %5d %9.2f %8.2f %6d  %s" $name $pins $bx $by $cells [join $near ", "]]
+  lassign $bus name pins bx by cells free_cells near
+  puts $channel [format "%-42s %5d %9.2f %8.2f %6d %5d  %s" $name $pins $bx $by $cells $free_cells [join $near ", "]]
 }
 puts $channel ""
 if {[llength $failures]} {
@@ -389,6 +599,21 @@ foreach row [lsort -index 0 -dictionary $rows] {
   lassign $row unit count worst near reach
   puts [format "%-4s  %-18s %5d registers, farthest %5.1f um from a complete island (reach %.0f), %d islands within reach" \
     [expr {$worst <= $reach ? "PASS" : "FAIL"}] $unit $count $worst $reach [llength $near]]
+}
+
+# Show the used and the free spares when a list is given
+foreach note $notes {
+  puts "NOTE  $note"
+}
+if {$used_file ne ""} {
+  puts "Used spares"
+  foreach row [lsort -index 0 -dictionary $used_rows] {
+    puts [format "  %-26s %-12s %-22s %s" {*}$row]
+  }
+  puts "Free spares of each kind per zone, free of placed"
+  foreach line $zone_lines {
+    puts "  $line"
+  }
 }
 puts $verdict
 exit [expr {[llength $failures] ? 1 : 0}]

@@ -5,11 +5,20 @@ design = "designs/edec_eco2.json"
 flow = "build/flow"
 
 # The routed design of ECO 2, made from release 1.5's routed database by make eco2, and the synthesis of the
-# patched RTL that equivalence compares it with
+# patched RTL (make eco2-synth) that equivalence compares it with
 [files]
 synth = "build/eco2/synth/1_2_yosys.v"
 def = "$flow/results/asap7/edec/eco2/6_final.def"
 gds = "$flow/results/asap7/edec/eco2/6_final.gds"
+
+# A metal-only change: the base layers, ports, pins and outline of release 1.5 stay, and so does the clock tree
+# but for the spare clock gate and flop that the change takes into use
+[frozen]
+start = "$flow/results/asap7/edec/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["V0", "M1", "V7", "M8", "V8", "M9", "V9", "Pad"]
+except = ["spare_middle_2_gate_0", "spare_middle_2_flop_0", "clknet_leaf_8_clk_tap_8_clk", "eco2_*", "spare_middle_*_tie_lo", "_04104_", "net1974", "net2574", "net3361", "net3363", "net3381", "net5827", "net602", "net6858", "net7020", "net7798"]
+reason = "The clock tree changes only where ECO 2 clocks the sticky flag OVERREAD: the spare ICGx1 of full island middle_2 hangs on clknet_leaf_8_clk_tap_8_clk, the leaf of the register unit's clock gate beside it, and clocks the spare SDFHx1 of that island; both cells stood in release 1.5's base layers with their inputs tied. On M1 the compare counts the M1 pad of every VIA12 that the change adds or removes on the nets that it rewires (those named here, the eco2_* nets and the used islands' tie nets); each pad (18 by 22 nm) lies inside the cell's M1 pin, so the M1 mask is unchanged, which make eco2-masks shows on the merged M1 of both GDS files"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -20,6 +29,23 @@ name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
 
 # Workload power at TT for one of the accelerator's four decode pipes
+# A metal-only change adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 [[goal]]
 figure = "power_mw"
 max = 70.0
@@ -114,42 +140,46 @@ module = "edec_apb_regs"
 text = ["default: begin"]
 reason = "apb_state has three states in two bits, so no input leads to the fourth code that the default items of its two case statements handle"
 
-# Hand-off views, written by make views and committed in views/
+# Hand-off views of the ECO, written by make eco2-views and committed in views/eco2/
 [[rebuilt]]
-committed = "views/edec.lef"
-built = "build/views/edec.lef"
+committed = "views/eco2/edec.lef"
+built = "build/eco2-views/edec.lef"
 
 [[rebuilt]]
-committed = "views/edec_slow.lib"
-built = "build/views/edec_slow.lib"
+committed = "views/eco2/edec_slow.lib"
+built = "build/eco2-views/edec_slow.lib"
 
 [[rebuilt]]
-committed = "views/edec_fast.lib"
-built = "build/views/edec_fast.lib"
+committed = "views/eco2/edec_fast.lib"
+built = "build/eco2-views/edec_fast.lib"
 
 [[rebuilt]]
-committed = "views/edec_func.sdc"
-built = "build/views/edec_func.sdc"
+committed = "views/eco2/edec_func.sdc"
+built = "build/eco2-views/edec_func.sdc"
 
 [[rebuilt]]
-committed = "views/edec_shift.sdc"
-built = "build/views/edec_shift.sdc"
+committed = "views/eco2/edec_shift.sdc"
+built = "build/eco2-views/edec_shift.sdc"
 
 [[rebuilt]]
-committed = "views/edec_capture.sdc"
-built = "build/views/edec_capture.sdc"
+committed = "views/eco2/edec_capture.sdc"
+built = "build/eco2-views/edec_capture.sdc"
 
-# Faults of the review cases, each planted in a copy of the project: the covering run must fail
+# Faults of the review cases, each planted in a copy of the project: the covering run must fail. The bench runs
+# on the patched copy of the RTL, which make eco2-sources makes again from the planted fault.
 [[fault]]
 patch = "tests/faults/short_groups_start_at_zero.patch"
+build = "make eco2-sources"
 fails = "bench:run/test=short_groups"
 
 [[fault]]
 patch = "tests/faults/tail_waits_for_next_stream.patch"
+build = "make eco2-sources"
 fails = "bench:run/test=streams,seed=7"
 
 [[fault]]
 patch = "tests/faults/halfword_waiver_early.patch"
+build = "make eco2-sources"
 fails = "bench:run/test=streams,seed=7"
 
 [[fault]]
@@ -160,26 +190,32 @@ says = "RESET PHASE FAIL"
 
 [[fault]]
 patch = "tests/faults/group_without_count_limit.patch"
+build = "make eco2-sources"
 fails = "bench:run/test=edges,seed=8"
 
 [[fault]]
 patch = "tests/faults/count_write_while_pending.patch"
+build = "make eco2-sources"
 fails = "bench:run/test=apb,seed=6"
 
 [[fault]]
 patch = "tests/faults/request_taken_after_reset.patch"
+build = "make eco2-sources"
 fails = "bench:run/test=reset_both,seed=5"
 
 [[fault]]
 patch = "tests/faults/count_each_ignored.patch"
+build = "make eco2-sources"
 fails = "bench:run/test=apb,seed=6"
 
 [[fault]]
 patch = "tests/faults/end_queue_overrun.patch"
+build = "make eco2-sources"
 fails = "bench:run/test=short_groups"
 
 [[fault]]
 patch = "tests/faults/end_queue_eight_slots.patch"
+build = "make eco2-sources"
 fails = "bench:run/test=short_groups"
 
 [[fault]]
@@ -190,4 +226,14 @@ says = "PARAM BUFFER FAIL"
 
 [[fault]]
 patch = "tests/faults/access_gate_reads_only.patch"
+build = "make eco2-sources"
 fails = "bench:run/test=workload"
+
+# Fault of ECO 2: the stage leaves bit 0 of STREAMS_DONE on the core reset's keep term, so CTRL.CLEAR toggles it
+# instead of clearing it; the patched bench on the ECO's routed netlist must catch it
+[[fault]]
+name = "eco2_clear_bit0_kept"
+patch = "tests/faults/eco2_clear_bit0_kept.patch"
+build = "make eco2-rerun"
+fails = "gatesim"
+needs = ["build/flow/results/asap7/edec/base/6_final.odb", "build/flow/results/asap7/edec/base/6_final.def", "build/flow/results/asap7/edec/base/6_final.sdc"]
