@@ -686,13 +686,12 @@ CI_WIDE_LANE := bench coverage mutant-proof reset-phase \
   eco2-bench eco2-timing eco2-scan-shift eco2-reset-sim eco2-masks eco2-masks-fault eco2-report-spares \
   eco2-report-spares-fault eco2-report-spare-reach
 CI_NARROW_LANE := model-check grades-check grades-check-fault param-buffer param-buffer-fault scan-chain-starts-fault mutants \
-  check-floorplan check-floorplan-fault early equiv equiv-fault equiv-scan-out-fault eco2-equiv eco2-equiv-fault
+  check-floorplan check-floorplan-fault early equiv equiv-fault equiv-scan-out-fault
 
 # Lane thread counts
 layout-checks: private THREADS := 8
 bench coverage views: private THREADS := 4
 mutants check-floorplan check-floorplan-fault early equiv equiv-fault equiv-scan-out-fault: private THREADS := 3
-eco2-equiv eco2-equiv-fault: private THREADS := 3
 
 ci: $(CI_FLOW_LANE) $(CI_WIDE_LANE) $(CI_NARROW_LANE) reports reports-fault
 

@@ -789,10 +789,10 @@ A change uses a spare as follows:
   into chains 0 and 12, wherever those run; a third needs that bound
   relaxed. ``make check-floorplan`` fails a used spare flop left off the
   chains.
-- Rerun ``make report-spares`` on the changed database: it fails a spare
-  that moved or changed size. It also reports the used spares' outputs as
-  connected, which is what a change does, so read its failures against the
-  change's list of used spares.
+- Rerun the spare report on the changed database with the change's list of
+  used spares (``USED_SPARES``, as ``make eco2-report-spares`` does): it
+  fails a spare that moved or changed size, a used spare missing from the
+  list, a listed one left tied and a listed pin on another net.
 
 A metal-only change on this database must keep unchanged:
 
@@ -942,9 +942,14 @@ Known limits
 - ``make views-check`` compares neither the models' power and leakage groups nor
   their slew and capacitance limits, and it compares the GDS with the
   abstract only by outline, pins and labels.
-- ``make report-spares`` knows no list of used spares: on a database that a
-  metal-only change has made, it fails every used spare whose output is
-  connected or whose input left the tie net, beside any real misuse.
+- ``make eco2-report-spares`` judges the ECO's database against the list of
+  used spares that the ECO stage writes. A further change must write its own
+  list in the same form (``NAME MASTER PIN=NET ...``), or the report fails
+  every spare that it uses.
+- The project's own equivalence run (``make equiv``, which pairs registers
+  by name) found no relation for the flag's spare flop within its budget on
+  the ECO's netlist, so the ECO's netlist is proved equal to the patched RTL
+  by sign-off's ``equiv`` and ``rtl`` checks alone.
 - The spare plan gives 94.3% of the timing endpoints an island with gates
   within their own reach at 667 ps; the other 5.7% take a changed gate only
   at 741 ps or where their path has more slack (section Spare cells).

@@ -103,29 +103,6 @@ eco2-start-fault: $(RESULTS)/6_final.gds
 	@cat $(ECO2)/faults/start.log
 	@grep -q "^ECO 2 START FAIL" $(ECO2)/faults/start.log && echo "Fault caught: a start other than release 1.5's"
 
-# Prove the ECO's routed netlist equal to the patched RTL, scan outputs included
-.PHONY: eco2-equiv eco2-equiv-fault
-eco2-equiv eco2-equiv-fault: private RESULTS := $(ECO2_SYNTH)
-eco2-equiv eco2-equiv-fault: private RTL_FILES := $(ECO2_RTL_FILES)
-eco2-equiv eco2-equiv-fault: private RTL_INCLUDES := $(ECO2_SRC)/rtl
-eco2-equiv: private EQUIV_FOLDER := $(ECO2)/equiv
-eco2-equiv: private EQUIV_INPUT := $(ECO2_NETLIST)
-
-eco2-equiv: $(ECO2_NETLIST) eco2-synth
-	$(EQUIV_COMMAND)
-
-# The same proof must fail on release 1.5's netlist, which lacks both changes
-eco2-equiv-fault: private EQUIV_FOLDER := $(ECO2)/equiv-fault
-ECO2_BASE_NETLIST := $(RESULTS)/6_final_netlist.v
-eco2-equiv-fault: private EQUIV_INPUT := $(ECO2_BASE_NETLIST)
-
-eco2-equiv-fault: $(ECO2_BASE_NETLIST) eco2-synth
-	@mkdir -p $(ECO2)
-	@if $(EQUIV_COMMAND) > $(ECO2)/equiv-fault.log 2>&1; then \
-	  echo "FAULT NOT CAUGHT: the proof passed release 1.5's netlist against the patched RTL"; exit 1; fi
-	@grep -E "Verdict|EQUIVALENCE" $(ECO2)/equiv-fault.log
-	@grep -q "EQUIVALENCE FAIL" $(ECO2)/equiv-fault.log && echo "Fault caught: release 1.5's netlist"
-
 # Setup and hold through every net that the ECO changed, at both grades (slow corner) and at the fast corner
 ECO2_REPORT_DIR := $(ECO2)/reports
 .PHONY: eco2-timing

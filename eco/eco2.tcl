@@ -106,9 +106,17 @@ set start_cells {}
 foreach cell [$block getInsts] {
   dict set start_cells [$cell getName] [list [$cell getLocation] [$cell getOrient] [[$cell getMaster] getName]]
 }
+proc wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  set box [$wire getBBox]
+  list [$wire length] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 set start_nets {}
 foreach net [$block getNets] {
-  dict set start_nets [$net getName] 1
+  dict set start_nets [$net getName] [wire_print $net]
 }
 
 # Reconnect a pin, and note the nets on both sides as changed
@@ -614,11 +622,23 @@ if {$antennas > 0} {
   fail "$antennas antenna violations, see $::env(REPORTS_DIR)/5_2_eco2_antennas.log"
 }
 
+# Find the nets of the start whose wires the router moved while it cleared its own violations
+set neighbours {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $start_nets $name] && $name ni $rerouted && ![$net isSpecial]
+      && [dict get $start_nets $name] ne [wire_print $net]} {
+    lappend neighbours $name
+  }
+}
+puts "ECO 2: the router also moved the wires of [llength $neighbours] other nets: $neighbours"
+
 # Write the report, the list of used spares and the routed design, which the final step completes
 set channel [open $report_file w]
 puts $channel "ECO 2: clear of STREAMS_DONE and the sticky flag OVERREAD"
 puts $channel "cells added 0, removed 0, moved 0, resized 0 (checked against the start)"
 puts $channel "nets rerouted [llength $rerouted], nets routed new [llength $created], router violations $violations"
+puts $channel "other nets whose wires the router moved: [llength $neighbours] [join $neighbours { }]"
 puts $channel ""
 puts $channel [format "%-44s %-34s %s" pin from to]
 foreach item $connections {
@@ -627,7 +647,7 @@ foreach item $connections {
 puts $channel ""
 puts $channel [format "%-34s %10s" net "wire (um)"]
 set total 0
-foreach name [concat $rerouted $created] {
+foreach name [concat $rerouted $neighbours $created] {
   set wire [[$block findNet $name] getWire]
   set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
   set total [expr {$total + $length}]
