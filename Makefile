@@ -683,10 +683,10 @@ CI_WIDE_LANE := bench coverage mutant-proof reset-phase \
   report-skew report-latency report-endpoints report-vt report-utilization check-latency report-scan-enable \
   report-skew-fault report-latency-fault report-endpoints-fault report-vt-fault report-utilization-fault check-latency-fault \
   report-scan-enable-fault report-spares report-spares-fault report-spare-reach report-spare-reach-fault \
-  eco2-bench eco2-timing eco2-scan-shift eco2-reset-sim eco2-masks eco2-masks-fault eco2-report-spares \
-  eco2-report-spares-fault eco2-report-spare-reach
+  eco2-bench eco2-reports eco2-report-spares eco2-report-spares-fault eco2-report-spare-reach
 CI_NARROW_LANE := model-check grades-check grades-check-fault param-buffer param-buffer-fault scan-chain-starts-fault mutants \
-  check-floorplan check-floorplan-fault early equiv equiv-fault equiv-scan-out-fault
+  check-floorplan check-floorplan-fault early equiv equiv-fault equiv-scan-out-fault eco2-timing eco2-scan-shift \
+  eco2-reset-sim eco2-masks eco2-masks-fault
 
 # Lane thread counts
 layout-checks: private THREADS := 8

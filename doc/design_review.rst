@@ -569,3 +569,68 @@ R63, R64 and R67 to R71; R74 came from a trial of attempt 2.
      - V7 was listed among the layers a metal-only change may touch, but it only joins the M7 straps to the M8 grid.
      - Corrected: a change may touch V1 to V6 and M2 to M7.
      - ``doc/specification.rst``, section Spare cells
+
+Findings on ECO 2
+-----------------
+
+The section ECO 2 of the specification, the interface's section Clear and
+the sticky flag, ``eco/rtl.patch`` and the ECO stage were reviewed against
+release 1.5's routed netlist and the ECO's, by a reviewer with no part in
+them. The reviewer traced the keep and reset terms, the set term and the read
+of bit 5 through both netlists, evaluated them over all their inputs, and
+found the logic of the change correct. R83 came from writing the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R76
+     - high
+     - The ECO's bench still checked release 1.5's rule that ``CTRL.CLEAR`` leaves ``STREAMS_DONE`` alone, so 8 of 12 runs failed on the patched RTL, and no run read past a stream's last word, so the set term, the read of bit 5, a clear against a set and the flag's life through an APB reset had no test. The planted fault ``eco2_clear_bit0_kept`` would have failed for the wrong reason.
+     - ``eco/tb.patch`` clears the model's ``STREAMS_DONE`` and ``OVERREAD`` at every accepted ``CLEAR``, and adds directed tests: a clear swept cycle by cycle across a stream's end (same cycle, one before, one after, each required to be reached), the flag set by a stream decoded four latents past its end, held through an APB reset and a well-formed stream and cleared by ``CLEAR``, a clear swept against a set, and a core reset in mid-traffic clearing both. On release 1.5's RTL 9 of 12 runs fail with the new checks' messages.
+     - Bench runs ``apb``, ``malformed`` and ``reset_core`` (``make eco2-bench``, in CI); ``make eco2-bench-fault``; fault ``eco2_clear_bit0_kept`` (gatesim on the ECO's netlist)
+   * - R77
+     - medium
+     - The project's own equivalence run (eqcheck, which pairs registers by name) ended with no answer on the ECO's netlist, since the spare flop and clock gate have no partner by name in the patched RTL. Run again with the core and APB resets named, it still found no relation within its 20-minute budget.
+     - Sign-off's ``equiv`` (against the resynthesized patched RTL) and ``rtl`` checks prove the ECO's netlist, and CI runs ``equiv`` on it. Open: the own run stays out of CI for the ECO.
+     - ``make eco2-layout-checks`` (in CI, ``equiv``); ``runs/eco-002.rst``
+   * - R78
+     - medium
+     - While it cleared five violations of its own, the router moved the wires of ``_05540_``, an SRAM output of P0 whose pins the change did not touch, onto M5 with four VIA56. The stage's report listed 18 rerouted nets and left it out, so the timing report missed it.
+     - The stage compares every net's wires with the start after routing and reports the nets that the router moved; ``_05540_`` is listed and timed. Open: the router is not kept from moving a neighbour (the move stays on M5, a layer that a metal-only change may touch).
+     - ``make eco2`` (report ``5_2_eco2.rpt``), ``make eco2-timing`` (in CI)
+   * - R79
+     - medium
+     - With 496 flops chain 12 no longer inverts at ``scan_out``, so the chip's patterns for chain 12 change, but the hand-off still gave 11,902 flops and chain 12 as 495 and inverted, and the specification still let two used flops onto the chains.
+     - The hand-off's scan table and the specification give chain 12 at 496 flops, not inverted, 11,903 flops in all, and only chain 0 left for another used flop.
+     - ``make eco2-scan-shift`` (in CI)
+   * - R80
+     - low
+     - The flag's flop, clocked by a spare gate on a leaf ahead of the gated branches, is the earliest register of the tree (285.6 ps against 299.4 ps for release 1.5's earliest), which widens the core skew from 38.5 ps toward the 60 ps limit.
+     - The specification says so, and the run record gives the skew of the ECO's database.
+     - Sign-off's ``clocks``; ``make eco2-reports`` (report-skew); ``runs/eco-002.rst``
+   * - R81
+     - low
+     - The interface said the flag tells software that a stream was sent with too long a count, but the zero halfwords that fill a stream's last word are read without setting it, so a count one to three latents too long can leave it at 0.
+     - The interface says that the flag is not a complete check and why.
+     - ``doc/interface.rst``, section Clear and the sticky flag
+   * - R82
+     - low
+     - The section ECO 2 gave the reset pins' distance as 25 to 30 um (18.8 to 28.4 um in the DEF), said its slack table covered every changed net, and the registers' interface did not name ``event_overread``. The change kinds described a different path than the change as made.
+     - Corrected, and the change kinds point to section ECO 2.
+     - ``doc/specification.rst``
+   * - R83
+     - low
+     - The sweep of the bench takes a read and a write started from one ``apb_pclk`` edge to be taken in the same ``clk`` cycle, which the interface implied but did not state, and the interface did not say whether a counter event in the clear's cycle counts.
+     - The interface states both (one handshake for reads and writes; the event is not counted).
+     - ``doc/interface.rst``; bench run ``apb``
+   * - R84
+     - low
+     - The ECO's sign-off configurations named committed views in ``views/eco2`` that did not exist yet.
+     - ``make eco2-views-release`` wrote them; the LEF equals release 1.5's byte for byte.
+     - Sign-off's ``rebuilt`` check of both ECO configurations

@@ -671,9 +671,10 @@ every edge and may take random accesses. In capture mode the access gates
 follow the chip enable, as in functional mode.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, both on the west edge.
-The 24 chains hold 11,902 scan flops (signoff-009, ``make scan-shift``);
-the 32 spare flops stand outside them until a change uses one (section Spare
-cells). The
+The 24 chains hold 11,903 scan flops in release 1.6 (``make
+eco2-scan-shift``; 11,902 in release 1.5), with the flag's spare flop on
+chain 12. The 31 unused spare flops stand outside them until a change uses
+one (section Spare cells). The
 four flops of the two reset synchronizers are on no chain, since their
 asynchronous clear has no scan twin. Each scan flop inverts, so a chain with
 an odd number of flops returns its input inverted at ``scan_out``.
@@ -685,7 +686,9 @@ Chains                     Flops At scan_out  Content
                                               first, then the lockup latch
                                               ``scan_lockup_0_0`` (DLLx3), then
                                               ``clk`` flops
-12                         495   inverted     ``clk`` flops
+12                         496   not inverted ``clk`` flops, the flag's flop at
+                                              position 118 (release 1.5: 495,
+                                              inverted)
 1 to 11 and 13 to 23       496   not inverted ``clk`` flops
 ========================== ===== ============ =======================================
 
@@ -784,10 +787,10 @@ A change uses a spare as follows:
   its unit and its test enable ``SE`` from ``scan_en``. A used flop takes
   its ``CLK`` from such a leaf net or from the used clock gate, and goes
   into a chain (its ``SI`` from the chain, its ``SE`` from ``scan_en``).
-  Chains 0 and 12 hold 495 flops and the others 496, and the scan check
-  keeps them within one flop of each other, so the first two used flops go
-  into chains 0 and 12, wherever those run; a third needs that bound
-  relaxed. ``make check-floorplan`` fails a used spare flop left off the
+  The scan check keeps the chains within one flop of each other. In release
+  1.5 chains 0 and 12 held 495 flops and the others 496. ECO 2 put its flop
+  on chain 12, so the next used flop goes into chain 0, wherever that runs,
+  and a third needs that bound relaxed. ``make check-floorplan`` fails a used spare flop left off the
   chains.
 - Rerun the spare report on the changed database with the change's list of
   used spares (``USED_SPARES``, as ``make eco2-report-spares`` does): it

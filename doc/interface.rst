@@ -190,8 +190,8 @@ decoder takes its word 0, which it does only while ``RUN`` is 1 and
 ``LATENT_COUNT`` is not zero. While ``RUN`` is 0 the decoder starts no new
 stream, and a stream in progress is finished. Records and bitstream words are
 still accepted while space lasts. Writing 1 to ``CTRL.CLEAR`` sets every
-counter and ``STATUS.STREAMS_DONE`` to zero and clears ``STATUS.OVERREAD``;
-the bit reads 0 (section Clear and the sticky flag). ``CTRL.COUNT_EACH``
+counter, ``STATUS.STREAMS_DONE`` and ``STATUS.OVERREAD`` to zero (section
+Clear and the sticky flag). The bit itself always reads 0. ``CTRL.COUNT_EACH``
 makes every stream wait for a count of its own (section Latent count).
 
 Latent count
@@ -265,8 +265,8 @@ Bits    Name                 Meaning
 
 Bits 3:0 show the block's state, and 0xE after the core reset is that of an
 idle, empty block. Bits 4, 5 and 31:16 are registers that the core reset sets
-to zero; ``CTRL.CLEAR`` also sets bits 5 and 31:16 to zero, but not
-``COUNT_PENDING``.
+to zero. ``CTRL.CLEAR`` also sets bits 5 and 31:16 to zero, but it leaves
+``COUNT_PENDING`` as it is.
 In release 1.5 and before, bit 5 reads 0 and ``CTRL.CLEAR`` leaves
 ``STREAMS_DONE`` as it is; release 1.6 changes both by a metal-only change
 (ECO 2, specification section ECO 2).
@@ -276,7 +276,9 @@ Clear and the sticky flag
 
 The core takes one APB access at a time, each in one ``clk`` cycle, and a
 read returns the values that the registers hold in the cycle in which the
-core takes it. A register that changes in cycle C (at the ``clk`` edge that
+core takes it. A read and a write that start from the same ``apb_pclk`` edge
+are taken in the same ``clk`` cycle, since both cross by the same
+handshake. A register that changes in cycle C (at the ``clk`` edge that
 ends it) therefore shows its new value to a read that the core takes in
 cycle C + 1 or later, and its old value to a read taken in cycle C or
 earlier. Since the core completes one access before it takes the next, a read
@@ -290,10 +292,14 @@ comes later (the cycle at whose end ``STATUS.STREAM_ACTIVE`` falls). The flag
 its halfword queue holds no halfword of the stream, which happens only after
 the stream's ``bs_tlast`` word has been taken and used up: the
 renormalization then reads a halfword of zero (section Bitstream). A
-well-formed stream never sets it; it tells software that a stream was
+well-formed stream never sets it. The flag tells you that a stream was
 malformed, or was sent with a ``LATENT_COUNT`` longer than the one that it
 was encoded with, and that the latents decoded from that point on are not
-the encoder's.
+the encoder's. It is not a complete check. The unused halfwords of a
+stream's last word are zero and are read without setting it, so a count one
+to three latents too long can leave it at 0. A stream ends, for
+``STREAMS_DONE``, no earlier than the cycle in which its last latent sets the
+flag.
 
 ======================================== ===================================
 Events in the same or in nearby cycles   Outcome
@@ -318,7 +324,8 @@ of traffic                               of its reset; a stream in progress
 
 A write of ``CTRL`` with ``CLEAR`` set also writes ``RUN`` and
 ``COUNT_EACH`` from the same data, as any ``CTRL`` write does, and clears the
-counters in the same cycle as ``STREAMS_DONE`` and ``OVERREAD``. The APB reset
+counters in the same cycle as ``STREAMS_DONE`` and ``OVERREAD``. A counter
+event in that cycle is not counted. The APB reset
 changes none of these registers.
 
 Performance counters

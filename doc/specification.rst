@@ -526,7 +526,10 @@ while ``run`` is 1: ``event_issued``, ``event_useful``, ``event_dropped``,
 ``event_stream_done``, and the status levels ``stream_active``,
 ``param_empty``, ``bitstream_empty`` and ``output_empty``. The decoder also
 gives it ``stream_start``, high in the cycle in which it takes a stream's
-word 0 and loads its latent counter from ``latent_count``.
+word 0 and loads its latent counter from ``latent_count``. From release 1.6
+(ECO 2, ``eco/rtl.patch``) it also gives ``event_overread``, high in a cycle
+in which the decoder renormalizes a state with no halfword left in its
+current word, which sets ``STATUS.OVERREAD``.
 
 Changes after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -771,7 +774,9 @@ Change kinds
 ^^^^^^^^^^^^
 
 The mix of an island is sized by five kinds of change, each worked through
-on a place in the netlist:
+on a place in the netlist. Section ECO 2 gives the first change that was made
+from the spares, which took a different path through the netlist than the
+examples below.
 
 .. list-table::
    :header-rows: 1
@@ -1021,9 +1026,10 @@ output is connected is in use. A used spare clock gate has its test enable
 other clock gate. A used spare flop is stitched into a chain: its ``SI``
 and ``SE`` come off the tie net, ``SE`` onto ``scan_en``,
 and it goes between two flops of a chain of the shorter length, so that the
-chains stay within one flop of each other. Chains 0 and 12 hold 495 flops
-and the others 496, so two used flops fit; a third needs the bound of one
-flop relaxed. The scan check
+chains stay within one flop of each other. In release 1.5 chains 0 and 12
+held 495 flops and the others 496, so two used flops fit. ECO 2 took chain
+12, so only chain 0 can take another used flop, and a third needs the bound
+of one flop relaxed. The scan check
 (``check_floorplan.tcl``) counts a spare flop with its ``SI`` off the tie
 net as used and requires it on a chain, and the scan shift simulation
 counts it with the chained flops. The clock pin of a used flop or clock gate
@@ -1086,7 +1092,7 @@ counters' terms, so no gate is needed:
      - ``net3361``, ``net3363``
      - ``eco2_streams_clear``, the spare BUFx6f of ``net7020``
 
-The ten reset pins lie 25 to 30 um from ``net7020``'s inverter, so they take
+The ten reset pins lie 19 to 28 um from ``net7020``'s inverter, so they take
 the BUFx6f of full island ``middle_2``, which stands among them.
 
 STATUS.OVERREAD
@@ -1141,7 +1147,8 @@ Of the three inputs of bit 5's OR3 (``_29613_``) the script takes the one
 with the most setup slack, C (``net7798``, a hold buffer's output). The flop
 goes onto chain 12 between ``u_param_buffer.next_data[25]`` and
 ``next_data[27]``, the pair of clk flops nearest the island, so chain 12 holds
-496 flops like the others but chain 0. The spare gate hangs on a leaf ahead
+496 flops like the others but chain 0, and returns its input at ``scan_out``
+without inversion, where release 1.5 inverted it. The spare gate hangs on a leaf ahead
 of the gated branches, which clocks the flag's flop about 30 ps before its
 neighbours on the chain, so the script pads its scan output with a spare
 delay cell until the next flop's hold slack in the flow's estimate clears
@@ -1158,8 +1165,11 @@ M7. The detours that put a gate into a path stay inside the reach: the
 longest, ``eco2_consume_low`` (35 um) and ``_04104_`` (42 um, the count bit
 to the AOI21), sit on paths with over 40 ps left at 667 ps. The table gives
 the setup slack at SS and the hold slack at FF of the worst path through
-each changed net's driver, from ``make eco2-timing`` (the flow's extraction,
-ECO of attempt ``eco-002``), before and after:
+the driver of the nets that took a gate or the most load, from ``make
+eco2-timing`` (the flow's extraction, attempt ``eco-002``), before and
+after. ``build/eco2/reports/timing_*.rpt`` gives every changed net, and the
+neighbour ``_05540_`` (an SRAM output of P0) that the router moved onto M5
+while it cleared its own violations:
 
 =========================== ======== =============== =============== ============
 Net                         Wire um  Setup at 667 ps Setup at 741 ps Hold FF
@@ -1177,7 +1187,10 @@ Net                         Wire um  Setup at 667 ps Setup at 741 ps Hold FF
 
 The worst setup slack through the changed nets is 26.1 ps at 667 ps, on the
 STATUS select that was already the worst of them (35.2 ps), and the worst
-hold slack is 18.4 ps at FF, on the leaf net, as before. Sign-off's figures
+hold slack is 18.4 ps at FF, on the leaf net, as before. The flag's flop,
+clocked by a spare gate on a leaf ahead of the gated branches, is the
+earliest register of the tree, which widens the core skew (``runs/eco-002.rst``
+gives it against the 60 ps limit). Sign-off's figures
 are in ``runs/eco-002.rst``.
 
 Layers

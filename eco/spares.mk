@@ -47,3 +47,12 @@ eco2-report-spare-reach: $(SLOPES)
 	ODB=$(ECO2_SPARES_ODB) SPEF=$(basename $(ECO2_SPARES_ODB)).spef SDC=$(basename $(ECO2_SPARES_ODB)).sdc \
 	  SLOPES=$(SLOPES) SLOW_PERIOD_PS=$(SPEC_PERIOD_PS) PLATFORM_DIR=$(PLATFORM_DIR) USED_SPARES=$(ECO2_USED_SPARES) \
 	  REPORT=$(ECO2_SPARES_REPORTS)/spare_reach.rpt $(PNR_SCRIPT) scripts/report_spare_reach.tcl
+
+# The project's reports on the ECO's routed database: core skew, clock latency, the hold-enable and broadcast
+# endpoints at both grades, the threshold mix, the starting utilization, scan_en settling, and the latency from
+# the patched bench
+.PHONY: eco2-reports
+eco2-reports: $(ECO2_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory report-skew report-latency report-endpoints report-vt report-utilization \
+	  report-scan-enable check-latency REPORT_ODB=$(ECO2_SPARES_ODB) REPORT_DIR=$(ECO2_SPARES_REPORTS) \
+	  BENCH_REPORT=build/signoff/eco2-bench/report.json

@@ -37,10 +37,12 @@ def main():
     parser.add_argument("final")
     parser.add_argument("--frozen", required=True, help="layers that must not change, comma separated")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--layers", help="compare only these layers, comma separated")
     args = parser.parse_args()
     frozen = args.frozen.split(",")
     names = [name for name, _ in LAYERS]
-    unknown = [name for name in frozen if name not in names]
+    selected = args.layers.split(",") if args.layers else names
+    unknown = [name for name in frozen + selected if name not in names]
     if unknown:
         sys.exit(f"MASK COMPARE FAIL: unknown layers {unknown}")
 
@@ -51,6 +53,8 @@ def main():
     lines = [f"Mask compare of {args.final} against {args.start}", "",
              f"{'layer':8} {'gds':>4} {'frozen':>6} {'shapes':>8} {'area um2':>10}"]
     for name, number in LAYERS:
+        if name not in selected:
+            continue
         before = region(start_layout, start_top, number)
         after = region(final_layout, final_top, number)
         difference = before ^ after
@@ -71,7 +75,7 @@ def main():
     if failures:
         print("MASK COMPARE FAIL")
         return 1
-    print(f"MASK COMPARE PASS: {len(frozen)} frozen layers unchanged")
+    print(f"MASK COMPARE PASS: {len([name for name in frozen if name in selected])} frozen layers unchanged")
     return 0
 
 
