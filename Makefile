@@ -644,14 +644,23 @@ power-table-fault:
 	done; \
 	exit $$status
 
-# The whole sign-off from a clean checkout: the flow to GDS, the views, the sign-off command in every mode and
-# corner, and the project's own checks on the routed database. Sign-off's verdict and the checks' results are
-# all reported before the target fails on any.
+# The whole sign-off from a clean checkout: the flow to GDS, ECO 2 on its routed database, the views of both, the
+# sign-off command for both grades of each in every mode and corner, and the project's own checks on both routed
+# databases. Sign-off's verdict and the checks' results are all reported before the target fails on any.
 SIGNOFF_ARGS ?=
-signoff: views
+signoff: views eco2-views eco2-synth
 	@status=0; \
 	$(SIGNOFF) run signoff/edec.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/edec || status=1; \
 	$(SIGNOFF) run signoff/edec_1500.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/edec_1500 || status=1; \
+	$(SIGNOFF) run signoff/edec_eco2.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/edec_eco2 || status=1; \
+	$(SIGNOFF) run signoff/edec_eco2_1500.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/edec_eco2_1500 || status=1; \
+	$(MAKE) --no-print-directory -k eco2-start-fault eco2-timing eco2-scan-shift eco2-reset-sim eco2-masks eco2-masks-fault \
+	  eco2-report-spares eco2-report-spares-fault eco2-report-spare-reach || status=1; \
+	$(MAKE) --no-print-directory -k eco2-reports BENCH_REPORT=build/signoff/edec_eco2/report.json || status=1; \
+	$(MAKE) --no-print-directory -k check-latency BENCH_REPORT=build/signoff/edec_eco2_1500/report.json \
+	  REPORT_ODB=$(ECO2_RESULTS)/6_final.odb REPORT_DIR=$(ECO2_SPARES_REPORTS)/1500 || status=1; \
+	$(PYTHON) scripts/report_worst_paths.py build/signoff/edec_eco2 $(ECO2_SPARES_REPORTS)/worst_paths.rst || status=1; \
+	$(PYTHON) scripts/report_worst_paths.py build/signoff/edec_eco2_1500 $(ECO2_SPARES_REPORTS)/worst_paths_1500.rst || status=1; \
 	$(MAKE) --no-print-directory -k grades-check scan-shift reset-sim reset-phase reports power-table power-table-fault \
 	  BENCH_REPORT=build/signoff/edec/report.json || status=1; \
 	$(MAKE) --no-print-directory -k check-latency power-table BENCH_REPORT=build/signoff/edec_1500/report.json \

@@ -55,4 +55,4 @@ eco2-report-spare-reach: $(SLOPES)
 eco2-reports: $(ECO2_RESULTS)/6_final.gds
 	@$(MAKE) --no-print-directory report-skew report-latency report-endpoints report-vt report-utilization \
 	  report-scan-enable check-latency REPORT_ODB=$(ECO2_SPARES_ODB) REPORT_DIR=$(ECO2_SPARES_REPORTS) \
-	  BENCH_REPORT=build/signoff/eco2-bench/report.json
+	  BENCH_REPORT=$(or $(filter-out build/signoff/bench/report.json,$(BENCH_REPORT)),build/signoff/eco2-bench/report.json)
