@@ -236,9 +236,11 @@ build = "make eco2-sources"
 fails = "bench:run/test=workload"
 
 # Fault of ECO 2: the stage leaves bit 0 of STREAMS_DONE on the core reset's keep term, so CTRL.CLEAR toggles it
-# instead of clearing it; the patched bench on the ECO's routed netlist must catch it
+# instead of clearing it; the patched bench on the ECO's routed netlist must catch it. Its gate-level runs of both
+# netlists, with and without the fault, take about an hour on one core, so it runs with --release.
 [[fault]]
 name = "eco2_clear_bit0_kept"
+release = true
 patch = "tests/faults/eco2_clear_bit0_kept.patch"
 build = "make eco2-rerun"
 fails = "gatesim"
