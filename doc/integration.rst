@@ -7,10 +7,13 @@ and its synthesis engine (south). This note goes with the block's hand-off
 views and tells you what the macro needs from the chip around it. Ports,
 registers and transfer rules are in :doc:`interface`.
 
-This note goes with release 1.5, the routed design of sign-off runs
-signoff-009 at commit 2b65317: release 1.4's RTL and constraints with spare
-cells in the base layers (section Spare cells). One routed database serves
-two speed grades, each signed off on its own:
+This note goes with release 1.6: release 1.5's base layers, with the
+metal-only change ECO 2 (section ECO 2), signed off as run eco-002 at commit
+fd6f4f7. Release 1.5 is the routed design of sign-off run signoff-009 at
+commit 2b65317, release 1.4's RTL and constraints with spare cells in the
+base layers (section Spare cells); most figures below are its own, and
+section ECO 2 gives what changed. One routed database serves two speed
+grades, each signed off on its own:
 
 ========== ======== ========================== ======================================
 Grade      ``clk``  Sign-off                   Hand-off constraints
@@ -838,6 +841,22 @@ stream, or a stream sent with a ``LATENT_COUNT`` longer than its encoding.
 :doc:`interface` (section Clear and the sticky flag) gives the cycle from
 which a read shows each change and the outcome of a clear against a stream's
 end or a set.
+
+Views and sign-off
+~~~~~~~~~~~~~~~~~~
+
+``make eco2-views`` writes the ECO's views of both grades into
+``build/eco2-views`` and ``build/eco2-views-1500``, and ``make
+eco2-views-release`` copies the abstract, the timing models and the
+constraints into ``views/eco2``, in the same form as ``views/``. The
+abstract equals release 1.5's byte for byte, since no pin or obstruction
+changed. ``signoff/edec_eco2.toml`` (741 ps) and
+``signoff/edec_eco2_1500.toml`` (667 ps) gave ``SIGNOFF PASS`` on the ECO's
+database (eco-002): setup +86.5 ps and +12.5 ps at SS, hold +8.3 ps at FF in
+every mode, 61.0 and 66.1 mW on the workload, IR drop at most 0.85% and
+0.93%, and sign-off's clock skew 48.5 ps (35.7 ps in release 1.5), since
+the flag's flop is the earliest register of the tree. ``runs/eco-002.rst``
+has the figures.
 
 Masks that change
 ~~~~~~~~~~~~~~~~~

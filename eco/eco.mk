@@ -94,10 +94,10 @@ eco2-netlist: $(ECO2_NETLIST)
 
 $(ECO2_NETLIST): $(ECO2_RESULTS)/6_final.gds
 
-# The stage must stop on a start that is not release 1.5's: a copy of the DEF with one via moved
+# The stage must stop on a start that is not release 1.5's: a copy of the DEF with one placed cell fixed
 eco2-start-fault: $(RESULTS)/6_final.gds
 	@mkdir -p $(ECO2)/faults
-	sed '0,/^- u_apb_regs/s/^- u_apb_regs/- u_apb_regs /' $(RESULTS)/6_final.def > $(ECO2)/faults/start.def
+	sed '0,/ + PLACED /s/ + PLACED / + FIXED /' $(RESULTS)/6_final.def > $(ECO2)/faults/start.def
 	@if ($(call eco2_check_start,$(ECO2)/faults/start.def)) > $(ECO2)/faults/start.log 2>&1; then \
 	  echo "FAULT NOT CAUGHT: the ECO stage took a start that is not release 1.5's"; exit 1; fi
 	@cat $(ECO2)/faults/start.log

@@ -58,3 +58,6 @@ spare-002,global route 667 ps,8.0,0.0,10.0,,,,runs/spare-002.rst
 spare-002,route 667 ps,5.8,0.0,10.0,0,0,9115.9,runs/spare-002.rst
 spare-002,signoff 667 ps (signoff-009),12.5,0.0,7.5,0,0,9115.9,runs/signoff-009.rst
 spare-002,signoff 741 ps (signoff-009),86.5,0.0,7.5,0,0,9115.9,runs/signoff-009.rst
+eco-002,eco2 timing 667 ps (flow's extraction),5.8,0.0,2.7,0,0,9115.9,runs/eco-002.rst
+eco-002,signoff 741 ps (edec_eco2),86.5,0.0,8.3,0,0,9115.9,runs/eco-002.rst
+eco-002,signoff 667 ps (edec_eco2_1500),12.5,0.0,8.3,0,0,9115.9,runs/eco-002.rst
