@@ -37,7 +37,8 @@ Port                Dir Description
 A record transfers in each cycle in which ``param_valid`` and ``param_ready``
 are both high. Records carry no index: the n-th record accepted since the
 core reset belongs to the n-th latent decoded. ``param_ready`` does not depend
-on ``param_valid`` in the same cycle.
+on ``param_valid`` in the same cycle. ``param_valid`` may fall before its
+record transfers; the record is then not taken.
 
 A channel group is at most 256 records. It ends with the record that has
 ``param_last`` high, or with its 256th record, whichever comes first. Groups
@@ -53,10 +54,11 @@ while its bank holds 16 groups whose latents have not all retired, until the
 oldest of them has. Up to three records (the waiting one included) are held
 at the port while the link stalls, two when the link offers a record in
 every cycle. While ``CTRL.RUN`` is 0 and no stream is
-in progress, no latent retires. From an empty block the link then delivers
-512 records in groups of 16 records or more, and in shorter groups of N
-records 32 groups and the first N - 1 records of the next (32 records in
-groups of 1, 65 in groups of 2, 263 in groups of 8), before the waiting
+in progress, no latent retires. From an empty block the link then delivers,
+in groups of N = 16 to 256 records, 256 + N x floor(256 / N) records (512
+when N divides 256), and in shorter groups of N records 32 groups and the
+first N - 1 records of the next (32 records in groups of 1, 65 in groups
+of 2, 263 in groups of 8), before the waiting
 records at the port. The block needs no more to decode at the full rate:
 with 16 groups stored in each bank the link is at least 12 records ahead of
 the decoder's reads. A run of 300
@@ -136,6 +138,8 @@ latent and is padded with zero bytes above it. The next stream starts a new
 word. ``latent_valid`` stays high, with the word unchanged, until the word is
 taken. While ``latent_valid`` is low, ``latent_data`` and ``latent_last``
 have no meaning, and ``latent_data`` may be unknown after reset.
+``latent_valid``, ``latent_data`` and ``latent_last`` do not depend on
+``latent_ready`` in the same cycle.
 
 APB
 ---
@@ -157,8 +161,11 @@ The interface follows AMBA APB with wait states (``apb_pready``) and error
 responses (``apb_pslverr``). Strobes and protection are not implemented.
 The register ``ID`` answers in the first cycle of the access phase. Every
 other register is in the ``clk`` domain, so an access to it crosses over and
-back and completes after a few cycles of each clock (at most 12
-``apb_pclk`` cycles when ``clk`` runs at 741 ps, and no more at 667 ps).
+back and completes after a few cycles of each clock: at most 12
+``apb_pclk`` cycles when ``clk`` runs at 741 ps, and no more at 667 ps,
+counted from the first cycle of the setup phase to the cycle in which
+``apb_pready`` is high, both included. ``apb_pclk`` may stop between
+accesses.
 
 Register map
 ~~~~~~~~~~~~
@@ -181,8 +188,9 @@ Offset Name             Type Reset  Description
 0x02C  ``LATENTS``      RO   0      Counter
 ====== ================ ==== ====== ========================================
 
-An access to any other offset completes with ``apb_pslverr`` high and reads
-zero, and a write there changes nothing. A write to a read-only register
+An access to any other offset completes in the first cycle of its access
+phase, as ``ID`` does, with ``apb_pslverr`` high and reads zero, and a write
+there changes nothing. A write to a read-only register
 changes nothing and completes without error. Unused bits read zero.
 
 ``CTRL.RUN`` lets the decoder start a stream. A stream starts when the
@@ -301,26 +309,31 @@ to three latents too long can leave it at 0. A stream ends, for
 ``STREAMS_DONE``, no earlier than the cycle in which its last latent sets the
 flag.
 
-======================================== ===================================
-Events in the same or in nearby cycles   Outcome
-======================================== ===================================
-The core takes a ``CTRL`` write with     ``STREAMS_DONE`` reads 0 after it:
-``CLEAR`` set in cycle C, and a stream   the clear wins, and the stream is
-ends in cycle C                          not counted
-A stream ends in cycle C - 1, the clear  ``STREAMS_DONE`` counts the stream
-in cycle C                               in C - 1, then reads 0 from C + 1
-The clear in cycle C, a stream ends in   ``STREAMS_DONE`` reads 0 in C + 1
-cycle C + 1                              and 1 from C + 2
-The clear and a renormalization past the ``OVERREAD`` reads 0 after it: the
-``bs_tlast`` word in one cycle           clear wins over the set
-A renormalization past the ``bs_tlast``  ``OVERREAD`` reads 1 from C + 1 on,
-word in cycle C, no clear                and stays 1 through every later
-                                         stream, well-formed or not, and
-                                         through the APB reset
-The core reset asserted in the middle    Both read 0 once the core is out
-of traffic                               of its reset; a stream in progress
-                                         is abandoned and is not counted
-======================================== ===================================
++----------------------------------------+--------------------------------------+
+| Events in the same or in nearby cycles | Outcome                              |
++========================================+======================================+
+| The core takes a ``CTRL`` write with   | ``STREAMS_DONE`` reads 0 after it:   |
+| ``CLEAR`` set in cycle C, and a stream | the clear wins, and the stream is    |
+| ends in cycle C                        | not counted                          |
++----------------------------------------+--------------------------------------+
+| A stream ends in cycle C - 1, the      | ``STREAMS_DONE`` counts the stream   |
+| clear in cycle C                       | in C - 1, then reads 0 from C + 1    |
++----------------------------------------+--------------------------------------+
+| The clear in cycle C, a stream ends in | ``STREAMS_DONE`` reads 0 in C + 1    |
+| cycle C + 1                            | and 1 from C + 2                     |
++----------------------------------------+--------------------------------------+
+| The clear and a renormalization past   | ``OVERREAD`` reads 0 after it: the   |
+| the ``bs_tlast`` word in one cycle     | clear wins over the set              |
++----------------------------------------+--------------------------------------+
+| A renormalization past the             | ``OVERREAD`` reads 1 from C + 1 on,  |
+| ``bs_tlast`` word in cycle C, no clear | and stays 1 through every later      |
+|                                        | stream, well-formed or not, and      |
+|                                        | through the APB reset                |
++----------------------------------------+--------------------------------------+
+| The core reset asserted in the middle  | Both read 0 once the core is out of  |
+| of traffic                             | its reset; a stream in progress is   |
+|                                        | abandoned and is not counted         |
++----------------------------------------+--------------------------------------+
 
 A write of ``CTRL`` with ``CLEAR`` set also writes ``RUN`` and
 ``COUNT_EACH`` from the same data, as any ``CTRL`` write does, and clears the
@@ -358,7 +371,11 @@ Once the block is idle, and when ``RUN`` was set before the first record
 arrived, these identities hold exactly:
 ``ISSUED = USEFUL + DROPPED``, ``USEFUL = LATENTS + MISSES``, and
 ``CYCLES >= USEFUL + HELD + STARVED``. The block meets its throughput when
-``CYCLES = USEFUL + HELD + STARVED``. The testbench prints the pass rate
+``CYCLES = USEFUL + HELD + STARVED``. The array holds at every stream
+boundary, from the cycle in which the stream's last latent is judged until
+the next stream's states are loaded: 6 cycles when the next stream's words 0
+and 1 are already buffered and no words are left to discard, longer
+otherwise. ``HELD`` counts them. The testbench prints the pass rate
 
     pass_rate_pct = 100 x USEFUL / (CYCLES - HELD - STARVED)
 
@@ -471,7 +488,7 @@ the release, but before the APB side has seen it, completes with
 progress is dropped and the request handshake returns to idle. The core keeps
 decoding and its registers keep their values. After ``apb_presetn`` is
 released, the next access waits until the core has seen the dropped request
-end.
+end, and still completes within the bound of section APB.
 
 Minimum reset length: hold ``rst_n`` low for at least 4 ``clk`` cycles and
 at least 4 ``apb_pclk`` cycles, whichever is longer, with both clocks running
@@ -507,36 +524,42 @@ can happen in the first cycle after the synchronizer's output rises.
 Requests that meet on one resource
 ----------------------------------
 
-================================================ ==========================
-Requests                                         Outcome
-================================================ ==========================
-A parameter write and a reissue read on one bank The read goes first, the
-                                                 write waits while reads
-                                                 continue on its bank
-A parameter write and a new read of the record   The record is forwarded to
-being written                                    the front end and written
-                                                 in the same cycle
-A parameter write and a new read of an older     The read goes first
-record on the same bank
-A bitstream write and a prefetch read on one     The read goes first, the
-SRAM                                             write waits a cycle
-An output-word write and the drain read on one   The write goes first, the
-SRAM                                             drain waits a cycle
-An APB access during a core reset                Completes with
-                                                 ``apb_pslverr``, or without
-                                                 error if the core took it
-                                                 before the reset (section
-                                                 Resets)
-Writes of ``CTRL`` and ``LATENT_COUNT`` while a  Take effect from the next
-stream runs                                      stream
-A ``LATENT_COUNT`` write while                   Completes with
-``STATUS.COUNT_PENDING`` is 1                    ``apb_pslverr``, nothing
-                                                 changes
-A ``LATENT_COUNT`` write in the ``clk`` cycle    The stream takes the count
-in which a stream takes its word 0               from before the write, and
-                                                 the flag from before that
-                                                 cycle decides the write
-================================================ ==========================
++--------------------------------------+--------------------------------------+
+| Requests                             | Outcome                              |
++======================================+======================================+
+| A parameter write and a reissue read | The read goes first, the write waits |
+| on one bank                          | while reads continue on its bank     |
++--------------------------------------+--------------------------------------+
+| A parameter write and a new read of  | The record is forwarded to the front |
+| the record being written             | end and written in the same cycle    |
++--------------------------------------+--------------------------------------+
+| A parameter write and a new read of  | The read goes first                  |
+| an older record on the same bank     |                                      |
++--------------------------------------+--------------------------------------+
+| A bitstream write and a prefetch     | The read goes first, the write waits |
+| read on one SRAM                     | a cycle                              |
++--------------------------------------+--------------------------------------+
+| An output-word write and the drain   | The write goes first, the drain      |
+| read on one SRAM                     | waits a cycle                        |
++--------------------------------------+--------------------------------------+
+| An APB access during a core reset    | Completes with ``apb_pslverr``, or   |
+|                                      | without error if the core took it    |
+|                                      | before the reset (section Resets)    |
++--------------------------------------+--------------------------------------+
+| Writes of ``CTRL`` and               | Take effect from the next stream     |
+| ``LATENT_COUNT`` while a stream runs |                                      |
++--------------------------------------+--------------------------------------+
+| A ``LATENT_COUNT`` write while       | Completes with ``apb_pslverr``,      |
+| ``STATUS.COUNT_PENDING`` is 1        | nothing changes                      |
++--------------------------------------+--------------------------------------+
+| A ``CTRL`` write in the ``clk``      | The stream starts under the ``RUN``  |
+| cycle in which a stream takes its    | and ``COUNT_EACH`` from before the   |
+| word 0                               | write                                |
++--------------------------------------+--------------------------------------+
+| A ``LATENT_COUNT`` write in the      | The stream takes the count from      |
+| ``clk`` cycle in which a stream      | before the write, and the flag from  |
+| takes its word 0                     | before that cycle decides the write  |
++--------------------------------------+--------------------------------------+
 
 A waiting write is held in the port's skid buffer, so ``param_ready`` or
 ``bs_tready`` may fall for a cycle. No order of requests loses, duplicates

@@ -589,8 +589,8 @@ throughput loss at any group length; with 8 slots short_groups ran at
 (64.56% to 63.48%). It changes no port, latency or pass rate, but it
 limits what the buffer stores in short groups: a bank holds at most 16
 groups whose latents have not retired, so that with no retire the block
-stores 512 records only in groups of 16 records or more (section Parameter
-link of :doc:`interface`, review case R29).
+stores 512 records only in groups of 16 to 256 records that divide 256
+(section Parameter link of :doc:`interface`, review case R29).
 
 *Macro clocks gated with their enables (release 1.3).* Sign-off's power
 report of release 1.2 put 42.1 mW of 82.9 mW in the eight SRAMs, 29.0 mW of
