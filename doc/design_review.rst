@@ -596,7 +596,7 @@ found the logic of the change correct. R83 came from writing the testbench.
      - Bench runs ``apb``, ``malformed`` and ``reset_core`` (``make eco2-bench``, in CI); ``make eco2-bench-fault``; fault ``eco2_clear_bit0_kept`` (gatesim on the ECO's netlist)
    * - R77
      - medium
-     - The project's own equivalence run (eqcheck, which pairs registers by name) ended with no answer on the ECO's netlist, since the spare flop and clock gate have no partner by name in the patched RTL. Run again with the core and APB resets named, it still found no relation within its 20-minute budget.
+     - The project's own equivalence run (which pairs registers by name) ended with no answer on the ECO's netlist, since the spare flop and clock gate have no partner by name in the patched RTL. Run again with the core and APB resets named, it still found no relation within its 20-minute budget.
      - Sign-off's ``equiv`` (against the resynthesized patched RTL) and ``rtl`` checks prove the ECO's netlist, and CI runs ``equiv`` on it. Open: the own run stays out of CI for the ECO.
      - ``make eco2-layout-checks`` (in CI, ``equiv``); ``runs/eco-002.rst``
    * - R78

@@ -139,7 +139,7 @@ the fault planted.
 What failed or went unchecked
 -----------------------------
 
-- The project's equivalence run (eqcheck) gave no answer on the ECO's
+- The project's own equivalence run gave no answer on the ECO's
   netlist, with or without the resets named: it pairs registers by name, and
   the spare flop and clock gate have no partner in the patched RTL (R77).
   Sign-off's ``equiv`` and ``rtl`` prove the netlist.
