@@ -203,6 +203,16 @@ eco2-bench-fault: eco2-sources-base
 	@grep -q "fail run/" $(ECO2)/bench-base.log && echo "Fault caught: release 1.5's RTL fails the patched bench"
 	@$(MAKE) --no-print-directory eco2-sources
 
+# Sign-off's gate-level runs of the patched bench on the ECO's netlists, on their own and spread over the threads:
+# the command of the ECO's own fault, which the faults check runs in a copy with the fault planted and in a clean
+# copy. Planted under the gatesim check itself, the fault's runs go one after another on one core (about an hour
+# for each copy)
+.PHONY: eco2-gatesim
+ECO2_GATESIM_CONFIG ?= signoff/edec_eco2.toml
+eco2-gatesim: private THREADS := 8
+eco2-gatesim: eco2-sources
+	$(SIGNOFF) run $(ECO2_GATESIM_CONFIG) -j $(THREADS) --only gatesim --out build/signoff/eco2-gatesim
+
 # Sign-off's checks on the ECO that CI runs at the faster grade: the frozen start, the proof of the routed netlist
 # against the resynthesized patched RTL, routing and slack
 .PHONY: eco2-layout-checks

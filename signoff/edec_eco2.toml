@@ -230,12 +230,14 @@ build = "make eco2-sources"
 fails = "bench:run/test=workload"
 
 # Fault of ECO 2: the stage leaves bit 0 of STREAMS_DONE on the core reset's keep term, so CTRL.CLEAR toggles it
-# instead of clearing it; the patched bench on the ECO's routed netlist must catch it. Its gate-level runs of both
-# netlists, with and without the fault, take about an hour on one core, so it runs with --release.
+# instead of clearing it; the patched bench on the ECO's routed netlist must catch it. The command is sign-off's
+# gatesim check run on its own on 8 threads (make eco2-gatesim), since planted under the check itself the fault's
+# gate-level runs go one after another on one core, an hour for each copy. The apb run's clear test fails first.
 [[fault]]
 name = "eco2_clear_bit0_kept"
 release = true
 patch = "tests/faults/eco2_clear_bit0_kept.patch"
 build = "make eco2-rerun"
-fails = "gatesim"
+command = "make eco2-gatesim"
+says = "STATUS after a write: register 00c reads"
 needs = ["build/flow/results/asap7/edec/base/6_final.odb", "build/flow/results/asap7/edec/base/6_final.def", "build/flow/results/asap7/edec/base/6_final.sdc"]
