@@ -636,6 +636,6 @@ found the logic of the change correct. R83 came from writing the testbench.
      - Sign-off's ``rebuilt`` check of both ECO configurations
    * - R85
      - medium
-     - The ECO's own fault ``eco2_clear_bit0_kept`` named sign-off's ``gatesim`` check as its catch. Planted under that check, the fault's 96 gate-level runs (12 runs of the patched bench with four seeds, on the routed and the synthesized netlist) go one after another on one core: 60 minutes in the copy with the fault and as long again in the clean copy. A release run of each ECO configuration then takes about 2 h 45 min, and ``make signoff`` with the release bars for all four configurations did not fit in the time that one clean-clone run has.
+     - The ECO's own fault ``eco2_clear_bit0_kept`` named sign-off's ``gatesim`` check as its catch. Planted under that check, the fault's 96 gate-level runs (12 runs of the patched bench with four seeds, on the routed and the synthesized netlist) go one after another on one core: 60 minutes in the copy with the fault and about 50 in the clean copy. The release run of ``edec_eco2`` took 2 h 36 min, 2 h 3 min of it in ``faults``, and ``make signoff`` with the release bars for all four configurations did not fit in the time that one clean-clone run has.
      - The fault's command is ``make eco2-gatesim``: the same ``gatesim`` check of the same configuration, run on its own on 8 threads in the fault's copy, with the failure text of the clear test as the catch. It stays a release-only fault.
-     - ``make eco2-gatesim`` on the ECO (24 of 24 pass) and on a copy with the fault planted (``gatesim`` fails all 12 runs on the routed netlist, the first with the clear test's message; 21.8 min on 4 threads beside other runs; the clean ECO 17.8 min on 4 threads and 10.9 min on 8); the faults check of both ECO configurations with ``--release`` (not yet run with the command)
+     - ``make eco2-gatesim`` on the ECO (24 of 24 pass) and on a copy with the fault planted (``gatesim`` fails all 12 runs on the routed netlist, the first with the clear test's message; 21.8 min on 4 threads beside other runs; the clean ECO 17.8 min on 4 threads and 10.9 min on 8); sign-off's faults check of ``edec_eco2`` with the command (13 of 13 caught, run with ``--only faults`` on a copy of the configuration without ``release = true``); the faults check with ``--release`` is the next release run's
