@@ -125,3 +125,9 @@ change only the README and two documents (``doc/interface.rst`` and one
 sentence of ``doc/specification.rst``), and CI on commit 9b989f6 passed in
 1,265 s. CI runs no faults check, so the change of the fault's command does
 not touch it.
+
+After the first release run, ``.ci/run`` on a clean clone passed for
+3f3879b in 41.5 minutes (2,489 s), beside the faults run above, and for
+bafc617 in 35.5 minutes (2,127 s) with the machine to itself: over the
+30 minutes, with the narrow lane's mask compares last. The lanes are to be
+balanced again.
